@@ -161,7 +161,7 @@ check-floorplan-bad:
 	    > $(BUILD_DIR)/rtmr_top/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@for check in outline "lane orientation" channels "SRAM halo" "SRAM facing" "pin sides" "port buffers" \
-	    "lane abstract" "side pin layer" "lane pins on track" "signal layers" "scan swap"; do \
+	    "lane abstract" "side pin layer" "lane pins on track" "signal layers" "scan swap" "scan chains"; do \
 	  grep -q "^rtmr_top   $$check .*FAIL$$" $(BUILD_DIR)/rtmr_top/check_floorplan_bad.log || \
 	    { echo "check_floorplan missed: $$check"; exit 1; }; \
 	done

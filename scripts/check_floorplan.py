@@ -179,10 +179,104 @@ def check_scan(level, block):
            "no DFF left", not plain and scan)
     for name in plain[:5]:
         print("  plain flop: " + name)
-    stitched = sum(1 for inst in scan if inst.findITerm("SI").getNet() is not None)
-    passed = stitched in (0, len(scan))
-    record(level, "scan chains", "%d of %d SI pins stitched" % (stitched, len(scan)),
-           "all or none yet", passed)
+    check_chains(level, block, scan)
+
+
+# Clock tree of a flop or latch: its clock pin traced up through buffers and inverters to the
+# gate, mux or port that roots the tree.
+def clock_root(iterm):
+    net = iterm.getNet()
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if not drivers:
+            return net.getName()
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if not re.match(r"(BUF|INV|HB|CKINV)", master):
+            return inst.getName()
+        inputs = [it for it in inst.getITerms() if it.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return None
+
+
+def chain_loads(net):
+    """Scan inputs, lockup latches and output ports that a chain net reaches through buffers."""
+    found = []
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append(("port", bterm.getName()))
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if master.startswith("SDF") and pin == "SI":
+            found.append(("flop", inst))
+        elif master.startswith("DLL") and pin == "D":
+            found.append(("latch", inst))
+        elif master == "rtmr_lane" and pin.startswith("scan_in"):
+            found.append(("lane", inst.getName() + "/" + pin))
+        elif re.match(r"BUF", master) and iterm.isInputSignal():
+            found.extend(chain_loads(inst.findITerm("Y").getNet()))
+    return found
+
+
+# Chains: each scan input that no lane takes is traced to its scan output. Every scan flop must
+# sit on exactly one chain, every change of clock tree must pass a lockup latch on the launching
+# tree, and no chain may end on a synchroniser's first stage.
+def check_chains(level, block, scan):
+    expected = {"rtmr_lane": 8, "rtmr_top": 4}[level]
+    chains, faults, lockups, on_chain = 0, [], 0, set()
+    inputs = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")),
+                    key=lambda bterm: int(re.search(r"\d+", bterm.getName()).group()))
+    for bterm in inputs:
+        name = bterm.getName()
+        net = bterm.getNet()
+        loads = chain_loads(net) if net is not None else []
+        if any(kind == "lane" for kind, _ in loads):
+            continue
+        chains += 1
+        previous_root, last_flop, length, visited = None, None, 0, set()
+        while True:
+            if len(loads) != 1:
+                faults.append("%s: %d next elements after %d flops" % (name, len(loads), length))
+                break
+            kind, item = loads[0]
+            if kind == "port":
+                if item != name.replace("scan_in", "scan_out"):
+                    faults.append("%s ends at %s" % (name, item))
+                break
+            if kind != "flop" and kind != "latch":
+                faults.append("%s reaches %s" % (name, item))
+                break
+            if item.getName() in visited:
+                faults.append("%s loops at %s" % (name, item.getName()))
+                break
+            visited.add(item.getName())
+            root = clock_root(item.findITerm("CLK"))
+            if kind == "latch":
+                if root != previous_root:
+                    faults.append("%s: lockup %s is not on the launching tree" % (name, item.getName()))
+                lockups += 1
+                previous_root = "lockup:" + root
+                loads = chain_loads(item.findITerm("Q").getNet())
+                continue
+            if previous_root is not None and root != previous_root and not previous_root.startswith("lockup:"):
+                faults.append("%s passes from %s to %s without a lockup" % (name, previous_root, root))
+            on_chain.add(item.getName())
+            length += 1
+            last_flop = item
+            previous_root = root
+            loads = chain_loads(item.findITerm("QN").getNet())
+        if last_flop is not None and "sync_first" in last_flop.getName():
+            faults.append("%s ends on the synchroniser stage %s" % (name, last_flop.getName()))
+    missing = len(scan) - len(on_chain)
+    for fault in faults[:5]:
+        print("  chain fault: " + fault)
+    record(level, "scan chains", "%d chains, %d lockups, %d flops off chain, %d faults"
+           % (chains, lockups, missing, len(faults)),
+           "%d, every flop" % expected, chains == expected and missing == 0 and not faults)
 
 
 def shape_layers(boxes):

@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/reports.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 open_stage $build_dir/4_pdn.odb slow
 set_platform_rc
@@ -25,6 +26,11 @@ set_input_delay -clock clk_core 0 [get_ports scan_en]
 # One site of padding on each side of every cell, and 10% above what the padded cells fill
 set density [expr {min(0.9, [core_utilization 1] + 0.1)}]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# Scan chains
+# Eight chains, each clock's flops in 8 um columns from west to east. The lane's three clocks
+# share its whole area, so a chain changes clock only where one clock's flops run out.
+stitch_scan_chains {0 1 2 3 4 5 6 7} columns 8.0 $build_dir/reports/scan_chains.tsv
 estimate_parasitics -placement
 
 # Repair

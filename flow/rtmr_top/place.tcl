@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/reports.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 
 # The kit's views go first, so that their units (ps, fF) are the session's.
@@ -60,45 +61,9 @@ foreach inst [$block getInsts] {
 }
 
 # Scan chains
-# Scan inputs that no lane reads start the top's own chains. Flops are taken clock net by clock
-# net, each group in bands of eight rows from south to north and west to east within a band, and
-# the list is cut into equal chains. Where a
-# chain passes to another clock net, a DLLx1 lockup latch on the launching clock holds the bit
-# for half a cycle. SDFH has only QN, so every chain inverts.
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
-
-proc net_of {inst pin} { return [[$inst findITerm $pin] getNet] }
-
-proc new_cell {master name location} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  $inst setOrigin {*}$location
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc pin_location {bterm} {
-  set box [$bterm getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
-
-# A first synchroniser stage takes its D from an input port, directly or through the port's
-# buffer.
-proc first_stage {flop} {
-  set net [net_of $flop D]
-  foreach depth {0 1} {
-    if {[llength [$net getBTerms]] > 0} { return 1 }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-    set net [net_of $driver A]
-  }
-  return 0
-}
-
-# Chain ports
+# Scan inputs that no lane reads start the top's own four chains. The top's flops sit in the
+# south strip, the channels and the band, each clock net in one place, so each clock's flops go in
+# bands of eight rows (2.16 um).
 set chain_inputs {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
@@ -109,7 +74,7 @@ foreach bterm [$block getBTerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq "rtmr_lane"} { set lane_fed 1 }
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        foreach load [[net_of $inst Y] getITerms] {
+        foreach load [[scan_net_of $inst Y] getITerms] {
           if {[[[$load getInst] getMaster] getName] eq "rtmr_lane"} { set lane_fed 1 }
         }
       }
@@ -118,80 +83,8 @@ foreach bterm [$block getBTerms] {
   if {!$lane_fed} { lappend chain_inputs $bit }
 }
 set chain_inputs [lsort -integer $chain_inputs]
-set chains [llength $chain_inputs]
 
-# Flop order
-set band_height [expr {8 * [[[$db findMaster TAPCELL_ASAP7_75t_L] getSite] getHeight]}]
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    lassign [$inst getOrigin] x y
-    lappend flops [list [[net_of $inst CLK] getName] [expr {$y / $band_height}] $x $inst]
-  }
-}
-set flops [lsort -index 2 -integer $flops]
-set flops [lsort -index 1 -integer $flops]
-set flops [lsort -index 0 $flops]
-set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
-
-# Stitch
-set latches 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set bit [lindex $chain_inputs $chain]
-  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-
-  # Keep a first synchroniser stage off the chain's end
-  set last [lindex $members end 3]
-  if {[first_stage $last] && [llength $members] > 1} {
-    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-  }
-
-  set in_port [$block findBTerm "scan_in\[$bit\]"]
-  set in_net [$in_port getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in_port_$bit"]
-    $in_port connect $in_net
-  }
-  set buffer [new_cell $buffer_master scan_in_${bit}_buffer [pin_location $in_port]]
-  [$buffer findITerm A] connect $in_net
-  set feed [odb::dbNet_create $block scan_chain_${bit}_in]
-  [$buffer findITerm Y] connect $feed
-
-  set previous_clock ""
-  foreach entry $members {
-    lassign $entry clock row x flop
-    if {$previous_clock ne "" && $clock ne $previous_clock} {
-      set latch [new_cell $latch_master scan_lockup_$latches [$flop getOrigin]]
-      [$latch findITerm D] connect $feed
-      [$latch findITerm CLK] connect [$block findNet $previous_clock]
-      set feed [odb::dbNet_create $block scan_lockup_${latches}_q]
-      [$latch findITerm Q] connect $feed
-      incr latches
-    }
-    [$flop findITerm SI] connect $feed
-    set feed [net_of $flop QN]
-    set previous_clock $clock
-  }
-
-  # The chain's end replaces whatever drove the output port in the netlist
-  set out_port [$block findBTerm "scan_out\[$bit\]"]
-  set old_net [$out_port getNet]
-  if {$old_net ne "NULL"} {
-    $out_port disconnect
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-    }
-    if {[llength [$old_net getITerms]] == 0} { odb::dbNet_destroy $old_net }
-  }
-  set buffer [new_cell $buffer_master scan_out_${bit}_buffer [pin_location $out_port]]
-  [$buffer findITerm A] connect $feed
-  set out_net [odb::dbNet_create $block scan_out_port_$bit]
-  [$buffer findITerm Y] connect $out_net
-  $out_port connect $out_net
-  utl::info FLW 24 "Scan chain $bit: [llength $members] flops."
-}
-utl::info FLW 25 "Stitched $chains chains with $latches lockup latches."
+stitch_scan_chains $chain_inputs bands 2.16 $build_dir/reports/scan_chains.tsv
 
 # Repair
 # scan_mode reaches the clock mux and every tap gate, and repair passes over a net that case

@@ -1,4 +1,4 @@
-# rtmr_top floorplan with a seeded fault for each floorplan check
+# rtmr_top floorplan with a seeded fault for each floorplan and scan check
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -8,7 +8,7 @@ DIEAREA ( 0 0 ) ( 250830 189000 ) ;
 ROW ROW_0 asap7sc7p5t 0 270 N DO 4645 BY 1 STEP 54 0 ;
 TRACKS Y 12 DO 3937 STEP 48 LAYER M4 ;
 TRACKS X 12 DO 5225 STEP 48 LAYER M5 ;
-COMPONENTS 8 ;
+COMPONENTS 10 ;
     - u_lane0 rtmr_lane + FIXED ( 2000 2160 ) N ;
     - u_lane1 rtmr_lane + FIXED ( 2000 54000 ) N ;
     - u_lane2 rtmr_lane + FIXED ( 2000 94000 ) FS ;
@@ -17,20 +17,35 @@ COMPONENTS 8 ;
     - u_cache DFFHQNx1_ASAP7_75t_L + PLACED ( 150000 1080 ) N ;
     - u_feed BUFx4_ASAP7_75t_L + PLACED ( 199500 20000 ) N ;
     - u_reader BUFx4_ASAP7_75t_L + PLACED ( 230000 40000 ) N ;
+    - u_stage SDFHx1_ASAP7_75t_L + PLACED ( 160000 1080 ) N ;
+    - u_rx_sync/sync_first SDFHx1_ASAP7_75t_L + PLACED ( 170000 1080 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 7 ;
     - us0_rx_data[0] + NET us0_rx_data[0] + DIRECTION INPUT + USE SIGNAL
       + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 250710 12000 ) N ;
     - axi_rdata[0] + NET axi_rdata[0] + DIRECTION OUTPUT + USE SIGNAL
       + LAYER M9 ( -20 -120 ) ( 20 120 ) + PLACED ( 100000 120 ) N ;
     - ds0_tx_data[0] + NET ds0_tx_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + LAYER M6 ( -120 -16 ) ( 120 16 ) + PLACED ( 250710 20000 ) N ;
+    - scan_in[32] + NET scan_in[32] + DIRECTION INPUT + USE SIGNAL
+      + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 150000 120 ) N ;
+    - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 152000 120 ) N ;
+    - clk_a + NET clk_a + DIRECTION INPUT + USE SIGNAL
+      + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 154000 120 ) N ;
+    - clk_b + NET clk_b + DIRECTION INPUT + USE SIGNAL
+      + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 156000 120 ) N ;
 END PINS
-NETS 5 ;
+NETS 10 ;
     - us0_rx_data[0] ( PIN us0_rx_data[0] ) ( u_lane0 us_rx_data[0] ) + USE SIGNAL ;
     - axi_rdata[0] ( PIN axi_rdata[0] ) ( u_reader Y ) + USE SIGNAL ;
     - history_write ( u_feed Y ) ( u_history0 wd_in[0] ) + USE SIGNAL ;
     - history_read ( u_history0 rd_out[0] ) ( u_reader A ) + USE SIGNAL ;
     - ds0_tx_data[0] ( PIN ds0_tx_data[0] ) + USE SIGNAL ;
+    - scan_in[32] ( PIN scan_in[32] ) ( u_stage SI ) + USE SIGNAL ;
+    - stage_q ( u_stage QN ) ( u_rx_sync/sync_first SI ) + USE SIGNAL ;
+    - scan_out[32] ( PIN scan_out[32] ) ( u_rx_sync/sync_first QN ) + USE SIGNAL ;
+    - clk_a ( PIN clk_a ) ( u_stage CLK ) + USE SIGNAL ;
+    - clk_b ( PIN clk_b ) ( u_rx_sync/sync_first CLK ) + USE SIGNAL ;
 END NETS
 END DESIGN
