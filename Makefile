@@ -11,7 +11,7 @@ BUILD_DIR := $(abspath $(BUILD))
 # Design files of each level
 DESIGN_JSON_rtmr_lane ?= designs/rtmr_lane.json
 DESIGN_JSON_rtmr_top ?= design.json
-design_files = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON_$(1))))
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON_$(1)))
 
 # Cells that synthesis may not use. The platform sets this list itself, so it goes on ORFS's
 # command line. DFFHQx4 is left out because it has no scan twin.
@@ -35,7 +35,7 @@ define run_stage
 @mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
 cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   /usr/bin/time -f '$(2): %e s, %M kB' -o logs/$(2).time \
-  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/$(2).log $(CURDIR)/flow/$(1)/$(2).tcl > /dev/null
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/$(2).log $(CURDIR)/flow/$(1)/$(2).tcl > logs/$(2).out
 @cat $(BUILD_DIR)/$(1)/logs/$(2).time
 endef
 
@@ -231,3 +231,16 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/route.digest
 .PHONY: lane-cts lane-route
 lane-cts: $(LANE)/6_cts.odb
 lane-route: $(LANE)/7_route.odb
+
+# ---------------------------------------------------------------------------------------------
+# Own sign-off checks
+# ---------------------------------------------------------------------------------------------
+.PHONY: check-vt check-vt-bad
+
+# SLVT share of the final netlists, at each level and over the four lanes and the top
+check-vt: $(LANE)/final.v $(TOP)/final.v
+	python3 scripts/check_vt.py --lane $(LANE)/final.v --top $(TOP)/final.v
+
+# The check must reject a lane netlist with two thirds of its cells in SLVT.
+check-vt-bad:
+	python3 scripts/check_vt.py --lane tests/cases/vt_bad/lane.v --top tests/cases/vt_bad/top.v
