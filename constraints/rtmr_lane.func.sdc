@@ -37,6 +37,9 @@ set_timing_derate -late 1.05 -net_delay
 
 # Functional mode keeps scan shift off, so the scan enable is a constant here and is timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
+# The chip holds the scan inputs low outside shift, as it holds the enable, so they start no
+# path here. Their input delays stay, since the port budgets are read from them.
+set_case_analysis 0 [get_ports scan_in*]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -5,6 +5,9 @@
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode keeps scan shift off, so the scan enable is a constant here and is timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
+# The chip holds the scan inputs low outside shift, as it holds the enable, so they start no
+# path here. Their input delays stay, since the port budgets are read from them.
+set_case_analysis 0 [get_ports scan_in*]
 
 # Clocks
 create_clock -name clk_core -period 1000 [get_ports clk_core]

@@ -256,8 +256,7 @@ def check_chains(level, block, scan):
             visited.add(item.getName())
             root = clock_root(item.findITerm("CLK"))
             if kind == "latch":
-                # A chain may start with a lockup on the tree that times the scan inputs
-                if previous_root is not None and root != previous_root:
+                if root != previous_root:
                     faults.append("%s: lockup %s is not on the launching tree" % (name, item.getName()))
                 lockups += 1
                 previous_root = "lockup:" + root

@@ -86,27 +86,11 @@ proc scan_flop_order {strips strip} {
   return $order
 }
 
-# The clock net behind a clock port's buffer, if placement gave it one
-proc scan_clock_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-      return [[[$buffer findITerm Y] getNet] getName]
-    }
-  }
-  return [$net getName]
-}
-
-
 # Stitch the flops into one chain per bit of CHAIN_INPUTS, from scan_in[bit] to scan_out[bit],
 # and write the chain table to FILE. Each chain gets a buffer at both of its ports. Where a chain
 # passes to another clock net, a DLLx1 lockup latch beside the launching flop, on its clock,
-# holds the bit for half a cycle. The scan inputs count as launched on HEAD_CLOCK, the net of
-# the clock that the SDC times them on, so a chain that starts on another clock starts with a
-# lockup latch too. SDFH has only QN, so every flop inverts.
-proc stitch_scan_chains {chain_inputs strips strip head_clock file} {
+# holds the bit for half a cycle. SDFH has only QN, so every flop inverts.
+proc stitch_scan_chains {chain_inputs strips strip file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
@@ -140,11 +124,11 @@ proc stitch_scan_chains {chain_inputs strips strip head_clock file} {
     [$buffer findITerm Y] connect $feed
 
     set position 0
-    set previous_clock $head_clock
-    set previous_flop $buffer
+    set previous_clock ""
+    set previous_flop ""
     foreach entry $members {
       lassign $entry clock flop
-      if {$clock ne $previous_clock} {
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
         set latch [scan_new_cell $latch_master scan_lockup_$latches [$previous_flop getOrigin]]
         [$latch findITerm D] connect $feed
         [$latch findITerm CLK] connect [$block findNet $previous_clock]

@@ -29,10 +29,8 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 
 # Scan chains
 # Eight chains, each clock's flops in 8 um columns from west to east. The lane's three clocks
-# share its whole area, so a chain changes clock only where one clock's flops run out. The scan
-# inputs are timed on clk_core.
-stitch_scan_chains {0 1 2 3 4 5 6 7} columns 8.0 [scan_clock_net clk_core] \
-  $build_dir/reports/scan_chains.tsv
+# share its whole area, so a chain changes clock only where one clock's flops run out.
+stitch_scan_chains {0 1 2 3 4 5 6 7} columns 8.0 $build_dir/reports/scan_chains.tsv
 estimate_parasitics -placement
 
 # Repair

@@ -84,8 +84,7 @@ foreach bterm [$block getBTerms] {
 }
 set chain_inputs [lsort -integer $chain_inputs]
 
-# The scan inputs are timed on clk_core, which leaves the clock mux as clk_root.
-stitch_scan_chains $chain_inputs bands 2.16 clk_root $build_dir/reports/scan_chains.tsv
+stitch_scan_chains $chain_inputs bands 2.16 $build_dir/reports/scan_chains.tsv
 
 # Repair
 # scan_mode reaches the clock mux and every tap gate, and repair passes over a net that case
