@@ -244,3 +244,30 @@ check-vt: $(LANE)/final.v $(TOP)/final.v
 # The check must reject a lane netlist with two thirds of its cells in SLVT.
 check-vt-bad:
 	python3 scripts/check_vt.py --lane tests/cases/vt_bad/lane.v --top tests/cases/vt_bad/top.v
+
+# Flat timing of both levels and the per-clock report, from the sign-off runs' netlists and
+# parasitics (build/signoff/LEVEL/layout and parasitics)
+.PHONY: flat-timing clock-report clock-report-bad
+FLAT_ARGS ?=
+
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_ARGS)
+
+clock-report:
+	scripts/clock_report.sh $(FLAT_ARGS)
+
+# Passes only when the clock report fails on a lane copy whose clock root net is slowed.
+clock-report-bad:
+	tests/cases/clock_report_bad/run.sh $(FLAT_ARGS)
+
+# Scan shift through every chain of the final netlists: the lane alone, then the top with its
+# four lanes. The bad case cuts chain 3 of the lane and passes only when the shift fails.
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(LANE)/final.odb $(TOP)/final.odb
+	./scripts/scan_shift.sh --lane $(LANE)/final.odb $(LANE)/reports/scan_chains.tsv \
+	  --out $(BUILD_DIR)/scan-sim/lane
+	./scripts/scan_shift.sh --lane $(LANE)/final.odb $(LANE)/reports/scan_chains.tsv \
+	  --top $(TOP)/final.odb $(TOP)/reports/scan_chains.tsv --out $(BUILD_DIR)/scan-sim/top
+
+scan-shift-bad: $(LANE)/final.odb
+	./tests/cases/scan_cut/run.sh $(LANE)/final.odb $(LANE)/reports/scan_chains.tsv
