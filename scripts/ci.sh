@@ -32,9 +32,9 @@ signoff_step() {
   return $status
 }
 
-# Function: bench on the RTL of both levels, mutants at the top
-step top_function signoff_step signoff/rtmr_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-step lane_function signoff_step signoff/rtmr_lane.toml --only lock,design,bench --out build/ci/signoff_lane
+# Function: bench and coverage on the RTL of both levels, mutants at the top
+step top_function signoff_step signoff/rtmr_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
+step lane_function signoff_step signoff/rtmr_lane.toml --only lock,design,bench,coverage --out build/ci/signoff_lane
 
 # Four-state simulation, and its check seen to fail without the half-domain reset
 step fourstate ./scripts/fourstate.sh
@@ -42,7 +42,7 @@ step fourstate_fault ./scripts/fourstate.sh fault
 
 # Lane flow through placement, then the top through placement on the lane's views
 step lane_place make lane-place NUM_CORES="$cores"
-step top_place make top-place NUM_CORES="$cores"
+step top_place make top-place NUM_CORES="$cores" LANE_VIEW_SOURCE=placed
 
 # Constraints and taps before routing
 step lane_early signoff_step signoff/rtmr_lane.toml --early build/rtmr_lane/5_place.odb --out build/ci/early_lane

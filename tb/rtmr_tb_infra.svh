@@ -139,6 +139,11 @@
 
   flight_t flights [8][$];
 
+  // Line bits of every valid word since a search began, with the three bits before it
+  bit search_record [8];
+  bit search_bits [8][$];
+  logic [127:0] last_valid_word [8];
+
   // History buffer as the bench expects it
   longint time_low_bound [4];
   int hist_expected_fill [4];
@@ -193,6 +198,8 @@
       tx_last[d] = '0;
       tx_valid_last[d] = 1'b0;
       valid_last[d] = 1'b0;
+      search_record[d] = 1'b0;
+      last_valid_word[d] = '0;
     end
     for (int i = 0; i < 1584; i++)
       gap_cover[i] = 1'b0;
@@ -223,6 +230,10 @@
     valid_last[d] = f.valid;
     if (f.valid) begin
       streams[d].next_word(f.capture, f.rx, f.expected, f.care);
+      if (search_record[d])
+        for (int i = 0; i < 128; i++)
+          search_bits[d].push_back(f.rx[i]);
+      last_valid_word[d] = f.rx;
     end else begin
       f.rx = {bench_random(), bench_random()};
       f.expected = f.rx;
@@ -382,6 +393,32 @@
     axi_rresp_last = axi_rresp;
     sbtx_last = sbtx;
   end
+
+  // One write and one read at a time, so no ready on a channel whose last beat is still unanswered.
+  // Beats are counted at the clk_half edges, and a full reset forgets what was open.
+  int write_addresses_open = 0;
+  int write_beats_open = 0;
+  int read_addresses_open = 0;
+
+  always @(negedge clk_core)
+    if (clk_phase_north == 2'd1 || clk_phase_north == 2'd3) begin
+      if (axi_check_on && !(axi_bvalid && axi_bready)) begin
+        if (write_addresses_open > 0 && axi_awready)
+          fail("awready while an accepted write address is not answered");
+        if (write_beats_open > 0 && axi_wready)
+          fail("wready while an accepted write data beat is not answered");
+      end
+      if (axi_check_on && read_addresses_open > 0 && axi_arready && !(axi_rvalid && axi_rready))
+        fail("arready while an accepted read is not answered");
+      write_addresses_open += int'(axi_awvalid && axi_awready) - int'(axi_bvalid && axi_bready);
+      write_beats_open += int'(axi_wvalid && axi_wready) - int'(axi_bvalid && axi_bready);
+      read_addresses_open += int'(axi_arvalid && axi_arready) - int'(axi_rvalid && axi_rready);
+      if (!axi_check_on || write_addresses_open < 0 || write_beats_open < 0 || read_addresses_open < 0) begin
+        write_addresses_open = 0;
+        write_beats_open = 0;
+        read_addresses_open = 0;
+      end
+    end
 
   // Sideband lines
   int sb_div [4];

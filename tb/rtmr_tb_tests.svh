@@ -1106,8 +1106,268 @@
     train(2'b10, 1'b1, 1'b1);
     set_fill(8'hF0, FILL_MIX);
     wait_cycles(400);
+    search_rounds();
     set_fill(ALL_DIRS, FILL_DATA);
     wait_sent(ALL_DIRS);
+  endtask
+
+  // Search from a known first slice. The bench runs the search and lock rules on the bits it sent and
+  // predicts exactly which ordered sets (Gen2) or frames (Gen3) are reported once the direction locks.
+  function automatic int gen2_expected_reports(int d, output bit locked);
+    int total;
+    int position;
+    int good;
+    int bad;
+    int reports;
+    bit valid;
+    bit ordered;
+    bit slip;
+    bit open;
+    bit open_locked;
+    total = search_bits[d].size();
+    position = 3;
+    good = 0;
+    bad = 0;
+    reports = 0;
+    locked = 1'b0;
+    open = 1'b0;
+    open_locked = 1'b0;
+    while (position + 66 <= total) begin
+      valid = search_bits[d][position] != search_bits[d][position + 1];
+      ordered = valid && !search_bits[d][position];
+      slip = 1'b0;
+      if (locked) begin
+        if (valid) begin
+          bad = 0;
+        end else if (bad == 3) begin
+          locked = 1'b0;
+          good = 0;
+          bad = 0;
+          slip = 1'b1;
+        end else begin
+          bad++;
+        end
+      end else if (!valid) begin
+        good = 0;
+        slip = 1'b1;
+      end else if (good == 15) begin
+        locked = 1'b1;
+        bad = 0;
+      end else begin
+        good++;
+      end
+
+      // Pairing
+      if (ordered && open) begin
+        if (open_locked && locked)
+          reports++;
+        open = 1'b0;
+      end else if (ordered) begin
+        open = 1'b1;
+        open_locked = locked;
+      end else begin
+        open = 1'b0;
+      end
+      position += slip ? 67 : 66;
+    end
+    return reports;
+  endfunction
+
+  function automatic bit marker_at(int d, int position);
+    return search_bits[d][position] && search_bits[d][position + 1] && !search_bits[d][position + 2]
+           && search_bits[d][position + 3];
+  endfunction
+
+  function automatic int next_marker(int d, int from);
+    for (int position = from; position + 3 < search_bits[d].size(); position++)
+      if (marker_at(d, position))
+        return position;
+    return -1;
+  endfunction
+
+  // A frame counts once its last byte is in. Where the cut falls between that byte and the next
+  // marker, both counts are accepted.
+  function automatic void gen3_expected_frames(int d, output int least, output int most, output bit locked);
+    int total;
+    int position;
+    int good;
+    int bad;
+    total = search_bits[d].size();
+    least = 0;
+    most = 0;
+    locked = 1'b0;
+    good = 1;
+    bad = 0;
+    position = next_marker(d, 0);
+    while (position >= 0 && position + FRAME_BITS + 3 < total) begin
+      position += FRAME_BITS;
+      if (marker_at(d, position)) begin
+        bad = 0;
+        if (!locked) begin
+          good++;
+          locked = good == 4;
+        end
+      end else if (locked && bad < 3) begin
+        bad++;
+      end else begin
+        locked = 1'b0;
+        good = 1;
+        bad = 0;
+        position = next_marker(d, position + 1);
+        continue;
+      end
+      if (locked) begin
+        if (position - 12 + FRAME_BITS <= total)
+          most++;
+        if (position + FRAME_BITS + 4 <= total)
+          least++;
+      end
+    end
+  endfunction
+
+  task automatic start_search_record();
+    for (int d = 0; d < 8; d++) begin
+      search_bits[d].delete();
+      for (int i = 125; i < 128; i++)
+        search_bits[d].push_back(last_valid_word[d][i]);
+      search_record[d] = 1'b1;
+    end
+  endtask
+
+  // Until the given bits have left the PHY model, then pause at once so that a mode change that
+  // they cause happens between words
+  task automatic pause_when_sent(bit [7:0] dirs);
+    longint target [8];
+    for (int d = 0; d < 8; d++)
+      if (dirs[d])
+        while (streams[d].queued() > 0)
+          @(negedge clk_core);
+    for (int d = 0; d < 8; d++)
+      target[d] = streams[d].built_bits;
+    for (int d = 0; d < 8; d++)
+      if (dirs[d])
+        while (streams[d].sent_bits < target[d])
+          @(negedge clk_core);
+    for (int d = 0; d < 8; d++)
+      if (dirs[d])
+        pause[d] = 1'b1;
+    wait_cycles(60);
+  endtask
+
+  localparam int SLIP_ROUNDS = 40;
+
+  // Both searches start while no word is valid, Gen2 after rst_quarter_n and Gen3 after the
+  // coordinator's mode change
+  task automatic search_rounds();
+    logic [31:0] data;
+    int want;
+    bit locked;
+    longint assert_cycle;
+    longint release_cycle;
+
+    // Gen2 search, with trigger 0 counting every ordered set (its mask is all zeros)
+    quiet_lanes();
+    for (int k = 0; k < 4; k++)
+      write_ctrl(k, 32'h0);
+    for (int d = 0; d < 8; d++)
+      set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
+    set_pause(ALL_DIRS, 1'b1);
+    pulse_with_checks(1'b0, 1'b0, 1'b1, 70, assert_cycle, release_cycle);
+    wait_gen3(BOTH_PORTS, 1'b0);
+    for (int k = 0; k < 4; k++)
+      reg_write(addr_lane(k, LANE_CLEAR), 32'h7);
+    for (int d = 0; d < 8; d++) begin
+      streams[d].gen3 = 1'b0;
+      streams[d].push_data(2);
+      streams[d].fill = FILL_OTHER;
+    end
+    start_search_record();
+    set_pause(ALL_DIRS, 1'b0);
+    wait_locked(4'hF);
+    wait_cycles(600);
+    set_fill(ALL_DIRS, FILL_DATA);
+    wait_sent(ALL_DIRS);
+    set_pause(ALL_DIRS, 1'b1);
+    for (int d = 0; d < 8; d++) begin
+      search_record[d] = 1'b0;
+      want = gen2_expected_reports(d, locked);
+      if (!locked || want == 0)
+        fail($sformatf("%s: Gen2 search of the sent bits ends unlocked or with no ordered set", direction_name(d)));
+      reg_read(addr_trig_count(d / 2, d % 2, 0), data);
+      if (data != want)
+        fail($sformatf("%s: %0d ordered sets reported after a Gen2 search, want %0d", direction_name(d), data, want));
+    end
+    set_pause(ALL_DIRS, 1'b0);
+
+    // Gen3 search after the switch from Gen2, checked on FEC_FRAMES
+    push_slos(ALL_DIRS, 2);
+    set_fill(ALL_DIRS, FILL_DATA);
+    wait_sent(ALL_DIRS);
+    push_training(ALL_DIRS, TYPE_BYTE_TS1, 4, 1'b0, 1'b0);
+    wait_sent(ALL_DIRS);
+    wait_bond(BOTH_PORTS, TRAIN_TS1);
+    push_training(ALL_DIRS, TYPE_BYTE_TS1, 2, 1'b1, 1'b1);
+    push_training(ALL_DIRS, TYPE_BYTE_TS2, 2, 1'b0, 1'b1);
+    set_fill(ALL_DIRS, FILL_OTHER);
+    pause_when_sent(ALL_DIRS);
+    wait_gen3(BOTH_PORTS, 1'b1);
+    for (int k = 0; k < 4; k++)
+      reg_write(addr_lane(k, LANE_CLEAR), 32'h1);
+    for (int d = 0; d < 8; d++) begin
+      streams[d].gen3 = 1'b1;
+      streams[d].fill = FILL_DATA;
+    end
+    start_search_record();
+    set_pause(ALL_DIRS, 1'b0);
+    wait_locked(4'hF);
+    wait_cycles(800);
+    check_gen3_frames("a Gen3 search");
+
+    // Then grid slips on one lane of each port at a time, so that each search starts from a
+    // marker at a random bit of a slice. The other lane keeps its TS1 marks and so proposes TS1,
+    // because a random TS2 seen on the old grid could otherwise clear Gen3 in the coordinator.
+    set_fill(ALL_DIRS, FILL_QUIET);
+    push_training(ALL_DIRS, TYPE_BYTE_TS1, 1, 1'b0, 1'b0);
+    wait_sent(ALL_DIRS);
+    for (int round = 0; round < 2 * SLIP_ROUNDS; round++) begin
+      bit [7:0] dirs;
+      dirs = round % 2 ? 8'h33 : 8'hCC;
+      for (int d = 0; d < 8; d++)
+        if (dirs[d]) begin
+          symbol_t slip;
+          slip = make_symbol(SYM_SLIP, '0);
+          slip.slip_bits = 1 + bench_below(127);
+          streams[d].push(slip);
+        end
+      wait_sent(dirs);
+      wait_cycles(5 * FRAME_BITS / 32);
+      wait_locked(round % 2 ? 4'b0101 : 4'b1010);
+      push_training(dirs, TYPE_BYTE_TS1, 1, 1'b0, 1'b0);
+      wait_sent(dirs);
+    end
+    check_gen3_frames("grid slips");
+    for (int d = 0; d < 8; d++)
+      search_record[d] = 1'b0;
+  endtask
+
+  // FEC_FRAMES against the frames that the recorded bits give, paused
+  task automatic check_gen3_frames(string what);
+    logic [31:0] data;
+    int least;
+    int most;
+    bit locked;
+    set_pause(ALL_DIRS, 1'b1);
+    for (int d = 0; d < 8; d++) begin
+      gen3_expected_frames(d, least, most, locked);
+      if (!locked || most == 0)
+        fail($sformatf("%s: Gen3 search of the sent bits after %s ends unlocked or with no frame",
+                       direction_name(d), what));
+      reg_read(addr_fec_frames(d / 2, d % 2), data);
+      if (data < least || data > most)
+        fail($sformatf("%s: FEC_FRAMES %0d after %s, want %0d to %0d", direction_name(d), data, what, least, most));
+      note($sformatf("%s: FEC_FRAMES %0d after %s, want %0d to %0d", direction_name(d), data, what, least, most));
+    end
+    set_pause(ALL_DIRS, 1'b0);
   endtask
 
   task automatic quiet_lanes();
@@ -1282,6 +1542,55 @@
     if (resp != RESP_SLVERR)
       fail($sformatf("write split by rst_half_n answered %0d, want SLVERR", resp));
     read_expect(addr_lane(2, LANE_CTRL), 32'h2, "lane 2 CTRL after a write split by rst_half_n");
+
+    // A write with both beats inside the slave when rst_half_n arrives
+    fork
+      begin
+        axi_write(addr_sb(0, 9, 1), 32'h0BAD_5EED, 4'hF, flight_resp);
+        if (flight_resp != RESP_SLVERR)
+          fail($sformatf("sideband buffer write in flight across rst_half_n answered %0d, want SLVERR", flight_resp));
+      end
+      begin
+        wait (write_outstanding);
+        wait_cycles(2);
+        pulse_with_checks(1'b0, 1'b1, 1'b0, 64, assert_cycle, release_cycle);
+      end
+    join
+
+    // Lane writes and reads started 0 to 7 cycles into rst_half_n. The lane is reset a few stages
+    // before the slave, so some access sits in the slave unanswered when the slave's own reset
+    // arrives. Every access must be answered, and at least one of each kind with SLVERR.
+    begin
+      int writes_refused;
+      int reads_refused;
+      writes_refused = 0;
+      reads_refused = 0;
+      for (int lead = 0; lead < 8; lead++)
+        fork
+          begin
+            wait_cycles(lead + 1);
+            axi_write(addr_lane(3, LANE_CTRL), 32'h3, 4'hF, flight_resp);
+            if (flight_resp == RESP_SLVERR)
+              writes_refused++;
+            else if (flight_resp != RESP_OKAY)
+              fail($sformatf("lane write %0d cycles into rst_half_n answered %0d", lead, flight_resp));
+          end
+          begin
+            logic [1:0] read_resp;
+            wait_cycles(lead + 1);
+            axi_read(addr_lane(2, LANE_STATUS), data, read_resp);
+            if (read_resp == RESP_SLVERR)
+              reads_refused++;
+            else if (read_resp != RESP_OKAY)
+              fail($sformatf("lane read %0d cycles into rst_half_n answered %0d", lead, read_resp));
+          end
+          pulse_with_checks(1'b0, 1'b1, 1'b0, 64, assert_cycle, release_cycle);
+        join
+      if (writes_refused == 0 || reads_refused == 0)
+        fail($sformatf("lane accesses that met rst_half_n: %0d writes and %0d reads answered with SLVERR, want some of each",
+                       writes_refused, reads_refused));
+      write_ctrl(3, 32'h2);
+    end
     reg_write(ADDR_IRQ_ENABLE, 32'h3);
     set_fill(ALL_DIRS, FILL_MIX);
     wait_cycles(400);
