@@ -1,10 +1,16 @@
-# rtmr_lane clock tree, balanced at the crossings, then setup and hold repair at SS and FF
+# rtmr_lane clock trees, balanced to one insertion delay, then setup and hold repair at SS and FF
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/reports.tcl
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 
 open_stage $build_dir/5_place.odb {slow fast}
 set_platform_rc
+
+# The tree is estimated with M6's resistance and 0.14 fF/um. With M5's values (the platform
+# setting), the gearbox legs read 15 ps slower than on the extracted lane and the compact clk_half
+# tree only 5 ps slower, so a tree balanced on them came apart after routing.
+set_wire_rc -clock -resistance 0.012 -capacitance 0.14
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 set block [ord::get_db_block]
 
@@ -26,14 +32,15 @@ if {[llength $port_buffers]} { remove_buffers {*}$port_buffers }
 # and a buffer goes to the centre of its loads at the depths listed here. The deepest depth drives
 # the registers. The gearbox registers form branches of their own at the west and east ends, under
 # a root of their own and built alike on clk_core and clk_quarter, so that both clocks reach them
-# together and early. clk_half takes more stages than clk_core's core branches because its
-# registers sit close together, and the lone clk_quarter register outside the gearboxes hangs on
-# a chain of buffers.
+# together. clk_half has one stage more than clk_core's core branches because its registers sit
+# close together, and the lone clk_quarter register outside the gearboxes hangs on a chain of
+# buffers. Placement gave the registers, lockup latches included, to the port nets, and the
+# tree takes whatever it finds there.
 set tree_cell BUFx12f_ASAP7_75t_L
 set root_cell BUFx16f_ASAP7_75t_L
 set tree_plan {
   clk_core    {gearbox {0 3} core {2 4 7}}
-  clk_half    {core {0 1 2 3 6}}
+  clk_half    {core {0 1 3 6}}
   clk_quarter {gearbox {0 3} core {0 1 2 3 4 5}}
 }
 
@@ -150,36 +157,54 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance
-# clk_quarter is matched to clk_core at the gearboxes and clk_half to clk_core's core branches, by
-# the size of their root buffers, at the slow corner.
-proc group_arrivals {} {
+# Every root buffer is sized so that the mean arrival of its registers at SS comes nearest the
+# common insertion target. The search steps from the present size towards the target until the
+# arrival crosses it, and does not stop at the first step that gets worse, because a larger root
+# also loads the port net and the arrival is not monotonic in the size. The roots of one clock
+# share that net, so the sizing runs twice.
+set insertion_target 145.0
+set root_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+
+proc root_arrivals {} {
   set times {}
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
-      dict lappend times [list $clock [register_group [get_full_name [$pin instance]]]] [dict get $corners slow]
+      set root ${clock}_[register_group [get_full_name [$pin instance]]]_root
+      dict lappend times $root [dict get $corners slow]
     }
   }
-  return [dict map {key values} $times { expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]} }]
+  return [dict map {root values} $times { expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]} }]
 }
 
-proc match_arrival {buffer group target} {
-  set best ""
-  foreach size {4 6f 8 12f 16f 24} {
-    set cell BUFx${size}_ASAP7_75t_L
-    replace_cell $buffer $cell
-    estimate_parasitics -placement
-    set arrivals [group_arrivals]
-    set miss [expr {[dict get $arrivals $group] - [dict get $arrivals $target]}]
-    if {$best eq "" || abs($miss) < abs([lindex $best 1])} { set best [list $cell $miss] }
-  }
-  replace_cell $buffer [lindex $best 0]
+proc root_miss {root size} {
+  replace_cell $root BUFx${size}_ASAP7_75t_L
   estimate_parasitics -placement
-  utl::info FLW 81 [format "%s is %s: %s lands %+.1f ps from %s." $buffer [lindex $best 0] $group \
-    [lindex $best 1] $target]
+  return [expr {[dict get [root_arrivals] $root] - $::insertion_target}]
 }
 
-match_arrival clk_quarter_gearbox_root {clk_quarter gearbox} {clk_core gearbox}
-match_arrival clk_half_core_root {clk_half core} {clk_core core}
+proc size_root {root} {
+  set index [lsearch $::root_sizes [regsub {^BUFx(\w+)_ASAP7_75t_L$} [[[[ord::get_db_block] findInst $root] getMaster] getName] {\1}]]
+  if {$index < 0} { utl::error FLW 85 "$root is not one of the sizes tried." }
+  set first [root_miss $root [lindex $::root_sizes $index]]
+  set best [list $index $first]
+  set step [expr {$first > 0 ? 1 : -1}]
+  while {[incr index $step] >= 0 && $index < [llength $::root_sizes]} {
+    set miss [root_miss $root [lindex $::root_sizes $index]]
+    if {abs($miss) < abs([lindex $best 1])} { set best [list $index $miss] }
+    if {$miss * $first <= 0} break
+  }
+  set cell BUFx[lindex $::root_sizes [lindex $best 0]]_ASAP7_75t_L
+  replace_cell $root $cell
+  return [list $cell [lindex $best 1]]
+}
+
+foreach pass {1 2} {
+  foreach root [lsort [dict keys [root_arrivals]]] {
+    lassign [size_root $root] cell miss
+    utl::info FLW 81 [format "Pass %d: %s is %s, %+.1f ps from the %.0f ps target." $pass $root $cell $miss \
+      $insertion_target]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -215,85 +240,7 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 
 # Reports
-proc report_clock_tree {file} {
-  set arrivals [::clock_arrival::latencies]
-  set out [open $file w]
-
-  # Arrival at the registers by clock, corner and branch
-  puts $out [format "%-12s %-5s %6s %8s %8s %8s %13s" clock corner regs "min ps" "mean ps" "max ps" "gearbox max"]
-  set by_instance {}
-  dict for {clock pins} $arrivals {
-    foreach corner {slow fast} {
-      set times {}
-      set gearbox {}
-      dict for {pin corners} $pins {
-        set name [get_full_name [$pin instance]]
-        set time [expr {1e12 * [dict get $corners $corner]}]
-        dict set by_instance $name $corner $time
-        lappend times $time
-        if {[register_group $name] eq "gearbox"} { lappend gearbox $time }
-      }
-      puts $out [format "%-12s %-5s %6d %8.1f %8.1f %8.1f %13s" $clock $corner [llength $times] \
-        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-        [tcl::mathfunc::max {*}$times] \
-        [expr {[llength $gearbox] ? [format %.1f [tcl::mathfunc::max {*}$gearbox]] : "-"}]]
-    }
-  }
-
-  # Clock pins: worst slew over the corners
-  set slews [lmap pin [all_registers -clock_pins] { get_property $pin slew_max_rise }]
-  puts $out [format "\nWorst clock-pin slew %.1f ps, over %d register clock pins" \
-    [tcl::mathfunc::max {*}$slews] [llength $slews]]
-
-  # Crossings: nominal skew plus 5% of each side's clock path, over the hold paths between clocks
-  puts $out "\nCrossings: |launch - capture| + 5% of each (ps), worst over the registers of every hold path"
-  puts $out [format "%-12s %-12s %-5s %6s %8s  %s" launch capture corner paths worst "launch -> capture"]
-  foreach launch {clk_core clk_half clk_quarter} {
-    foreach capture {clk_core clk_half clk_quarter} {
-      if {$launch eq $capture} continue
-      set ends [find_timing_paths -path_delay min -from [get_clocks $launch] -to [get_clocks $capture] \
-        -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint]
-      foreach corner {slow fast} {
-        set worst {0 - -}
-        foreach end $ends {
-          set from [get_full_name [[get_property $end startpoint] instance]]
-          set to [get_full_name [[get_property $end endpoint] instance]]
-          if {![dict exists $by_instance $from] || ![dict exists $by_instance $to]} continue
-          set early [dict get $by_instance $from $corner]
-          set late [dict get $by_instance $to $corner]
-          set figure [expr {abs($early - $late) + 0.05 * ($early + $late)}]
-          if {$figure > [lindex $worst 0]} { set worst [list $figure $from $to] }
-        }
-        puts $out [format "%-12s %-12s %-5s %6d %8.1f  %s -> %s" $launch $capture $corner [llength $ends] {*}$worst]
-      }
-    }
-  }
-  close $out
-}
-
-proc report_slack {file} {
-  set out [open $file w]
-  puts $out [format "%-6s %-6s %10s %12s %10s" corner check "WNS (ps)" "TNS (ps)" failing]
-  foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-      set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
-        -endpoint_path_count 1 -sort_by_slack]
-      set worst [get_property [lindex $ends 0] slack]
-      set total 0.0
-      set failing 0
-      foreach end $ends {
-        set slack [get_property $end slack]
-        if {$slack >= 0} break
-        set total [expr {$total + $slack}]
-        incr failing
-      }
-      puts $out [format "%-6s %-6s %10.1f %12.1f %10d" $corner $check $worst $total $failing]
-    }
-  }
-  close $out
-}
-
-report_clock_tree $build_dir/reports/6_cts_clocks.rpt
+report_clock_tree $build_dir/reports/6_cts_clocks.rpt {^u_(dn|up)/u_(rx|tx)/}
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner -digits 1 >> $build_dir/reports/6_cts_clocks.rpt
   report_clock_skew -hold -scenes $corner -digits 1 >> $build_dir/reports/6_cts_clocks.rpt
@@ -306,5 +253,9 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format full_cloc
   -fields {slew cap fanout} -digits 1 > $build_dir/reports/6_cts_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $build_dir/reports/6_cts_paths.rpt
+
+# Constraints and supplies
+check_endpoints
+check_supplies
 
 save_stage 6_cts

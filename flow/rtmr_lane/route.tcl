@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/reports.tcl
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 
 open_stage $build_dir/6_cts.odb {slow fast}
 set_platform_rc
@@ -11,29 +12,6 @@ read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 # Scan enable, timed for repair as in the tree stage
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
-
-proc report_slack {file} {
-  set out [open $file w]
-  puts $out [format "%-6s %-6s %10s %12s %10s" corner check "WNS (ps)" "TNS (ps)" failing]
-  foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-      set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
-        -endpoint_path_count 1 -sort_by_slack]
-      set worst [get_property [lindex $ends 0] slack]
-      set total 0.0
-      set failing 0
-      foreach end $ends {
-        set slack [get_property $end slack]
-        if {$slack >= 0} break
-        set total [expr {$total + $slack}]
-        incr failing
-      }
-      puts $out [format "%-6s %-6s %10.1f %12.1f %10d" $corner $check $worst $total $failing]
-      dict set ::worst_slack $corner $check $worst
-    }
-  }
-  close $out
-}
 
 # Global route
 # M6 carries the supply straps, which are the lane's pins, and the signals between them. Clock
@@ -47,12 +25,16 @@ report_slack $build_dir/reports/7_global_route_slack.rpt
 
 # Repair on global-route parasitics
 # Hold at FF read up to 9 ps worse on the extracted layout than here, at the gearbox crossings of
-# the east end, so the margin is 16 ps instead of the tree stage's 8. Moved cells are routed again
-# incrementally.
+# the east end, so the margin is 16 ps instead of the tree stage's 8. The scan inputs keep the
+# tree stage's 8: a chain runs between neighbouring flops on one leaf, and at 16 ps their 3,450
+# SI pins took 3,300 hold buffers. Moved cells are routed again incrementally.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin 16
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
@@ -60,14 +42,15 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/7_conge
 global_connect
 estimate_parasitics -global_routing
 
-report_slack $build_dir/reports/7_global_route_repaired_slack.rpt
+set worst_slack [report_slack $build_dir/reports/7_global_route_repaired_slack.rpt]
+report_clock_tree $build_dir/reports/7_global_route_tree.rpt {^u_(dn|up)/u_(rx|tx)/}
 report_cells $build_dir/reports/7_global_route_cells.rpt
 save_stage 7_1_global_route
 
 # Judgement at global route
 # Detailed routing takes most of the stage, so it starts only once setup is within 10 ps and hold
 # is met at both corners.
-dict for {corner checks} $::worst_slack {
+dict for {corner checks} $worst_slack {
   if {[dict get $checks setup] < -10 || [dict get $checks hold] < 0} {
     utl::error FLW 82 "Timing at global route is not near closure at $corner: $checks."
   }
@@ -103,10 +86,17 @@ foreach corner {slow fast} {
   report_clock_skew -hold -scenes $corner -digits 1 >> $build_dir/reports/7_route_clocks.rpt
 }
 report_cells $build_dir/reports/7_route_cells.rpt
-set slews [lmap pin [all_registers -clock_pins] { get_property $pin slew_max_rise }]
-utl::info FLW 84 [format "Worst clock-pin slew %.1f ps over both corners." [tcl::mathfunc::max {*}$slews]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/7_route_electrical.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build_dir/reports/7_route_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $build_dir/reports/7_route_paths.rpt
+
+# Constraints and supplies
+check_endpoints
+check_supplies
+
+# Clock arrival by branch and the crossings
+# Written last, since report_checks -path_delay min stopped with STA-0515 when it came after
+# this report on extracted parasitics.
+report_clock_tree $build_dir/reports/7_route_tree.rpt {^u_(dn|up)/u_(rx|tx)/}
