@@ -87,7 +87,7 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/place.digest
 LANE := $(BUILD)/rtmr_lane
 
 .PHONY: lane lane-synth lane-scan lane-floorplan lane-pdn lane-place lane-early
-lane: lane-place
+lane: lane-views
 lane-synth: $(LANE)/1_synth.v
 lane-scan: $(LANE)/2_scan.odb
 lane-floorplan: $(LANE)/3_floorplan.odb
@@ -98,37 +98,122 @@ lane-early: $(LANE)/5_place.odb
 	$(SIGNOFF) run signoff/rtmr_lane.toml -j $(NUM_CORES) --early $< --out $(BUILD)/signoff_early_lane
 
 # ---------------------------------------------------------------------------------------------
+# Clock tree and routing (own stages, after placement)
+# ---------------------------------------------------------------------------------------------
+$(BUILD)/%/cts.digest: $(BUILD)/%/5_place.odb FORCE
+	$(call digest,$< $(call stage_inputs,$*,cts) constraints/$*.func.sdc)
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/cts.digest
+	$(call run_stage,$*,cts)
+
+$(BUILD)/%/route.digest: $(BUILD)/%/6_cts.odb FORCE
+	$(call digest,$< $(call stage_inputs,$*,route) constraints/$*.func.sdc)
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/route.digest
+	$(call run_stage,$*,route)
+
+.PHONY: lane-cts lane-route
+lane-cts: $(LANE)/6_cts.odb
+lane-route: $(LANE)/7_route.odb
+
+# Final stage: fill, database, netlist, DEF and GDS. The top's GDS takes each lane copy from
+# the lane's GDS.
+$(BUILD)/%/final.digest: $(BUILD)/%/7_route.odb FORCE
+	$(call digest,$< $(call stage_inputs,$*,final))
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.v &: $(BUILD)/%/final.digest
+	$(call run_stage,$*,final)
+
+# Hand-off views of a routed level, one corner a session
+VIEW_CORNERS := slow typical fast
+view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+$(BUILD)/%/views.digest: $(BUILD)/%/final.gds FORCE
+	$(call digest,$(BUILD)/$*/final.odb $(BUILD)/$*/7_route.spef flow/common/views.tcl \
+	  $(wildcard flow/$*/plan.tcl) flow/common/platform.tcl constraints/$*.func.sdc)
+
+define run_views
+@mkdir -p $(BUILD_DIR)/$(1)/logs
+for corner in $(VIEW_CORNERS); do \
+  cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
+    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/views_$$corner.log \
+    $(CURDIR)/flow/common/views.tcl > logs/views_$$corner.out || exit 1; \
+done
+endef
+
+LANE_VIEWS := $(call view_files,rtmr_lane)
+
+$(LANE_VIEWS) &: $(LANE)/views.digest
+	$(call run_views,rtmr_lane)
+
+.PHONY: lane-final lane-views
+lane-final: $(LANE)/final.gds
+lane-views: $(LANE_VIEWS)
+
+# ---------------------------------------------------------------------------------------------
 # rtmr_top: lane views, synthesis, scan, floorplan, power grid and placement
 # ---------------------------------------------------------------------------------------------
 TOP := $(BUILD)/rtmr_top
 TOP_VIEWS := $(TOP)/lane/rtmr_lane.lef $(addprefix $(TOP)/lane/rtmr_lane_,$(addsuffix .lib,slow typical fast))
 
-.PHONY: top top-views top-synth top-scan top-floorplan top-pdn top-place top-early check-floorplan \
-  check-floorplan-bad
+.PHONY: top top-lane-views top-synth top-scan top-floorplan top-pdn top-place top-cts top-route \
+  top-final top-views top-early check-floorplan check-floorplan-bad
 
-top: top-place
-top-views: $(TOP_VIEWS)
+top: top-final
+top-lane-views: $(TOP_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-scan: $(TOP)/2_scan.odb
 top-floorplan: $(TOP)/3_floorplan.odb
 top-pdn: $(TOP)/4_pdn.odb
 top-place: $(TOP)/5_place.odb
+top-cts: $(TOP)/6_cts.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/final.gds
+top-views: $(call view_files,rtmr_top)
 
-# Lane views for the top, from the placed lane until a later lane database is named. Each timing
-# view is written in a session with that corner alone, since with several loaded every view gets
-# the slow clock-to-output.
-LANE_VIEW_SOURCE ?= $(LANE)/5_place.odb
+$(call view_files,rtmr_top) &: $(TOP)/views.digest
+	$(call run_views,rtmr_top)
 
-$(TOP)/lane.digest: $(LANE_VIEW_SOURCE) FORCE
-	$(call digest,$< flow/rtmr_top/lane_views.tcl constraints/rtmr_lane.func.sdc)
+# The top's tree is built and repaired for setup with the slow corner alone, and hold is then
+# repaired with the fast corner alone, since a divided clock's latency mixes the corners.
+$(TOP)/cts.digest: $(TOP)/5_place.odb FORCE
+	$(call digest,$< $(call stage_inputs,rtmr_top,cts) constraints/rtmr_top.func.sdc $(TOP_VIEWS))
+
+$(TOP)/6_1_tree.odb: $(TOP)/cts.digest
+	$(call run_stage,rtmr_top,cts)
+
+$(TOP)/hold.digest: $(TOP)/6_1_tree.odb FORCE
+	$(call digest,$< $(call stage_inputs,rtmr_top,hold) constraints/rtmr_top.func.sdc)
+
+$(TOP)/6_cts.odb: $(TOP)/hold.digest
+	$(call run_stage,rtmr_top,hold)
+
+# The top's GDS takes each lane copy from the lane's GDS.
+$(TOP)/final.digest: $(TOP)/7_route.odb $(LANE)/final.gds FORCE
+	$(call digest,$(TOP)/7_route.odb $(LANE)/final.gds $(call stage_inputs,rtmr_top,final))
+
+# Lane views for the top, each timing view written in a session with that corner alone. A full
+# build copies the routed lane's views (LANE_VIEW_SOURCE = routed). CI stops at placement, so it
+# writes estimates from the placed lane with a tree built in memory (placed).
+LANE_VIEW_SOURCE ?= routed
+
+ifeq ($(LANE_VIEW_SOURCE),placed)
+LANE_VIEW_SCRIPT := lane_views_placed.tcl
+$(TOP)/lane.digest: $(LANE)/5_place.odb FORCE
+	$(call digest,$< flow/rtmr_top/$(LANE_VIEW_SCRIPT) constraints/rtmr_lane.func.sdc)
+else
+LANE_VIEW_SCRIPT := lane_views.tcl
+$(TOP)/lane.digest: $(LANE_VIEWS) FORCE
+	$(call digest,$(LANE_VIEWS) flow/rtmr_top/$(LANE_VIEW_SCRIPT))
+endif
 
 $(TOP_VIEWS) &: $(TOP)/lane.digest
 	@mkdir -p $(TOP)/lane $(TOP)/logs
-	for corner in slow typical fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  cd $(BUILD_DIR)/rtmr_top && LEVEL=rtmr_top PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
-	    LANE_DATABASE=$(abspath $(LANE_VIEW_SOURCE)) \
+	    LANE_DATABASE=$(abspath $(LANE)/5_place.odb) \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/lane_views_$$corner.log \
-	    $(CURDIR)/flow/rtmr_top/lane_views.tcl > /dev/null || exit 1; \
+	    $(CURDIR)/flow/rtmr_top/$(LANE_VIEW_SCRIPT) > logs/lane_views_$$corner.out || exit 1; \
 	done
 
 # Synthesis and the stages that read the lane's views see them in their digests.
@@ -148,9 +233,12 @@ top-early: $(TOP)/5_place.odb
 	$(SIGNOFF) run signoff/rtmr_top.toml -j $(NUM_CORES) --early $< --out $(BUILD)/signoff_early_top
 
 # Floorplan and scan targets of both placed levels
-check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
-	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py --lane $(LANE)/5_place.odb \
-	  --top $(TOP)/5_place.odb
+# CI checks the placed levels; make signoff checks the final ones (FLOORPLAN_STAGE=final).
+FLOORPLAN_STAGE ?= 5_place
+
+check-floorplan: $(LANE)/$(FLOORPLAN_STAGE).odb $(TOP)/$(FLOORPLAN_STAGE).odb
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py --lane $(LANE)/$(FLOORPLAN_STAGE).odb \
+	  --top $(TOP)/$(FLOORPLAN_STAGE).odb
 
 # The check must reject a top whose outline, lanes, lane abstract, SRAM, pins, port buffers,
 # layers and flops are all wrong.
@@ -178,9 +266,13 @@ $(PICTURES)/%_place.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 	  $(OPENROAD) -no_init -exit -log $(BUILD_DIR)/$*/logs/picture.log scripts/layout_picture.tcl > /dev/null
 
 # Continuous integration: function, flows through placement, early sign-off and the own checks
-.PHONY: ci fourstate
+.PHONY: ci fourstate signoff
 ci:
 	./scripts/ci.sh
+
+# Both levels to GDS, the sign-off command on each, and the project's own checks. Takes hours.
+signoff:
+	NUM_CORES=$(NUM_CORES) ./scripts/signoff.sh
 
 fourstate:
 	./scripts/fourstate.sh
@@ -213,24 +305,6 @@ flow-faults: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	done; \
 	echo "flow-faults: $$(($(words $(FLOW_FAULTS)) - missed)) passed, $$missed failed"; [ $$missed -eq 0 ]
 
-# ---------------------------------------------------------------------------------------------
-# Clock tree and routing (own stages, after placement)
-# ---------------------------------------------------------------------------------------------
-$(BUILD)/%/cts.digest: $(BUILD)/%/5_place.odb FORCE
-	$(call digest,$< $(call stage_inputs,$*,cts) constraints/$*.func.sdc)
-
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/cts.digest
-	$(call run_stage,$*,cts)
-
-$(BUILD)/%/route.digest: $(BUILD)/%/6_cts.odb FORCE
-	$(call digest,$< $(call stage_inputs,$*,route) constraints/$*.func.sdc)
-
-$(BUILD)/%/7_route.odb: $(BUILD)/%/route.digest
-	$(call run_stage,$*,route)
-
-.PHONY: lane-cts lane-route
-lane-cts: $(LANE)/6_cts.odb
-lane-route: $(LANE)/7_route.odb
 
 # ---------------------------------------------------------------------------------------------
 # Own sign-off checks

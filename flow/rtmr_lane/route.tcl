@@ -25,16 +25,18 @@ report_slack $build_dir/reports/7_global_route_slack.rpt
 
 # Repair on global-route parasitics
 # Hold at FF read up to 9 ps worse on the extracted layout than here, at the gearbox crossings of
-# the east end, so the margin is 16 ps instead of the tree stage's 8. The scan inputs keep the
-# tree stage's 8: a chain runs between neighbouring flops on one leaf, and at 16 ps their 3,450
-# SI pins took 3,300 hold buffers. Moved cells are routed again incrementally.
+# the east end, so the margin is 16 ps instead of the tree stage's 8. The scan inputs take 12: a
+# chain mostly runs between neighbouring flops on one leaf, and at 16 ps their 3,450 SI pins took
+# 3,300 hold buffers, but at 8 ps two SI pins where a chain passes from clk_core's core branch to
+# its gearbox branch read 0.5 ps short on the extracted layout. Moved cells are routed again
+# incrementally.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin 16
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose

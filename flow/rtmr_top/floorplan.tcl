@@ -143,9 +143,12 @@ dict for {name orientation} $lane_orientation {
 }
 
 # Taps
-# A tap every 25 um of each row keeps every cell within the kit's 30 um of one.
+# A tap every 25 um of each row keeps every cell within the kit's 30 um of one. Rows closer than
+# 0.1 um to a lane are cut: the routed lane's obstruction reaches 31 nm from its edge, and
+# pdngen then dropped every via of the band's first row between the SRAMs (PDN-0195), which
+# left its cells off the grid.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x 0 -halo_width_y 0.1
 
 # Cells placed by hand
 # Each takes its row's orientation and the first free sites from the given point eastward, and

@@ -58,3 +58,28 @@ set bump_rows 6
 set bump_columns 5
 set bump_origin {24.0 25.0}
 set mesh {width 1.6 spacing 2.4}
+
+# Slack by corner for the stages that load one corner at a time: each divided clock's latency at
+# FF would otherwise carry the slow delays up to its gate.
+proc report_corner_slack {file corner} {
+  set out [open $file w]
+  puts $out [format "%-6s %-6s %10s %12s %10s" corner check "WNS (ps)" "TNS (ps)" failing]
+  set worst_slack {}
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set worst [get_property [lindex $ends 0] slack]
+    set total 0.0
+    set failing 0
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$slack >= 0} break
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    puts $out [format "%-6s %-6s %10.1f %12.1f %10d" $corner $check $worst $total $failing]
+    dict set worst_slack $check $worst
+  }
+  close $out
+  return $worst_slack
+}

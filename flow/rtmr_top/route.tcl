@@ -1,0 +1,88 @@
+# rtmr_top routing: global route with setup repair at SS, then detailed route, signals on M2 to M7
+
+source $::env(PROJECT_ROOT)/flow/common/platform.tcl
+source $::env(PROJECT_ROOT)/flow/common/reports.tcl
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
+
+# The slow corner alone, as in the tree stage. Hold was repaired at FF after the tree, with a
+# margin for routing, and the routed database is judged at FF by sign-off.
+define_corners slow
+foreach file [concat [liberty_files slow] [macro_liberty_files slow]] { read_liberty -corner slow $file }
+read_db $build_dir/6_cts.odb
+set_dont_use $dont_use_cells
+set_platform_rc
+set ::clock_tree_built 1
+read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+
+# The scan enable stays held low here. Its tree was built at placement and its hold repaired
+# after the tree; timed on clk_core at global route, its 270 um run from the south-west corner
+# to the band read 790 ps short, against the 10 ns that shift mode gives it.
+
+# Global route
+# Over a lane only M7 is open. The global router closes a free top layer between a macro's
+# obstructions and the end of the layer range, which left no vertical capacity over the lanes
+# and 96,788 overflows in five iterations. With M8 in the range at no capacity, M7 stays open
+# there and no signal takes M8. Detailed routing ends at M7.
+set_routing_layers -signal M2-M8 -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack $build_dir/reports/7_global_route_slack.rpt slow
+
+# Repair on global-route parasitics
+# Setup, and hold at SS, which this session reads as sign-off does. Hold at FF was repaired after
+# the tree with a margin for routing.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 8
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+
+set worst_slack [report_corner_slack $build_dir/reports/7_global_route_repaired_slack.rpt slow]
+report_cells $build_dir/reports/7_global_route_cells.rpt
+save_stage 7_1_global_route
+
+# Judgement at global route
+if {[dict get $worst_slack setup] < -10 || [dict get $worst_slack hold] < 0} {
+  utl::error FLW 97 "Timing at global route is not near closure at SS: $worst_slack."
+}
+
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $build_dir/reports/7_route_drc.rpt]} {
+  set drc [open $build_dir/reports/7_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+utl::info FLW 98 "Detailed routing left $markers DRC markers."
+save_stage 7_route
+
+# Timing on extracted parasitics
+# The database is saved ahead of this, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_route.spef
+read_spef -corner slow $build_dir/7_route.spef
+
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack $build_dir/reports/7_route_slack.rpt slow
+report_clock_slack $build_dir/reports/7_route_clocks.rpt
+report_clock_latency -scenes slow -digits 1 >> $build_dir/reports/7_route_clocks.rpt
+report_clock_skew -setup -scenes slow -digits 1 >> $build_dir/reports/7_route_clocks.rpt
+report_cells $build_dir/reports/7_route_cells.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/7_route_electrical.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build_dir/reports/7_route_paths.rpt
+
+check_endpoints
+check_supplies

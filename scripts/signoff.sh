@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Sign-off build: both levels to GDS, the sign-off command on each, and the project's own checks.
+# Each step runs even after another fails, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+passed=0
+failed=0
+failures=""
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 4 "$log_dir/$name.log"
+}
+
+# A check that must fail on its bad input
+expect_failure() {
+  if "$@"; then
+    echo "the check passed a bad input"
+    return 1
+  fi
+  echo "the check failed on the bad input, as it must"
+}
+
+# Layout of both levels
+# The lane is signed off while the top is built on the routed lane's views.
+step lane_layout make lane-final lane-views NUM_CORES="$cores"
+signoff run signoff/rtmr_lane.toml -j 4 > "$log_dir/lane_signoff.log" 2>&1 &
+lane_signoff=$!
+step top_layout make top-final NUM_CORES="$cores" LANE_VIEW_SOURCE=routed
+
+echo "=== lane_signoff: signoff run signoff/rtmr_lane.toml"
+if wait $lane_signoff; then
+  passed=$((passed + 1)); echo "PASS lane_signoff"
+else
+  failed=$((failed + 1)); failures="$failures lane_signoff"; echo "FAIL lane_signoff"
+fi
+tail -n 4 "$log_dir/lane_signoff.log"
+step top_signoff signoff run signoff/rtmr_top.toml -j "$cores"
+
+# Own checks on the final netlists and parasitics
+step flat_timing make flat-timing
+step clock_report make clock-report
+step clock_report_fault make clock-report-bad
+step scan_shift make scan-shift
+step scan_shift_fault make scan-shift-bad
+step slvt_share make check-vt
+step slvt_share_fault expect_failure make check-vt-bad
+step floorplan make check-floorplan FLOORPLAN_STAGE=final
+step bonding scripts/bonding.sh
+step bonding_fault tests/cases/bonding_slow/run.sh
+step fourstate ./scripts/fourstate.sh
+step fourstate_fault ./scripts/fourstate.sh fault
+
+echo
+if [ -n "$failures" ]; then
+  echo "failed:$failures"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
