@@ -104,3 +104,36 @@ The top joins them with M7 straps and carries a mesh on M8 and M9, fed from bump
 on M9 at a 40 um pitch. The 3% static IR limit is shared as 1% inside the lane
 and 2% in the top, because the drops of the two levels add. For IR analysis each
 256x128 SRAM draws 3 mW and each 256x64 draws 2 mW.
+
+Scan
+----
+
+Every flop is an SDFH scan flop, and the chains are stitched by location after
+global placement at each level. A lane has eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``), the top four of its own, so the top's ``scan_in`` and
+``scan_out`` are 36 bits wide and bits 8k to 8k+7 pass through lane k. The
+lane's chains are 727 to 729 flops long. Each clock's flops are taken in strips
+and the chain changes clock only where one clock's flops run out, through a
+DLLx1 lockup latch on the launching clock (two in each lane). SDFH has only an
+inverted output, so a chain inverts once per flop, and its table in
+``reports/scan_chains.tsv`` of each level gives the order, the cells and their
+clocks. No chain ends on a synchronizer's first stage.
+
+Shift mode holds ``scan_mode`` and ``scan_en`` high and clocks every flop from
+``scan_clk`` through the clock mux and the tap gates, at 10 ns. In functional
+mode the chip holds ``scan_en`` and ``scan_in`` low. The scan outputs still
+toggle in functional mode and are timed there with the other clk_core outputs.
+
+Hand-off views
+--------------
+
+``make lane-views`` and ``make top-views`` write each level's views into
+``build/LEVEL/views``: the abstract LEF, a Liberty timing view for the slow,
+typical and fast corners, the netlist, the extracted SPEF and the functional
+SDC. Each timing view is written in an OpenROAD session with its corner alone,
+because with several corners loaded every view got the slow corner's
+clock-to-output, and from the SDC less its ``set_driving_cell``, because
+``write_timing_model`` counts the clock port's driving cell into every arc. The
+top is timed by the routed lane's views. Views rest on one set of extraction
+rules for all corners, and the SRAMs' figures on their typical view, so they
+are estimates where they touch an SRAM.

@@ -13,6 +13,9 @@ rtmr_lane   e35b8a3    placement  +191.6    0                                  4
 rtmr_top    7be8544    placement  +32.1     0                                  3,336 um2   28,058  top-placement.rst
 rtmr_lane   7be8544    placement  +173.0    0                                  4,830 um2   34,298  top-placement.rst, M4 side pins
 rtmr_lane   0ca325c    routed     +140.4    0         +10.5     0         0                35,655  lane-clock-tree-routing.rst
+rtmr_lane   cd091cc    routed     +5.4      0         +4.0      0         0                38,924  lane-scan-routing.rst, chains, old tree
+rtmr_lane   0554a3f    routed     +12.7     0         -0.5      0         0    5,024 um2   35,735  lane-scan-routing.rst, SI margin 8
+rtmr_lane   d14f6ce    routed     +11.8     0         +5.3      0         0    5,096 um2   35,700  lane-scan-routing.rst, signoff-lane.rst
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed

@@ -75,6 +75,12 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Scan
+# Lockup latches between clock trees on the scan chains, added when the chains are stitched
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

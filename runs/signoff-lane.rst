@@ -1,0 +1,73 @@
+Lane sign-off run
+=================
+
+``signoff run signoff/rtmr_lane.toml -j 4 --record`` on the lane of commit
+d14f6ce (chains stitched, balanced trees, SI hold margin 12 ps), both modes,
+SS, TT and FF, took 18 minutes. It ended:
+
+.. code-block:: text
+
+    SIGNOFF FAIL rtmr_lane (not signed off): 22 passed; failed: mutants, rtl, slack,
+    electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The run was made with an empty list of open items, so that every miss shows as a
+failure; the four are now listed in signoff/pending with their figures.
+
+Passed
+------
+
+Placement, grid, routing (0 router violations, no open or short), DRC (the kit's
+deck), LVS (traced from the GDS, since ASAP7 has no LVS deck), equivalence of the
+final netlist to the synthesized one, the bench on the RTL and on both netlists
+(gatesim, 24 runs), coverage, crossings, corners, parasitics, clocks, sdc,
+constrained, exceptions, power and IR.
+
+================================  ==================
+figure                            value
+================================  ==================
+setup slack, func SS              +8.4 ps
+hold slack, func FF               +5.3 ps
+setup slack, shift SS             +4,347 ps
+clock arrival at SS (mean)        147 to 150 ps, all three clocks
+clock skew                        47.7 ps
+clock-pin slew                    30.5 ps
+power (workload, TT)              14.8 mW
+static IR drop                    0.27% (limit 1%)
+utilization                       59.3%
+cells (placed, no fill or taps)   35,502
+================================  ==================
+
+Failed
+------
+
+* ``slack``: shift-mode hold misses by 4.4 ps at FF and 1.9 ps at TT on two
+  endpoints, ``scan_in[0]`` and ``scan_in[1]`` to the first SI of their chains.
+  Functional mode holds the scan inputs low, so the flow's repair never saw
+  these paths.
+* ``electrical``: slew of 443 ps and 425 ps against 320 ps at SS on
+  ``scan_lockup_1/Q`` and the SI pin that it drives. The lockup latch is placed
+  beside its launching flop and drives the chain across a strip boundary.
+* ``mutants``: 23 of 30 caught at the lane level, against 26.
+* ``rtl``: 712 of 5,810 registers' next states differ from the RTL's.
+  Synthesis removed 21 registers of the RTL that hold a constant after reset or
+  equal another register (``event_count_q[5..9]`` bits 0 and 1,
+  ``align_frame_pos[0]``, ``p1_length[3:2]``, ``history[0]``), and the check
+  compares next states from arbitrary register values, where those differ. The
+  final netlist's equivalence to the synthesized one and the gate-level bench
+  both pass. Which of the 608 unmatched registers come from merging was not
+  worked out.
+
+ECO stage
+---------
+
+``flow/rtmr_lane/eco.tcl`` loads the routed database with the shift SDC, locks
+every placed cell, and repairs slew and hold. On a copy of this lane it found
+both slew misses (4 buffers in 2 nets) and three hold endpoints (3 hold buffers),
+14 nets in all, and then stopped in detailed routing:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_dn/u_encode/pipe_data\[63\]$_DFF_P_/SE does not have access point
+
+That pin's net was not touched. The stage is not yet in the build's chain, so
+the lane above and its views are from before it.
