@@ -502,3 +502,18 @@ Known limitations
 * A retrain or mode change that cuts a Gen3 frame after one of its fields was
   rewritten leaves that frame's parity not updated. The far end then sees a
   correctable error in that frame.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ecd4456, the last change to ``rtl/``. The bench,
+the mutant and coverage checks and the bonding round-trip check called for no
+further change, and neither did the lane's layout. From here, an RTL change
+needs a reason from a report, a review finding or a failing test, and each one
+is listed below with that reason and its commit.
+
+The lane's sign-off run found 21 registers that synthesis removes because they
+hold a constant after reset or equal another register (for example bits 0 and 1
+of ``event_count_q[5]`` to ``[9]``), and the RTL comparison then differs on the
+registers that they feed. Taking them out of the RTL would be the first change
+under this rule, with that run as its reason. It has not been made.

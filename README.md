@@ -11,51 +11,67 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top after placement](runs/rtmr_top_place.png)
+![rtmr_lane routed, with its scan chains (commit d14f6ce)](runs/rtmr_lane_final.png)
 
-The design is not signed off. The lane has a clock tree and is routed with no
-DRC marker; the top is placed. The top's clock tree and routing and the full
-`signoff` run have not been done yet.
+The design is not signed off. The lane is routed to GDS with its eight scan
+chains and has had its whole `signoff` run: 22 checks pass and 4 are open. The
+top has its clock tree and hold repair, but its global route had not cleared
+the overflow over lane 3 when this was written, so it has no routed database,
+GDS or sign-off run yet. The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/ has their records.
+Lane figures are from commit d14f6ce and its sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 | bench `test=workload`, FIGURE lines |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight | bench `test=workload` |
-| setup at SS, placed, ideal clocks | met in both modes | lane clk_core +191.6 ps; top clk_core +29.3 ps | runs/lane-placement.rst, runs/top-placement.rst |
-| hold at SS and FF | met | lane routed: +39.7 ps SS, +10.5 ps FF (top not yet) | runs/lane-clock-tree-routing.rst |
-| clk_core insertion delay | at most 595 ps | lane alone, routed: 164 ps latest at SS (top share not built) | runs/lane-clock-tree-routing.rst |
-| clk_half, clk_quarter insertion delay | at most 714 ps | not measured | |
-| skew within a domain | at most 100 ps | not measured | |
-| core to divided skew at crossings | at most 60 ps | lane alone, routed: 26.7 ps against its 40 ps share | runs/lane-clock-tree-routing.rst |
-| bonding round trip | at most 6 clk_core cycles | 3 by construction; no committed check yet | |
-| lane utilization at start | 57% | 56.8% | runs/lane-placement.rst |
+| bonding round trip | at most 6 clk_core cycles | 3 on all four lanes | `scripts/bonding.sh` |
+| setup at SS | met in both modes | lane routed: +8.4 ps func, +4,347 ps shift; top after its tree: +7.8 ps (placement parasitics) | runs/signoff-lane.rst |
+| hold at SS and FF | met in both modes | lane routed: +5.3 ps func FF; shift -4.4 ps FF on 2 SI pins (open); top after hold repair: +6.6 ps FF (placement parasitics) | runs/signoff-lane.rst |
+| clk_core insertion delay | at most 595 ps | lane alone 149 ps mean at SS; top tree aims every sink at 508 ps, latest own sink 538 ps (placement parasitics) | runs/signoff-lane.rst, runs/top-clock-tree.rst |
+| clk_half, clk_quarter insertion delay | at most 714 ps | lane alone 150 and 147 ps mean; top's latest sinks 534 and 530 ps (placement parasitics) | runs/top-clock-tree.rst |
+| skew within a domain | at most 100 ps | lane 47.7 ps; top after its tree 68, 73 and 57 ps over lanes and own sinks (placement parasitics) | runs/top-clock-tree.rst |
+| core to divided skew at crossings | at most 60 ps | lane alone 25 ps against its 40 ps share; flat figure not yet measured | runs/lane-scan-routing.rst |
+| lane utilization at start | 57% | 56.8% (59.3% routed) | runs/lane-placement.rst |
 | top utilization at start | 53% | 47.4% of its free area (see the review table, R6) | runs/top-placement.rst |
 | outline | about 1.3 times as tall as wide | 208.0 x 269.2 um, 1.29 | runs/top-placement.rst |
 | channels | at most 12 um | 4.1, 2.2, 4.0 um | runs/top-placement.rst |
-| SLVT share | at most 25% of cells | lane 0%, top 3.1% after placement | runs/lane-placement.rst |
-| static IR drop | 1% lane, 2% top | not run | |
-| lane size | about 24,000 cells | 34,308 placed, with the least trigger count (2) | runs/lane-placement.rst |
-| top size | about 13,000 cells | 19,148 after synthesis | runs/top-placement.rst |
+| SLVT share | at most 25% of cells | lane 0.04% routed; top 3.6% after its tree | `make check-vt`, reports/6_hold_cells.rpt |
+| static IR drop | 1% lane, 2% top | lane 0.27%; top not run | runs/signoff-lane.rst |
+| lane size | about 24,000 cells | 35,502 placed (no fill or taps), with the least trigger count (2) | runs/signoff-lane.rst |
+| top size | about 13,000 cells | 23,753 after its tree, taps aside | runs/top-clock-tree.rst |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst) and interface (doc/interface.rst), the
-RTL of every unit at full size, the reference model and the self-checking
-testbench, the constraints of both levels and modes, synthesis and the
-project's own floorplan, power grid, scan swap and placement stages of both
-levels, the floorplan check, and the four-state simulation.
+Closed: the specification and interface, the RTL of every unit at full size
+(frozen), the reference model and the self-checking testbench (coverage 99.5%
+of lines and 98.9% of branches at the top, 100% in the lane; top-level mutants
+27 of 30), the constraints of both levels and modes, synthesis, the scan swap
+and stitching, floorplan, power grid, placement, clock tree, routing and final
+stages of the lane with its GDS and hand-off views, the top's clock tree and
+hold repair, the floorplan and scan-chain check, the four-state simulation, the
+scan shift simulation (all eight lane chains pass on the final netlist), the
+bonding round-trip check and the SLVT check.
 
-Open, each with its entry in signoff/pending where `signoff` judges it: the
-mutant check, at 25 of 30 caught against 26 (17 of 20 in control logic against
-14, commit 1ba4307); clock
-tree synthesis, hold repair, routing, GDS and the hand-off views; the full
-`signoff` run at both levels; the per-clock insertion and skew report, flat
-timing, the scan shift simulation, the bonding round-trip check and IR
-analysis; coverage; and RTL freeze.
+Open, each in signoff/pending with its figure where `signoff` judges it:
+
+- lane `slack`: shift-mode hold from scan_in to two SI pins, -4.4 ps at FF;
+- lane `electrical`: slew on one lockup latch's long wire, 443 ps against 320;
+- lane `mutants`: 23 of 30 at the lane level against 26;
+- lane `rtl`: 712 registers compared unequal after synthesis removed 21 RTL
+  registers;
+- the ECO stage that repairs the first two (flow/rtmr_lane/eco.tcl) stops in
+  detailed routing on a pin without access point, and is not in the build's
+  chain yet;
+- the top's global route, which had not cleared the overflow over lane 3, and
+  everything after it: the top's routing, GDS, views and sign-off run, flat
+  timing and the per-clock report (both scripts are written and were run on
+  development data only), the top's scan shift and IR;
+- the gearbox registers at the lane's east end are reached at up to 154 ps,
+  over the plan's 150.
 
 ## Testbench
 
@@ -78,8 +94,12 @@ frame vectors from an independent generator (tests/cases/gen_vectors.py).
 | `test=triggers` | every ordered-set type against each trigger |
 | `test=registers` | address map, responses, strobes, back-to-back accesses |
 
-All twelve pass (`signoff run signoff/rtmr_top.toml --only design,bench`, commit
-ecd4456), in about 10 s of simulation together.
+All twelve pass on the RTL and on both netlists of the lane (the lane's sign-off
+run, commit d14f6ce), in about 14 s of simulation together. `test=lock` also
+replays the specification's search and lock rules on the bits it sent, an AXI
+monitor fails any run in which a ready rises while an accepted beat is
+unanswered, and `test=reset_each` starts register and sideband accesses across
+`rst_half_n` and expects each one answered.
 
 Known weaknesses of the bench, listed here until they are fixed:
 
@@ -93,7 +113,8 @@ Known weaknesses of the bench, listed here until they are fixed:
   dropped against offered, order, fill and timestamps.
 - Training transitions and gaining lock are checked within bounds, not to the
   cycle; losing lock is checked exactly.
-- No run toggles scan_clk; the scan shift simulation is not written yet.
+- No bench run toggles scan_clk; the chains are exercised by the scan shift
+  simulation on the final netlists instead.
 
 ## Building and testing
 
@@ -101,15 +122,32 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at the top and
-`--only lock,design,bench` on the lane, the four-state simulation and its
-fault case, the lane and top flows through placement, `signoff run --early` on
-both placed levels, and the floorplan check with its bad case. The last line
-counts the steps that passed and failed.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at the top and
+`--only lock,design,bench,coverage` on the lane, the four-state simulation and
+its fault case, the lane and top flows through placement (the top on lane views
+estimated from the placed lane), `signoff run --early` on both placed levels,
+the floorplan and scan-chain check with its bad case, and the flow checks with
+their faults. The last line counts the steps that passed and failed.
 
-Other targets: `make lane-place`, `make top-place`, `make lane-early`,
-`make top-early`, `make check-floorplan`, `make picture`. A stage is rebuilt
-when the content of its inputs changes.
+    make signoff
+
+builds both levels to GDS and their hand-off views, runs `signoff run` in full
+on each, and then the project's own checks, each with its bad case where it has
+one. It takes hours and runs outside CI.
+
+| target | what it does |
+|---|---|
+| `make lane-final`, `make top-final` | a level through clock tree, routing and the final stage (fill, database, netlist, GDS) |
+| `make lane-views`, `make top-views` | abstract LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC in build/LEVEL/views |
+| `make flat-timing` | both levels' final netlists and parasitics timed flat, func and shift, SS and FF |
+| `make clock-report`, `make clock-report-bad` | the per-clock insertion and skew report, and its bad case |
+| `make scan-shift`, `make scan-shift-bad` | a shift through every chain of the final netlists, and a cut chain that must fail |
+| `make check-vt`, `make check-vt-bad` | the SLVT share at each level and over the block, and its bad case |
+| `scripts/bonding.sh`, `tests/cases/bonding_slow/run.sh` | the bonding round trip on the RTL, and a slow copy that must fail |
+| `make check-floorplan` | floorplan, utilization and scan-chain targets (FLOORPLAN_STAGE=final for the final databases) |
+| `make picture` | layout pictures of both levels |
+
+A stage is rebuilt when the content of its inputs changes.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Yosys
