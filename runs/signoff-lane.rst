@@ -47,7 +47,13 @@ Failed
 * ``electrical``: slew of 443 ps and 425 ps against 320 ps at SS on
   ``scan_lockup_1/Q`` and the SI pin that it drives. The lockup latch is placed
   beside its launching flop and drives the chain across a strip boundary.
-* ``mutants``: 23 of 30 caught at the lane level, against 26.
+* ``mutants``: 23 of 30 caught at the lane level, against 26. Checks written
+  for the survivors since (every trigger value and mask word read back as 1 and
+  0, three bad headers on all eight directions, FEC frames at the other byte
+  phase, a second trigger round on another grid) catch 28 of 30
+  (``signoff run signoff/rtmr_lane.toml --only bench,mutants``). The two left are
+  a read-data bit that the top never samples while no request is answered, and
+  a packing condition that no Gen2 stream reaches.
 * ``rtl``: 712 of 5,810 registers' next states differ from the RTL's.
   Synthesis removed 21 registers of the RTL that hold a constant after reset or
   equal another register (``event_count_q[5..9]`` bits 0 and 1,

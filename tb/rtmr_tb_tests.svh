@@ -190,7 +190,8 @@
   endtask
 
   task automatic test_fec();
-    watchdog_cycles = 40000;
+    int target [8];
+    watchdog_cycles = 80000;
     bring_up(BOTH_PORTS, 1'b1);
     set_fill(ALL_DIRS, FILL_MIX);
     wait_cycles(200);
@@ -215,6 +216,27 @@
     set_pause(ALL_DIRS, 1'b0);
     wait_cycles(400);
     set_pause(ALL_DIRS, 1'b1);
+    check_fec(4'hF);
+    set_pause(ALL_DIRS, 1'b0);
+
+    // Errored frames again, with every bit of the frames' byte phase against the slices inverted
+    for (int d = 0; d < 8; d++)
+      target[d] = grid_phase(d) ^ 7;
+    move_grid(target);
+    train(BOTH_PORTS, 1'b1, 1'b1);
+    set_fill(ALL_DIRS, FILL_MIX);
+    wait_cycles(200);
+    set_pause(ALL_DIRS, 1'b1);
+    clear_counters(4'hF);
+    set_pause(ALL_DIRS, 1'b0);
+    for (int d = 0; d < 8; d++)
+      push_errored_frames(d);
+    wait_sent(ALL_DIRS);
+    wait_cycles(200);
+    set_pause(ALL_DIRS, 1'b1);
+    for (int d = 0; d < 8; d++)
+      if (streams[d].fec_errors != 7)
+        fail($sformatf("%s: the model made %0d errored frames on the moved grid, want 7", direction_name(d), streams[d].fec_errors));
     check_fec(4'hF);
     set_pause(ALL_DIRS, 1'b0);
 
@@ -1007,16 +1029,19 @@
     // Three invalid headers in a row keep the lock, twice
     write_ctrl(0, 32'h6);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_0F00);
-    for (int i = 0; i < 7; i++) begin
-      s = make_symbol(SYM_DATA, streams[0].random128());
-      if (i != 3)
-        s.header_error = i % 2 ? 2'b10 : 2'b01;
-      streams[0].push(s);
-    end
+    for (int d = 0; d < 8; d++)
+      for (int i = 0; i < 7; i++) begin
+        s = make_symbol(SYM_DATA, streams[d].random128());
+        if (i != 3)
+          s.header_error = i % 2 ? 2'b10 : 2'b01;
+        streams[d].push(s);
+      end
     streams[0].push_os(streams[0].training_os(TYPE_BYTE_TS2, 4'd5, 1'b1, 1'b0));
-    wait_sent(8'h01);
-    read_expect(addr_lane(0, LANE_EVENTS), 0, "lane 0 EVENTS after three invalid headers");
-    read_expect(addr_lane(0, LANE_STATUS), 32'h18, "lane 0 STATUS after three invalid headers", 32'h18);
+    wait_sent(ALL_DIRS);
+    for (int k = 0; k < 4; k++) begin
+      read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after three invalid headers", k));
+      read_expect(addr_lane(k, LANE_STATUS), 32'h18, $sformatf("lane %0d STATUS after three invalid headers", k), 32'h18);
+    end
     if (irq)
       fail("irq high without a lock loss");
 
@@ -1787,6 +1812,34 @@
              reads ? "reads" : "writes", span + 2, answers[0][1], answers[0][0], answers[1][1], answers[1][0]);
   endtask
 
+  // A word pattern taken from the address, so that a write landing on the wrong word shows
+  function automatic logic [31:0] register_pattern(logic [15:0] addr, bit inverted);
+    return (32'(addr) * 32'h9E37_79B1) ^ {32{inverted}};
+  endfunction
+
+  // Every value and mask word of every trigger, written in full and read back, then again inverted,
+  // so each stored bit is read as 1 and as 0
+  task automatic check_trigger_registers();
+    for (int inverted = 0; inverted < 2; inverted++) begin
+      for (int k = 0; k < 4; k++)
+        for (int direction = 0; direction < 2; direction++)
+          for (int t = 0; t < TRIGGERS; t++)
+            for (int i = 0; i < 4; i++) begin
+              reg_write(addr_trig_value(k, direction, t, i), register_pattern(addr_trig_value(k, direction, t, i), inverted[0]));
+              reg_write(addr_trig_mask(k, direction, t, i), register_pattern(addr_trig_mask(k, direction, t, i), inverted[0]));
+            end
+      for (int k = 0; k < 4; k++)
+        for (int direction = 0; direction < 2; direction++)
+          for (int t = 0; t < TRIGGERS; t++)
+            for (int i = 0; i < 4; i++) begin
+              read_expect(addr_trig_value(k, direction, t, i), register_pattern(addr_trig_value(k, direction, t, i), inverted[0]),
+                          $sformatf("lane %0d TRIG_VALUE %0d %0d word %0d", k, direction, t, i));
+              read_expect(addr_trig_mask(k, direction, t, i), register_pattern(addr_trig_mask(k, direction, t, i), inverted[0]),
+                          $sformatf("lane %0d TRIG_MASK %0d %0d word %0d", k, direction, t, i));
+            end
+    end
+  endtask
+
   // Address map, responses, strobes and register behaviour
   task automatic test_registers();
     logic [31:0] data;
@@ -1927,6 +1980,7 @@
         read_expect(addr_trig_mask(3, direction, t, (t + 1) % 4), 32'h0100_0000 * (t + 1) + direction, "TRIG_MASK");
         read_expect(addr_trig_ctrl(3, direction, t), 32'h1, "TRIG_CTRL");
       end
+    check_trigger_registers();
 
     // Timestamp: the low read holds the high half
     read_timestamp(first);
@@ -2117,43 +2171,96 @@
     set_pause(ALL_DIRS, 1'b0);
   endtask
 
+  // Where direction d's blocks or frames start in the slices. Every Gen2 block is 66 bits, so only
+  // the parity of the start stays fixed, and Gen3 frame starts alternate between two offsets 16 apart.
+  function automatic int grid_phase(int d);
+    return int'(streams[d].built_bits % (streams[d].gen3 ? 64'd16 : 64'd2));
+  endfunction
+
+  // One slip in every direction, random (target -1) or to a chosen grid phase, then lock again
+  task automatic realign(int target [8], int settle);
+    symbol_t slip;
+    int period;
+    set_fill(ALL_DIRS, streams[0].gen3 ? FILL_QUIET : FILL_DATA);
+    wait_sent(ALL_DIRS);
+    // Until the old grid is given up, the lane may take random bits for ordered sets and rewrite
+    // them, so data is not compared from the slip until the lane has locked again
+    for (int d = 0; d < 8; d++) begin
+      slip = make_symbol(SYM_SLIP, '0);
+      if (target[d] < 0) begin
+        slip.slip_bits = 1 + bench_below(127);
+      end else begin
+        period = streams[d].gen3 ? 16 : 2;
+        slip.slip_bits = 33 + (((target[d] - grid_phase(d) - 33) % period) + period) % period;
+      end
+      streams[d].push(slip);
+      streams[d].blind = 1'b1;
+    end
+    wait_sent(ALL_DIRS);
+    wait_cycles(settle);
+    acquire(BOTH_PORTS);
+    for (int d = 0; d < 8; d++) begin
+      streams[d].blind = 1'b0;
+      if (target[d] >= 0 && grid_phase(d) != target[d])
+        fail($sformatf("%s: grid phase %0d after the slip, want %0d", direction_name(d), grid_phase(d), target[d]));
+    end
+  endtask
+
   // Grid slips that make every direction lose lock and search again, so that each aligner locks
   // from many starting offsets within a slice
   task automatic realign_rounds(int rounds);
-    symbol_t slip;
+    int target [8];
+    for (int d = 0; d < 8; d++)
+      target[d] = -1;
     for (int round = 0; round < rounds; round++) begin
-      set_fill(ALL_DIRS, streams[0].gen3 ? FILL_QUIET : FILL_DATA);
-      wait_sent(ALL_DIRS);
-      // Until the old grid is given up, the lane may take random bits for ordered sets and rewrite
-      // them, so data is not compared from the slip until the lane has locked again
-      for (int d = 0; d < 8; d++) begin
-        slip = make_symbol(SYM_SLIP, '0);
-        slip.slip_bits = 1 + bench_below(127);
-        streams[d].push(slip);
-        streams[d].blind = 1'b1;
-      end
-      wait_sent(ALL_DIRS);
-      wait_cycles(streams[0].gen3 ? 300 : 100);
-      acquire(BOTH_PORTS);
-      for (int d = 0; d < 8; d++)
-        streams[d].blind = 1'b0;
+      realign(target, streams[0].gen3 ? 300 : 100);
       note($sformatf("realigned, round %0d", round));
     end
     for (int k = 0; k < 4; k++)
       reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
   endtask
 
+  // A chosen grid phase in every direction. Gen2 data blocks give a valid header at the old
+  // position half the time, so we wait long enough for four invalid ones in a row.
+  task automatic move_grid(int target [8]);
+    realign(target, streams[0].gen3 ? 300 : 500);
+    for (int k = 0; k < 4; k++)
+      reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
+  endtask
+
+  // Each format gets two rounds on two grids, and the second round's masks compare the bits that
+  // the first one ignored
   task automatic test_triggers();
-    watchdog_cycles = 60000;
+    int target [8];
+    watchdog_cycles = 120000;
     bring_up(BOTH_PORTS, 1'b0);
     set_fill(ALL_DIRS, FILL_DATA);
     wait_sent(ALL_DIRS);
+    for (int d = 0; d < 8; d++)
+      target[d] = grid_phase(d) ^ 1;
     trigger_round(1'b0);
     realign_rounds(4);
+
+    // Gen2 headers on the other parity of slice bits
+    move_grid(target);
     train(BOTH_PORTS, 1'b0, 1'b1);
-    bring_up(BOTH_PORTS, 1'b1);
     set_fill(ALL_DIRS, FILL_DATA);
     wait_sent(ALL_DIRS);
     trigger_round(1'b1);
+
+    bring_up(BOTH_PORTS, 1'b1);
+    set_fill(ALL_DIRS, FILL_DATA);
+    wait_sent(ALL_DIRS);
+    trigger_round(1'b0);
     realign_rounds(6);
+
+    // Gen3 frames at phase 1 start the ordered sets of every second frame at slice bit 1, so the
+    // last bit of each 32-bit content word falls alone on bit 0 of the next slice
+    for (int d = 0; d < 8; d++)
+      target[d] = 1;
+    move_grid(target);
+    train(BOTH_PORTS, 1'b1, 1'b1);
+    set_fill(ALL_DIRS, FILL_DATA);
+    wait_sent(ALL_DIRS);
+    trigger_round(1'b1);
   endtask

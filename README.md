@@ -49,7 +49,8 @@ Lane figures are from commit d14f6ce and its sign-off run.
 Closed: the specification and interface, the RTL of every unit at full size
 (frozen), the reference model and the self-checking testbench (coverage 99.5%
 of lines and 98.9% of branches at the top, 100% in the lane; top-level mutants
-27 of 30), the constraints of both levels and modes, synthesis, the scan swap
+27 of 30, lane-level mutants 28 of 30 after tests written for the lane's
+survivors), the constraints of both levels and modes, synthesis, the scan swap
 and stitching, floorplan, power grid, placement, clock tree, routing and final
 stages of the lane with its GDS and hand-off views, the top's clock tree and
 hold repair, the floorplan and scan-chain check, the four-state simulation, the
@@ -60,7 +61,6 @@ Open, each in signoff/pending with its figure where `signoff` judges it:
 
 - lane `slack`: shift-mode hold from scan_in to two SI pins, -4.4 ps at FF;
 - lane `electrical`: slew on one lockup latch's long wire, 443 ps against 320;
-- lane `mutants`: 23 of 30 at the lane level against 26;
 - lane `rtl`: 712 registers compared unequal after synthesis removed 21 RTL
   registers;
 - the ECO stage that repairs the first two (flow/rtmr_lane/eco.tcl) stops in
