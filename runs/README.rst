@@ -21,6 +21,13 @@ rtmr_lane   d14f6ce    routed     +11.8     0         +5.3      0         0    5
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed
 databases of the last two rows, made by ``make picture``.
 
+``.ci/run`` from a fresh clone of commit 413dcf1, with an empty HOME and
+``NUM_CORES=4``, ended ``ci: 11 passed, 0 failed`` in 54 minutes. The floorplan
+step alone took 33 of them, because ``make check-floorplan`` took the top's lane
+views from the routed lane and so routed it; CI now sets LANE_VIEW_SOURCE=placed
+for every step, and without that step the run took 21 minutes. The mutant and
+coverage step took 12 minutes.
+
 ``make ci`` from a fresh clone of commit 1ba4307, with an empty HOME, took 21
 minutes at six threads and ended ``ci: 11 passed, 0 failed``. The mutant step
 reads SIGNOFF PARTIAL with the mutant check open (25 of 30 caught, listed in

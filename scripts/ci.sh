@@ -4,6 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-6}
+
+# CI stops at placement, so the top takes lane views estimated from the placed lane in every step.
+export LANE_VIEW_SOURCE=placed
 passed=0
 failed=0
 failures=""
@@ -42,7 +45,7 @@ step fourstate_fault ./scripts/fourstate.sh fault
 
 # Lane flow through placement, then the top through placement on the lane's views
 step lane_place make lane-place NUM_CORES="$cores"
-step top_place make top-place NUM_CORES="$cores" LANE_VIEW_SOURCE=placed
+step top_place make top-place NUM_CORES="$cores"
 
 # Constraints and taps before routing
 step lane_early signoff_step signoff/rtmr_lane.toml --early build/rtmr_lane/5_place.odb --out build/ci/early_lane
