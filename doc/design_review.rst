@@ -65,8 +65,10 @@ Plan review
      - One clk_core trunk to three taps, each with a clk_half gate, a clk_quarter
        gate and a matched always-enabled clk_core gate. The lane's SDC reserves
        the top's 20 ps share as uncertainty between the clocks.
-     - gates at the taps in the RTL and floorplan, the lane SDC; the per-clock
-       skew report comes with the clock tree
+     - gates at the taps in the RTL and floorplan, the lane SDC; the lane's
+       own crossing figure (25 ps against its 40 ps share, runs/lane-scan-routing.rst);
+       the per-clock report (``make clock-report``) on the flat routed design,
+       not yet run because the top is not routed
    * - R6
      - The upright 84 um SRAMs fix a full-width north band, so the top cannot
        start at 53% in a 1.3 outline.
@@ -102,7 +104,9 @@ Plan review
      - moderate
      - The shift SDC creates divide-by-1 generated clocks of scan_clk on the
        gate outputs.
-     - the shift SDC at both levels; sign-off shift-mode hold
+     - the shift SDC at both levels; sign-off shift-mode hold, run on the lane
+       (two scan-input paths miss by up to 4.4 ps, listed as open) and not yet on
+       the top
    * - R10
      - The plan counted eight lane clock pin groups where there are four.
      - minor

@@ -96,6 +96,13 @@ part is the tap-to-pin nets and the lane's own trees. The lane's SDC reserves
 the top's 20 ps as uncertainty between the clocks, because the lane's own run
 sees its clock pins as ideal.
 
+As built, the band's clk_half tree lags its gate by about 244 ps, far more than
+a lane's 132 ps behind its pins, so the trunk does not give the three taps one
+arrival. Every sink of the top is padded instead to one arrival, 508 ps at SS,
+with a lane's registers counted as its pin arrival plus the insertion in its
+timing view, and the ch01 and ch23 taps arrive earlier than the band's. These
+figures rest on placement parasitics, since the top is not routed yet.
+
 Power grid
 ----------
 

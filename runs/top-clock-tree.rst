@@ -78,8 +78,23 @@ pins face ch23, so its buses cross it too.
     M5              424167         53641           12.65%             0 /  1 / 684
     M7              705381        123026           17.44%             0 /  1 / 675
 
-With 0.25 on M2 to M6 and 0.1 on M7 the router had not cleared it after 68
-extra iterations (40 minutes); a copy with 0.15 and 0.05 had not after 43. The
-lanes' capture pins stand in the east half of their inner edge; spreading the
-buses over the whole edge, or fewer M7 straps over lane 3, would give the
-router room. Neither was tried.
+Three settings were run to the router's limit of 100 extra iterations: the
+first by ``make top-route`` at eight threads, the other two as copies of the
+stage at four threads, the second from the same database after hold repair and
+the third from its own power grid onwards.
+
+=====================================  =====================  ==========
+setting                                overflow left          time
+=====================================  =====================  ==========
+0.25 on M2 to M6, 0.1 on M7            230 (M3 150, M5 75)    53 min
+0.15 on M2 to M6, 0.05 on M7           7                      44 min
+the same, M7 straps at 21.6 um pitch   7                      43 min
+=====================================  =====================  ==========
+
+The routing stage now uses 0.15 and 0.05; the straps stay at 10.8 um, since
+halving them gained nothing. The seven left are single gcells: one capture bus
+net in the 2 um east margin beside lane 1 (capacity 0) and a few in the
+channels and over lane 3. Detailed routing was not started, because the stage
+waits for no overflow. The lanes' capture pins stand in the east half of their
+inner edge, and spreading them over the whole edge would give the router room
+over lane 3; that changes the lane's pins and was not tried.

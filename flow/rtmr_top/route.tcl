@@ -24,12 +24,12 @@ read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 # obstructions and the end of the layer range, which left no vertical capacity over the lanes
 # and 96,788 overflows in five iterations. With M8 in the range at no capacity, M7 stays open
 # there and no signal takes M8. Detailed routing ends at M7.
-# Every net between the lanes' inner edges and the band crosses lanes on M7 alone, so M7 keeps
-# more of its tracks than the layers below: at 0.25 on every layer the router needed 30 to over
-# 40 extra iterations to clear the overflow.
+# Every net between the lanes' inner edges and the band crosses lanes on M7 alone, and all four
+# lanes' buses cross lane 3. With 0.25 on M2 to M6 and 0.1 on M7, 230 overflows were left after
+# 100 extra iterations; with 0.15 and 0.05, seven.
 set_routing_layers -signal M2-M8 -clock $clock_layers
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.1
+set_global_routing_layer_adjustment M2-M6 0.15
+set_global_routing_layer_adjustment M7 0.05
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing

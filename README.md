@@ -14,10 +14,13 @@ buffers on six SRAMs, and four sideband engines.
 ![rtmr_lane routed, with its scan chains (commit d14f6ce)](runs/rtmr_lane_final.png)
 
 The design is not signed off. The lane is routed to GDS with its eight scan
-chains and has had its whole `signoff` run: 22 checks pass and 4 are open. The
-top has its clock tree and hold repair, but its global route had not cleared
-the overflow over lane 3 when this was written, so it has no routed database,
-GDS or sign-off run yet. The RTL is frozen (doc/plan.rst, RTL freeze).
+chains and has had its whole `signoff` run: 22 checks pass and 4 failed, of
+which the lane-level mutant check has since been met by new tests and 3 are
+open (runs/signoff-lane.rst). The top has its clock tree and hold repair, but
+its global route still leaves 7 overflows after 100 iterations, so it has no
+routed database, GDS or sign-off run yet (runs/top-clock-tree.rst). The RTL is
+frozen (doc/plan.rst, RTL freeze). Figures below come from commit d14f6ce for
+the lane and the top's tree, and from 966f6d3 for CI.
 
 ## Targets and results
 
@@ -66,10 +69,12 @@ Open, each in signoff/pending with its figure where `signoff` judges it:
 - the ECO stage that repairs the first two (flow/rtmr_lane/eco.tcl) stops in
   detailed routing on a pin without access point, and is not in the build's
   chain yet;
-- the top's global route, which had not cleared the overflow over lane 3, and
-  everything after it: the top's routing, GDS, views and sign-off run, flat
-  timing and the per-clock report (both scripts are written and were run on
-  development data only), the top's scan shift and IR;
+- the top's global route, which leaves 7 overflows (single gcells in the east
+  margin beside lane 1, the channels and over lane 3), and everything after
+  it: the top's detailed routing, GDS, views and sign-off run, flat timing and
+  the per-clock report (both scripts are written and were run on development
+  data only), the top's scan shift and IR, and a run of `make signoff` from a
+  clean checkout, which has not been made;
 - the gearbox registers at the lane's east end are reached at up to 154 ps,
   over the plan's 150.
 
