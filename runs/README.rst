@@ -18,7 +18,7 @@ rtmr_lane   0554a3f    routed     +12.7     0         -0.5      0         0    5
 rtmr_lane   d14f6ce    routed     +11.8     0         +5.3      0         0    5,096 um2   35,700  lane-scan-routing.rst, signoff-lane.rst
 rtmr_top    d14f6ce    tree, FF   +7.8      0         +6.6                     3,637 um2   30,695  top-clock-tree.rst, placement parasitics
 rtmr_top    413dcf1    global     -         -         -         230                                top-clock-tree.rst, stopped at 100 iterations
-rtmr_top    413dcf1    global     -         -         -         7                                  top-clock-tree.rst, adjustments 0.15 and 0.05
+rtmr_top    74ffd26    global     -         -         -         7                                  top-clock-tree.rst, adjustments 0.15 and 0.05
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed
