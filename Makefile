@@ -28,9 +28,10 @@ define digest
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Own stages: flow/LEVEL/STAGE.tcl, run in the level's build folder
-COMMON_TCL := $(wildcard flow/common/*.tcl)
-stage_inputs = flow/$(1)/$(2).tcl $(wildcard flow/$(1)/plan.tcl) $(COMMON_TCL)
+# Own stages: flow/LEVEL/STAGE.tcl, run in the level's build folder. A stage's inputs are its
+# script, the level's plan and the shared scripts that it sources.
+common_sources = $(sort $(shell grep -o 'flow/common/[a-z_]*\.tcl' flow/$(1)/$(2).tcl))
+stage_inputs = flow/$(1)/$(2).tcl $(wildcard flow/$(1)/plan.tcl) $(call common_sources,$(1),$(2))
 define run_stage
 @mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
 cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
@@ -116,6 +117,20 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/route.digest
 lane-cts: $(LANE)/6_cts.odb
 lane-route: $(LANE)/7_route.odb
 
+# Lane ECO on the routed database: shift-mode hold and slew, which the functional flow doesn't
+# see, repaired with the old cells locked.
+$(LANE)/eco.digest: $(LANE)/7_route.odb FORCE
+	$(call digest,$< $(LANE)/7_route.spef $(call stage_inputs,rtmr_lane,eco) constraints/rtmr_lane.shift.sdc)
+
+$(LANE)/8_eco.odb: $(LANE)/eco.digest
+	$(call run_stage,rtmr_lane,eco)
+
+$(LANE)/final.digest: $(LANE)/8_eco.odb FORCE
+	$(call digest,$< $(call stage_inputs,rtmr_lane,final))
+
+.PHONY: lane-eco
+lane-eco: $(LANE)/8_eco.odb
+
 # Final stage: fill, database, netlist, DEF and GDS. The top's GDS takes each lane copy from
 # the lane's GDS.
 $(BUILD)/%/final.digest: $(BUILD)/%/7_route.odb FORCE
@@ -128,15 +143,19 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.v &: $(BUILD)/%/final
 VIEW_CORNERS := slow typical fast
 view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
+# The routed stage whose parasitics the views carry
+ROUTED_rtmr_lane := 8_eco
+ROUTED_rtmr_top := 7_route
+
 $(BUILD)/%/views.digest: $(BUILD)/%/final.gds FORCE
-	$(call digest,$(BUILD)/$*/final.odb $(BUILD)/$*/7_route.spef flow/common/views.tcl \
+	$(call digest,$(BUILD)/$*/final.odb $(BUILD)/$*/$(ROUTED_$*).spef flow/common/views.tcl \
 	  $(wildcard flow/$*/plan.tcl) flow/common/platform.tcl constraints/$*.func.sdc)
 
 define run_views
 @mkdir -p $(BUILD_DIR)/$(1)/logs
 for corner in $(VIEW_CORNERS); do \
   cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
-    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/views_$$corner.log \
+    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/views_$$corner.log \
     $(CURDIR)/flow/common/views.tcl > logs/views_$$corner.out || exit 1; \
 done
 endef

@@ -12,17 +12,17 @@ Floorplan
 .. code-block:: text
 
     north edge: axi_*, irq, clk_phase_north, sbtx, sbrx
-   +------------------------------------------------------------+  y = 269
+   +------------------------------------------------------------+  y = 273.5
    | north band, 86 um: 4 x 256x128 (pairs facing), 2 x 256x64  |
    | stacked, AXI slave, register file, sideband engines,       |
    | history buffers, timestamp and the band's clock tap        |
-   +------------------------------------------------------------+  y = 183
+   +------------------------------------------------------------+  y = 187.4
    | u_lane3 (MX), inner edge down                              |
-   +---- ch23, 4 um: u_bond1, tap23 gates ----------------------+
+   +---- ch23, 6 um: u_bond1, tap23 gates ----------------------+
    | u_lane2 (R0), inner edge up                                |
    +---- ch12, 2 um: repeaters and clock buffers ---------------+
    | u_lane1 (MX), inner edge down                              |
-   +---- ch01, 4 um: u_bond0, tap01 gates ----------------------+
+   +---- ch01, 6 um: u_bond0, tap01 gates ----------------------+
    | u_lane0 (R0), inner edge up                                |
    +------------------------------------------------------------+  y = 2
     south strip: clk_core at the southwest corner, clkgen, resets, scan
@@ -51,10 +51,10 @@ lane core at 57%                       4,878 / 0.57                             
 lane width                             die about 1.3 times as tall as wide             204.0 um
 lane height                            8,558 / 204 um, rounded to 156 rows of 0.27     42.66 um
 north band                             84 um SRAM plus 1 um halo each side             86.1 um
-die height                             2 + 4 x 42.66 + 4 + 2 + 4 + 86.1 (margins)      269.2 um
+die height                             2 + 4 x 42.66 + 6 + 2 + 6 + 86.1, whole rows    273.5 um
 die width                              204 um lane plus 2 um margin each side          208.0 um
-aspect ratio                           269.2 / 208.0                                   1.29
-top free area                          56,000 - 4 x 8,703                              21,000 um2
+aspect ratio                           273.5 / 208.0                                   1.31
+top free area                          56,900 - 4 x 8,703                              22,000 um2
 top cells and SRAMs at floorplan       3,000 + 4 x 1,404 + 2 x 702                     about 10,000 um2
 top utilization over its free area     measured by the floorplan check                 47.4%
 =====================================  =============================================  ==========

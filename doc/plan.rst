@@ -482,10 +482,12 @@ and sends it, and clears ``SB_TX_LEN`` when the last stop bit has gone.
 Floorplan and budgets
 ---------------------
 
-The die is 208 x 269 um, 1.29 times as tall as wide. The north band holds the six SRAMs and the top's
+The die is 208 x 273.5 um, 1.31 times as tall as wide. The north band holds the six SRAMs and the top's
 logic. The four lanes span the width below it, separated by the channels ch01
-(4 um, port 0 coordinator and clock tap), ch12 (2 um, repeaters and clock
-buffers) and ch23 (4 um, port 1 coordinator and clock tap). The south strip
+(6 um, port 0 coordinator and clock tap), ch12 (2 um, repeaters and clock
+buffers) and ch23 (6 um, port 1 coordinator and clock tap). The channels were
+4 um at first; 6 um gives global routing of the top no overflow, where 4 um
+left seven. The south strip
 holds clk_core's pin, the clock generator, the reset registers and scan. The
 derivation of these sizes and the clock and IR budgets are given in the
 floorplan section of the integration notes.

@@ -3,7 +3,7 @@
 #
 #   scripts/flat_timing.sh [--lane DIR] [--top DIR] [--out DIR] [--dev]
 #
-# DIR is a sign-off output folder, holding layout/final.v and parasitics/CORNER.spef. --dev times
+# DIR is a sign-off output folder, holding layout/final.v and parasitics/SS.spef and FF.spef. --dev times
 # the routed lane in build/lane-cts under the placed top, with no top parasitics.
 set -u -o pipefail
 
@@ -40,9 +40,14 @@ parse_inputs() {
   fi
   lane_netlist=$lane_dir/layout/final.v
   top_netlist=$top_dir/layout/final.v
-  for corner in slow fast; do
-    eval lane_spef_$corner=$lane_dir/parasitics/$corner.spef
-    eval top_spef_$corner=$top_dir/parasitics/$corner.spef
+  # Sign-off names its extractions by corner: SS for slow, FF for fast.
+  lane_spef_slow=$lane_dir/parasitics/SS.spef
+  lane_spef_fast=$lane_dir/parasitics/FF.spef
+  top_spef_slow=$top_dir/parasitics/SS.spef
+  top_spef_fast=$top_dir/parasitics/FF.spef
+  local file
+  for file in "$lane_netlist" "$top_netlist" "$lane_spef_slow" "$lane_spef_fast" "$top_spef_slow" "$top_spef_fast"; do
+    [ -s "$file" ] || { echo "FAIL: missing input $file" >&2; exit 1; }
   done
 }
 

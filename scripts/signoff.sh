@@ -39,18 +39,18 @@ expect_failure() {
 # Layout of both levels
 # The lane is signed off while the top is built on the routed lane's views.
 step lane_layout make lane-final lane-views NUM_CORES="$cores"
-signoff run signoff/rtmr_lane.toml -j 4 > "$log_dir/lane_signoff.log" 2>&1 &
+signoff run signoff/rtmr_lane.toml -j 4 --record > "$log_dir/lane_signoff.log" 2>&1 &
 lane_signoff=$!
-step top_layout make top-final NUM_CORES="$cores" LANE_VIEW_SOURCE=routed
+step top_layout make top-final top-views NUM_CORES="$cores" LANE_VIEW_SOURCE=routed
 
-echo "=== lane_signoff: signoff run signoff/rtmr_lane.toml"
+echo "=== lane_signoff: signoff run signoff/rtmr_lane.toml -j 4 --record"
 if wait $lane_signoff; then
   passed=$((passed + 1)); echo "PASS lane_signoff"
 else
   failed=$((failed + 1)); failures="$failures lane_signoff"; echo "FAIL lane_signoff"
 fi
 tail -n 4 "$log_dir/lane_signoff.log"
-step top_signoff signoff run signoff/rtmr_top.toml -j "$cores"
+step top_signoff signoff run signoff/rtmr_top.toml -j "$cores" --record
 
 # Own checks on the final netlists and parasitics
 step flat_timing make flat-timing

@@ -79,7 +79,7 @@ output_ns = [0.0, 2.0]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"
+reason = "DLL lockup latches (DLLx1, or DLLx2 where repair sized one up for its wire) where a scan chain passes from one clock tree to another, open while the launching clock is low"
 
 [[inserted]]
 hold = { scan_en = 0 }

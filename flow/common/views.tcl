@@ -28,7 +28,9 @@ close $filtered
 set ::clock_tree_built 1
 read_sdc $views/$level.views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/7_route.spef
+# Parasitics of the routed stage that the final database was filled from (ROUTED_STAGE)
+set routed_spef $build_dir/$::env(ROUTED_STAGE).spef
+read_spef $routed_spef
 
 # Timing view
 # Port budgets in the SDC count from the registers' mean arrival, but the model carries no source
@@ -46,6 +48,6 @@ if {$corner eq "slow"} {
   }
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   file copy -force $build_dir/final.v $views/$level.v
-  file copy -force $build_dir/7_route.spef $views/$level.spef
+  file copy -force $routed_spef $views/$level.spef
   file copy -force $::env(PROJECT_ROOT)/constraints/$level.func.sdc $views/$level.sdc
 }

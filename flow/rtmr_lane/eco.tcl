@@ -20,36 +20,55 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.shift.sdc
 
-# Repair, with every cell that was there locked in place
+# Repair. Afterwards every cell that was there unchanged is locked in place, and the new and
+# resized cells are legalized with a site of padding each side, so that none abuts a neighbour's
+# pins. With every old cell locked before repair and no padding, the router stopped with DRT-1231
+# on the SE pin of a scan flop whose net was not touched.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getMaster]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
 repair_design -slew_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 4
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -instances [lmap inst $changed { get_cells [$inst getName] }] -left 1 -right 1
 detailed_placement
+check_placement -verbose
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+foreach inst $changed {
+  set box [$inst getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  utl::info FLW 88 [format "ECO cell %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+}
 
-# Nets whose pins changed lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
+# Every signal net loses its wires and keeps its guide, and detailed routing starts again.
+# Rerouting only the touched nets and their neighbours' stopped twice with DRT-1231 on an untouched
+# scan flop's SE pin: the router computes access points only for the pins of nets without wires,
+# and then rips up and reroutes other nets next to its violations. After that stop, routing again
+# in the same session froze the first attempt's 509 violations, so the stage makes one attempt.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::info FLW 86 "The ECO changed [dict size $touched] nets."
+utl::info FLW 86 "The ECO changed [llength $changed] cells; all $cleared routed signal nets lose their wires."
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_eco_congestion.rpt
 global_connect
 detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -verbose 1

@@ -1,10 +1,10 @@
-# rtmr_lane final: fill, database, netlist, DEF and GDS
+# rtmr_lane final: fill, database, netlist, DEF and GDS, from the database after the ECO
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 source $::env(PROJECT_ROOT)/flow/common/final.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 write_final
 
 lassign [platform_cell_views] lefs gds_files

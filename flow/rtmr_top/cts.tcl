@@ -418,7 +418,10 @@ read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
 
-# Setup repair
+# Slew and setup repair
+# Without slew repair here, 127 SE pins of the band's scan_en branches and a few long chain hops
+# broke the 320 ps slew limit after the tree, and 500 after routing.
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
 
 # Legalisation

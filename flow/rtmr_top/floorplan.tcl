@@ -40,7 +40,11 @@ set sram_height [um [$history_master getHeight]]
 
 set south [whole_rows $edge_margin]
 dict for {name height} $channel_height { set channel($name) [whole_rows $height] }
-set band [whole_rows [expr {$sram_height + 2 * $sram_halo}]]
+set stack_height [expr {$stack_gap * ([llength [by_master fakeram_256x64]] - 1)}]
+foreach inst [by_master fakeram_256x64] {
+  set stack_height [expr {$stack_height + [um [[$inst getMaster] getHeight]]}]
+}
+set band [whole_rows [expr {max($sram_height, $stack_height) + 2 * $sram_halo}]]
 
 # Outline
 set die_width [expr {round(($lane_width + 2 * $edge_margin) / $site_width) * $site_width}]
@@ -65,7 +69,7 @@ set stack_x [expr {$die_width / 2 - $sram_width / 2}]
 set stack_y $sram_y
 foreach inst [by_master fakeram_256x64] {
   place_macro -macro_name [$inst getName] -location [list $stack_x $stack_y] -orientation $buffer_orientation
-  set stack_y [expr {$stack_y + [um [[$inst getMaster] getHeight]]}]
+  set stack_y [expr {$stack_y + [um [[$inst getMaster] getHeight]] + $stack_gap}]
 }
 
 # Rows

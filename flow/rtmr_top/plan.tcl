@@ -31,7 +31,9 @@ proc read_macro_libs {corners} {
 # The lanes span the die between edge margins that hold the top's port buffers. Channel and band
 # heights are rounded up to whole rows.
 set edge_margin 2.0
-set channel_height {ch01 4.0 ch12 2.0 ch23 4.0}
+# ch01 and ch23 carry the east-west wiring of the buses between both facing lanes and the band: at
+# 4 um global routing kept 7 overflows in ch23 and beside lane 1, and at 6 um none.
+set channel_height {ch01 6.0 ch12 2.0 ch23 6.0}
 set lane_orientation {u_lane0 R0 u_lane1 MX u_lane2 R0 u_lane3 MX}
 
 # North band
@@ -40,6 +42,9 @@ set lane_orientation {u_lane0 R0 u_lane1 MX u_lane2 R0 u_lane3 MX}
 # stacked at the middle with their pins to the west.
 set sram_halo 1.0
 set pair_gap 20.0
+# The sideband SRAMs stand 1 um apart: abutting, the router left an M4 spacing marker between the
+# upper one's lowest west-edge pin and the lower one's obstruction.
+set stack_gap 1.0
 set history_orientation {MY R0 MY R0}
 set buffer_orientation R0
 

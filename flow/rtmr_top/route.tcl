@@ -25,11 +25,13 @@ read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 # and 96,788 overflows in five iterations. With M8 in the range at no capacity, M7 stays open
 # there and no signal takes M8. Detailed routing ends at M7.
 # Every net between the lanes' inner edges and the band crosses lanes on M7 alone, and all four
-# lanes' buses cross lane 3. With 0.25 on M2 to M6 and 0.1 on M7, 230 overflows were left after
-# 100 extra iterations; with 0.15 and 0.05, seven.
+# lanes' buses cross lane 3. With 4 um channels, 0.25 on M2 to M6 and 0.1 on M7 left 230
+# overflows after 100 extra iterations, and 0.15 and 0.05 left seven. With 6 um channels both
+# 0.15 and 0.05 and 0.10 and 0 left none; the second gave 8% less wire and +27 ps of setup after
+# repair, against +1 ps.
 set_routing_layers -signal M2-M8 -clock $clock_layers
-set_global_routing_layer_adjustment M2-M6 0.15
-set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M2-M6 0.10
+set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -38,10 +40,14 @@ report_corner_slack $build_dir/reports/7_global_route_slack.rpt slow
 # Repair on global-route parasitics
 # Setup, and hold at SS, which this session reads as sign-off does. Hold at FF was repaired after
 # the tree with a margin for routing.
+# Slew first: the hold buffers on the scan_en branches and the routed wire took its SE pins to
+# 924 ps against the 320 ps limit when this stage repaired timing alone. The hold margin at SS is
+# 12 ps, since 8 left one endpoint 0.8 ps short after detailed routing.
 global_route -start_incremental
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
@@ -60,8 +66,9 @@ if {[dict get $worst_slack setup] < -10 || [dict get $worst_slack hold] < 0} {
 }
 
 # Detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
+# M8 had no capacity in global routing, so no guide reaches it. Detailed routing ends at M7.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
 set markers 0
 if {[file exists $build_dir/reports/7_route_drc.rpt]} {
   set drc [open $build_dir/reports/7_route_drc.rpt]
