@@ -90,20 +90,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis, and the chains are stitched in layout"
 
-# Registers of the RTL that synthesis removed, which the whole lane run of commit d14f6ce found
-# only in the RTL: event counts of five events, the low frame position bit, two length bits, and
-# the first history bit of the aligner and syndrome windows, and cap_stored. From arbitrary start states the
-# registers that they feed differ, so those are judged by random runs from reset.
-[[retimed]]
-registers = ["u_regs.event_count_q[5][0]", "u_regs.event_count_q[5][1]",
-  "u_regs.event_count_q[6][0]", "u_regs.event_count_q[6][1]", "u_regs.event_count_q[7][0]",
-  "u_regs.event_count_q[7][1]", "u_regs.event_count_q[8][0]", "u_regs.event_count_q[8][1]",
-  "u_regs.event_count_q[9][0]", "u_regs.event_count_q[9][1]", "u_dn.align_frame_pos[0]",
-  "u_dn.u_parse.p1_length[3]", "u_dn.u_parse.p1_length[2]", "u_dn.u_align.history[0]",
-  "u_dn.u_syndrome.history[0]", "u_up.align_frame_pos[0]", "u_up.u_parse.p1_length[3]",
-  "u_up.u_parse.p1_length[2]", "u_up.u_align.history[0]", "u_up.u_syndrome.history[0]", "cap_stored"]
-reason = "synthesis removed these registers of the RTL, so no register of the final netlist stands for them"
-
 # SRAMs of the top, simulated where the lane stands in the top's bench
 [[macro]]
 name = "fakeram_256x128"
