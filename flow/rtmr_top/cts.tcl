@@ -419,9 +419,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
 
 # Slew and setup repair
-# Without slew repair here, 127 SE pins of the band's scan_en branches and a few long chain hops
+# Case analysis holds scan_mode and the scan inputs, and repair passes over held nets, so the
+# constants are lifted for it. Without slew repair here, 127 SE pins of the band's scan_en branches and a few long chain hops
 # broke the 320 ps slew limit after the tree, and 500 after routing.
+unset_case_analysis [get_ports {scan_mode scan_in*}]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_in*}]
 repair_timing -setup -repair_tns 100
 
 # Legalisation

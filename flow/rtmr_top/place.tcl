@@ -87,12 +87,13 @@ set chain_inputs [lsort -integer $chain_inputs]
 stitch_scan_chains $chain_inputs bands 2.16 $build_dir/reports/scan_chains.tsv
 
 # Repair
-# scan_mode reaches the clock mux and every tap gate, and repair passes over a net that case
-# analysis holds, so its tree is built with the constant lifted.
+# scan_mode reaches the clock mux and every tap gate, and each scan input runs from its port
+# buffer to its chain's first flop, up to 400 um away in the band. Repair passes over a net that
+# case analysis holds, so these are repaired with the constants lifted.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports {scan_mode scan_in*}]
 repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_mode scan_in*}]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 estimate_parasitics -placement
@@ -104,7 +105,9 @@ estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_in*}]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_in*}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -43,8 +43,11 @@ report_corner_slack $build_dir/reports/7_global_route_slack.rpt slow
 # Slew first: the hold buffers on the scan_en branches and the routed wire took its SE pins to
 # 924 ps against the 320 ps limit when this stage repaired timing alone. The hold margin at SS is
 # 12 ps, since 8 left one endpoint 0.8 ps short after detailed routing.
+# Repair passes over nets that case analysis holds, so the scan pins' constants are lifted for it.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 12
