@@ -12,8 +12,8 @@ Floorplan
 .. code-block:: text
 
     north edge: axi_*, irq, clk_phase_north, sbtx, sbrx
-   +------------------------------------------------------------+  y = 273.5
-   | north band, 86 um: 4 x 256x128 (pairs facing), 2 x 256x64  |
+   +------------------------------------------------------------+  y = 274.6
+   | north band, 87 um: 4 x 256x128 (pairs facing), 2 x 256x64  |
    | stacked, AXI slave, register file, sideband engines,       |
    | history buffers, timestamp and the band's clock tap        |
    +------------------------------------------------------------+  y = 187.4
@@ -50,16 +50,16 @@ lane cell area after scan              first synthesis, 34,300 cells            
 lane core at 57%                       4,878 / 0.57                                    8,558 um2
 lane width                             die about 1.3 times as tall as wide             204.0 um
 lane height                            8,558 / 204 um, rounded to 156 rows of 0.27     42.66 um
-north band                             84 um SRAM plus 1 um halo each side             86.1 um
-die height                             2 + 4 x 42.66 + 6 + 2 + 6 + 86.1, whole rows    273.5 um
+north band                             two 42 um SRAMs 1 um apart, 1 um halo each side  87.2 um
+die height                             2 + 4 x 42.66 + 6 + 2 + 6 + 87.2, whole rows    274.6 um
 die width                              204 um lane plus 2 um margin each side          208.0 um
-aspect ratio                           273.5 / 208.0                                   1.31
-top free area                          56,900 - 4 x 8,703                              22,000 um2
+aspect ratio                           274.6 / 208.0                                   1.32
+top free area                          57,100 - 4 x 8,703                              22,300 um2
 top cells and SRAMs at floorplan       3,000 + 4 x 1,404 + 2 x 702                     about 10,000 um2
-top utilization over its free area     measured by the floorplan check                 47.4%
+top utilization over its free area     measured by the floorplan check                 45.0%
 =====================================  =============================================  ==========
 
-The top starts near 48% instead of 53%. Reaching 53% at this width would need
+The top starts near 45% instead of 53%. Reaching 53% at this width would need
 the band lower, which an upright 84 um SRAM does not allow, and narrower lanes
 would push the outline towards 1.5. Turning the SRAMs by 90
 degrees is not done, because the macro's fins must run with the rows and its M4

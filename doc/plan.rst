@@ -482,7 +482,7 @@ and sends it, and clears ``SB_TX_LEN`` when the last stop bit has gone.
 Floorplan and budgets
 ---------------------
 
-The die is 208 x 273.5 um, 1.31 times as tall as wide. The north band holds the six SRAMs and the top's
+The die is 208 x 274.6 um, 1.32 times as tall as wide. The north band holds the six SRAMs and the top's
 logic. The four lanes span the width below it, separated by the channels ch01
 (6 um, port 0 coordinator and clock tap), ch12 (2 um, repeaters and clock
 buffers) and ch23 (6 um, port 1 coordinator and clock tap). The channels were

@@ -411,20 +411,17 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 
-# Scan enable
-# Functional mode holds scan_en low, which would leave its paths to the SE pins without hold
-# repair. For repair they are timed on clk_core from the mean arrival, as in the lane, and the
-# reports hold it low again.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
-
 # Slew and setup repair
-# Case analysis holds scan_mode and the scan inputs, and repair passes over held nets, so the
-# constants are lifted for it. Without slew repair here, 127 SE pins of the band's scan_en branches and a few long chain hops
-# broke the 320 ps slew limit after the tree, and 500 after routing.
-unset_case_analysis [get_ports {scan_mode scan_in*}]
+# Case analysis holds scan_mode, scan_en and the scan inputs, and repair passes over held nets, so
+# the constants are lifted for slew repair. Without it, 127 SE pins of the band's scan_en branches
+# and a few long chain hops broke the 320 ps slew limit after the tree, and 500 after routing.
+# Setup repair runs with scan_en held: timed on clk_core, its 270 um run to the band reads short,
+# and repair cloned buffers of its tree, after which 13 buffer inputs and 51 SE pins on it broke
+# the slew limit.
+# Hold on the SE pins is repaired at FF in the next stage.
+unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
 repair_design -slew_margin 20
-set_case_analysis 0 [get_ports {scan_mode scan_in*}]
+set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
 repair_timing -setup -repair_tns 100
 
 # Legalisation
@@ -433,7 +430,6 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
 
 # Reports
 # Latency at the lanes' clock pins, the lane's insertion added, and at the top's own sinks, by tap

@@ -37,17 +37,24 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 estimate_parasitics -global_routing
 report_corner_slack $build_dir/reports/7_global_route_slack.rpt slow
 
-# Repair on global-route parasitics
-# Setup, and hold at SS, which this session reads as sign-off does. Hold at FF was repaired after
-# the tree with a margin for routing.
-# Slew first: the hold buffers on the scan_en branches and the routed wire took its SE pins to
-# 924 ps against the 320 ps limit when this stage repaired timing alone. The hold margin at SS is
-# 12 ps, since 8 left one endpoint 0.8 ps short after detailed routing.
-# Repair passes over nets that case analysis holds, so the scan pins' constants are lifted for it.
-global_route -start_incremental
+# Slew repair on global-route parasitics
+# The hold buffers on the scan_en branches and the routed wire took its SE pins to 924 ps against
+# the 320 ps limit when this stage repaired timing alone. Repair passes over nets that case
+# analysis holds, so the scan pins' constants are lifted for it. Inside an incremental global
+# route, repair_design stopped with GRT-0232 although the full route had no overflow, so it runs
+# outside one, and the design is routed globally again after legalisation.
 unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
+detailed_placement
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/7_congestion_slew.rpt
+estimate_parasitics -global_routing
+
+# Timing repair on global-route parasitics
+# Setup, and hold at SS, which this session reads as sign-off does. Hold at FF was repaired after
+# the tree with a margin for routing. The hold margin at SS is 12 ps, since 8 left one endpoint
+# 0.8 ps short after detailed routing.
+global_route -start_incremental
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 12

@@ -39,9 +39,9 @@ Lane figures are from commit d14f6ce and its sign-off run.
 | skew within a domain | at most 100 ps | lane 47.7 ps; top after its tree 68, 73 and 57 ps over lanes and own sinks (placement parasitics) | runs/top-clock-tree.rst |
 | core to divided skew at crossings | at most 60 ps | lane alone 25 ps against its 40 ps share; flat figure not yet measured | runs/lane-scan-routing.rst |
 | lane utilization at start | 57% | 56.8% (59.3% routed) | runs/lane-placement.rst |
-| top utilization at start | 53% | 47.4% of its free area (see the review table, R6) | runs/top-placement.rst |
-| outline | about 1.3 times as tall as wide | 208.0 x 269.2 um, 1.29 | runs/top-placement.rst |
-| channels | at most 12 um | 4.1, 2.2, 4.0 um | runs/top-placement.rst |
+| top utilization at start | 53% | 45.0% of its free area (see the review table, R6) | `make check-floorplan` on the top of runs/top-routing.rst, trial C |
+| outline | about 1.3 times as tall as wide | 208.0 x 274.6 um, 1.32 | runs/top-routing.rst, trial C |
+| channels | at most 12 um | 6.19, 2.18, 6.19 um | runs/top-routing.rst, trial C |
 | SLVT share | at most 25% of cells | lane 0.04% routed; top 3.6% after its tree | `make check-vt`, reports/6_hold_cells.rpt |
 | static IR drop | 1% lane, 2% top | lane 0.27%; top not run | runs/signoff-lane.rst |
 | lane size | about 24,000 cells | 35,502 placed (no fill or taps), with the least trigger count (2) | runs/signoff-lane.rst |
