@@ -19,6 +19,20 @@ read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 # after the tree; timed on clk_core at global route, its 270 um run from the south-west corner
 # to the band read 790 ps short, against the 10 ns that shift mode gives it.
 
+# Slew repair
+# The hold buffers on the scan_en branches and the routed wire took its SE pins to 924 ps against
+# the 320 ps limit when this stage repaired timing alone. Repair passes over nets that case
+# analysis holds, so the scan pins' constants are lifted for it. It runs on placement parasitics
+# ahead of global routing, 30% under the limit: on global-route parasitics, repair_design stopped
+# with GRT-0232 both inside and outside an incremental route, although the route had no overflow.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
+detailed_placement
+check_placement -verbose
+global_connect
+
 # Global route
 # Over a lane only M7 is open. The global router closes a free top layer between a macro's
 # obstructions and the end of the layer range, which left no vertical capacity over the lanes
@@ -36,19 +50,6 @@ set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack $build_dir/reports/7_global_route_slack.rpt slow
-
-# Slew repair on global-route parasitics
-# The hold buffers on the scan_en branches and the routed wire took its SE pins to 924 ps against
-# the 320 ps limit when this stage repaired timing alone. Repair passes over nets that case
-# analysis holds, so the scan pins' constants are lifted for it. Inside an incremental global
-# route, repair_design stopped with GRT-0232 although the full route had no overflow, so it runs
-# outside one, and the design is routed globally again after legalisation.
-unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
-repair_design -slew_margin 20
-set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
-detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/7_congestion_slew.rpt
-estimate_parasitics -global_routing
 
 # Timing repair on global-route parasitics
 # Setup, and hold at SS, which this session reads as sign-off does. Hold at FF was repaired after
