@@ -19,6 +19,10 @@ rtmr_lane   d14f6ce    routed     +11.8     0         +5.3      0         0    5
 rtmr_top    d14f6ce    tree, FF   +7.8      0         +6.6                     3,637 um2   30,695  top-clock-tree.rst, placement parasitics
 rtmr_top    413dcf1    global     -         -         -         230                                top-clock-tree.rst, stopped at 100 iterations
 rtmr_top    74ffd26    global     -         -         -         7                                  top-clock-tree.rst, adjustments 0.15 and 0.05
+rtmr_top    242aa98    global     +27.0     0         -         0                                  top-routing.rst, trial B, 6 um channels
+rtmr_top    242aa98    routed     +44.2     0         -0.8 SS   0         1                         top-routing.rst, trial B, 503 slew misses
+rtmr_lane   242aa98    ECO        +5.8      0         +6.6      0         0                          lane-eco.rst, lane of d14f6ce, flow extraction
+rtmr_top    2fab332    routed     +40.9     0         +8.6 SS   0         0    3,665 um2   30,920  top-routing.rst, trial C, 213 slew misses
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed

@@ -32,3 +32,29 @@ Fixes in commits 242aa98 and d9d32a8: the sideband SRAMs stand 1 um apart,
 slew is repaired after the tree and at global route, the scan pins' constants
 are lifted around each repair, and the hold margin at SS in the routing stage is
 12 ps.
+
+Trial C: routed to GDS
+----------------------
+
+Placement, tree and hold stages of commit d9d32a8 (four threads), routing and
+final stages of commit 2fab332 (six threads). Slew repair on placement
+parasitics ahead of global routing found 228 misses and added 217 buffers; on
+global-route parasitics it had stopped with GRT-0232 twice.
+
+==================================  ======================================
+global route                        0 overflow, 325,700 um
+setup at SS, global route           +41.0 ps before repair, +40.9 after
+hold at SS, global route            +13.2 ps after repair (12 ps margin)
+detailed route                      0 DRC markers, 961 s for the stage
+setup at SS, extracted              +40.9 ps, 0 failing
+hold at SS, extracted               +8.6 ps, 0 failing
+slew over 320 ps                    213 pins, up to 515 ps
+cells                               30,920 (7,076 taps), 3,665 um2
+SLVT share                          3.7% of cells, taps aside
+outline                             208.0 x 274.6 um
+==================================  ======================================
+
+Of the 213 slew misses, 179 are SE pins and most of the rest are buffers of the
+scan_en tree, among them the clones that setup repair at the tree made on it.
+That tree stage is older than commit 2ba07d0, which holds scan_en during setup
+repair. The picture rtmr_top_final.png is of this trial's final database.

@@ -13,14 +13,20 @@ buffers on six SRAMs, and four sideband engines.
 
 ![rtmr_lane routed, with its scan chains (commit d14f6ce)](runs/rtmr_lane_final.png)
 
+![rtmr_top routed with its four lanes, trial C of runs/top-routing.rst (scripts of commit 2fab332)](runs/rtmr_top_final.png)
+
 The design is not signed off. The lane is routed to GDS with its eight scan
-chains and has had its whole `signoff` run: 22 checks pass and 4 failed, of
-which the lane-level mutant check has since been met by new tests and 3 are
-open (runs/signoff-lane.rst). The top has its clock tree and hold repair, but
-its global route still leaves 7 overflows after 100 iterations, so it has no
-routed database, GDS or sign-off run yet (runs/top-clock-tree.rst). The RTL is
-frozen (doc/plan.rst, RTL freeze). Figures below come from commit d14f6ce for
-the lane and the top's tree, and from 966f6d3 for CI.
+chains and has had its whole `signoff` run (commit d14f6ce): 22 checks passed
+and 4 failed (runs/signoff-lane.rst). The lane's mutant miss has since been met
+by new tests, and its shift-hold and lockup-slew misses by the ECO stage now in
+the build (runs/lane-eco.rst, flow extraction only); the rtl check stays open.
+The top now routes: with 6 um channels global routing has no overflow, and a
+scratch build of the top (trial C of runs/top-routing.rst) reached detailed
+routing with 0 DRC markers, setup +40.9 ps and hold +8.6 ps at SS, and its GDS;
+213 slew misses on the scan_en tree remain in that trial, whose tree stage is
+older than the fix in commit 2ba07d0. `make signoff` from a fresh clone was
+started and had not ended when these notes were written (runs/README.rst says
+how far it got). The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -32,8 +38,8 @@ Lane figures are from commit d14f6ce and its sign-off run.
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 | bench `test=workload`, FIGURE lines |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight | bench `test=workload` |
 | bonding round trip | at most 6 clk_core cycles | 3 on all four lanes | `scripts/bonding.sh` |
-| setup at SS | met in both modes | lane routed: +8.4 ps func, +4,347 ps shift; top after its tree: +7.8 ps (placement parasitics) | runs/signoff-lane.rst |
-| hold at SS and FF | met in both modes | lane routed: +5.3 ps func FF; shift -4.4 ps FF on 2 SI pins (open); top after hold repair: +6.6 ps FF (placement parasitics) | runs/signoff-lane.rst |
+| setup at SS | met in both modes | lane routed: +8.4 ps func, +4,347 ps shift (sign-off); after the ECO +5.8 ps func (flow extraction); top routed, trial C: +40.9 ps func (flow extraction) | runs/signoff-lane.rst, runs/lane-eco.rst, runs/top-routing.rst |
+| hold at SS and FF | met in both modes | lane routed: +5.3 ps func FF, shift -4.4 ps FF on 2 SI pins (sign-off); after the ECO +6.6 ps FF in both modes (flow extraction); top routed, trial C: +8.6 ps at SS (flow extraction) | runs/signoff-lane.rst, runs/lane-eco.rst, runs/top-routing.rst |
 | clk_core insertion delay | at most 595 ps | lane alone 149 ps mean at SS; top tree aims every sink at 508 ps, latest own sink 538 ps (placement parasitics) | runs/signoff-lane.rst, runs/top-clock-tree.rst |
 | clk_half, clk_quarter insertion delay | at most 714 ps | lane alone 150 and 147 ps mean; top's latest sinks 534 and 530 ps (placement parasitics) | runs/top-clock-tree.rst |
 | skew within a domain | at most 100 ps | lane 47.7 ps; top after its tree 68, 73 and 57 ps over lanes and own sinks (placement parasitics) | runs/top-clock-tree.rst |
@@ -55,26 +61,26 @@ of lines and 98.9% of branches at the top, 100% in the lane; top-level mutants
 27 of 30, lane-level mutants 28 of 30 after tests written for the lane's
 survivors), the constraints of both levels and modes, synthesis, the scan swap
 and stitching, floorplan, power grid, placement, clock tree, routing and final
-stages of the lane with its GDS and hand-off views, the top's clock tree and
-hold repair, the floorplan and scan-chain check, the four-state simulation, the
-scan shift simulation (all eight lane chains pass on the final netlist), the
+stages of the lane with its GDS and hand-off views, the lane's ECO stage, the
+top's clock tree and hold repair, the top's global routing without overflow,
+the floorplan and scan-chain check, the four-state simulation, the scan shift
+simulation (all eight lane chains pass on the final netlist), the
 bonding round-trip check and the SLVT check.
 
 Open, each in signoff/pending with its figure where `signoff` judges it:
 
-- lane `slack`: shift-mode hold from scan_in to two SI pins, -4.4 ps at FF;
-- lane `electrical`: slew on one lockup latch's long wire, 443 ps against 320;
-- lane `rtl`: 712 registers compared unequal after synthesis removed 21 RTL
-  registers;
-- the ECO stage that repairs the first two (flow/rtmr_lane/eco.tcl) stops in
-  detailed routing on a pin without access point, and is not in the build's
-  chain yet;
-- the top's global route, which leaves 7 overflows (single gcells in the east
-  margin beside lane 1, the channels and over lane 3), and everything after
-  it: the top's detailed routing, GDS, views and sign-off run, flat timing and
-  the per-clock report (both scripts are written and were run on development
-  data only), the top's scan shift and IR, and a run of `make signoff` from a
-  clean checkout, which has not been made;
+- lane `rtl`: 712 of 5,810 registers compared unequal; synthesis removed 21
+  RTL registers, and listing them as retimed changed nothing; the cause is not
+  found;
+- a whole `signoff run` of the top, and a whole run of the lane on the build
+  with the ECO stage: `make signoff` was started from a fresh clone and had not
+  ended when these notes were written;
+- the top's slew on the scan_en tree (213 pins up to 515 ps against 320 ps in
+  trial C, whose tree stage predates the fix) is not yet seen closed on a
+  routed top;
+- flat timing and the per-clock report (scripts written, run on development
+  data only), the top's scan shift on a final netlist and the top's IR drop:
+  they run in `make signoff` after both sign-off runs;
 - the gearbox registers at the lane's east end are reached at up to 154 ps,
   over the plan's 150.
 
