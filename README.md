@@ -22,9 +22,10 @@ by new tests, and its shift-hold and lockup-slew misses by the ECO stage now in
 the build (runs/lane-eco.rst, flow extraction only); the rtl check stays open.
 The top now routes: with 6 um channels global routing has no overflow, and a
 scratch build of the top (trial C of runs/top-routing.rst) reached detailed
-routing with 0 DRC markers, setup +40.9 ps and hold +8.6 ps at SS, and its GDS;
-213 slew misses on the scan_en tree remain in that trial, whose tree stage is
-older than the fix in commit 2ba07d0. `make signoff` from a fresh clone was
+routing with 0 DRC markers, setup +40.9 ps and hold +8.6 ps at SS, and its GDS.
+The layout and timing groups of `signoff` on it passed 10 checks and failed 4
+(IR drop, hold into the SRAMs at FF, clock-pin slew, and slew on the scan_en
+tree; runs/signoff-top-trial.rst). `make signoff` from a fresh clone was
 started and had not ended when these notes were written (runs/README.rst says
 how far it got). The RTL is frozen (doc/plan.rst, RTL freeze).
 
@@ -49,7 +50,7 @@ Lane figures are from commit d14f6ce and its sign-off run.
 | outline | about 1.3 times as tall as wide | 208.0 x 274.6 um, 1.32 | runs/top-routing.rst, trial C |
 | channels | at most 12 um | 6.19, 2.18, 6.19 um | runs/top-routing.rst, trial C |
 | SLVT share | at most 25% of cells | lane 0.04% routed; top 3.6% after its tree | `make check-vt`, reports/6_hold_cells.rpt |
-| static IR drop | 1% lane, 2% top | lane 0.27%; top not run | runs/signoff-lane.rst |
+| static IR drop | 1% lane, 2% top | lane 0.27%; top 2.21% VDD, 2.80% VSS (trial C, open) | runs/signoff-lane.rst, runs/signoff-top-trial.rst |
 | lane size | about 24,000 cells | 35,502 placed (no fill or taps), with the least trigger count (2) | runs/signoff-lane.rst |
 | top size | about 13,000 cells | 23,753 after its tree, taps aside | runs/top-clock-tree.rst |
 
@@ -75,9 +76,12 @@ Open, each in signoff/pending with its figure where `signoff` judges it:
 - a whole `signoff run` of the top, and a whole run of the lane on the build
   with the ECO stage: `make signoff` was started from a fresh clone and had not
   ended when these notes were written;
-- the top's slew on the scan_en tree (213 pins up to 515 ps against 320 ps in
-  trial C, whose tree stage predates the fix) is not yet seen closed on a
-  routed top;
+- the top's layout and timing groups of `signoff`, run on trial C
+  (runs/signoff-top-trial.rst): 10 passed, and 4 failed: IR drop 2.21% (VDD)
+  and 2.80% (VSS) against 2%; hold -18.7 ps at FF into the history SRAMs'
+  address pins; clock-pin slew 67.6 ps against 60 on 4 pins at TT; 213 slew
+  misses on the scan_en tree, from a tree stage that predates holding scan_en
+  during setup repair;
 - flat timing and the per-clock report (scripts written, run on development
   data only), the top's scan shift on a final netlist and the top's IR drop:
   they run in `make signoff` after both sign-off runs;
