@@ -25,6 +25,18 @@ rtmr_lane   242aa98    ECO        +5.8      0         +6.6      0         0     
 rtmr_top    2fab332    routed     +40.9     0         +8.6 SS   0         0    3,665 um2   30,920  top-routing.rst, trial C, 213 slew misses
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
+``make signoff`` (``scripts/signoff.sh``, eight threads) from a fresh clone with
+an empty build folder was started at commit d9d32a8 and stopped 16 minutes in,
+during the lane's routing, when a trial showed that the top's routing stage of
+that commit stops with GRT-0232. It was started again in the same folder at
+commit 2ba07d0, and the clone was moved to 2fab332 before any top stage ran; the
+lane's stages up to its tree are from the first start, whose inputs were the
+same. The lane's layout step passed in 2,113 s: routed with setup +10.8 ps at
+SS and hold +4.3 ps at FF (flow extraction), then the ECO stage with 0 DRC
+markers and shift hold +6.9 ps at FF. The lane's sign-off run and the top's
+layout step were running when these notes were written, so this run is not
+recorded here yet.
+
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed
 databases of the last two rows, made by ``make picture``.
 
