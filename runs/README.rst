@@ -23,6 +23,8 @@ rtmr_top    242aa98    global     +27.0     0         -         0               
 rtmr_top    242aa98    routed     +44.2     0         -0.8 SS   0         1                         top-routing.rst, trial B, 503 slew misses
 rtmr_lane   242aa98    ECO        +5.8      0         +6.6      0         0                          lane-eco.rst, lane of d14f6ce, flow extraction
 rtmr_top    2fab332    routed     +40.9     0         +8.6 SS   0         0    3,665 um2   30,920  top-routing.rst, trial C, 213 slew misses
+rtmr_lane   2fab332    signoff    +6.9      0         +6.9      0         0    5,069 um2           signoff-lane.rst, make signoff, with ECO
+rtmr_top    2fab332    routed     +36.3     0         +13.8 SS  0         0                          README.rst here, make signoff, 20 slew misses
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 ``make signoff`` (``scripts/signoff.sh``, eight threads) from a fresh clone with
@@ -33,9 +35,12 @@ commit 2ba07d0, and the clone was moved to 2fab332 before any top stage ran; the
 lane's stages up to its tree are from the first start, whose inputs were the
 same. The lane's layout step passed in 2,113 s: routed with setup +10.8 ps at
 SS and hold +4.3 ps at FF (flow extraction), then the ECO stage with 0 DRC
-markers and shift hold +6.9 ps at FF. The lane's sign-off run and the top's
-layout step were running when these notes were written, so this run is not
-recorded here yet.
+markers and shift hold +6.9 ps at FF. The lane's whole sign-off run ended
+SIGNOFF OPEN (25 passed, rtl open; runs/signoff-lane.rst). The top's layout step
+passed: routed with 0 DRC markers, setup +36.3 ps and hold +13.8 ps at SS (flow
+extraction), 20 slew misses (up to 379 ps), route stage 747 s. The top's
+sign-off run and the own checks after it were running when these notes were
+written.
 
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed
 databases of the last two rows, made by ``make picture``.

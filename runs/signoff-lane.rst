@@ -1,6 +1,27 @@
 Lane sign-off run
 =================
 
+Whole run in make signoff, with the ECO stage
+----------------------------------------------
+
+``signoff run signoff/rtmr_lane.toml -j 4 --record``, run by ``make signoff``
+in a fresh clone (runs/README.rst says how that run was started), on the lane
+built at commit 2fab332 with its ECO stage, both modes, SS, TT and FF. It took
+about 20 minutes and ended:
+
+.. code-block:: text
+
+    SIGNOFF OPEN rtmr_lane (not signed off): 25 passed; open: rtl; not applicable: frozen,
+    macros, antenna, rebuilt, levels, goals, faults, record
+
+Slack (setup +6.9 ps, hold +6.9 ps, worst of both modes and three corners),
+electrical, mutants, DRC, LVS, IR, gatesim and the bench pass. The rtl check
+is unchanged: 712 of 5,810 registers differ. runs/signoff.csv holds this run's
+figures.
+
+Whole run of commit d14f6ce
+---------------------------
+
 ``signoff run signoff/rtmr_lane.toml -j 4 --record`` on the lane of commit
 d14f6ce (chains stitched, balanced trees, SI hold margin 12 ps), both modes,
 SS, TT and FF, took 18 minutes. It ended:

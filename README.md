@@ -15,19 +15,18 @@ buffers on six SRAMs, and four sideband engines.
 
 ![rtmr_top routed with its four lanes, trial C of runs/top-routing.rst (scripts of commit 2fab332)](runs/rtmr_top_final.png)
 
-The design is not signed off. The lane is routed to GDS with its eight scan
-chains and has had its whole `signoff` run (commit d14f6ce): 22 checks passed
-and 4 failed (runs/signoff-lane.rst). The lane's mutant miss has since been met
-by new tests, and its shift-hold and lockup-slew misses by the ECO stage now in
-the build (runs/lane-eco.rst, flow extraction only); the rtl check stays open.
-The top now routes: with 6 um channels global routing has no overflow, and a
-scratch build of the top (trial C of runs/top-routing.rst) reached detailed
-routing with 0 DRC markers, setup +40.9 ps and hold +8.6 ps at SS, and its GDS.
-The layout and timing groups of `signoff` on it passed 10 checks and failed 4
-(IR drop, hold into the SRAMs at FF, clock-pin slew, and slew on the scan_en
-tree; runs/signoff-top-trial.rst). `make signoff` from a fresh clone was
-started and had not ended when these notes were written (runs/README.rst says
-how far it got). The RTL is frozen (doc/plan.rst, RTL freeze).
+The design is not signed off. In `make signoff` from a fresh clone (commit
+2fab332 for every stage of the top; runs/README.rst says how it was started),
+the lane, now with its ECO stage, had its whole `signoff` run: SIGNOFF OPEN, 25
+checks passed, with only the rtl check open (runs/signoff-lane.rst). The top
+routes: with 6 um channels global routing has no overflow, and in that run the
+top was routed with 0 DRC markers, setup +36.3 ps and hold +13.8 ps at SS (flow
+extraction) and 20 slew misses, and went to GDS. The top's whole `signoff` run
+and the project's own checks after it were still running when these notes were
+written. A partial run of the layout and timing groups on an earlier scratch
+build of the top (trial C) passed 10 checks and failed 4: IR drop, hold into
+the SRAMs at FF, clock-pin slew and slew on the scan_en tree
+(runs/signoff-top-trial.rst). The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -73,9 +72,8 @@ Open, each in signoff/pending with its figure where `signoff` judges it:
 - lane `rtl`: 712 of 5,810 registers compared unequal; synthesis removed 21
   RTL registers, and listing them as retimed changed nothing; the cause is not
   found;
-- a whole `signoff run` of the top, and a whole run of the lane on the build
-  with the ECO stage: `make signoff` was started from a fresh clone and had not
-  ended when these notes were written;
+- the top's whole `signoff run`: `make signoff` had reached it, and not ended,
+  when these notes were written;
 - the top's layout and timing groups of `signoff`, run on trial C
   (runs/signoff-top-trial.rst): 10 passed, and 4 failed: IR drop 2.21% (VDD)
   and 2.80% (VSS) against 2%; hold -18.7 ps at FF into the history SRAMs'
