@@ -202,7 +202,10 @@ def clock_root(iterm):
 
 
 def chain_loads(net):
-    """Scan inputs, lockup latches and output ports that a chain net reaches through buffers."""
+    """Scan inputs, lockup latches and output ports that a chain net reaches through buffers.
+
+    Hold repair puts delay cells (HB*) on chain hops, and they are followed like buffers.
+    """
     found = []
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT":
@@ -217,7 +220,7 @@ def chain_loads(net):
             found.append(("latch", inst))
         elif master == "rtmr_lane" and pin.startswith("scan_in"):
             found.append(("lane", inst.getName() + "/" + pin))
-        elif re.match(r"BUF", master) and iterm.isInputSignal():
+        elif re.match(r"(BUF|HB)", master) and iterm.isInputSignal():
             found.extend(chain_loads(inst.findITerm("Y").getNet()))
     return found
 

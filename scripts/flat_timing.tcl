@@ -56,6 +56,15 @@ source $root/constraints/rtmr_top.$mode.sdc
 cd $here
 set_propagated_clock [all_clocks]
 
+# Shift mode holds scan_mode at 1, and with their test enable held at 1 the tap gates pass no edge
+# in OpenSTA. The shift clocks then started at the gates, 350 ps early at SS, and the scan pins'
+# budgets with them (-232 ps of hold on rst_core_n). scan_mode is freed here: the shift SDC puts no
+# clock on clk_core, so the clock mux passes scan_clk alone, and the budgets follow the
+# propagated arrival of their reference pins.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_mode]
+}
+
 # Unannotated nets
 # OpenSTA lists each driver after its count, with its missing loads indented below it. Without the
 # top parasitics the count is only printed.
