@@ -43,9 +43,10 @@ endef
 .SECONDARY:
 .PHONY: FORCE
 
-# Synthesis (ORFS)
+# Synthesis (ORFS), with the project's Yosys hooks that the level's config.mk names
+synth_hooks = $(sort $(shell grep -o 'flow/common/synth_[a-z_]*\.tcl' flow/$(1)/config.mk))
 $(BUILD)/%/synth.digest: FORCE
-	$(call digest,$(call design_files,$*) $(DESIGN_JSON_$*) flow/$*/config.mk)
+	$(call digest,$(call design_files,$*) $(DESIGN_JSON_$*) flow/$*/config.mk $(call synth_hooks,$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.digest
 	@mkdir -p $(@D)/reports $(@D)/logs
@@ -145,7 +146,7 @@ view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUI
 
 # The routed stage whose parasitics the views carry
 ROUTED_rtmr_lane := 8_eco
-ROUTED_rtmr_top := 7_route
+ROUTED_rtmr_top := 8_eco
 
 $(BUILD)/%/views.digest: $(BUILD)/%/final.gds FORCE
 	$(call digest,$(BUILD)/$*/final.odb $(BUILD)/$*/$(ROUTED_$*).spef flow/common/views.tcl \
@@ -207,9 +208,26 @@ $(TOP)/hold.digest: $(TOP)/6_1_tree.odb FORCE
 $(TOP)/6_cts.odb: $(TOP)/hold.digest
 	$(call run_stage,rtmr_top,hold)
 
+# Top ECO on the routed database, in two sessions of one corner each: hold at FF, then slew and
+# hold at SS, and detailed routing again.
+$(TOP)/eco_fast.digest: $(TOP)/7_route.odb FORCE
+	$(call digest,$< $(TOP)/7_route.spef $(call stage_inputs,rtmr_top,eco_fast) constraints/rtmr_top.func.sdc)
+
+$(TOP)/8_1_eco.odb: $(TOP)/eco_fast.digest
+	$(call run_stage,rtmr_top,eco_fast)
+
+$(TOP)/eco.digest: $(TOP)/8_1_eco.odb FORCE
+	$(call digest,$< $(TOP)/7_route.spef $(call stage_inputs,rtmr_top,eco) constraints/rtmr_top.func.sdc)
+
+$(TOP)/8_eco.odb: $(TOP)/eco.digest
+	$(call run_stage,rtmr_top,eco)
+
+.PHONY: top-eco
+top-eco: $(TOP)/8_eco.odb
+
 # The top's GDS takes each lane copy from the lane's GDS.
-$(TOP)/final.digest: $(TOP)/7_route.odb $(LANE)/final.gds FORCE
-	$(call digest,$(TOP)/7_route.odb $(LANE)/final.gds $(call stage_inputs,rtmr_top,final))
+$(TOP)/final.digest: $(TOP)/8_eco.odb $(LANE)/final.gds FORCE
+	$(call digest,$(TOP)/8_eco.odb $(LANE)/final.gds $(call stage_inputs,rtmr_top,final))
 
 # Lane views for the top, each timing view written in a session with that corner alone. A full
 # build copies the routed lane's views (LANE_VIEW_SOURCE = routed). CI stops at placement, so it
@@ -237,7 +255,7 @@ $(TOP_VIEWS) &: $(TOP)/lane.digest
 
 # Synthesis and the stages that read the lane's views see them in their digests.
 $(TOP)/synth.digest: $(TOP_VIEWS) FORCE
-	$(call digest,$(call design_files,rtmr_top) $(DESIGN_JSON_rtmr_top) flow/rtmr_top/config.mk \
+	$(call digest,$(call design_files,rtmr_top) $(DESIGN_JSON_rtmr_top) flow/rtmr_top/config.mk $(call synth_hooks,rtmr_top) \
 	  constraints/rtmr_top.func.sdc $(TOP_VIEWS))
 
 $(TOP)/1_synth.v: ORFS += LANE_VIEWS=$(BUILD_DIR)/rtmr_top/lane
@@ -258,6 +276,19 @@ FLOORPLAN_STAGE ?= 5_place
 check-floorplan: $(LANE)/$(FLOORPLAN_STAGE).odb $(TOP)/$(FLOORPLAN_STAGE).odb
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py --lane $(LANE)/$(FLOORPLAN_STAGE).odb \
 	  --top $(TOP)/$(FLOORPLAN_STAGE).odb
+
+# The top's IR sources in its sign-off configuration are the bumps of its power grid stage
+# (scripts/bump_sources.py writes them). The bad case moves one point off its strap.
+.PHONY: check-bump-sources check-bump-sources-bad
+check-bump-sources: $(TOP)/4_pdn.odb
+	scripts/check_bump_sources.sh $(TOP)/reports/4_pdn_bumps.txt
+
+check-bump-sources-bad: $(TOP)/4_pdn.odb
+	@awk 'NR == 5 { $$3 = sprintf("%.3f", $$3 + 4) } { print }' $(TOP)/reports/4_pdn_bumps.txt \
+	  > $(BUILD_DIR)/rtmr_top/bumps_moved.txt
+	@if scripts/check_bump_sources.sh $(BUILD_DIR)/rtmr_top/bumps_moved.txt > /dev/null; then \
+	  echo "check_bump_sources passed a moved bump"; exit 1; fi
+	@echo "check_bump_sources failed on a moved bump, as it must"
 
 # The check must reject a top whose outline, lanes, lane abstract, SRAM, pins, port buffers,
 # layers and flops are all wrong.

@@ -19,6 +19,28 @@ electrical, mutants, DRC, LVS, IR, gatesim and the bench pass. The rtl check
 is unchanged: 712 of 5,810 registers differ. runs/signoff.csv holds this run's
 figures.
 
+Cause of the rtl misses
+-----------------------
+
+The lane's synthesis renames the words of register arrays. Yosys turns an
+array such as ``u_regs.event_count_q`` (ten 2-bit words) into a memory, and its
+memory_share and opt_mem_widen passes merge the words pairwise before they are
+mapped to flip-flops, so the netlist holds five 4-bit words under the same name.
+Its ``event_count_q[0][2]`` is the XOR of ``event_recent_q[1]`` and
+``event_older_q[1]`` in 1_synth.v, which is the RTL's ``event_count_q[1][0]``.
+The rtl check reads the RTL without those passes, matches registers of equal
+names, and so compares registers that hold different bits. The FEC counters,
+match counters and read data that the event counts feed differ in turn, and
+the RTL's ``event_count_q[5..9]`` are left without partners.
+
+A Yosys hook ahead of synthesis (``flow/common/synth_names.tcl``: memory_collect
+and memory_map before Yosys's memory passes) keeps one RTL word to a register.
+A scratch synthesis of the lane with it named all twenty bits as the RTL does
+(``event_count_q[0][0]`` to ``event_count_q[9][1]``), with the same 5,830
+flip-flops and 0.4% more cell area. The top's synthesis uses it now. The lane
+is not yet rebuilt with it, since that means the whole lane and then the top
+again; its rtl item stays open with this cause.
+
 Whole run of commit d14f6ce
 ---------------------------
 

@@ -61,6 +61,8 @@ step scan_shift_fault make scan-shift-bad
 step slvt_share make check-vt
 step slvt_share_fault expect_failure make check-vt-bad
 step floorplan make check-floorplan FLOORPLAN_STAGE=final
+step bump_sources make check-bump-sources
+step bump_sources_fault make check-bump-sources-bad
 step bonding scripts/bonding.sh
 step bonding_fault tests/cases/bonding_slow/run.sh
 step fourstate ./scripts/fourstate.sh

@@ -95,40 +95,71 @@ reason = "SBRX lines are asynchronous 1 Mbps wires from the link partner, each i
 
 # Static IR drop
 # Bumps stand on a 40 um checkerboard from (24, 25) um, VDD where column and row numbers add up
-# to an even number. Each feeds its own net's M9 strap at three points under its pad, as the power
-# grid stage lists them in reports/4_pdn_bumps.txt.
+# to an even number. Each feeds every M9 strap of its own net under its 12 um pad, at three points
+# 6 um apart. The two lists are generated: scripts/bump_sources.py writes them from the power grid
+# stage's reports/4_pdn_bumps.txt.
 [power]
 sources.VDD = [
-  ["M9", 26.0, 19.0], ["M9", 26.0, 25.0], ["M9", 26.0, 31.0],
-  ["M9", 26.0, 99.0], ["M9", 26.0, 105.0], ["M9", 26.0, 111.0],
-  ["M9", 26.0, 179.0], ["M9", 26.0, 185.0], ["M9", 26.0, 191.0],
-  ["M9", 66.0, 59.0], ["M9", 66.0, 65.0], ["M9", 66.0, 71.0],
-  ["M9", 66.0, 139.0], ["M9", 66.0, 145.0], ["M9", 66.0, 151.0],
-  ["M9", 66.0, 219.0], ["M9", 66.0, 225.0], ["M9", 66.0, 231.0],
-  ["M9", 106.0, 19.0], ["M9", 106.0, 25.0], ["M9", 106.0, 31.0],
-  ["M9", 106.0, 99.0], ["M9", 106.0, 105.0], ["M9", 106.0, 111.0],
-  ["M9", 106.0, 179.0], ["M9", 106.0, 185.0], ["M9", 106.0, 191.0],
-  ["M9", 146.0, 59.0], ["M9", 146.0, 65.0], ["M9", 146.0, 71.0],
-  ["M9", 146.0, 139.0], ["M9", 146.0, 145.0], ["M9", 146.0, 151.0],
-  ["M9", 146.0, 219.0], ["M9", 146.0, 225.0], ["M9", 146.0, 231.0],
-  ["M9", 186.0, 19.0], ["M9", 186.0, 25.0], ["M9", 186.0, 31.0],
-  ["M9", 186.0, 99.0], ["M9", 186.0, 105.0], ["M9", 186.0, 111.0],
-  ["M9", 186.0, 179.0], ["M9", 186.0, 185.0], ["M9", 186.0, 191.0],
+  ["M9", 20.250, 19.000], ["M9", 20.250, 25.000], ["M9", 20.250, 31.000],
+  ["M9", 25.250, 19.000], ["M9", 25.250, 25.000], ["M9", 25.250, 31.000],
+  ["M9", 20.250, 99.000], ["M9", 20.250, 105.000], ["M9", 20.250, 111.000],
+  ["M9", 25.250, 99.000], ["M9", 25.250, 105.000], ["M9", 25.250, 111.000],
+  ["M9", 20.250, 179.000], ["M9", 20.250, 185.000], ["M9", 20.250, 191.000],
+  ["M9", 25.250, 179.000], ["M9", 25.250, 185.000], ["M9", 25.250, 191.000],
+  ["M9", 60.250, 59.000], ["M9", 60.250, 65.000], ["M9", 60.250, 71.000],
+  ["M9", 65.250, 59.000], ["M9", 65.250, 65.000], ["M9", 65.250, 71.000],
+  ["M9", 60.250, 139.000], ["M9", 60.250, 145.000], ["M9", 60.250, 151.000],
+  ["M9", 65.250, 139.000], ["M9", 65.250, 145.000], ["M9", 65.250, 151.000],
+  ["M9", 60.250, 219.000], ["M9", 60.250, 225.000], ["M9", 60.250, 231.000],
+  ["M9", 65.250, 219.000], ["M9", 65.250, 225.000], ["M9", 65.250, 231.000],
+  ["M9", 100.250, 19.000], ["M9", 100.250, 25.000], ["M9", 100.250, 31.000],
+  ["M9", 105.250, 19.000], ["M9", 105.250, 25.000], ["M9", 105.250, 31.000],
+  ["M9", 100.250, 99.000], ["M9", 100.250, 105.000], ["M9", 100.250, 111.000],
+  ["M9", 105.250, 99.000], ["M9", 105.250, 105.000], ["M9", 105.250, 111.000],
+  ["M9", 100.250, 179.000], ["M9", 100.250, 185.000], ["M9", 100.250, 191.000],
+  ["M9", 105.250, 179.000], ["M9", 105.250, 185.000], ["M9", 105.250, 191.000],
+  ["M9", 140.250, 59.000], ["M9", 140.250, 65.000], ["M9", 140.250, 71.000],
+  ["M9", 145.250, 59.000], ["M9", 145.250, 65.000], ["M9", 145.250, 71.000],
+  ["M9", 140.250, 139.000], ["M9", 140.250, 145.000], ["M9", 140.250, 151.000],
+  ["M9", 145.250, 139.000], ["M9", 145.250, 145.000], ["M9", 145.250, 151.000],
+  ["M9", 140.250, 219.000], ["M9", 140.250, 225.000], ["M9", 140.250, 231.000],
+  ["M9", 145.250, 219.000], ["M9", 145.250, 225.000], ["M9", 145.250, 231.000],
+  ["M9", 180.250, 19.000], ["M9", 180.250, 25.000], ["M9", 180.250, 31.000],
+  ["M9", 185.250, 19.000], ["M9", 185.250, 25.000], ["M9", 185.250, 31.000],
+  ["M9", 180.250, 99.000], ["M9", 180.250, 105.000], ["M9", 180.250, 111.000],
+  ["M9", 185.250, 99.000], ["M9", 185.250, 105.000], ["M9", 185.250, 111.000],
+  ["M9", 180.250, 179.000], ["M9", 180.250, 185.000], ["M9", 180.250, 191.000],
+  ["M9", 185.250, 179.000], ["M9", 185.250, 185.000], ["M9", 185.250, 191.000],
 ]
 sources.VSS = [
-  ["M9", 22.0, 59.0], ["M9", 22.0, 65.0], ["M9", 22.0, 71.0],
-  ["M9", 22.0, 139.0], ["M9", 22.0, 145.0], ["M9", 22.0, 151.0],
-  ["M9", 22.0, 219.0], ["M9", 22.0, 225.0], ["M9", 22.0, 231.0],
-  ["M9", 62.0, 19.0], ["M9", 62.0, 25.0], ["M9", 62.0, 31.0],
-  ["M9", 62.0, 99.0], ["M9", 62.0, 105.0], ["M9", 62.0, 111.0],
-  ["M9", 62.0, 179.0], ["M9", 62.0, 185.0], ["M9", 62.0, 191.0],
-  ["M9", 102.0, 59.0], ["M9", 102.0, 65.0], ["M9", 102.0, 71.0],
-  ["M9", 102.0, 139.0], ["M9", 102.0, 145.0], ["M9", 102.0, 151.0],
-  ["M9", 102.0, 219.0], ["M9", 102.0, 225.0], ["M9", 102.0, 231.0],
-  ["M9", 142.0, 19.0], ["M9", 142.0, 25.0], ["M9", 142.0, 31.0],
-  ["M9", 142.0, 99.0], ["M9", 142.0, 105.0], ["M9", 142.0, 111.0],
-  ["M9", 142.0, 179.0], ["M9", 142.0, 185.0], ["M9", 142.0, 191.0],
-  ["M9", 182.0, 59.0], ["M9", 182.0, 65.0], ["M9", 182.0, 71.0],
-  ["M9", 182.0, 139.0], ["M9", 182.0, 145.0], ["M9", 182.0, 151.0],
-  ["M9", 182.0, 219.0], ["M9", 182.0, 225.0], ["M9", 182.0, 231.0],
+  ["M9", 22.750, 59.000], ["M9", 22.750, 65.000], ["M9", 22.750, 71.000],
+  ["M9", 27.750, 59.000], ["M9", 27.750, 65.000], ["M9", 27.750, 71.000],
+  ["M9", 22.750, 139.000], ["M9", 22.750, 145.000], ["M9", 22.750, 151.000],
+  ["M9", 27.750, 139.000], ["M9", 27.750, 145.000], ["M9", 27.750, 151.000],
+  ["M9", 22.750, 219.000], ["M9", 22.750, 225.000], ["M9", 22.750, 231.000],
+  ["M9", 27.750, 219.000], ["M9", 27.750, 225.000], ["M9", 27.750, 231.000],
+  ["M9", 62.750, 19.000], ["M9", 62.750, 25.000], ["M9", 62.750, 31.000],
+  ["M9", 67.750, 19.000], ["M9", 67.750, 25.000], ["M9", 67.750, 31.000],
+  ["M9", 62.750, 99.000], ["M9", 62.750, 105.000], ["M9", 62.750, 111.000],
+  ["M9", 67.750, 99.000], ["M9", 67.750, 105.000], ["M9", 67.750, 111.000],
+  ["M9", 62.750, 179.000], ["M9", 62.750, 185.000], ["M9", 62.750, 191.000],
+  ["M9", 67.750, 179.000], ["M9", 67.750, 185.000], ["M9", 67.750, 191.000],
+  ["M9", 102.750, 59.000], ["M9", 102.750, 65.000], ["M9", 102.750, 71.000],
+  ["M9", 107.750, 59.000], ["M9", 107.750, 65.000], ["M9", 107.750, 71.000],
+  ["M9", 102.750, 139.000], ["M9", 102.750, 145.000], ["M9", 102.750, 151.000],
+  ["M9", 107.750, 139.000], ["M9", 107.750, 145.000], ["M9", 107.750, 151.000],
+  ["M9", 102.750, 219.000], ["M9", 102.750, 225.000], ["M9", 102.750, 231.000],
+  ["M9", 107.750, 219.000], ["M9", 107.750, 225.000], ["M9", 107.750, 231.000],
+  ["M9", 142.750, 19.000], ["M9", 142.750, 25.000], ["M9", 142.750, 31.000],
+  ["M9", 147.750, 19.000], ["M9", 147.750, 25.000], ["M9", 147.750, 31.000],
+  ["M9", 142.750, 99.000], ["M9", 142.750, 105.000], ["M9", 142.750, 111.000],
+  ["M9", 147.750, 99.000], ["M9", 147.750, 105.000], ["M9", 147.750, 111.000],
+  ["M9", 142.750, 179.000], ["M9", 142.750, 185.000], ["M9", 142.750, 191.000],
+  ["M9", 147.750, 179.000], ["M9", 147.750, 185.000], ["M9", 147.750, 191.000],
+  ["M9", 182.750, 59.000], ["M9", 182.750, 65.000], ["M9", 182.750, 71.000],
+  ["M9", 187.750, 59.000], ["M9", 187.750, 65.000], ["M9", 187.750, 71.000],
+  ["M9", 182.750, 139.000], ["M9", 182.750, 145.000], ["M9", 182.750, 151.000],
+  ["M9", 187.750, 139.000], ["M9", 187.750, 145.000], ["M9", 187.750, 151.000],
+  ["M9", 182.750, 219.000], ["M9", 182.750, 225.000], ["M9", 182.750, 231.000],
+  ["M9", 187.750, 219.000], ["M9", 187.750, 225.000], ["M9", 187.750, 231.000],
 ]

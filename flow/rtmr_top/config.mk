@@ -30,3 +30,6 @@ export SYNTH_ARGS = -noabc
 
 # Flat: the floorplan finds units by the register names, which keep their hierarchy.
 export SYNTH_HIERARCHICAL = 0
+
+# Register arrays are mapped to flip-flops ahead of synthesis, one word to a register
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/synth_names.tcl

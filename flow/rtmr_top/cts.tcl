@@ -128,11 +128,21 @@ proc leaf_groups {items} {
   return [concat {*}[lmap half [bisect $items] { leaf_groups $half }]]
 }
 
+# An SRAM's clock pin (25 fF) is a leaf of its own. Sharing a leaf buffer with the 28 registers
+# around it, it took their clock pins to 67.6 ps of slew at TT against the 60 ps limit.
+proc macro_item {item} { return [[[[lindex $item 2] getInst] getMaster] isBlock] }
+
 proc grow_branch {prefix items depths {depth 0} {path ""}} {
   set index [expr {$path eq "" ? 0 : [scan $path %b]}]
   if {$depth == [lindex $depths end]} {
     set part 0
-    return [lmap group [leaf_groups $items] {
+    set groups {}
+    set cells {}
+    foreach item $items {
+      if {[macro_item $item]} { lappend groups [list $item] } else { lappend cells $item }
+    }
+    if {[llength $cells]} { lappend groups {*}[leaf_groups $cells] }
+    return [lmap group $groups {
       place_clock_buffer ${prefix}_${depth}_${index}_[incr part] $::tree_cell $group
     }]
   }

@@ -151,8 +151,12 @@ dict for {name orientation} $lane_orientation {
 # 0.1 um to a lane are cut: the routed lane's obstruction reaches 31 nm from its edge, and
 # pdngen then dropped every via of the band's first row between the SRAMs (PDN-0195), which
 # left its cells off the grid.
+# The margin rows also stop one site short of each lane. The lanes sit on the top's pin tracks,
+# off its site grid, so rows cut at the last whole site ended 18 nm (west) and 36 nm (east) from
+# a lane: the wells, fin ends and M2 rails of the top's edge taps and the lane's then broke
+# WELL.S.2, FIN.S.1 and M2.S.6 along every lane edge.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0.1
+  -halo_width_x 0.054 -halo_width_y 0.1
 
 # Cells placed by hand
 # Each takes its row's orientation and the first free sites from the given point eastward, and

@@ -19,15 +19,18 @@ check_supplies
 set_voltage_domain -power VDD -ground VSS
 
 # Mesh placement
-# pdngen's offset places the centre of a pair's first strap. Each M8 and M9 pair is centred
-# under a bump row or column, with one more pair halfway between.
-set mesh_pitch [expr {$bump_pitch / 2}]
+# pdngen's offset places the centre of a pair's first strap. A pair is centred under each bump
+# row and column, and the pitch divides the bumps' pitch.
+set mesh_pitch [dict get $mesh pitch]
 set mesh_width [dict get $mesh width]
 set mesh_spacing [dict get $mesh spacing]
 set strap_offset [expr {($mesh_width + $mesh_spacing) / 2}]
 lassign $bump_origin bump_x0 bump_y0
-set offset_x [expr {fmod($bump_x0 - $strap_offset + 10 * $mesh_pitch, $mesh_pitch)}]
-set offset_y [expr {fmod($bump_y0 - $strap_offset + 10 * $mesh_pitch, $mesh_pitch)}]
+if {abs(fmod($bump_pitch, $mesh_pitch)) > 1e-6} {
+  utl::error FLW 80 "The mesh pitch $mesh_pitch um does not divide the bump pitch $bump_pitch um."
+}
+set offset_x [expr {fmod($bump_x0 - $strap_offset + 10 * $bump_pitch, $mesh_pitch)}]
+set offset_y [expr {fmod($bump_y0 - $strap_offset + 10 * $bump_pitch, $mesh_pitch)}]
 
 # Core grid
 # M5 and M6 straps stop at the lanes, whose own grid ends in M6. M7 crosses the
@@ -74,7 +77,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Bump list for sign-off's power sources
-# Each bump feeds the nearest M9 strap of its own net at three points under its pad.
+# Each bump feeds every M9 strap of its own net that runs under its pad, at three points 6 um
+# apart along the strap. A bump with no strap under its pad stops the stage.
 set block [ord::get_db_block]
 foreach net {VDD VSS} {
   set straps($net) {}
@@ -85,18 +89,22 @@ foreach net {VDD VSS} {
       }
     }
   }
+  set straps($net) [lsort -unique -real $straps($net)]
 }
+set half_pad [expr {$bump_pad / 2}]
 set bumps [open $build_dir/reports/4_pdn_bumps.txt w]
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set bump_x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    set x ""
-    foreach strap $straps($net) {
-      if {$x eq "" || abs($strap - $bump_x) < abs($x - $bump_x)} { set x $strap }
+    set fed 0
+    foreach x $straps($net) {
+      if {abs($x - $bump_x) > $half_pad} continue
+      foreach dy {-6 0 6} { puts $bumps [format "%s M9 %.3f %.3f" $net $x [expr {$y + $dy}]] }
+      incr fed
     }
-    foreach dy {-6 0 6} { puts $bumps [format "%s M9 %.3f %.3f" $net $x [expr {$y + $dy}]] }
+    if {$fed == 0} { utl::error FLW 81 "No $net strap on M9 under the bump at $bump_x $y um." }
   }
 }
 close $bumps

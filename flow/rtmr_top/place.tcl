@@ -86,6 +86,19 @@ set chain_inputs [lsort -integer $chain_inputs]
 
 stitch_scan_chains $chain_inputs bands 2.16 $build_dir/reports/scan_chains.tsv
 
+# Synthesis names a shared constant net after a port bit that it drives: here the tie-low net of
+# scan_out[32] also held the lanes' lane_index bits and the clock generator's core-enable inputs.
+# Stitching moves the port to its chain's end, and the tie net keeps the port's name, which
+# write_verilog then writes as the port itself: the final netlist joined the chain's end to the
+# lanes' lane_index pins (signoff's structure and equiv checks). Such nets are renamed.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port eq "NULL" || [$port getNet] eq $net} continue
+  set new_name [string map {[ _ ] {}} [$net getName]]_tie
+  utl::info FLW 26 "Net [$net getName] no longer drives its namesake port; renamed $new_name."
+  $net rename $new_name
+}
+
 # Repair
 # scan_mode reaches the clock mux and every tap gate, and each scan input runs from its port
 # buffer to its chain's first flop, up to 400 um away in the band. Repair passes over a net that

@@ -56,13 +56,19 @@ set clock_layers M4-M7
 # Supply mesh (um)
 # Bumps stand on a 40 um checkerboard from 24 um in from the west edge and 25 um above the south
 # edge, VDD where column and row numbers add up to an even number. The grid does not move with
-# the lane's size, so sign-off's list of sources stays valid. M8 and M9 pairs run under every
-# bump row and column and halfway between.
+# the lane's size, so sign-off's list of sources stays valid. A VDD and VSS pair of M8 and M9
+# straps is centred under every bump row and column, and the pairs repeat every 5 um, eight to a
+# bump pitch. With one pair every 20 um (1.6 um straps) sign-off read 2.21% (VDD) and 2.80% (VSS)
+# of static drop, most of it in M9 and M8 (0.4 ohm a square) between the bumps and the lanes'
+# middles. Straps are at most 2 um wide on M8 and M9, and 1.1 um apart keeps them clear of the
+# 1 um spacing between wide shapes. A bump's pad is taken as 12 um square: it feeds each strap of
+# its net that runs within 6 um of its centre, at three points 6 um apart.
 set bump_pitch 40.0
 set bump_rows 6
 set bump_columns 5
 set bump_origin {24.0 25.0}
-set mesh {width 1.6 spacing 2.4}
+set bump_pad 12.0
+set mesh {width 1.4 spacing 1.1 pitch 5.0}
 
 # Slack by corner for the stages that load one corner at a time: each divided clock's latency at
 # FF would otherwise carry the slow delays up to its gate.

@@ -1,0 +1,70 @@
+# ECO rounds on a routed database: repair with the unchanged cells locked, then legalise the new
+# and resized cells beside them.
+
+# Masters of every instance ahead of a round
+proc eco_begin {} {
+  set ::eco_before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_before [$inst getName] [$inst getMaster]
+  }
+  global_route -start_incremental
+}
+
+# Each cell that was there unchanged is locked, and the new and resized cells are legalised with
+# a site of padding each side, so that none abuts a neighbour's pins (as in the lane's ECO, where
+# the router otherwise stopped with DRT-1231). Returns the changed instances.
+proc eco_legalize {stage} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq [$inst getMaster]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend changed $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  if {[llength $changed]} {
+    set_placement_padding -instances [lmap inst $changed { get_cells [$inst getName] }] -left 1 -right 1
+  }
+  detailed_placement
+  check_placement -verbose
+  set_placement_padding -global -left 0 -right 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    utl::info FLW 88 [format "%s: ECO cell %s (%s) at %.3f %.3f" $stage [$inst getName] \
+      [[$inst getMaster] getName] [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
+  }
+  utl::info FLW 86 "$stage: the ECO changed [llength $changed] cells."
+  return $changed
+}
+
+# Every signal net loses its wires and keeps its guide, and detailed routing starts again: the
+# router computes access points only for the pins of nets without wires (DRT-1231 in the lane's
+# ECO). Ends the incremental global route. Returns the router's marker count.
+proc eco_reroute {stage} {
+  global build_dir
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 85 "$stage: all $cleared routed signal nets lose their wires."
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
+  global_connect
+  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
+  set markers 0
+  if {[file exists $build_dir/reports/${stage}_drc.rpt]} {
+    set drc [open $build_dir/reports/${stage}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+  }
+  utl::info FLW 87 "$stage: detailed routing left $markers DRC markers."
+  return $markers
+}
