@@ -150,7 +150,8 @@ one. It takes hours and runs outside CI.
 
 | target | what it does |
 |---|---|
-| `make lane-final`, `make top-final` | a level through clock tree, routing and the final stage (fill, database, netlist, GDS) |
+| `make lane-final`, `make top-final` | a level through clock tree, routing, its ECO stage and the final stage (fill, database, netlist, GDS) |
+| `make lane-eco`, `make top-eco` | the ECO stage on the routed database: repair with old cells locked, then detailed routing again |
 | `make lane-views`, `make top-views` | abstract LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC in build/LEVEL/views |
 | `make flat-timing` | both levels' final netlists and parasitics timed flat, func and shift, SS and FF |
 | `make clock-report`, `make clock-report-bad` | the per-clock insertion and skew report, and its bad case |
@@ -158,6 +159,7 @@ one. It takes hours and runs outside CI.
 | `make check-vt`, `make check-vt-bad` | the SLVT share at each level and over the block, and its bad case |
 | `scripts/bonding.sh`, `tests/cases/bonding_slow/run.sh` | the bonding round trip on the RTL, and a slow copy that must fail |
 | `make check-floorplan` | floorplan, utilization and scan-chain targets (FLOORPLAN_STAGE=final for the final databases) |
+| `make check-bump-sources`, `make check-bump-sources-bad` | the top's IR sources in signoff/rtmr_top.toml against the bumps of its power grid stage, and a moved bump that must fail |
 | `make picture` | layout pictures of both levels |
 
 A stage is rebuilt when the content of its inputs changes.
