@@ -25,7 +25,17 @@ rtmr_lane   242aa98    ECO        +5.8      0         +6.6      0         0     
 rtmr_top    2fab332    routed     +40.9     0         +8.6 SS   0         0    3,665 um2   30,920  top-routing.rst, trial C, 213 slew misses
 rtmr_lane   2fab332    signoff    +6.9      0         +6.9      0         0    5,069 um2           signoff-lane.rst, make signoff, with ECO
 rtmr_top    2fab332    routed     +36.3     0         +13.8 SS  0         0                          README.rst here, make signoff, 20 slew misses
+rtmr_top    2fab332    signoff    +53.2     0         -18.8     0         -    3,452 um2           signoff-top.rst, 8 failed, drc too
+rtmr_top    4124fcd    ECO        +48.4     0         +6.0      0         0                          top-closure.rst, run 4, scratch
+rtmr_lane   4124fcd    signoff    +6.2      0         +6.6      0         0    5,069 um2   31,703  make-signoff.rst, OPEN, rtl
+rtmr_top    4124fcd    signoff    +69.9     0         +4.0      0         0    3,448 um2   17,649  make-signoff.rst, OPEN, electrical
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
+
+``make signoff`` at commit 4124fcd from a fresh clone with an empty build
+folder ran every step in two hours: both levels SIGNOFF OPEN (lane: rtl; top:
+electrical and levels), and of the own checks only the per-clock report failed
+(make-signoff.rst). Cells in its rows are sign-off's size figure, buffers and
+ties aside. The earlier run follows.
 
 ``make signoff`` (``scripts/signoff.sh``, eight threads) from a fresh clone with
 an empty build folder was started at commit d9d32a8 and stopped 16 minutes in,
@@ -39,8 +49,8 @@ markers and shift hold +6.9 ps at FF. The lane's whole sign-off run ended
 SIGNOFF OPEN (25 passed, rtl open; runs/signoff-lane.rst). The top's layout step
 passed: routed with 0 DRC markers, setup +36.3 ps and hold +13.8 ps at SS (flow
 extraction), 20 slew misses (up to 379 ps), route stage 747 s. The top's
-sign-off run and the own checks after it were running when these notes were
-written.
+sign-off run and the own checks after it were run again by hand in the same
+folder after that session stopped (signoff-top.rst).
 
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed
 databases of the last two rows, made by ``make picture``.

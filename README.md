@@ -13,43 +13,49 @@ buffers on six SRAMs, and four sideband engines.
 
 ![rtmr_lane routed, with its scan chains (commit d14f6ce)](runs/rtmr_lane_final.png)
 
-![rtmr_top routed with its four lanes, trial C of runs/top-routing.rst (scripts of commit 2fab332)](runs/rtmr_top_final.png)
+![rtmr_top routed with its four lanes, from make signoff at commit 4124fcd](runs/rtmr_top_final.png)
 
-The design is not signed off. In `make signoff` from a fresh clone (commit
-2fab332 for every stage of the top; runs/README.rst says how it was started),
-the lane, now with its ECO stage, had its whole `signoff` run: SIGNOFF OPEN, 25
-checks passed, with only the rtl check open (runs/signoff-lane.rst). The top
-routes: with 6 um channels global routing has no overflow, and in that run the
-top was routed with 0 DRC markers, setup +36.3 ps and hold +13.8 ps at SS (flow
-extraction) and 20 slew misses, and went to GDS. The top's whole `signoff` run
-and the project's own checks after it were still running when these notes were
-written. A partial run of the layout and timing groups on an earlier scratch
-build of the top (trial C) passed 10 checks and failed 4: IR drop, hold into
-the SRAMs at FF, clock-pin slew and slew on the scan_en tree
-(runs/signoff-top-trial.rst). The RTL is frozen (doc/plan.rst, RTL freeze).
+The design is not signed off. `make signoff` from a fresh clone with an empty
+build folder (commit 4124fcd; the open-item list and notes from e7947cb were
+taken in before the top's run, runs/make-signoff.rst) built both levels to GDS
+and ran the whole `signoff` at each level, both modes and every corner:
+
+| level | verdict | passed | open |
+|---|---|---|---|
+| rtmr_lane | SIGNOFF OPEN | 25 | rtl |
+| rtmr_top | SIGNOFF OPEN | 27 | electrical, levels (the lane is open) |
+
+The lane's rtl miss comes from synthesis renaming the words of register arrays;
+a Yosys hook now keeps the RTL's names and the top uses it, and the lane is not
+yet rebuilt with it (runs/signoff-lane.rst). The top keeps 8 slew misses at SS,
+up to 710 ps, on long nets across the lanes (runs/top-closure.rst). Of the
+project's own checks in the same run, the per-clock report fails at SS
+(clk_quarter skew 103.1 ps against 100, and 44 core-quarter crossings inside
+lanes 0, 1 and 3 over 60 ps, worst 64.1 ps); the others pass. The RTL is
+frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/ has their records.
-Lane figures are from commit d14f6ce and its sign-off run.
+Unless a row says otherwise, figures are from `make signoff` at commit 4124fcd (runs/make-signoff.rst): sign-off's own for slack and IR, the project's clock report (flat, both levels' final netlists and sign-off's parasitics, SS) for the clock rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 | bench `test=workload`, FIGURE lines |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight | bench `test=workload` |
 | bonding round trip | at most 6 clk_core cycles | 3 on all four lanes | `scripts/bonding.sh` |
-| setup at SS | met in both modes | lane routed: +8.4 ps func, +4,347 ps shift (sign-off); after the ECO +5.8 ps func (flow extraction); top routed, trial C: +40.9 ps func (flow extraction) | runs/signoff-lane.rst, runs/lane-eco.rst, runs/top-routing.rst |
-| hold at SS and FF | met in both modes | lane routed: +5.3 ps func FF, shift -4.4 ps FF on 2 SI pins (sign-off); after the ECO +6.6 ps FF in both modes (flow extraction); top routed, trial C: +8.6 ps at SS (flow extraction) | runs/signoff-lane.rst, runs/lane-eco.rst, runs/top-routing.rst |
-| clk_core insertion delay | at most 595 ps | lane alone 149 ps mean at SS; top tree aims every sink at 508 ps, latest own sink 538 ps (placement parasitics) | runs/signoff-lane.rst, runs/top-clock-tree.rst |
-| clk_half, clk_quarter insertion delay | at most 714 ps | lane alone 150 and 147 ps mean; top's latest sinks 534 and 530 ps (placement parasitics) | runs/top-clock-tree.rst |
-| skew within a domain | at most 100 ps | lane 47.7 ps; top after its tree 68, 73 and 57 ps over lanes and own sinks (placement parasitics) | runs/top-clock-tree.rst |
-| core to divided skew at crossings | at most 60 ps | lane alone 25 ps against its 40 ps share; flat figure not yet measured | runs/lane-scan-routing.rst |
+| setup at SS | met in both modes | lane +6.2 ps, top +69.9 ps (worst of modes and corners); flat +69.0 ps func, +3,654 ps shift | runs/make-signoff.rst |
+| hold at SS and FF | met in both modes | lane +6.6 ps, top +4.0 ps (worst of modes and corners); flat +5.0 ps at FF | runs/make-signoff.rst |
+| clk_core insertion delay | at most 595 ps | 495.0 ps latest nominal, 534.1 ps late | runs/make-signoff.rst |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 550.3 and 583.3 ps late | runs/make-signoff.rst |
+| skew within a domain | at most 100 ps | clk_core 50.1, clk_half 69.6, clk_quarter 103.1 ps (open) | runs/make-signoff.rst |
+| core to divided skew at crossings | at most 60 ps | 64.1 ps worst, 44 lane-internal core-quarter pairs over (open) | runs/make-signoff.rst |
 | lane utilization at start | 57% | 56.8% (59.3% routed) | runs/lane-placement.rst |
 | top utilization at start | 53% | 45.0% of its free area (see the review table, R6) | `make check-floorplan` on the top of runs/top-routing.rst, trial C |
 | outline | about 1.3 times as tall as wide | 208.0 x 274.6 um, 1.32 | runs/top-routing.rst, trial C |
 | channels | at most 12 um | 6.19, 2.18, 6.19 um | runs/top-routing.rst, trial C |
-| SLVT share | at most 25% of cells | lane 0.04% routed; top 3.6% after its tree | `make check-vt`, reports/6_hold_cells.rpt |
-| static IR drop | 1% lane, 2% top | lane 0.27%; top 2.21% VDD, 2.80% VSS (trial C, open) | runs/signoff-lane.rst, runs/signoff-top-trial.rst |
+| SLVT share | at most 25% of cells | lane 0.0%, top 3.5%, all 0.5% (final netlists) | `make check-vt` in runs/make-signoff.rst |
+| static IR drop | 1% lane, 2% top | lane 0.27%; top 0.84% VDD, 1.09% VSS | runs/make-signoff.rst |
 | lane size | about 24,000 cells | 35,502 placed (no fill or taps), with the least trigger count (2) | runs/signoff-lane.rst |
 | top size | about 13,000 cells | 23,753 after its tree, taps aside | runs/top-clock-tree.rst |
 
@@ -60,29 +66,30 @@ Closed: the specification and interface, the RTL of every unit at full size
 of lines and 98.9% of branches at the top, 100% in the lane; top-level mutants
 27 of 30, lane-level mutants 28 of 30 after tests written for the lane's
 survivors), the constraints of both levels and modes, synthesis, the scan swap
-and stitching, floorplan, power grid, placement, clock tree, routing and final
-stages of the lane with its GDS and hand-off views, the lane's ECO stage, the
-top's clock tree and hold repair, the top's global routing without overflow,
-the floorplan and scan-chain check, the four-state simulation, the scan shift
-simulation (all eight lane chains pass on the final netlist), the
-bonding round-trip check and the SLVT check.
+and stitching, floorplan, power grid, placement, clock trees, routing, ECO and
+final stages of both levels with their GDS and hand-off views, and at the top:
+slack in both modes at every corner, IR drop, clock-pin slew, DRC, LVS, rtl and
+equivalence, all passed by `signoff` in `make signoff` of 4124fcd. Flat timing,
+the scan shift of every chain, the four-state simulation, the SLVT share, the
+floorplan and chain check, the bonding round trip and the bump-source check run
+in `make signoff` with their bad cases (runs/make-signoff.rst).
 
 Open, each in signoff/pending with its figure where `signoff` judges it:
 
-- lane `rtl`: 712 of 5,810 registers compared unequal; synthesis removed 21
-  RTL registers, and listing them as retimed changed nothing; the cause is not
-  found;
-- the top's whole `signoff run`: `make signoff` had reached it, and not ended,
-  when these notes were written;
-- the top's layout and timing groups of `signoff`, run on trial C
-  (runs/signoff-top-trial.rst): 10 passed, and 4 failed: IR drop 2.21% (VDD)
-  and 2.80% (VSS) against 2%; hold -18.7 ps at FF into the history SRAMs'
-  address pins; clock-pin slew 67.6 ps against 60 on 4 pins at TT; 213 slew
-  misses on the scan_en tree, from a tree stage that predates holding scan_en
-  during setup repair;
-- flat timing and the per-clock report (scripts written, run on development
-  data only), the top's scan shift on a final netlist and the top's IR drop:
-  they run in `make signoff` after both sign-off runs;
+- lane `rtl`: 712 of 5,810 registers compared unequal. Synthesis merges the
+  words of register arrays before mapping them, so registers of equal names
+  hold different bits; the hook that keeps the RTL's names
+  (flow/common/synth_names.tcl) is in the top's synthesis, and the lane still
+  has to be rebuilt with it;
+- top `electrical`: 8 pins over the 320 ps slew limit at SS, up to 710 ps. The
+  worst are lane outputs that cross lanes 2 and 3 unbuffered to the history
+  buffers, and the others long nets across the lanes whose ECO repeaters route
+  heavier than estimated;
+- the per-clock report at SS: clk_quarter skew 103.1 ps against 100, since the
+  top's own clk_quarter sinks arrive from 440 ps and lane 3's latest at 543 ps,
+  and 44 core-quarter crossings inside lanes 0, 1 and 3 over 60 ps (worst
+  64.1 ps), because inside a lane clk_quarter's sinks arrive about 30 ps after
+  clk_core's;
 - the gearbox registers at the lane's east end are reached at up to 154 ps,
   over the plan's 150.
 
