@@ -55,6 +55,10 @@ folder after that session stopped (signoff-top.rst).
 The pictures rtmr_top_place.png and rtmr_lane_place.png are of the placed
 databases of the last two rows, made by ``make picture``.
 
+``.ci/run`` from a fresh clone of commit e7947cb, with an empty HOME and
+``NUM_CORES=3`` beside the make signoff run above, ended ``ci: 11 passed, 0
+failed``.
+
 ``.ci/run`` from a fresh clone of commit 413dcf1, with an empty HOME and
 ``NUM_CORES=4``, ended ``ci: 11 passed, 0 failed`` in 54 minutes. The floorplan
 step alone took 33 of them, because ``make check-floorplan`` took the top's lane
