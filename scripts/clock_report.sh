@@ -37,6 +37,12 @@ for corner in slow fast; do
 done
 wait
 
+# Table of both corners
+rm -f "$out/clock_table.rst"
+python3 "$root/scripts/clock_table.py" --slow "$out/slow" --fast "$out/fast" --out "$out/clock_table.rst" \
+  2> "$out/clock_table.log"
+table_status=$?
+
 # Verdict
 status=0
 for corner in slow fast; do
@@ -48,6 +54,9 @@ for corner in slow fast; do
   fi
   [ -s "$report" ] && sed -n '/^Insertion/,/^CLOCK REPORT/p' "$report"
 done
+echo "== table, $out/clock_table.rst"
+cat "$out/clock_table.log"
+[ $table_status = 0 ] || status=1
 [ $development = 1 ] && echo "DEVELOPMENT RUN: placed top without parasitics, not a sign-off result"
 [ $status = 0 ] && echo "CLOCK REPORT PASS" || echo "CLOCK REPORT FAIL"
 exit $status

@@ -41,22 +41,29 @@ proc arrivals {pin} {
   return $found
 }
 
+proc outcome {figure limit} {
+  return [expr {$figure > $limit ? "FAIL" : "pass"}]
+}
+
 proc group_of {name} {
   if {[regexp {^(u_lane\d)/} $name -> copy]} { return $copy }
   return top
 }
 
 # Sinks
-set sink_pins [all_registers -clock_pins]
+# all_registers already returns the SRAM clock pins in this STA, so the pins are keyed by name to
+# count each sink once.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
 if {[llength $sram_cells] != 6} { error "expected six SRAMs, found [llength $sram_cells]" }
-foreach pin [get_pins -of_objects $sram_cells -filter "is_clock"] { lappend sink_pins $pin }
+set sink_pins {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $sram_cells -filter "is_clock"]] {
+  dict set sink_pins [get_full_name $pin] $pin
+}
 
 set csv [open $out_dir/sinks.csv w]
 puts $csv "pin,group,clock,early_ps,late_ps,nominal_ps"
 set stopped {}
-foreach pin $sink_pins {
-  set name [get_full_name $pin]
+dict for {name pin} $sink_pins {
   set found [arrivals $pin]
   set group [group_of $name]
   set clocked 0
@@ -68,7 +75,7 @@ foreach pin $sink_pins {
     lappend sinks($clock) [list $name $group $early $late $nominal]
     set sink_nominal($name,$clock) $nominal
     set sink_object($name) $pin
-    puts $csv [format "%s,%s,%s,%.1f,%.1f,%.1f" $name $group $clock $early $late $nominal]
+    puts $csv [format "%s,%s,%s,%.2f,%.2f,%.2f" $name $group $clock $early $late $nominal]
     incr clocked
   }
   if {!$clocked} { lappend stopped $name }
@@ -80,8 +87,9 @@ set over {}
 set report [open $out_dir/clock_report.txt w]
 puts $report "Clock report, flat rtmr_top, corner $corner\n"
 if {$development} { puts $report "DEVELOPMENT RUN: placed top without parasitics, not a sign-off result\n" }
-puts $report "Insertion delay from the clk_core port (ps). Nominal is the midpoint of early and late; the limit applies to late.\n"
-puts $report [format "%-12s %-8s %6s %8s %8s %8s %8s %6s" clock group sinks min mean max late limit]
+puts $report "Insertion delay from the clk_core port (ps). Nominal is the midpoint of early and late; the limit applies to late."
+puts $report "Margin is the limit minus the figure it applies to.\n"
+puts $report [format "%-12s %-8s %6s %8s %8s %8s %8s %6s %7s  %s" clock group sinks min mean max late limit margin result]
 
 # Insertion per clock and group
 foreach clock $clocks {
@@ -101,8 +109,9 @@ foreach clock $clocks {
     set lates [lmap sink $members { lindex $sink 3 }]
     set mean [expr {[tcl::mathop::+ {*}$nominals] / [llength $nominals]}]
     set worst [tcl::mathfunc::max {*}$lates]
-    puts $report [format "%-12s %-8s %6d %8.1f %8.1f %8.1f %8.1f %6.0f" $clock $group [llength $members] \
-      [tcl::mathfunc::min {*}$nominals] $mean [tcl::mathfunc::max {*}$nominals] $worst $limit($clock)]
+    puts $report [format "%-12s %-8s %6d %8.1f %8.1f %8.1f %8.1f %6.0f %7.1f  %s" $clock $group [llength $members] \
+      [tcl::mathfunc::min {*}$nominals] $mean [tcl::mathfunc::max {*}$nominals] $worst $limit($clock) \
+      [expr {$limit($clock) - $worst}] [outcome $worst $limit($clock)]]
     if {$group eq "all" && $worst > $limit($clock)} {
       lappend over [format "%s insertion %.1f ps over %.0f ps" $clock $worst $limit($clock)]
     }
@@ -111,15 +120,15 @@ foreach clock $clocks {
 
 # Skew within each domain
 puts $report "\nSkew within each domain, nominal, across lanes and top (ps)\n"
-puts $report [format "%-12s %8s %8s %6s  %s" clock skew latest limit "earliest and latest sink"]
+puts $report [format "%-12s %8s %8s %6s %7s %-6s  %s" clock skew latest limit margin result "earliest and latest sink"]
 foreach clock $clocks {
   if {![info exists sinks($clock)]} continue
   set sorted [lsort -real -index 4 $sinks($clock)]
   set first [lindex $sorted 0]
   set last [lindex $sorted end]
   set skew [expr {[lindex $last 4] - [lindex $first 4]}]
-  puts $report [format "%-12s %8.1f %8.1f %6.0f  %s, %s" $clock $skew [lindex $last 4] $skew_limit \
-    [lindex $first 0] [lindex $last 0]]
+  puts $report [format "%-12s %8.1f %8.1f %6.0f %7.1f %-6s  %s, %s" $clock $skew [lindex $last 4] $skew_limit \
+    [expr {$skew_limit - $skew}] [outcome $skew $skew_limit] [lindex $first 0] [lindex $last 0]]
   if {$skew > $skew_limit} {
     lappend over [format "%s skew %.1f ps over %.0f ps, latest %s" $clock $skew $skew_limit [lindex $last 0]]
   }
@@ -218,7 +227,8 @@ set csv [open $out_dir/crossings.csv w]
 puts $csv "launch,launch_clock,capture,capture_clock,skew_ps,nominal_ps,unshared_ps,shared_to"
 foreach result $results {
   lassign $result skew nominal unshared shared launch from capture to
-  puts $csv [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%s" $launch $from $capture $to $skew $nominal $unshared $shared]
+  # Two decimals, so that a table made from the file judges the limits as this report does
+  puts $csv [format "%s,%s,%s,%s,%.2f,%.2f,%.2f,%s" $launch $from $capture $to $skew $nominal $unshared $shared]
 }
 close $csv
 
@@ -235,16 +245,18 @@ foreach result $results {
   if {![dict exists $worst_group $key]} { dict set worst_group $key $result }
   dict incr group_count $key
 }
-puts $report [format "\n%-36s %6s %8s %8s %6s" "launch -> capture" pairs skew nominal limit]
+puts $report [format "\n%-40s %6s %8s %8s %6s %7s  %s" "launch -> capture" pairs skew nominal limit margin result]
 dict for {key result} $worst_group {
-  puts $report [format "%-36s %6d %8.1f %8.1f %6.0f" $key [dict get $group_count $key] [lindex $result 0] \
-    [lindex $result 1] $crossing_limit]
+  set skew [lindex $result 0]
+  puts $report [format "%-40s %6d %8.1f %8.1f %6.0f %7.1f  %s" $key [dict get $group_count $key] $skew \
+    [lindex $result 1] $crossing_limit [expr {$crossing_limit - $skew}] [outcome $skew $crossing_limit]]
 }
-puts $report "\nWorst pairs"
+puts $report [format "\nWorst pairs, with the margin to %.0f ps" $crossing_limit]
 foreach result [lrange $results 0 9] {
   lassign $result skew nominal unshared shared launch from capture to
-  puts $report [format "%6.1f = %5.1f + 5%% of %6.1f  %s (%s) -> %s (%s), shared to %s" \
-    $skew $nominal $unshared $launch $from $capture $to $shared]
+  puts $report [format "%6.1f = %5.1f + 5%% of %6.1f  margin %5.1f %-4s  %s (%s) -> %s (%s), shared to %s" \
+    $skew $nominal $unshared [expr {$crossing_limit - $skew}] [outcome $skew $crossing_limit] \
+    $launch $from $capture $to $shared]
 }
 if {![llength $results]} {
   lappend failures "no crossing between clk_core and a divided clock was found"
@@ -258,12 +270,8 @@ if {![llength $results]} {
 if {[llength $stopped]} {
   lappend failures "[llength $stopped] sinks see none of the three clocks, for example [lrange $stopped 0 4]"
 }
-# The limits bind at the slow corner. The fast corner is reported against them.
-if {$corner eq "slow"} {
-  set failures [concat $failures $over]
-} else {
-  foreach item $over { puts $report "over at the fast corner, not binding: $item" }
-}
+# The limits bind at both corners
+set failures [concat $failures $over]
 puts $report ""
 foreach failure $failures { puts $report "FAIL: $failure" }
 puts $report [expr {[llength $failures] ? "CLOCK REPORT FAIL" : "CLOCK REPORT PASS"}]
