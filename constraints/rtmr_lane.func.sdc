@@ -42,8 +42,18 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
 # Drivers and loads
+# Each pin group takes the load and the input slew that it sees in the top (integration notes,
+# partition budgets), so that the lane sizes its own port drivers for them.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# Capture records run to the history logic at the band's far ends: up to 200 um to the first
+# top cell, repeaters included.
+set_load 40 [get_ports {cap_data* cap_valid}]
+# Broadcast register-bus inputs arrive at up to 280 ps: the top repairs its nets 10 to 20% under
+# its 320 ps limit.
+set_input_transition 280 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cap_room}]
+set_input_transition 150 [get_ports {bond_cmd* clk_phase* lane_index*}]
+set_input_transition 60 [get_ports {rst_core_n rst_half_n rst_quarter_n}]
 
 # Port budgets count from the mean clock arrival at the lane's registers.
 source /opt/signoff/sdc.tcl

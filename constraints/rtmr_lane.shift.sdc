@@ -13,9 +13,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Drivers and loads
+# Drivers and loads, as in functional mode
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_load 40 [get_ports {cap_data* cap_valid}]
+set_input_transition 280 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* cap_room}]
+set_input_transition 150 [get_ports {bond_cmd* clk_phase* lane_index*}]
+set_input_transition 60 [get_ports {rst_core_n rst_half_n rst_quarter_n}]
 
 # Port budgets count from the mean clock arrival at the lane's registers.
 source /opt/signoff/sdc.tcl

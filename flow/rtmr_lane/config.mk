@@ -26,3 +26,6 @@ export SYNTH_ARGS = -noabc
 # Every unit keeps its module, so cells carry the unit's name into timing reports.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Register arrays are mapped to flip-flops ahead of synthesis, one word to a register
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/common/synth_names.tcl

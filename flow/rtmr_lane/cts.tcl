@@ -33,15 +33,16 @@ if {[llength $port_buffers]} { remove_buffers {*}$port_buffers }
 # the registers. The gearbox registers form branches of their own at the west and east ends, under
 # a root of their own and built alike on clk_core and clk_quarter, so that both clocks reach them
 # together. clk_half has one stage more than clk_core's core branches because its registers sit
-# close together, and the lone clk_quarter register outside the gearboxes hangs on a chain of
-# buffers. Placement gave the registers, lockup latches included, to the port nets, and the
+# close together. The two clk_quarter registers outside the gearboxes hang on a chain of four
+# buffers: with six they came 38 ps after the target on the largest root, and with two 32 ps
+# before it on the smallest. Placement gave the registers, lockup latches included, to the port nets, and the
 # tree takes whatever it finds there.
 set tree_cell BUFx12f_ASAP7_75t_L
 set root_cell BUFx16f_ASAP7_75t_L
 set tree_plan {
   clk_core    {gearbox {0 3} core {2 4 7}}
   clk_half    {core {0 1 3 6}}
-  clk_quarter {gearbox {0 3} core {0 1 2 3 4 5}}
+  clk_quarter {gearbox {0 3} core {0 1 2 3}}
 }
 
 proc register_group {name} {
