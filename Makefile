@@ -168,7 +168,7 @@ $(LANE_VIEWS) &: $(LANE)/views.digest
 
 .PHONY: lane-final lane-views
 lane-final: $(LANE)/final.gds
-lane-views: $(LANE_VIEWS)
+lane-views: $(LANE)/reports/handoff.rpt
 
 # ---------------------------------------------------------------------------------------------
 # rtmr_top: lane views, synthesis, scan, floorplan, power grid and placement
@@ -189,10 +189,72 @@ top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/6_cts.odb
 top-route: $(TOP)/7_route.odb
 top-final: $(TOP)/final.gds
-top-views: $(call view_files,rtmr_top)
+top-views: $(TOP)/reports/handoff.rpt
 
 $(call view_files,rtmr_top) &: $(TOP)/views.digest
 	$(call run_views,rtmr_top)
+
+# Hand-off of each level in LEVEL/handoff: GDS, abstract, Liberty and SPEF of each sign-off corner,
+# the netlist with and without supplies, and the SDC of both modes, each read back in a fresh
+# session. The flow extracts once, since ASAP7's extraction rules hold one RC corner, and sign-off
+# too uses one extraction for SS, TT and FF. Every corner's SPEF is therefore a copy of the routed
+# stage's.
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+handoff_files = $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .lef .v .pg.v .func.sdc .shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(lastword $(subst :, ,$(corner))).lib _$(lastword $(subst :, ,$(corner))).spef))
+LANE_HANDOFF := $(call handoff_files,rtmr_lane)
+TOP_HANDOFF := $(call handoff_files,rtmr_top)
+PYTHON_EXE ?= python3
+
+$(BUILD)/%/handoff.digest: FORCE
+	$(call digest,$(call view_files,$*) $(BUILD)/$*/final.gds $(BUILD)/$*/final.odb $(BUILD)/$*/$(ROUTED_$*).spef \
+	  flow/common/handoff.tcl flow/common/final.tcl flow/common/platform.tcl $(wildcard flow/$*/plan.tcl) \
+	  constraints/$*.func.sdc constraints/$*.shift.sdc)
+
+$(LANE)/handoff.digest: $(LANE_VIEWS)
+$(TOP)/handoff.digest: $(call view_files,rtmr_top)
+
+# The SDC of each mode is written from a session that has read it, so that it needs no helper file.
+define run_handoff
+@mkdir -p $(BUILD_DIR)/$(1)/handoff $(BUILD_DIR)/$(1)/logs
+cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/handoff/$(1).gds
+cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/$(1).lef
+for corner in $(HANDOFF_CORNERS); do \
+  cp $(BUILD)/$(1)/views/$(1)_$${corner%:*}.lib $(BUILD)/$(1)/handoff/$(1)_$${corner#*:}.lib && \
+  cp $(BUILD)/$(1)/$(ROUTED_$(1)).spef $(BUILD)/$(1)/handoff/$(1)_$${corner#*:}.spef || exit 1; \
+done
+for mode in func shift; do \
+  cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=$$mode \
+    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/handoff_$$mode.log \
+    $(CURDIR)/flow/common/handoff.tcl > logs/handoff_$$mode.out || exit 1; \
+done
+endef
+
+$(LANE_HANDOFF) &: $(LANE)/handoff.digest
+	$(call run_handoff,rtmr_lane)
+
+$(TOP_HANDOFF) &: $(TOP)/handoff.digest
+	$(call run_handoff,rtmr_top)
+
+# The report is written only when every view reads back. The top is read with the lane's views.
+$(LANE)/reports/handoff.rpt: $(LANE_HANDOFF) scripts/check_handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_handoff.py rtmr_lane $(LANE)/handoff --flow-home $(FLOW_HOME) \
+	  --logs $(LANE)/logs/handoff_check --report $@
+
+$(TOP)/reports/handoff.rpt: $(TOP_HANDOFF) $(LANE_HANDOFF) scripts/check_handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_handoff.py rtmr_top $(TOP)/handoff --macros $(LANE)/handoff \
+	  --flow-home $(FLOW_HOME) --logs $(TOP)/logs/handoff_check --report $@
+
+.PHONY: views views-bad
+views: lane-views top-views
+
+# Passes only when the read-back rejects each damaged copy of the lane's hand-off: a Liberty cut
+# short, a netlist with a broken line, an SDC that still sources the helper file and a missing SPEF.
+views-bad: $(LANE)/reports/handoff.rpt
+	PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) tests/cases/handoff_bad/run.sh $(LANE)/handoff \
+	  $(BUILD_DIR)/handoff_bad
 
 # The top's tree is built and repaired for setup with the slow corner alone, and hold is then
 # repaired with the fast corner alone, since a divided clock's latency mixes the corners.
@@ -371,11 +433,15 @@ check-vt-bad:
 
 # Flat timing of both levels and the per-clock report, from the sign-off runs' netlists and
 # parasitics (build/signoff/LEVEL/layout and parasitics)
-.PHONY: flat-timing clock-report clock-report-bad
+.PHONY: flat-timing flat-timing-bad clock-report clock-report-bad clock-table-bad
 FLAT_ARGS ?=
 
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_ARGS)
+
+# Passes only when flat timing fails on a lane copy whose clock root net is slowed.
+flat-timing-bad:
+	tests/cases/flat_timing_bad/run.sh $(FLAT_ARGS)
 
 clock-report:
 	scripts/clock_report.sh $(FLAT_ARGS)
@@ -383,6 +449,9 @@ clock-report:
 # Passes only when the clock report fails on a lane copy whose clock root net is slowed.
 clock-report-bad:
 	tests/cases/clock_report_bad/run.sh $(FLAT_ARGS)
+
+clock-table-bad:
+	tests/cases/clock_table_bad/run.sh
 
 # Scan shift through every chain of the final netlists: the lane alone, then the top with its
 # four lanes. The bad case cuts chain 3 of the lane and passes only when the shift fails.

@@ -52,15 +52,21 @@ fi
 tail -n 4 "$log_dir/lane_signoff.log"
 step top_signoff signoff run signoff/rtmr_top.toml -j "$cores" --record
 
+# Hand-off read-back must reject damaged views
+step views_fault make views-bad
+
 # Own checks on the final netlists and parasitics
 step flat_timing make flat-timing
+step flat_timing_fault make flat-timing-bad
 step clock_report make clock-report
 step clock_report_fault make clock-report-bad
+step clock_table_fault make clock-table-bad
 step scan_shift make scan-shift
 step scan_shift_fault make scan-shift-bad
 step slvt_share make check-vt
 step slvt_share_fault expect_failure make check-vt-bad
 step floorplan make check-floorplan FLOORPLAN_STAGE=final
+step floorplan_fault make check-floorplan-bad
 step bump_sources make check-bump-sources
 step bump_sources_fault make check-bump-sources-bad
 step bonding scripts/bonding.sh

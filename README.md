@@ -159,9 +159,10 @@ one. It takes hours and runs outside CI.
 |---|---|
 | `make lane-final`, `make top-final` | a level through clock tree, routing, its ECO stage and the final stage (fill, database, netlist, GDS) |
 | `make lane-eco`, `make top-eco` | the ECO stage on the routed database: repair with old cells locked, then detailed routing again |
-| `make lane-views`, `make top-views` | abstract LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC in build/LEVEL/views |
-| `make flat-timing` | both levels' final netlists and parasitics timed flat, func and shift, SS and FF |
-| `make clock-report`, `make clock-report-bad` | the per-clock insertion and skew report, and its bad case |
+| `make lane-views`, `make top-views` | abstract LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC in build/LEVEL/views, and the level's hand-off in build/LEVEL/handoff, read back |
+| `make views`, `make views-bad` | the hand-off of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, both netlists, func and shift SDC), and damaged copies that must fail the read-back |
+| `make flat-timing`, `make flat-timing-bad` | both levels' final netlists and parasitics timed flat, func and shift, SS and FF, and a lane copy with a slowed clock that must fail |
+| `make clock-report`, `make clock-report-bad`, `make clock-table-bad` | the per-clock insertion and skew report with its table by crossing class, its bad case, and doctored tables that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a shift through every chain of the final netlists, and a cut chain that must fail |
 | `make check-vt`, `make check-vt-bad` | the SLVT share at each level and over the block, and its bad case |
 | `scripts/bonding.sh`, `tests/cases/bonding_slow/run.sh` | the bonding round trip on the RTL, and a slow copy that must fail |
