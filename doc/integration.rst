@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-These notes are for the team that places guereza-rtmr on the chip. They give the
-floorplan and how its sizes were derived, the clock structure and its budget,
-the power grid and its share of the IR-drop limit, and the views the block
-hands off.
+guereza-rtmr is delivered as one hard block, ``rtmr_top``, 208.0 x 274.6 um in
+ASAP7, with four copies of the hardened lane ``rtmr_lane`` and six SRAMs inside.
+It takes one functional clock (``clk_core``, 1.0 GHz) and makes clk_half and
+clk_quarter itself. What the ports and registers do is described in the
+interface page (guereza-rtmr interface).
 
 Floorplan
 ---------
@@ -31,7 +32,14 @@ Floorplan
 The lanes span the width because the top routes over a lane only on M7, which
 runs north to south. All east-west wiring of the top therefore stays in the
 channels and the bands, and each lane's PHY ports reach the die edge over the 2
-um margin that holds the top's port buffers.
+um margin that holds the top's port buffers. Lanes 1 and 3 are mirrored, so that
+each pair turns its inner edge, with all of its control, capture and clock pins,
+towards its own channel.
+
+The history SRAMs stand at the band's ends, those of lanes 0 and 1 at the west
+end (x = 2.0 and 38.7 um) and those of lanes 2 and 3 at the east end (x = 152.6
+and 189.3 um), each pair with its pin edges facing a 20 um gap. The two sideband
+SRAMs are stacked at the middle (x = 95.6 um).
 
 Sizes
 ~~~~~
@@ -43,21 +51,29 @@ the outline was redone from that. At the plan's 185 um width the lanes would
 have made the die about 288 um tall, 1.52 times as tall as wide, so we widened
 them until the die came back to about 1.3.
 
-=====================================  =============================================  ==========
-quantity                               derivation                                     value
-=====================================  =============================================  ==========
-lane cell area after scan              first synthesis, 34,300 cells                   4,878 um2
-lane core at 57%                       4,878 / 0.57                                    8,558 um2
-lane width                             die about 1.3 times as tall as wide             204.0 um
-lane height                            8,558 / 204 um, rounded to 156 rows of 0.27     42.66 um
-north band                             two 42 um SRAMs 1 um apart, 1 um halo each side  87.2 um
-die height                             2 + 4 x 42.66 + 6 + 2 + 6 + 87.2, whole rows    274.6 um
-die width                              204 um lane plus 2 um margin each side          208.0 um
-aspect ratio                           274.6 / 208.0                                   1.32
-top free area                          57,100 - 4 x 8,703                              22,300 um2
-top cells and SRAMs at floorplan       3,000 + 4 x 1,404 + 2 x 702                     about 10,000 um2
-top utilization over its free area     measured by the floorplan check                 45.0%
-=====================================  =============================================  ==========
+The outline goals allow one row (0.27 um) per lane for rounding, and sign-off
+checks the die area against them. The last two rows are the die areas that
+``make signoff`` of 4124fcd recorded.
+
+==================================  ===============================================  ==================
+quantity                            derivation                                       value
+==================================  ===============================================  ==================
+lane cell area after scan           first synthesis, 34,300 cells                    4,878 um2
+lane core at 57%                    4,878 / 0.57                                     8,558 um2
+lane width                          die about 1.3 times as tall as wide              204.0 um
+lane height                         8,558 / 204 um, rounded to 156 rows of 0.27      42.66 um
+north band                          two 42 um SRAMs 1 um apart, 1 um halo each side  87.2 um
+die height                          2 + 4 x 42.66 + 6 + 2 + 6 + 87.2, whole rows     274.6 um
+die width                           204 um lane plus 2 um margin each side           208.0 um
+aspect ratio                        274.6 / 208.0                                    1.32
+top free area                       57,100 - 4 x 8,703                               22,300 um2
+top cells and SRAMs at floorplan    3,000 + 4 x 1,404 + 2 x 702                      about 10,000 um2
+top utilization over its free area  measured by the floorplan check                  45.0%
+rtmr_lane outline goal              204.0 x (42.66 + 0.27)                           at most 8,760 um2
+rtmr_top outline goal               208.0 x (274.6 + 4 x 0.27)                       at most 57,350 um2
+rtmr_lane die, last recorded        204.012 x 42.66                                  8,703.15 um2
+rtmr_top die, last recorded         208.008 x 274.59                                 57,116.9 um2
+==================================  ===============================================  ==================
 
 The top starts near 45% instead of 53%. Reaching 53% at this width would need
 the band lower, which an upright 84 um SRAM does not allow, and narrower lanes
@@ -67,19 +83,300 @@ pins would then lie on an edge across M4's direction. Sign-off's own
 utilization for the top counts the lanes as macros, so the floorplan check
 computes the top's figure over its free area.
 
+Pins
+----
+
+Each PHY pin lies on the die edge level with the lane pin that it feeds, on the
+same layer, so its port buffer and wire stay in the 2 um edge margin. The other
+pins are spread by the pin placer inside the regions that the floorplan script
+gives them: the phase outputs at the middle of the west and east edges, the
+register port and sideband over the band's middle (but not over an SRAM), and
+clocks, resets and scan at the west end of the south edge. Positions below are
+pin centres in the final layout of ``make signoff`` of 4124fcd, measured from
+the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 36 14 18
+
+   * - pins
+     - edge, layer
+     - position (um)
+     - budget (func)
+     - clock and phase
+   * - ``us{k}_rx_*``, ``us{k}_tx_*``
+     - west, M4
+     - lane 0 y = 2.75 to 44.22, lane 1 51.61 to 93.08, lane 2 96.44 to 137.92,
+       lane 3 145.31 to 186.78. Bit *i* of RX and TX stand side by side, 0.32 um
+       a bit, with bit 0 at the lane's outer edge and the two valids at its
+       inner edge.
+     - in 1.6 ns, out 1.8 ns
+     - clk_quarter, phase 0 of ``clk_phase_west``
+   * - ``ds{k}_rx_*``, ``ds{k}_tx_*``
+     - east, M4
+     - as ``us{k}``, at the same heights
+     - in 1.6 ns, out 1.8 ns
+     - clk_quarter, phase 0 of ``clk_phase_east``
+   * - ``clk_phase_west``, ``clk_phase_east``
+     - west, east, M4
+     - y = 137.05 and 137.53, among lane 2's PHY pins
+     - out 0.5 ns
+     - clk_core
+   * - ``axi_*``
+     - north, M5
+     - x = 113.5 to 143.3 (``axi_araddr[15]`` at 143.29, the rest up to 140.41)
+     - in 1.0 ns, out 1.0 ns
+     - clk_half, phases 0 and 2 of ``clk_phase_north``
+   * - ``clk_phase_north``
+     - north, M5
+     - x = 140.65 and 140.89
+     - out 0.5 ns
+     - clk_core
+   * - ``irq``
+     - north, M5
+     - x = 141.13
+     - out 1.0 ns
+     - clk_half
+   * - ``sbrx[3:0]``, ``sbtx[3:0]``
+     - north, M5
+     - x = 141.37 to 142.09 and 142.33 to 143.05
+     - 4.0 ns, no hold
+     - asynchronous
+   * - ``clk_core``, ``scan_clk``
+     - south, M5
+     - x = 1.02 and 3.13
+     - clock
+     -
+   * - ``scan_in``, ``scan_out``
+     - south, M5
+     - x = 3.37 to 29.29, in groups of four bits, inputs and outputs alternating
+     - in 0.5 ns, out 0.5 ns (shift: 2.0 ns)
+     - clk_core (shift: scan_clk)
+   * - ``scan_mode``, ``scan_en``
+     - south, M5
+     - x = 18.97 and 19.21
+     - ``scan_en`` 2.0 ns in shift, ``scan_mode`` static
+     - scan_clk
+   * - ``rst_core_n``, ``rst_quarter_n``, ``rst_half_n``
+     - south, M5
+     - x = 28.33, 29.53 and 29.77
+     - in 0.5 ns
+     - clk_core
+
+A budget is the time that the chip's side takes: an input delay for inputs and
+an output delay for outputs, from the constraints ``rtmr_top.func.sdc`` and
+``rtmr_top.shift.sdc``. Every input and output delay counts from the clock edge
+at the block's own registers (the register nearest the clock's mean arrival),
+so the chip must clock its interface registers at the same time as the block's.
+The minimum delays are 0 throughout, so the chip holds an input for the whole
+period and captures an output at the next edge of the same clock. The chip's
+drivers are taken as BUFx4 and its loads as 10 fF. The sideband lines have no
+clock: they are held to 4.0 ns each way with the clock latency ignored and have
+no hold check, because each goes into a two-flop synchronizer or comes from a
+register. In shift mode every pin has 2.0 ns each way on scan_clk.
+
+Partition budgets
+-----------------
+
+The lane is built and signed off alone, so its own SDC has to describe what
+its pins see in the top. The lane's timing view gives scalar setup and hold at
+each pin, which do not depend on the input slew, and carries no slew limit for
+the top's check, so neither the lane's load nor its input slews are checked
+again when the top is timed. This section derives them, per lane position, from
+the routed top of ``make signoff`` of 4124fcd (OpenSTA on its final database
+with the parasitics of its ECO stage, SS).
+
+The lane is 204 x 42.66 um and all of its control, capture and clock pins are
+on its inner edge on M5: scan at x = 2.5 to 16.8 um, the register bus at 17.7 to
+84.2, ``lane_irq``, bonding, phase, lane index and resets at 85.1 to 98.6, the
+three clocks at 101.0 to 103.0 and the capture port at 105.4 to 201.6. Lanes 1
+and 3 are mirrored, so the pins of lanes 0 and 1 face ch01 and those of lanes 2
+and 3 face ch23 (6 um each, ch12 between lanes 1 and 2 is 2 um). The band
+with the SRAMs and the history logic is north of lane 3. A lane's capture
+port therefore runs north to the band's ends, over lanes 1, 2 and 3 from lanes 0
+and 1, and over lane 3 from lanes 2 and 3. Since the top
+places no cell over a lane, the placement stage gives every net whose driver
+and loads lie two or more lanes apart a repeater in each of ch01 and ch23 that
+it passes (ch12 where it passes no other), found by query from the lanes'
+positions. A lane pin then sees the wire to its repeater, and a capture pin of
+lane 0 or 1 sees the wire up to ch23.
+
+Wire capacitance on the routed top is about 0.16 to 0.19 fF/um (lane 1's
+``cap_data[20]``: 52.9 fF on 322 um of route, 140 um of it northward over the
+lanes to the band, which the top of that run did not yet break with a repeater). The
+top's slew limit is 320 ps at SS, and its repair aims 10 to 20% under it.
+
+.. list-table:: Loads on lane outputs (wire, fF, worst bit of the group)
+   :header-rows: 1
+   :widths: 26 9 9 9 9 38
+
+   * - pins
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane SDC and derivation
+   * - ``cap_data``
+     - 25.7
+     - 52.9
+     - 33.5
+     - 32.7
+     - 40 fF. Up to 200 um from the pin to the first top cell, repeaters
+       included: 200 x 0.19 = 38 fF of wire and the cell's input.
+   * - ``cap_valid``
+     - 0.6
+     - 1.1
+     - 0.8
+     - 16.8
+     - 40 fF, as ``cap_data``, since it runs the same way
+   * - ``cfg_rdata``, ``cfg_ack``, ``lane_irq``, ``bond_status``
+     - 1.9
+     - 1.7
+     - 2.8
+     - 3.6
+     - 10 fF. The top buffers them at the pin, or the coordinator stands in
+       the lane's own channel.
+   * - ``us_tx_*``, ``ds_tx_*``
+     - 0.4
+     - 0.4
+     - 0.4
+     - 0.5
+     - 10 fF. The top's port buffer stands in the edge margin beside the pin.
+   * - ``scan_out``
+     - 10.7
+     - 15.0
+     - 34.7
+     - 36.9
+     - 10 fF. Not yet derived: the chains of lanes 2 and 3 run to the south
+       strip over the lanes below them.
+
+.. list-table:: Input slews at lane pins (ps at SS, worst bit of the group)
+   :header-rows: 1
+   :widths: 26 9 9 9 9 38
+
+   * - pins
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane SDC and derivation
+   * - ``cfg_we``
+     - 356
+     - 356
+     - 312
+     - 311
+     - 280 ps for the whole group. The register bus is broadcast from the
+       band to all four lanes (``cfg_we`` carries 34 fF of wire), and
+       ``cap_room`` of lanes 0 and 1 runs down from the band over the lanes
+       (32 fF to lane 0). The top must
+       bring them under its 320 ps limit with repeaters and repairs 10 to 20%
+       under it (256 to 288 ps).
+   * - ``cfg_wdata``
+     - 291
+     - 291
+     - 275
+     - 274
+     - 280 ps, as above
+   * - ``cfg_addr``
+     - 152
+     - 152
+     - 134
+     - 131
+     - 280 ps, as above
+   * - ``cfg_req``
+     - 23
+     - 19
+     - 24
+     - 34
+     - 280 ps, as above (one request line a lane, driven near the pin today)
+   * - ``cap_room``
+     - 375
+     - 291
+     - 110
+     - 96
+     - 280 ps, as above
+   * - ``bond_cmd``
+     - 108
+     - 108
+     - 126
+     - 126
+     - 150 ps. From the coordinator in the pair's channel to both lanes.
+   * - ``clk_phase``
+     - 25
+     - 36
+     - 24
+     - 25
+     - 150 ps. From the lane's own phase register in the channel.
+   * - ``lane_index``
+     - 71
+     - 70
+     - 43
+     - 42
+     - 150 ps. Tie cells, shared with other constant inputs.
+   * - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``
+     - 35
+     - 30
+     - 32
+     - 27
+     - 60 ps. Each from the last register of its pipeline, beside the lane.
+   * - ``us_rx_*``, ``ds_rx_*``
+     - 16
+     - 16
+     - 16
+     - 16
+     - none set (BUFx4 driver). The port buffer stands beside the pin.
+   * - ``scan_en``
+     - 37
+     - 32
+     - 65
+     - 68
+     - none set (BUFx4 driver)
+   * - ``scan_in``
+     - 77
+     - 122
+     - 459
+     - 414
+     - none set (BUFx4 driver). Not yet derived: the inputs of lanes 2 and 3
+       run from their port buffers in the south strip over the lanes below
+       (137 um and 35 fF to lane 2, from a BUFx2).
+   * - ``clk_core``, ``clk_half``, ``clk_quarter``
+     - 102, 53, 203
+     - 102, 53, 203
+     - 102, 55, 195
+     - 102, 55, 196
+     - none set (BUFx4 driver). Each comes from its tap's ICGx2 gate, which
+       also drives the other lane of the pair and the top's branch.
+
+The cap_data and cap_valid figures were taken before the repeaters across the
+lanes were added, so lane 1's 52.9 fF is the unbroken net. With the repeater in
+ch23, a capture pin of lane 0 or 1 sees about 92 um of north-south wire and up
+to 100 um east or west to the repeater, which stands halfway between the pin and
+the history logic. The register-bus inputs are broadcast nets from one driver
+in the band, and their slews above are those of the unbroken nets.
+
 Clocks
 ------
 
-clk_core enters at the southwest corner and runs as one trunk to three taps:
-ch01 (lanes 0 and 1), ch23 (lanes 2 and 3) and the root of the north band. Each
-tap has a clk_half gate, a clk_quarter gate and an always-enabled clk_core gate
-of the same cell, so the three clocks leave the tap through matched cells. The
-trunk is padded so that the three taps see one arrival.
+clk_core enters at the southwest corner and passes the scan clock mux (an
+INVx2 and an AO22x2) in the south strip. From there one trunk runs east along
+the south strip and north through the channels to three taps: ch01 (lanes 0 and
+1), ch23 (lanes 2 and 3) and the foot of the band, just west of the sideband
+SRAMs. Each tap has a clk_half gate, a clk_quarter gate and an always-enabled
+clk_core gate of the same cell (ICGx2), so the three clocks leave the tap through
+matched cells. A gate drives its two lanes' clock pins directly, a few microns
+away, and the head of a branch for the top's own registers and SRAMs. Each SRAM
+clock pin has a leaf buffer of its own.
 
-A lane's three clock pins sit together at the middle of its inner edge, a few
-microns from its tap. Inside the lane the three trees are balanced to one
-insertion delay, and the gearbox registers at the west and east ends are reached
-within 150 ps.
+A lane's three clock pins sit together at the middle of its inner edge, facing
+its tap. Inside the lane the three trees are balanced to one insertion delay, and
+the gearbox registers at the west and east ends have branches of their own.
+
+The top balances the whole hierarchy, not the taps. Every sink of the top is
+padded to one arrival at SS, where a lane's registers count as the arrival at
+its clock pin plus the lane's insertion from its timing view. The band's
+clk_half tree is the deepest (1,982 registers and SRAM pins in the run of
+d14f6ce), so the ch01 and ch23 taps are delayed with BUFx4 pads ahead of their
+trunk buffers and their gates, and every branch ahead of its head.
 
 ==========================  ======  ========  =====================================
 budget                      top     lane      target
@@ -96,51 +393,296 @@ part is the tap-to-pin nets and the lane's own trees. The lane's SDC reserves
 the top's 20 ps as uncertainty between the clocks, because the lane's own run
 sees its clock pins as ideal.
 
-As built, the band's clk_half tree lags its gate by about 244 ps, far more than
-a lane's 132 ps behind its pins, so the trunk does not give the three taps one
-arrival. Every sink of the top is padded instead to one arrival, 508 ps at SS,
-with a lane's registers counted as its pin arrival plus the insertion in its
-timing view, and the ch01 and ch23 taps arrive earlier than the band's. These
-figures rest on placement parasitics, since the top is not routed yet.
+The figures below are those of the last recorded run, ``make signoff`` of
+4124fcd, from the project's clock report (flat, both levels' final netlists and
+sign-off's parasitics, SS, insertion from the clk_core port). The closing run
+replaces this table.
 
-Power grid
-----------
+.. list-table:: Clock figures of the last recorded run, make signoff of 4124fcd (SS), to be replaced by the closing run
+   :header-rows: 1
+   :widths: 40 20 40
 
-The lane's grid runs from the M1 rails to M6 straps, which are its supply pins.
-The top joins them with M7 straps and carries a mesh on M8 and M9, fed from bumps
-on M9 at a 40 um pitch. The 3% static IR limit is shared as 1% inside the lane
-and 2% in the top, because the drops of the two levels add. For IR analysis each
-256x128 SRAM draws 3 mW and each 256x64 draws 2 mW.
+   * - figure
+     - limit
+     - last recorded
+   * - clk_core insertion, late
+     - 595 ps
+     - 534.1 ps
+   * - clk_half insertion, late
+     - 714 ps
+     - 550.3 ps
+   * - clk_quarter insertion, late
+     - 714 ps
+     - 583.3 ps
+   * - clk_core skew
+     - 100 ps
+     - 50.1 ps
+   * - clk_half skew
+     - 100 ps
+     - 69.6 ps
+   * - clk_quarter skew
+     - 100 ps
+     - 103.1 ps, over: the top's own sinks from 440 ps, lane 3's latest at 543 ps
+   * - core to divided skew at crossings
+     - 60 ps
+     - 64.1 ps, over: 44 crossings inside lanes 0, 1 and 3, where clk_quarter's
+       sinks arrive about 30 ps after clk_core's
+
+FF passed every row in that run. Inside the lane, the lane's own sign-off run in
+``make signoff`` of 2fab332 read a mean arrival of 147 to 150 ps for all three
+clocks and 47.7 ps of skew at SS, and the gearbox registers at the east end are
+reached at up to 154 ps against the plan's 150 (run records, Lane scan chains,
+balanced trees and routing).
+
+Resets
+------
+
+The three resets are synchronous and active low, one for each domain, and all
+three are timed on clk_core at the pins. They are registered at the southwest
+corner and reach every unit through pipelines of fixed length, and each lane
+registers them once more.
+
+After power-up the three must first be asserted together. The phase counter
+and the counter that holds back the divided resets are cleared only then, and
+in simulation both stay unknown until it happens. While all three are asserted,
+both dividing gates of every tap pass every clk_core pulse, so each domain
+clocks its reset at 1 GHz, and ``clk_phase_*`` read 3. Each reset must be held
+for at least 64 clk_core cycles, which covers the pipelines, the lane pipeline
+and one clk_quarter period. The three may then be released together or in any
+order. After a release of all three, the phase counter starts, and the internal
+clk_half and clk_quarter resets are held 16 clk_core cycles longer, so that they
+are released on divided edges only.
+
+==================================================================  =============================
+destination                                                         register stages from the pins
+==================================================================  =============================
+lanes (all three resets) and bonding coordinators                   5, and 1 in the lane
+north band clk_half units (AXI, register file, timestamp, history)  10
+north band clk_quarter units, clk_half to clk_quarter handshake     6
+phase counter (all three asserted)                                  2
+==================================================================  =============================
+
+Each pipeline starts on the ungated clk_core (three stages for the lanes and
+coordinators, four for the band) and ends on the destination's own clock. The
+band's clk_half units are released about four clk_half cycles after the lanes,
+so every lane is out of reset when
+the AXI port starts to accept transfers.
+
+========================  ==================================================================
+reset                     what it clears alone
+========================  ==================================================================
+``rst_core_n``            the lane pipelines' valids, aligners, descramblers, parsers, FEC
+                          state, training state, the lane's event and capture gathering on
+                          clk_core, and the coordinators. Words received meanwhile leave as
+                          invalid words. Registers, the AXI slave and the clocks run on.
+``rst_half_n``            the lanes' register files (trigger value and mask words keep their
+                          contents) and capture decisions, the top's register file, the
+                          timestamp, the history pointers and the clk_half to clk_quarter
+                          handshake. The AXI slave keeps its state and answers every access
+                          that has a beat inside it with SLVERR, with its ready outputs low.
+``rst_quarter_n``         the PHY word registers' valids, the sideband engines and buffers
+                          (SRAM contents stay), the handshake, and, taken on clk_core in the
+                          lane, the same stream state as ``rst_core_n``, so that each
+                          direction searches again
+all three                 also the phase counter and the AXI slave, whose accesses in flight
+                          get no response. The AXI master must be reset with the block.
+========================  ==================================================================
+
+A reset of one domain alone leaves the phase counter, and so clk_half and
+clk_quarter, running in phase. A unit accepts a transfer in the first cycle
+after its internal reset ends.
+
+Power
+-----
+
+The lane's grid runs from the M1 and M2 rails along its rows to M5 and M6
+straps, and its M6 straps are its supply pins. The top has its own rails and
+M5 and M6 straps outside the lanes, M7 straps (0.544 um at a 10.8 um pitch)
+that cross the lanes and pick up their M6 straps, and a mesh on M8 and M9: a
+VDD and VSS pair of 1.4 um straps 1.1 um apart every 5 um, eight pairs to a
+bump pitch. The SRAMs' M4 supply pins meet the top's M5 straps.
+
+The bumps stand on M9 on a 40 um checkerboard of 5 columns and 6 rows, at
+x = 24, 64, 104, 144 and 184 um and y = 25, 65, 105, 145, 185 and 225 um, VDD
+where the column and row numbers add up to an even number (VDD at 24, 25). A
+pad is taken as 12 um square, and each bump feeds every M9 strap of its net
+under its pad at three points 6 um apart, which gives sign-off 180 source
+points. Sign-off's list of sources is written from the power grid stage's bump
+report, and ``make signoff`` checks that the two still match.
+
+The static IR limit is 3% of the supply per rail, shared as 1% inside the lane
+and 2% in the top, because the drops of the two levels add at a lane's
+registers. For IR analysis each 256x128 SRAM draws 3 mW and each 256x64 draws
+2 mW, as the specification gives them, since the SRAM views carry no power.
+
+======================  ==========  =====================================================
+figure                  limit       last recorded (make signoff of 4124fcd)
+======================  ==========  =====================================================
+lane static IR drop     1%          0.27% VDD, 0.27% VSS
+top static IR drop      2%          0.84% VDD, 1.09% VSS
+lane power (workload)               14.8 mW at TT
+top power (workload)                87.5 mW, the four lanes included
+======================  ==========  =====================================================
 
 Scan
 ----
 
 Every flop is an SDFH scan flop, and the chains are stitched by location after
-global placement at each level. A lane has eight chains (``scan_in[7:0]`` to
-``scan_out[7:0]``), the top four of its own, so the top's ``scan_in`` and
-``scan_out`` are 36 bits wide and bits 8k to 8k+7 pass through lane k. The
-lane's chains are 727 to 729 flops long. Each clock's flops are taken in strips
-and the chain changes clock only where one clock's flops run out, through a
-DLLx1 lockup latch on the launching clock (two in each lane). SDFH has only an
-inverted output, so a chain inverts once per flop, and its table in
-``reports/scan_chains.tsv`` of each level gives the order, the cells and their
-clocks. No chain ends on a synchronizer's first stage.
+global placement at each level. Chain *k* runs from ``scan_in[k]`` to
+``scan_out[k]``. Bits 8j to 8j+7 pass lane *j* (its ``scan_in[7:0]`` and
+``scan_out[7:0]``) and nothing else, and bits 32 to 35 are the top's own.
 
-Shift mode holds ``scan_mode`` and ``scan_en`` high and clocks every flop from
-``scan_clk`` through the clock mux and the tap gates, at 10 ns. In functional
-mode the chip holds ``scan_en`` and ``scan_in`` low. The scan outputs still
-toggle in functional mode and are timed there with the other clk_core outputs.
+===========  =======================  ===============================================
+chains       flops                    clocks, in chain order, and lockup latches
+===========  =======================  ===============================================
+lane 0 to 6  729 each                 one clock each, except lane chain 5: clk_core,
+                                      clk_quarter, clk_half, with two lockups
+lane 7       727                      one clock
+top 32       908                      the clk_core, clk_quarter and clk_half flops of
+                                      tap01, the ungated root, tap23 and the band's
+                                      clk_core and clk_half, with eight lockups
+top 33       908                      one clock
+top 34       908                      the band's clk_half, then clk_quarter, one lockup
+top 35       908                      one clock
+===========  =======================  ===============================================
+
+Figures are from the chain tables of ``make signoff`` of 4124fcd. Each clock's
+flops are taken in strips, and a chain changes clock only where one clock's
+flops run out, through a DLLx1 lockup latch on the launching clock. SDFH has
+only an inverted output, so a chain inverts once per flop. No chain ends on a
+synchronizer's first stage. The table ``reports/scan_chains.tsv`` of each level
+gives every chain's order, cells and clocks, and the scan shift simulation in
+``make signoff`` shifts through all 36 chains of the final netlists.
+
+In shift mode the chip holds ``scan_mode`` and ``scan_en`` high and pulses
+``scan_clk`` at 10 ns. ``scan_mode`` turns the clock mux to ``scan_clk`` and
+holds the test enable of all nine tap gates, so every flop and lockup latch is
+clocked by ``scan_clk`` through its usual tree. The shift SDC declares
+``scan_clk`` on its pin and, because OpenSTA passes no edge through a gate whose
+test enable is held, a divide-by-1 copy of it on the output of each gate
+(``scan_clk_core``, ``scan_clk_half`` and ``scan_clk_quarter``), with 300 ps of
+setup uncertainty and 2.0 ns of budget on every pin. In functional mode the
+chip holds ``scan_mode``, ``scan_en`` and ``scan_in`` low. The scan outputs
+still toggle in functional mode and are timed there with the other clk_core
+outputs.
+
+SRAM views
+----------
+
+The six SRAMs are the kit's generated macros ``fakeram_256x128`` (16.72 x 84.0
+um, history buffers) and ``fakeram_256x64`` (16.72 x 42.0 um, sideband
+buffers), behind the wrappers ``rtmr_sram_256x128`` and ``rtmr_sram_256x64``.
+The kit gives each an abstract LEF and one Liberty view, characterized at a
+single typical point (0.7 V, 25 C). That one view serves the SS, TT and FF
+corners alike, and the SDCs derate its cell delays by 10% each way instead of
+the 5% of the standard cells. Every figure on a path that starts or ends at an
+SRAM is therefore an estimate, and so are the corners of the top's timing
+views where they touch one. In ``make signoff`` of 4124fcd the worst functional
+hold path at FF ended at a history SRAM's address pin. The views carry no power,
+so IR analysis takes the powers given under Power. Simulation uses the
+behavioural models in ``tb/models``, where a read returns the word at the
+clock edge after its address and a write returns nothing.
 
 Hand-off views
 --------------
 
 ``make lane-views`` and ``make top-views`` write each level's views into
-``build/LEVEL/views``: the abstract LEF, a Liberty timing view for the slow,
-typical and fast corners, the netlist, the extracted SPEF and the functional
-SDC. Each timing view is written in an OpenROAD session with its corner alone,
-because with several corners loaded every view got the slow corner's
-clock-to-output, and from the SDC less its ``set_driving_cell``, because
-``write_timing_model`` counts the clock port's driving cell into every arc. The
-top is timed by the routed lane's views. Views rest on one set of extraction
-rules for all corners, and the SRAMs' figures on their typical view, so they
-are estimates where they touch an SRAM.
+``build/LEVEL/handoff`` (LEVEL is ``rtmr_lane`` or ``rtmr_top``) from its final
+database, and then load every view in a fresh session, as below, before they
+write ``build/LEVEL/reports/handoff.rpt``. The top is read with the lane's
+views.
+
+==============================  ===================================================================
+view                            content
+==============================  ===================================================================
+``LEVEL.gds``                   layout with the kit's cells merged and, for the top, each lane copy
+                                from the lane's GDS; one top cell, named LEVEL
+``LEVEL.lef``                   abstract: outline, pins, VDD and VSS, and obstructions over every
+                                layer that the level occupies
+``LEVEL_SS.lib``,               timing view of each corner, each written in a session with that
+``LEVEL_TT.lib``,               corner alone
+``LEVEL_FF.lib``
+``LEVEL.v``                     netlist without supply pins
+``LEVEL.pg.v``                  netlist with VDD and VSS on every cell
+``LEVEL_SS.spef``,              parasitics of the routed level for each sign-off corner
+``LEVEL_TT.spef``,
+``LEVEL_FF.spef``
+``LEVEL.func.sdc``,             constraints of each mode, stand-alone: they name no file of the
+``LEVEL.shift.sdc``             project or of the sign-off tool
+==============================  ===================================================================
+
+Each timing view is written with its corner alone, because with several corners
+loaded every view got the slow corner's clock-to-output, and from the SDC less
+its ``set_driving_cell``, because ``write_timing_model`` counts the clock port's
+driving cell into every arc that the parent's tree already gives. The kit's
+extraction rules hold one RC corner and sign-off extracts once for SS, TT and
+FF, so the three SPEF files are one extraction. Taps, fill and decaps are left
+out of both netlists. The project's SDCs take the reference pin of their port
+budgets from a helper of the sign-off tool. The hand-off SDCs are written out
+of a session that has read them, with that pin fixed.
+
+To place the block, read its abstract and its timing view with the kit's
+technology LEF, one corner a session. In OpenROAD:
+
+.. code-block:: tcl
+
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    read_lef build/rtmr_top/handoff/rtmr_top.lef
+    read_liberty build/rtmr_top/handoff/rtmr_top_SS.lib
+
+To time the top itself, read the kit's Liberty files of the corner, the SRAM
+views and the lane's view of the same corner, then the netlist, its
+parasitics and its SDC. In OpenSTA (or OpenROAD) at SS:
+
+.. code-block:: tcl
+
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*] {
+        read_liberty $lib
+      }
+    }
+    read_liberty $kit/lib/NLDM/fakeram_256x128.lib
+    read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+    read_liberty build/rtmr_lane/handoff/rtmr_lane_SS.lib
+    read_verilog build/rtmr_top/handoff/rtmr_top.v
+    link_design rtmr_top
+    read_spef build/rtmr_top/handoff/rtmr_top_SS.spef
+    read_sdc build/rtmr_top/handoff/rtmr_top.func.sdc
+    report_checks -path_delay min_max
+
+Here ``$kit`` is the ASAP7 platform folder of OpenROAD-flow-scripts, and the
+other corners take the ``_TT`` and ``_FF`` files. For shift mode, read the
+``SEQ`` files with the condition ``when : "(ENA) + (!ENA * SE)"`` taken off the
+clock gates' falling CLK to GCLK arc, as sign-off does. With it, no edge passes
+a gate whose test enable is held, and the shift clocks start at the gates (240
+ps of false hold at the top's scan pins at SS). To time the top flat, read
+``rtmr_lane.v`` as well in place of the lane's timing view, and each lane
+copy's parasitics with ``read_spef -path u_lane0
+build/rtmr_lane/handoff/rtmr_lane_SS.spef`` and so on for the four copies. The
+netlist with supply pins is linked against the kit's cell LEFs, the SRAM LEFs
+and the lane's abstract. The layout is opened in KLayout with the kit's layer
+properties:
+
+.. code-block:: text
+
+    klayout -l $kit/KLayout/asap7.lyp build/rtmr_top/handoff/rtmr_top.gds
+
+Known limitations
+-----------------
+
+* The design is not signed off. The last recorded run (``make signoff`` of
+  4124fcd) left the lane's rtl check open (712 of 5,810 registers, a naming
+  effect of synthesis), 8 pins of the top over the 320 ps slew limit at SS (up
+  to 710 ps, on long nets across the lanes), and the clock report's
+  clk_quarter skew and core-to-divided crossings above.
+* Lane input slews above the top's limit (up to 375 ps at ``cap_room`` and
+  356 ps at ``cfg_we``) are not seen by the top's own check, since the lane's
+  timing view has no slew limit. The lane is built for 280 ps.
+* The SRAM figures are estimates at every corner, as above.
+* The kit has one RC corner, so the parasitics of every corner are one
+  extraction.
+* The line format is the project's own reduced model of the USB4 logical layer
+  and has not been checked against the USB4 specification (guereza-rtmr
+  specification, Line format). Its protocol limitations are listed there
+  (guereza-rtmr specification, Known limitations).
+* The first reset after power-up must assert all three resets together.

@@ -2,67 +2,260 @@ guereza-rtmr interface
 ======================
 
 This page gives what is seen at the ports and registers of ``rtmr_top`` and of
-the hardened ``rtmr_lane``. Formats, clocks and resets are defined in the
-specification. Every register is 32 bits wide, and a field not listed reads 0.
+the hardened ``rtmr_lane``, and what happens wherever two requests meet on one
+register or SRAM. Formats, the pipeline and the training rules are defined in
+the specification. Every register is 32 bits wide, and a field not listed reads
+0 and ignores writes.
+
+Clocks and phases at the ports
+------------------------------
+
+The chip gives the block ``clk_core`` alone. The block divides it into clk_half
+and clk_quarter with clock gates that pass one clk_core pulse in two or in four,
+so every divided edge is a clk_core rising edge. Each interface on a divided
+clock has a phase output beside it, which counts clk_core cycles modulo 4 and is
+0 in the clk_core cycle that starts with a clk_quarter rising edge, as seen at
+that pin. clk_half rises at the edges that start phases 0 and 2.
+
+The chip launches and captures a PHY word at the clk_core edge that starts
+phase 0 (``clk_phase_west`` for ``us{k}_*``, ``clk_phase_east`` for
+``ds{k}_*``), and an AXI beat at the edges that start phases 0 and 2 of
+``clk_phase_north``. Port budgets are given in the integration notes (Pins).
 
 Top ports
 ---------
 
-=============================  =====  ===========  =====================================================
-port                           dir    clock        function
-=============================  =====  ===========  =====================================================
-``clk_core``                   in                  core clock, southwest corner
-``scan_clk``                   in                  scan shift clock
-``rst_core_n``                 in     clk_core     clk_core domain reset, active low
-``rst_half_n``                 in     clk_core     clk_half domain reset, active low
-``rst_quarter_n``              in     clk_core     clk_quarter domain reset, active low
-``scan_mode``                  in                  selects scan_clk and opens the clock gates
-``scan_en``                    in     scan_clk     shift enable
-``scan_in[35:0]``              in     scan_clk     chains 8k to 8k+7 pass lane k, 32 to 35 the top
-``scan_out[35:0]``             out    scan_clk     tied low until the chains are stitched
-``us{k}_rx_data[127:0]``       in     clk_quarter  word from the upstream-facing PHY, lane k = 0 to 3
-``us{k}_rx_valid``             in     clk_quarter
-``us{k}_tx_data[127:0]``       out    clk_quarter  word to the upstream-facing PHY
-``us{k}_tx_valid``             out    clk_quarter
-``ds{k}_rx_data[127:0]``       in     clk_quarter  word from the downstream-facing PHY
-``ds{k}_rx_valid``             in     clk_quarter
-``ds{k}_tx_data[127:0]``       out    clk_quarter  word to the downstream-facing PHY
-``ds{k}_tx_valid``             out    clk_quarter
-``clk_phase_west[1:0]``        out    clk_core     phase count beside the west PHY ports
-``clk_phase_east[1:0]``        out    clk_core     phase count beside the east PHY ports
-``clk_phase_north[1:0]``       out    clk_core     phase count beside the AXI port
-``axi_awvalid``                in     clk_half     write address
-``axi_awready``                out    clk_half
-``axi_awaddr[15:0]``           in     clk_half
-``axi_wvalid``                 in     clk_half     write data
-``axi_wready``                 out    clk_half
-``axi_wdata[31:0]``            in     clk_half
-``axi_wstrb[3:0]``             in     clk_half
-``axi_bvalid``                 out    clk_half     write response
-``axi_bready``                 in     clk_half
-``axi_bresp[1:0]``             out    clk_half
-``axi_arvalid``                in     clk_half     read address
-``axi_arready``                out    clk_half
-``axi_araddr[15:0]``           in     clk_half
-``axi_rvalid``                 out    clk_half     read data
-``axi_rready``                 in     clk_half
-``axi_rdata[31:0]``            out    clk_half
-``axi_rresp[1:0]``             out    clk_half
-``irq``                        out    clk_half     OR of the enabled interrupt status bits
-``sbrx[3:0]``                  in     none         sideband receive lines, engine e on bit e
-``sbtx[3:0]``                  out    clk_quarter  sideband transmit lines
-=============================  =====  ===========  =====================================================
+Reset values are those while all three resets are asserted and after them. A
+dash marks an input, or an output that no reset sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 6 17 11 37
+
+   * - port
+     - width
+     - dir
+     - clock and phase
+     - reset value
+     - description
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - \-
+     - core clock, 1.0 GHz
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - \-
+     - scan shift clock, 10 ns, used while ``scan_mode`` is 1
+   * - ``rst_core_n``
+     - 1
+     - in
+     - clk_core
+     - \-
+     - clk_core domain reset, synchronous, active low
+   * - ``rst_half_n``
+     - 1
+     - in
+     - clk_core
+     - \-
+     - clk_half domain reset, synchronous, active low
+   * - ``rst_quarter_n``
+     - 1
+     - in
+     - clk_core
+     - \-
+     - clk_quarter domain reset, synchronous, active low
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - \-
+     - 1 selects ``scan_clk`` and opens every clock gate, 0 in functional mode
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - \-
+     - shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 36
+     - in
+     - scan_clk
+     - \-
+     - chain *k* input, 0 in functional mode. Chains 8j to 8j+7 pass lane *j*,
+       chains 32 to 35 are the top's own.
+   * - ``scan_out``
+     - 36
+     - out
+     - scan_clk
+     - \-
+     - chain *k* output, the inverted output (QN) of its last flop. It toggles in
+       functional mode and is timed on clk_core there. The RTL ties it low, and
+       the chains exist from the placement stage on.
+   * - ``us{k}_rx_data``
+     - 128
+     - in
+     - clk_quarter, phase 0 west
+     - \-
+     - word from the upstream-facing PHY of lane *k* (0 to 3), bit 0 first on
+       the wire
+   * - ``us{k}_rx_valid``
+     - 1
+     - in
+     - clk_quarter, phase 0 west
+     - \-
+     - the word is valid. It is ignored while the lane's quarter reset is in
+       effect.
+   * - ``us{k}_tx_data``
+     - 128
+     - out
+     - clk_quarter, phase 0 west
+     - \-
+     - word to the upstream-facing PHY, upstream-going traffic
+   * - ``us{k}_tx_valid``
+     - 1
+     - out
+     - clk_quarter, phase 0 west
+     - 0
+     - the word is valid. It leaves with the valid its word came in with, 24
+       clk_core cycles later.
+   * - ``ds{k}_rx_data``, ``ds{k}_rx_valid``
+     - 128, 1
+     - in
+     - clk_quarter, phase 0 east
+     - \-
+     - word from the downstream-facing PHY, as ``us{k}_rx``
+   * - ``ds{k}_tx_data``, ``ds{k}_tx_valid``
+     - 128, 1
+     - out
+     - clk_quarter, phase 0 east
+     - \-, 0
+     - word to the downstream-facing PHY, downstream-going traffic
+   * - ``clk_phase_west``
+     - 2
+     - out
+     - clk_core
+     - 3
+     - phase count beside the west PHY ports. It reads 3 while all three
+       resets are asserted and counts from then on.
+   * - ``clk_phase_east``
+     - 2
+     - out
+     - clk_core
+     - 3
+     - phase count beside the east PHY ports
+   * - ``clk_phase_north``
+     - 2
+     - out
+     - clk_core
+     - 3
+     - phase count beside the AXI port
+   * - ``axi_awvalid``, ``axi_awaddr``
+     - 1, 16
+     - in
+     - clk_half, phases 0, 2 north
+     - \-
+     - write address, a byte address
+   * - ``axi_awready``
+     - 1
+     - out
+     - clk_half
+     - 0
+     - write address accepted
+   * - ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``
+     - 1, 32, 4
+     - in
+     - clk_half
+     - \-
+     - write data and byte strobes
+   * - ``axi_wready``
+     - 1
+     - out
+     - clk_half
+     - 0
+     - write data accepted
+   * - ``axi_bvalid``, ``axi_bresp``
+     - 1, 2
+     - out
+     - clk_half
+     - 0, 0
+     - write response
+   * - ``axi_bready``
+     - 1
+     - in
+     - clk_half
+     - \-
+     - write response taken
+   * - ``axi_arvalid``, ``axi_araddr``
+     - 1, 16
+     - in
+     - clk_half
+     - \-
+     - read address, a byte address
+   * - ``axi_arready``
+     - 1
+     - out
+     - clk_half
+     - 0
+     - read address accepted
+   * - ``axi_rvalid``, ``axi_rresp``
+     - 1, 2
+     - out
+     - clk_half
+     - 0, 0
+     - read response
+   * - ``axi_rdata``
+     - 32
+     - out
+     - clk_half
+     - \-
+     - read data, valid with ``axi_rvalid``
+   * - ``axi_rready``
+     - 1
+     - in
+     - clk_half
+     - \-
+     - read response taken
+   * - ``irq``
+     - 1
+     - out
+     - clk_half
+     - 0
+     - OR of ``IRQ_STATUS & IRQ_ENABLE``, registered
+   * - ``sbrx``
+     - 4
+     - in
+     - asynchronous
+     - \-
+     - sideband receive line of engine *e* on bit *e*, idle high, into a
+       two-flop synchronizer
+   * - ``sbtx``
+     - 4
+     - out
+     - asynchronous, from a clk_quarter register
+     - 1
+     - sideband transmit line of engine *e*, idle high
 
 Downstream-going traffic enters on ``us{k}_rx`` and leaves on ``ds{k}_tx``, and
-upstream-going traffic enters on ``ds{k}_rx`` and leaves on ``us{k}_tx``.
+upstream-going traffic enters on ``ds{k}_rx`` and leaves on ``us{k}_tx``. The
+content of an invalid word is forwarded unchanged. Lanes 0 and 1 form port 0,
+lanes 2 and 3 port 1, and sideband engines 0 and 1 belong to port 0, engines 2
+and 3 to port 1. The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``.
 
 AXI4-Lite
 ---------
 
-The slave accepts one write and one read at a time. A write needs both its
-address and data beats, in either order. Byte strobes are honoured only on the
-top registers, sideband registers included. Elsewhere a write with any strobe
-low is answered with SLVERR and has no effect.
+The slave holds one write (address and data beat) and one read at a time, and
+passes one access at a time to the register file. A write needs both its beats,
+in either order. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
+registered: each is high while its beat register is empty and no response of
+that kind waits for its ready, so it can be high before the valid arrives, and
+it falls for at least one cycle after each handshake. Byte strobes are honoured
+only on the top registers, sideband registers included. Elsewhere a write with
+any strobe low is answered with SLVERR and has no effect.
 
 =========  ===================================================================
 response   when
@@ -76,12 +269,7 @@ DECERR     the address is not a multiple of 4, wherever it points, or there is
            no register or window at the address
 =========  ===================================================================
 
-The slave itself is cleared only while all three resets are asserted. While
-``rst_half_n`` alone is asserted, every access that has a beat inside the slave
-is answered with SLVERR, although the ready outputs are low. A write whose
-reset came between its address and data beats is answered with SLVERR once the
-missing beat arrives, and has no effect. An access that is in flight when all
-three resets are asserted gets no response.
+Read data is 0 with SLVERR and DECERR.
 
 Address map
 -----------
@@ -95,73 +283,201 @@ address              size                   content
 0x8000 + 0x800 p     0x800                  sideband buffer of port p
 ===================  =====================  ===============================================
 
+Every other address, 0x0100 to 0x0FFF, 0x2000 to 0x3FFF and 0x9000 to 0xFFFF
+included, answers DECERR.
+
 Top registers
 ~~~~~~~~~~~~~
 
-======================  ================  =====  ================================================================
-register                offset            type   content
-======================  ================  =====  ================================================================
-``ID``                  0x000             RO     0x52544D52
-``IRQ_STATUS``          0x008             W1C    [3:0] frame received by engine e, [7:4] frame sent by engine
-                                                 e, [11:8] interrupt of lane k, [15:12] history of lane k full
-``IRQ_ENABLE``          0x00C             RW     same bits as ``IRQ_STATUS``, reset 0
-``TIMESTAMP_LO``        0x010             RO     timestamp bits 31:0. A read holds bits 63:32 for the next read.
-``TIMESTAMP_HI``        0x014             RO     held timestamp bits 63:32
-``BOND``                0x018             RO     [3:0] port 0 command, [7:4] port 1 command
-``HIST_FILL`` k         0x020 + 0x10 k    RO     [7:0] records stored and not freed, 0 to 128
-``HIST_READ`` k         0x024 + 0x10 k    RO     [6:0] record index of the oldest stored record
-``HIST_RELEASE`` k      0x028 + 0x10 k    WO     [31:0] frees this many of the oldest records. A larger number
-                                                 than ``HIST_FILL`` frees ``HIST_FILL`` records.
-``SB_DIV`` e            0x060 + 0x10 e    RW     [11:0] bit time in clk_quarter cycles, reset 250. A value below
-                                                 8 is stored as 8.
-``SB_RX_LEN`` e         0x064 + 0x10 e    RW     [7:0] length of the received frame, 0 when none. A write with
-                                                 any strobe set frees the receive area.
-``SB_TX_LEN`` e         0x068 + 0x10 e    RW     [7:0] payload length to send, reads 0 once sent. A write while
-                                                 a frame is being sent is ignored.
-``SB_COUNT`` e          0x06C + 0x10 e    RO     [15:0] framing errors, [31:16] frames dropped
-======================  ================  =====  ================================================================
+*k* is a lane (0 to 3) and *e* a sideband engine (0 to 3). Offsets not listed,
+0x004, 0x01C and 0x02C + 0x10 k among them, answer DECERR. The registers take
+their reset values with ``rst_half_n``, the sideband registers with
+``rst_quarter_n``, and ``BOND`` follows the coordinators, which ``rst_core_n``
+resets.
 
-``IRQ_STATUS`` bits 11:8 follow the lane's own interrupt output and are cleared
-in the lane. Bits 15:12 are set when the top withdraws ``cap_room`` from lane
-*k*, because the lane drops its records from then on. A status bit that is set
-in the same cycle as a write of 1 to clear it stays set.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 7 8 10 35
 
-Sideband registers of engine e belong to the clk_quarter domain and answer
-SLVERR while ``rst_quarter_n`` is active. An AXI write to a sideband register
-and the engine's own update of the same register in one cycle resolve as
-follows. A write of ``SB_RX_LEN`` wins over a frame that completes in that
-cycle, whose length then appears in the next cycle. The engine's clear of
-``SB_TX_LEN`` wins over a write in the same cycle, which is ignored because the
-engine was still sending.
+   * - offset
+     - register
+     - field
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - id
+     - 31:0
+     - RO
+     - 0x52544D52
+     - "RTMR"
+   * - 0x008
+     - ``IRQ_STATUS``
+     - rx_frame
+     - 3:0
+     - W1C
+     - 0
+     - bit *e*: engine *e* has published a received frame in ``SB_RX_LEN``
+   * -
+     -
+     - tx_frame
+     - 7:4
+     - W1C
+     - 0
+     - bit 4 + *e*: engine *e* has sent its frame and cleared ``SB_TX_LEN``
+   * -
+     -
+     - lane_irq
+     - 11:8
+     - RO
+     - 0
+     - bit 8 + *k*: lane *k*'s interrupt output, cleared in the lane
+       (``EVENTS``)
+   * -
+     -
+     - hist_full
+     - 15:12
+     - W1C
+     - 0
+     - bit 12 + *k*: the top has withdrawn ``cap_room`` from lane *k*, which
+       drops its records from then on
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - enable
+     - 15:0
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x010
+     - ``TIMESTAMP_LO``
+     - low
+     - 31:0
+     - RO
+     - 0
+     - timestamp bits 31:0. A read holds bits 63:32 for ``TIMESTAMP_HI``.
+   * - 0x014
+     - ``TIMESTAMP_HI``
+     - high
+     - 31:0
+     - RO
+     - \-
+     - bits 63:32 as held by the last read of ``TIMESTAMP_LO``, unknown before
+       the first
+   * - 0x018
+     - ``BOND``
+     - port0
+     - 3:0
+     - RO
+     - 0
+     - port 0 command: [1:0] state, [2] Gen3, [3] retrain
+   * -
+     -
+     - port1
+     - 7:4
+     - RO
+     - 0
+     - port 1 command, same layout
+   * - 0x020 + 0x10 k
+     - ``HIST_FILL`` k
+     - fill
+     - 7:0
+     - RO
+     - 0
+     - records stored and not freed, 0 to 128
+   * - 0x024 + 0x10 k
+     - ``HIST_READ`` k
+     - oldest
+     - 6:0
+     - RO
+     - 0
+     - record index of the oldest stored record
+   * - 0x028 + 0x10 k
+     - ``HIST_RELEASE`` k
+     - count
+     - 31:0
+     - WO
+     - \-
+     - frees this many of the oldest records, or ``HIST_FILL`` records if the
+       number is larger. Bytes whose strobe is low count as 0.
+   * - 0x060 + 0x10 e
+     - ``SB_DIV`` e
+     - bit_time
+     - 11:0
+     - RW
+     - 250
+     - bit time in clk_quarter cycles (250 gives 1 Mbps). Strobe 0 writes bits
+       7:0, strobe 1 bits 11:8, and a result below 8 is stored as 8.
+   * - 0x064 + 0x10 e
+     - ``SB_RX_LEN`` e
+     - length
+     - 7:0
+     - RW
+     - 0
+     - length of the received frame (1 to 120), 0 while none. A write with any
+       strobe set clears it and frees the receive area, whatever the data.
+   * - 0x068 + 0x10 e
+     - ``SB_TX_LEN`` e
+     - length
+     - 7:0
+     - RW
+     - 0
+     - payload length to send. A write needs strobe 0 and is taken only while
+       the register reads 0. It reads 0 again once the last stop bit has gone.
+   * - 0x06C + 0x10 e
+     - ``SB_COUNT`` e
+     - framing_errors
+     - 15:0
+     - RO
+     - 0
+     - framing errors, wrapping
+   * -
+     -
+     - frames_dropped
+     - 31:16
+     - RO
+     - 0
+     - frames dropped because the receive area was full, wrapping
+
+The timestamp counts clk_half cycles from the end of ``rst_half_n``. ``irq``
+follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one clk_half cycle later. The
+``IRQ_STATUS`` lane bits follow the lane's ``lane_irq`` output and ignore
+writes. ``BOND`` shows the coordinators' command registers through two clk_core
+registers and one clk_half register.
+
+Sideband registers of engine *e* belong to the clk_quarter domain. They are
+read and written through a handshake into clk_quarter, and answer SLVERR while
+either ``rst_half_n`` or ``rst_quarter_n`` is in effect in the band.
 
 History window
 ~~~~~~~~~~~~~~
 
 Offset ``32 r + 16 w + 4 q`` reads bits ``32q+31:32q`` of word *w* (0 or 1) of
-record *r* (0 to 127). A read of a record that is not stored returns whatever
-the SRAM holds. A write with every strobe set is answered with OKAY and
-ignored. A capture write and an AXI read never meet on the SRAM, because reads
-use the third cycle of every three. A read of a record that a capture is
-writing in the same cycle cannot occur, since a record is written only into a
-free slot.
+record *r* (0 to 127), whose layout is in the specification (guereza-rtmr
+specification, Capture records). A read of a record that is not stored returns
+whatever the SRAM holds. A write with every strobe set is answered with OKAY and
+ignored.
 
 The timestamp in a record is the timestamp's value when word 1 reaches the
 history buffer's input register. ``HIST_FILL`` counts a record once its word 1
-has been written. Room is withdrawn when the fill reaches 126. A lane that keeps
-to ``cap_room`` stops there, and the fill reaches 127 or 128 only with records
-that were already on their way.
+has been written, so a record counted there can be read. Room is counted from
+the records accepted, each from its word 0 on: the top withdraws ``cap_room``
+when the 126th unfreed record is accepted, which may be before ``HIST_FILL``
+reads 126. A lane that keeps to ``cap_room`` stops there, and the fill reaches
+127 or 128 only with records that were already on their way. ``HIST_READ``
+steps on, modulo 128, by the number of records freed.
 
 Sideband buffer
 ~~~~~~~~~~~~~~~
 
 Row *n* of the port's SRAM is at offset ``8 n``, bits 31:0 at +0 and bits 63:32
-at +4. A write to +0 is held in a staging register of the buffer, and a write
-to +4 writes the whole row from the staging register and the new data, so
-software writes the low half first. Reads may be made in any order. The two
-engines and the AXI port meet on one SRAM. In each clk_quarter cycle engine 0
-goes first, then engine 1, then AXI. Each engine waits seven cycles after every
-grant before it asks again, so an engine uses at most one SRAM cycle in eight
-and an AXI access waits at most two cycles.
+at +4. Engine *e* of the port (0 or 1) receives into rows 128 *e* to 128 *e* +
+63 and sends from rows 128 *e* + 64 to 128 *e* + 127, byte 0 of a row in bits
+7:0. A write to +0 is held in a staging register of the buffer, and a write to
++4 writes the whole row from the staging register and the new data, so software
+writes the low half first. The staging register is one per port and is not
+reset. Reads may be made in any order. The SRAM contents are not reset.
 
 Sideband frames
 ~~~~~~~~~~~~~~~
@@ -176,83 +492,470 @@ specification, Sideband):
   when its DLE ETX arrives.
 * In the last row of a received frame, the bytes after the end of the frame
   are written as 0.
+* A length written to ``SB_TX_LEN`` may be up to 255, but a receiver takes at
+  most 120 payload bytes.
 
 Lane registers
 ~~~~~~~~~~~~~~
 
-Word addresses on the lane's register bus. Direction d is 0 for ``dn`` and 1
-for ``up``.
+Word addresses on the lane's register bus. The AXI offset in the lane's window
+is four times the word. Direction *d* is 0 for ``dn`` and 1 for ``up``, and
+trigger *t* runs from 0 to ``TRIGGERS`` - 1 (``TRIGGERS`` is 2, so the triggers
+sit at words 0x40, 0x50, 0xA0 and 0xB0). Partial strobes are refused by the top
+with SLVERR. The registers take their reset values with the lane's
+``rst_half_n``, and ``STATUS`` shows 0 after either stream reset (``rst_core_n``
+or ``rst_quarter_n``).
 
-==========================  =============================  =====  ======================================================
-register                    word                           type   content
-==========================  =============================  =====  ======================================================
-``LANE_ID``                 0x00                           RO     [1:0] lane index, [10:8] TRIGGERS
-``CTRL``                    0x01                           RW     [0] capture (reset 0), [1] rewrite (reset 1),
-                                                                  [2] lock-loss interrupt enable (reset 0)
-``STATUS``                  0x02                           RO     [1:0] commanded state, [2] Gen3, [3] dn locked,
-                                                                  [4] up locked
-``EVENTS``                  0x03                           W1C    [0] dn lost lock, [1] up lost lock
-``FEC_FRAMES`` d            0x04 + 2 d                     RO     Gen3 frames checked
-``FEC_ERRORS`` d            0x05 + 2 d                     RO     errored Gen3 frames
-``CAP_STORED``              0x08                           RO     records sent to the history buffer
-``CAP_DROPPED``             0x09                           RO     records dropped
-``CLEAR``                   0x0A                           WO     [0] FEC counters, [1] capture counters,
-                                                                  [2] match counters
-``TRIG_VALUE`` d, t, i      0x40 + 0x60 d + 0x10 t + i     RW     value bits 32i+31:32i, i = 0 to 3, no reset value
-``TRIG_MASK`` d, t, i       0x44 + 0x60 d + 0x10 t + i     RW     mask bits 32i+31:32i (1 compares the bit), no reset
-                                                                  value
-``TRIG_CTRL`` d, t          0x48 + 0x60 d + 0x10 t         RW     [0] enable (reset 0)
-``TRIG_COUNT`` d, t         0x49 + 0x60 d + 0x10 t         RO     matches
-==========================  =============================  =====  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 17 14 14 7 8 8 32
+
+   * - word
+     - register
+     - field
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ``LANE_ID``
+     - index
+     - 1:0
+     - RO
+     - *k*
+     - lane index, tied by the top
+   * -
+     -
+     - triggers
+     - 10:8
+     - RO
+     - 2
+     - ``TRIGGERS``
+   * - 0x01
+     - ``CTRL``
+     - capture
+     - 0
+     - RW
+     - 0
+     - offer matching ordered sets as records
+   * -
+     -
+     - rewrite
+     - 1
+     - RW
+     - 1
+     - rewrite the retimer fields of TS1 and TS2
+   * -
+     -
+     - lock_irq_enable
+     - 2
+     - RW
+     - 0
+     - ``lane_irq`` is ``|(EVENTS & {2{CTRL[2]}})``
+   * - 0x02
+     - ``STATUS``
+     - state
+     - 1:0
+     - RO
+     - 0
+     - commanded training state: 0 SLOS, 1 TS1, 2 TS2, 3 active
+   * -
+     -
+     - gen3
+     - 2
+     - RO
+     - 0
+     - the lane runs Gen3
+   * -
+     -
+     - dn_locked, up_locked
+     - 3, 4
+     - RO
+     - 0
+     - the direction's aligner is locked
+   * - 0x03
+     - ``EVENTS``
+     - dn_lost, up_lost
+     - 0, 1
+     - W1C
+     - 0
+     - the direction lost lock
+   * - 0x04 + 2 d
+     - ``FEC_FRAMES`` d
+     - count
+     - 31:0
+     - RO
+     - 0
+     - Gen3 frames checked, wrapping
+   * - 0x05 + 2 d
+     - ``FEC_ERRORS`` d
+     - count
+     - 31:0
+     - RO
+     - 0
+     - errored Gen3 frames, wrapping
+   * - 0x08
+     - ``CAP_STORED``
+     - count
+     - 31:0
+     - RO
+     - 0
+     - records sent to the history buffer
+   * - 0x09
+     - ``CAP_DROPPED``
+     - count
+     - 31:0
+     - RO
+     - 0
+     - matches not stored while ``CTRL.capture`` is set
+   * - 0x0A
+     - ``CLEAR``
+     - fec, capture, match
+     - 0, 1, 2
+     - WO
+     - \-
+     - 1 clears the FEC counters, the capture counters, the match counters
+   * - 0x40 + 0x60 d + 0x10 t + i
+     - ``TRIG_VALUE`` d, t, i
+     - value
+     - 31:0
+     - RW
+     - \-
+     - value bits ``32i+31:32i``, i = 0 to 3
+   * - 0x44 + 0x60 d + 0x10 t + i
+     - ``TRIG_MASK`` d, t, i
+     - mask
+     - 31:0
+     - RW
+     - \-
+     - mask bits ``32i+31:32i``, 1 compares the bit
+   * - 0x48 + 0x60 d + 0x10 t
+     - ``TRIG_CTRL`` d, t
+     - enable
+     - 0
+     - RW
+     - 0
+     - the trigger compares
+   * - 0x49 + 0x60 d + 0x10 t
+     - ``TRIG_COUNT`` d, t
+     - count
+     - 31:0
+     - RO
+     - 0
+     - matches, whether capture is on or not, wrapping
 
 The lane answers every word of its window. A word not listed above, including
 those of triggers beyond ``TRIGGERS``, reads 0 with OKAY and ignores writes.
+``TRIG_VALUE`` and ``TRIG_MASK`` have no reset, and ``STATUS`` is sampled from
+the lane's clk_core state every clk_half cycle. ``CTRL`` is written whole, and
+``CLEAR`` acts on the bits written as 1.
 
-Counters are 32 bits and wrap. The lane's interrupt is ``|(EVENTS & {2{CTRL[2]}})``.
-A counter increment and a ``CLEAR`` write in the same cycle leave the counter
-at zero. A loss of lock in the same cycle as a write that clears its ``EVENTS``
-bit leaves the bit set. A register write while the lane's clk_half domain is in
-reset is answered with SLVERR by the top and has no effect.
+Requests that meet
+------------------
+
+Wherever two requests can meet on one register, SRAM or port, the RTL resolves
+them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - where
+     - requests
+     - outcome
+   * - AXI slave
+     - a complete write and a read both waiting
+     - They take turns: the one that was not issued last goes first, and the
+       first after the reset of all three domains is the write. Accesses are
+       issued one at a time, so each sees the effect of every access issued
+       before it, a read of the address just written included.
+   * - ``IRQ_STATUS``
+     - an event and a write of 1 to its bit in one cycle
+     - the bit stays set
+   * - ``HIST_RELEASE`` k
+     - a release and the write of a record's word 1 in one cycle
+     - the release counts against ``HIST_FILL`` as it stood before that
+       record, which stays stored
+   * - history SRAM of lane k
+     - capture writes and an AXI window read
+     - They never meet. Of every three clk_half cycles two are write slots and
+       one a read slot. A word that arrives outside a write slot waits in a
+       hold register, and a read waits at most two cycles for its slot.
+   * - history window
+     - a read of a record while the lane sends records
+     - A record is written only into a free slot, so a record counted in
+       ``HIST_FILL`` never changes until it is freed.
+   * - sideband SRAM of port p
+     - engine 0, engine 1 and AXI in one clk_quarter cycle
+     - Engine 0 is served first, then engine 1, then AXI. Each engine then
+       waits seven cycles before it asks again, so an AXI access waits at
+       most two cycles. Accesses to one row take effect in the order served.
+       A write to +0 only stages its data and does not use the SRAM.
+   * - buffer port of engine e
+     - a receive row to write and a transmit row to read
+     - the receive write goes first
+   * - sideband staging register
+     - writes to +0 of two rows before the write to +4
+     - the +4 write stores the low half staged last in that port
+   * - sideband buffer row
+     - AXI reads of +0 and +4 with an engine write between them
+     - the two halves can come from different writes, since each read takes
+       one half
+   * - receive area of engine e
+     - a frame arrives while ``SB_RX_LEN`` is not 0
+     - the frame is not written and is counted as dropped at its DLE ETX, so
+       the area does not change while a length is published
+   * - ``SB_RX_LEN`` e
+     - an AXI write and a frame completing in one clk_quarter cycle
+     - the write wins, and the frame's length and its interrupt appear in the
+       next cycle
+   * - ``SB_TX_LEN`` e
+     - an AXI write and the engine's clear at the end of its frame
+     - the clear wins, and the write is ignored because the engine was still
+       sending
+   * - transmit area of engine e
+     - an AXI write while ``SB_TX_LEN`` is not 0
+     - the engine sends what its read of that row finds, in the order served
+   * - ``SB_DIV`` e
+     - a write while a byte is received or sent
+     - the new bit time applies from the next bit boundary of each direction
+   * - lane counters
+     - a ``CLEAR`` write and an increment in one cycle
+     - the counter reads 0, and the increment is lost
+   * - ``EVENTS``
+     - a loss of lock and a write of 1 to its bit in one cycle
+     - the bit stays set
+   * - lane registers
+     - a write in clk_half cycle *c* and a read requested in *c* + 1
+     - the read returns the new value
+   * - ``TRIG_VALUE``, ``TRIG_MASK``
+     - a write while the trigger compares
+     - Each ordered set is compared with the words as they stand in its
+       clk_core cycle. The four words are written by separate accesses, so
+       software clears ``TRIG_CTRL`` while it rewrites them.
+   * - capture of lane k
+     - matches in both directions in one clk_core cycle
+     - the dn match is offered and the up match counts as dropped
+   * - ``CTRL.capture``
+     - cleared while a match waits for its store decision
+     - the match is not stored and counts in neither counter
+
+Resets during an access
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset of each domain reaches the lanes before the band (integration notes,
+Resets), so a lane can be in reset a few cycles before the top's register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - reset
+     - access
+     - outcome
+   * - ``rst_half_n``
+     - any access that has a beat inside the slave
+     - SLVERR, with read data 0, while the ready outputs stay low. A response
+       already waiting for its ready is kept. A write answered so may have been
+       made before its unit's reset arrived: in a lane the reset then clears it
+       again, except in ``TRIG_VALUE`` and ``TRIG_MASK``, and a sideband
+       register or buffer write that had crossed into clk_quarter stays made,
+       since ``rst_half_n`` does not reset the sideband units.
+   * - ``rst_half_n``
+     - a write whose reset came between its address and data beats
+     - SLVERR once the missing beat arrives, with no effect
+   * - ``rst_quarter_n``
+     - an access to a sideband register or buffer
+     - SLVERR. The handshake is cleared on both sides. A buffer write that had
+       reached the SRAM stays, and the engines' registers take their reset
+       values.
+   * - ``rst_quarter_n`` or ``rst_core_n``
+     - an access to a top, lane or history register or window
+     - none, the access completes
+   * - all three
+     - any access in flight
+     - no response, since the slave is cleared. The AXI master must be reset
+       with the block.
+   * - \-
+     - a lane access that the lane does not answer
+     - SLVERR after 16 clk_half cycles
+
+A unit accepts a transfer in the first cycle after its internal reset ends.
 
 Lane ports
 ----------
 
-===================================  =====  ===========  ======================================================================
-port                                 dir    clock        function
-===================================  =====  ===========  ======================================================================
-``clk_core``                         in                  from the tap's always-enabled gate
-``clk_half``, ``clk_quarter``        in                  from the tap's dividing gates
-``rst_core_n``                       in     clk_core     lane core reset
-``rst_half_n``                       in     clk_half     lane register reset
-``rst_quarter_n``                    in     clk_quarter  lane PHY reset, also registered on clk_core to clear the stream state
-``clk_phase[1:0]``                   in     clk_core     phase count, 0 in the cycle that starts with a clk_quarter edge
-``lane_index[1:0]``                  in     static       tied by the top
-``us_rx_data[127:0]``                in     clk_quarter  west RX word
-``us_rx_valid``                      in     clk_quarter
-``us_tx_data[127:0]``                out    clk_quarter  west TX word
-``us_tx_valid``                      out    clk_quarter
-``ds_rx_data[127:0]``                in     clk_quarter  east RX word
-``ds_rx_valid``                      in     clk_quarter
-``ds_tx_data[127:0]``                out    clk_quarter  east TX word
-``ds_tx_valid``                      out    clk_quarter
-``bond_status[3:0]``                 out    clk_core     to the coordinator
-``bond_cmd[3:0]``                    in     clk_core     from the coordinator
-``cfg_req``                          in     clk_half     register access, see register bus timing
-``cfg_we``                           in     clk_half
-``cfg_addr[7:0]``                    in     clk_half     word address
-``cfg_wdata[31:0]``                  in     clk_half
-``cfg_ack``                          out    clk_half     answer
-``cfg_rdata[31:0]``                  out    clk_half     read data, valid with ``cfg_ack``
-``lane_irq``                         out    clk_half
-``cap_valid``                        out    clk_half     high for both words of a record, see capture timing
-``cap_data[127:0]``                  out    clk_half     word 0, then word 1 in the next cycle
-``cap_room``                         in     clk_half     the history buffer has room
-``scan_en``                          in     scan_clk
-``scan_in[7:0]``                     in     scan_clk     chains
-``scan_out[7:0]``                    out    scan_clk     tied low until the chains are stitched
-===================================  =====  ===========  ======================================================================
+Reset values are those while the lane's own resets are in effect.
 
-The lane registers every input and output port on its own side.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 6 14 10 41
+
+   * - port
+     - width
+     - dir
+     - clock
+     - reset value
+     - description
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - \-
+     - from the tap's always-enabled gate
+   * - ``clk_half``, ``clk_quarter``
+     - 1, 1
+     - in
+     -
+     - \-
+     - from the tap's dividing gates, high for 500 ps
+   * - ``rst_core_n``
+     - 1
+     - in
+     - clk_core
+     - \-
+     - lane core reset
+   * - ``rst_half_n``
+     - 1
+     - in
+     - clk_half
+     - \-
+     - lane register reset
+   * - ``rst_quarter_n``
+     - 1
+     - in
+     - clk_quarter
+     - \-
+     - lane PHY reset, also registered on clk_core to clear the stream state
+   * - ``clk_phase``
+     - 2
+     - in
+     - clk_core
+     - \-
+     - phase count, 0 in the cycle that starts with a clk_quarter edge
+   * - ``lane_index``
+     - 2
+     - in
+     - static
+     - \-
+     - tied by the top, registered on clk_half
+   * - ``us_rx_data``, ``us_rx_valid``
+     - 128, 1
+     - in
+     - clk_quarter
+     - \-
+     - west RX word
+   * - ``us_tx_data``, ``us_tx_valid``
+     - 128, 1
+     - out
+     - clk_quarter
+     - \-, 0
+     - west TX word
+   * - ``ds_rx_data``, ``ds_rx_valid``
+     - 128, 1
+     - in
+     - clk_quarter
+     - \-
+     - east RX word
+   * - ``ds_tx_data``, ``ds_tx_valid``
+     - 128, 1
+     - out
+     - clk_quarter
+     - \-, 0
+     - east TX word
+   * - ``bond_status``
+     - 4
+     - out
+     - clk_core
+     - 0
+     - to the coordinator (guereza-rtmr specification, Bonding)
+   * - ``bond_cmd``
+     - 4
+     - in
+     - clk_core
+     - \-
+     - from the coordinator
+   * - ``cfg_req``
+     - 1
+     - in
+     - clk_half
+     - \-
+     - register access, one cycle (Register bus timing)
+   * - ``cfg_we``
+     - 1
+     - in
+     - clk_half
+     - \-
+     - 1 for a write
+   * - ``cfg_addr``
+     - 8
+     - in
+     - clk_half
+     - \-
+     - word address
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - clk_half
+     - \-
+     - write data
+   * - ``cfg_ack``
+     - 1
+     - out
+     - clk_half
+     - 0
+     - answer
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - clk_half
+     - 0
+     - read data, valid with ``cfg_ack`` and 0 otherwise
+   * - ``lane_irq``
+     - 1
+     - out
+     - clk_half
+     - 0
+     - the lane's interrupt
+   * - ``cap_valid``
+     - 1
+     - out
+     - clk_half
+     - 0
+     - high for both words of a record (Capture timing)
+   * - ``cap_data``
+     - 128
+     - out
+     - clk_half
+     - \-
+     - word 0, then word 1 in the next cycle
+   * - ``cap_room``
+     - 1
+     - in
+     - clk_half
+     - \-
+     - the history buffer has room
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - \-
+     - shift enable
+   * - ``scan_in``
+     - 8
+     - in
+     - scan_clk
+     - \-
+     - chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - scan_clk
+     - \-
+     - chain outputs, tied low in the RTL and stitched from the placement
+       stage on
+
+The lane registers every functional input and output at its own side.
 
 Register bus timing
 ~~~~~~~~~~~~~~~~~~~
@@ -273,7 +976,7 @@ A request may come in every cycle. ``cfg_rdata`` is 0 in every cycle in which
 ``cfg_ack`` is low, so the top can OR the lanes together. For a write,
 ``cfg_rdata`` holds the word's value before the write, and the top ignores it.
 While the lane's ``rst_half_n``, as registered at its port, is active, the lane
-neither answers nor writes.
+neither answers nor takes a request.
 
 Capture timing
 ~~~~~~~~~~~~~~
@@ -293,7 +996,8 @@ clk_half cycle           port
 Word 0 is therefore on the port 2 clk_core cycles after ``os_valid`` for a
 match in phase 0 or 2, and 3 clk_core cycles after it for a match in phase 1 or
 3. The next word 0 can follow at the earliest at the spacing of stored records
-(guereza-rtmr specification, Capture records).
+(guereza-rtmr specification, Capture records). ``cap_data`` is not 0 outside a
+record.
 
 ``cap_room`` is registered at the port. Its value in clk_half cycle *h* - 2
 decides a record whose word 0 would be in cycle *h*. ``CAP_STORED`` or

@@ -24,17 +24,17 @@ set root_cell BUFx16f_ASAP7_75t_L
 set pad_cell BUFx4_ASAP7_75t_L
 
 # Lane insertion
-# Each timing view gives the lane's clock pins a shortest and a longest clock-tree path. The lane
-# balances its three trees to one insertion, so the top's own sinks aim at the mean over the three
-# clocks, at each corner.
+# Each timing view gives each lane clock pin a shortest and a longest clock-tree path. The three
+# differ by up to 28 ps (SS), so each clock's gates aim at that clock's own insertion.
 proc lane_insertion {corner} {
   global lane_views
   set file [open $lane_views/rtmr_lane_$corner.lib]
   set text [read $file]
   close $file
-  set values {}
+  set insertion {}
   foreach clock {clk_core clk_half clk_quarter} {
     set start [string first "pin(\"$clock\")" $text]
+    set values {}
     foreach kind {min max} {
       if {![regexp -start $start "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" \
           $text -> value]} {
@@ -42,12 +42,14 @@ proc lane_insertion {corner} {
       }
       lappend values $value
     }
+    dict set insertion $clock [expr {[tcl::mathop::+ {*}$values] / 2.0}]
   }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return $insertion
 }
 set insertion [dict create slow [lane_insertion slow] fast [lane_insertion fast]]
-utl::info FLW 91 [format "Lane insertion from its views: %.1f ps at SS, %.1f ps at FF." \
-  [dict get $insertion slow] [dict get $insertion fast]]
+foreach corner {slow fast} {
+  utl::info FLW 91 "Lane insertion from its $corner view (ps): [dict map {clock value} [dict get $insertion $corner] { format %.1f $value }]."
+}
 
 # Buffer placement
 # A clock buffer that falls on a lane or an SRAM is moved to the nearest spot outside, to avoid
@@ -279,7 +281,8 @@ estimate_parasitics -placement
 # Balance
 # Each tap's sinks lag its gates by the lane's insertion (behind the lanes' pins) or by their own
 # branch. The latest tap sets one arrival for every sink. The other taps are delayed by BUFx4 pads
-# ahead of their trunk buffer, and then every branch by pads ahead of its head, until the mean
+# ahead of their trunk buffer, then each gate by pads ahead of its clock pin, and then every branch
+# by pads ahead of its head, until the mean
 # arrival of its sinks comes within 4 ps of it. The last pad is then sized to the smallest miss.
 # Arrivals are the slow corner's late ones, which the max arrival of a clock pin gives with both
 # corners loaded.
@@ -316,6 +319,7 @@ proc insert_pad {head name} {
   set block [ord::get_db_block]
   set inst [$block findInst $head]
   set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
   set net [$input getNet]
   lassign [$inst getLocation] x y
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_cell] $name]
@@ -335,6 +339,7 @@ proc insert_pad {head name} {
 proc pad_all {targets} {
   set pads [dict map {head entry} $targets { list }]
   set misses {}
+  set unpadded {}
   for {set round 0} {$round < 16} {incr round} {
     estimate_parasitics -placement
     set short 0
@@ -342,6 +347,7 @@ proc pad_all {targets} {
       lassign $entry pins target
       dict set misses $head [expr {[mean_arrival $pins] - $target}]
       if {[dict get $misses $head] < -4} {
+        dict set unpadded $head [dict get $misses $head]
         set upstream [expr {[llength [dict get $pads $head]] ? [lindex [dict get $pads $head] end] : $head}]
         dict lappend pads $head [insert_pad $upstream ${head}_pad[llength [dict get $pads $head]]]
         incr short
@@ -367,19 +373,47 @@ proc pad_all {targets} {
   dict for {head chain} $pads {
     if {[llength $chain]} { replace_cell [lindex $chain end] [lindex [dict get $best $head] 0] }
   }
+
+  # A last pad that overshoots by more than the miss it mended comes out again. A gate's pin is a
+  # light load, so even the fastest pad there adds about 13 ps.
+  dict for {head chain} $pads {
+    if {![llength $chain] || abs([lindex [dict get $best $head] 1]) <= abs([dict get $unpadded $head])} continue
+    remove_pad [lindex $chain end]
+    dict set pads $head [lrange $chain 0 end-1]
+    dict set best $head [list {} [dict get $unpadded $head]]
+  }
   estimate_parasitics -placement
   return [dict map {head chain} $pads { list [llength $chain] [lindex [dict get $best $head] 1] }]
 }
 
+proc remove_pad {name} {
+  set block [ord::get_db_block]
+  set pad [$block findInst $name]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
 # Lag behind the gates
+# A gate drives its clock pin on two lanes, and the lanes' pins differ in load (7 to 14 fF), so
+# the gates of one tap come out tens of ps apart. Each gate's lag is its lanes' mean pin arrival
+# plus that clock's lane insertion.
 set gate_pins {}
 set lane_pins {}
+set gate_clock {}
 dict for {tap gates} $tap_gates {
   dict set gate_pins $tap [lmap gate [dict values $gates] { sta_pin [$gate getName] CLK }]
-  foreach gate [dict values $gates] {
+  dict for {clock gate} $gates {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "rtmr_lane"} {
-        dict lappend lane_pins $tap [sta_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        dict lappend lane_pins [$gate getName] [sta_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        dict set gate_clock [$gate getName] [list $tap clk_$clock]
       }
     }
   }
@@ -387,8 +421,11 @@ dict for {tap gates} $tap_gates {
 set branch_pins [dict map {head tap} $branch_tap { sink_pins $head }]
 set gate_arrival [dict map {tap pins} $gate_pins { mean_arrival $pins }]
 set lag {}
-dict for {tap pins} $lane_pins {
-  dict set lag $tap [expr {[mean_arrival $pins] - [dict get $gate_arrival $tap] + [dict get $insertion slow]}]
+dict for {gate pins} $lane_pins {
+  lassign [dict get $gate_clock $gate] tap clock
+  set own [expr {[mean_arrival $pins] - [dict get $gate_arrival $tap] + [dict get $insertion slow $clock]}]
+  utl::info FLW 97 [format "Gate %s: its lanes' %s registers lag the tap by %.1f ps." $gate $clock $own]
+  if {![dict exists $lag $tap] || $own > [dict get $lag $tap]} { dict set lag $tap $own }
 }
 dict for {head tap} $branch_tap {
   set own [expr {[mean_arrival [dict get $branch_pins $head]] - [dict get $gate_arrival $tap]}]
@@ -400,13 +437,19 @@ set sink_target [tcl::mathfunc::max {*}[lmap tap [dict keys $gate_arrival] {
 }]]
 utl::info FLW 94 [format "Every sink aims at %.1f ps at SS." $sink_target]
 
-# Taps, then branches
+# Taps, then gates, then branches
 set targets {}
 dict for {tap pins} $gate_pins {
   dict set targets ctrunk_$tap [list $pins [expr {$sink_target - [dict get $lag $tap]}]]
 }
 dict for {head result} [pad_all $targets] {
   utl::info FLW 95 [format "Trunk %s: %d pads, gates %+.1f ps from their target." $head {*}$result]
+}
+set targets [dict map {gate pins} $lane_pins {
+  list $pins [expr {$sink_target - [dict get $insertion slow [lindex [dict get $gate_clock $gate] 1]]}]
+}]
+dict for {head result} [pad_all $targets] {
+  utl::info FLW 98 [format "Gate %s: %d pads, lane pins %+.1f ps from their target." $head {*}$result]
 }
 set targets [dict map {head pins} $branch_pins { list $pins $sink_target }]
 dict for {head result} [pad_all $targets] {
@@ -468,7 +511,7 @@ proc report_clock_tree {file} {
           if {[string match ctree_${tap}_* [branch_of $pin]]} { lappend own [expr {1e12 * [dict get $corners $corner]}] }
         }
         set pin_text [expr {[llength $lane_times] ? [format %.1f [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]] : "-"}]
-        set register_text [expr {[llength $lane_times] ? [format %.1f [expr {$pin_text + [dict get $insertion $corner]}]] : "-"}]
+        set register_text [expr {[llength $lane_times] ? [format %.1f [expr {$pin_text + [dict get $insertion $corner $clock]}]] : "-"}]
         if {[llength $lane_times]} { lappend all $register_text }
         if {[llength $own]} {
           lappend all {*}$own

@@ -99,6 +99,103 @@ foreach net [$block getNets] {
   $net rename $new_name
 }
 
+# Repeaters across the lanes
+# The top places no cell over a lane, so repair can only buffer a net that crosses lanes at its
+# ends, and left 140 um of M7 across lanes 2 and 3 on one driver (710 ps of slew at SS). Each net
+# whose driver and loads are two or more lanes apart gets a repeater in every channel of ch01 and
+# ch23 that it passes (ch12 where it passes no other), halfway across in x. Repair sizes them.
+# Regions from south to north: the south strip, ch01, ch12, ch23 and the band.
+set region_floor {}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  lappend region_floor [[[$block findInst $lane] getBBox] yMin]
+}
+set region_names {south ch01 ch12 ch23 band}
+set region_middle {}
+foreach lane {u_lane0 u_lane1 u_lane2} next {u_lane1 u_lane2 u_lane3} {
+  lappend region_middle [expr {([[[$block findInst $lane] getBBox] yMax] + [[[$block findInst $next] getBBox] yMin]) / 2}]
+}
+set region_middle [list 0 {*}$region_middle 0]
+
+proc region_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set region 0
+  foreach floor $::region_floor {
+    if {$y >= $floor} { incr region }
+  }
+  # A lane's pins face the channel on their side of it.
+  if {[[[$iterm getInst] getMaster] getName] eq "rtmr_lane"} {
+    set box [[$iterm getInst] getBBox]
+    set region [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? $region : $region - 1}]
+  }
+  return $region
+}
+
+proc repeater_stops {from to} {
+  if {abs($to - $from) < 2} { return {} }
+  set step [expr {$to > $from ? 1 : -1}]
+  set stops {}
+  for {set region [expr {$from + $step}]} {$region != $to} {incr region $step} {
+    if {$region in {1 3}} { lappend stops $region }
+  }
+  if {![llength $stops]} { set stops 2 }
+  return $stops
+}
+
+set repeater_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set repeater_count 0
+set repeater_pairs {}
+
+# Loads: {iterm region x}. Moves the loads two or more lanes away from FROM behind repeaters.
+proc repeat_net {net driver_x from loads} {
+  global repeater_master repeater_count repeater_pairs region_middle
+  set groups {}
+  foreach load $loads {
+    lassign $load iterm region x
+    set stops [repeater_stops $from $region]
+    if {[llength $stops]} { dict lappend groups [lindex $stops 0] $load }
+  }
+  dict for {stop group} $groups {
+    set load_x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group])}]
+    set x [expr {int(($driver_x + $load_x) / 2)}]
+    set name lane_repeater_[incr repeater_count]
+    set inst [odb::dbInst_create [ord::get_db_block] $repeater_master $name]
+    $inst setLocation [expr {$x - [$repeater_master getWidth] / 2}] [lindex $region_middle $stop]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    dict incr repeater_pairs "[lindex $::region_names $from] to [lindex $::region_names $stop]"
+    repeat_net $output $x $stop $group
+  }
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loads {}
+  set skip 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match TIE* [$master getName]] || [string match ICG* [$master getName]]} { set skip 1 }
+    if {[[$iterm getMTerm] getName] in {CLK clk_core clk_half clk_quarter}} { set skip 1 }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads [list $iterm [region_of $iterm] [lindex [$iterm getAvgXY] 1]]
+    }
+  }
+  if {$skip || $driver eq "" || [llength $loads] > 32} continue
+  repeat_net $net [lindex [$driver getAvgXY] 1] [region_of $driver] $loads
+}
+dict for {pair count} $repeater_pairs {
+  utl::info FLW 27 "Repeaters from $pair: $count."
+}
+utl::info FLW 28 "$repeater_count repeaters across the lanes."
+
 # Repair
 # scan_mode reaches the clock mux and every tap gate, and each scan input runs from its port
 # buffer to its chain's first flop, up to 400 um away in the band. Repair passes over a net that
