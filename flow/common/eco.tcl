@@ -46,8 +46,9 @@ proc eco_legalize {stage} {
 
 # Every signal net loses its wires and keeps its guide, and detailed routing starts again: the
 # router computes access points only for the pins of nets without wires (DRT-1231 in the lane's
-# ECO). Ends the incremental global route. Returns the router's marker count.
-proc eco_reroute {stage} {
+# ECO). Ends the incremental global route, and detailed routing runs on DETAIL_LAYERS where given.
+# Returns the router's marker count.
+proc eco_reroute {stage {detail_layers {}}} {
   global build_dir
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
@@ -58,6 +59,7 @@ proc eco_reroute {stage} {
   utl::info FLW 85 "$stage: all $cleared routed signal nets lose their wires."
   global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
   global_connect
+  if {[llength $detail_layers]} { set_routing_layers -signal $detail_layers }
   detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
   set markers 0
   if {[file exists $build_dir/reports/${stage}_drc.rpt]} {

@@ -33,6 +33,14 @@ unset_case_analysis [get_ports {scan_en scan_in*}]
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
 report_corner_slack $build_dir/reports/8_1_eco_before.rpt fast
 
+# Global routing layers as in the routing stage: without M8 in the range the global router closes
+# M7 over the lanes, and the nets that an ECO adds or changes then went round lane 3 through the
+# edge margin (a BUFx6f in ch23 drove 43 fF to a register 47 um north, 96 um of it on M2).
+set_routing_layers -signal M2-M8 -clock $clock_layers
+set_global_routing_layer_adjustment M2-M6 0.10
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+
 # Repair, with the hold margin of the hold stage's scan inputs
 eco_begin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
