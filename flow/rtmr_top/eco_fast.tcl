@@ -33,6 +33,14 @@ unset_case_analysis [get_ports {scan_en scan_in*}]
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
 report_corner_slack $build_dir/reports/8_1_eco_before.rpt fast
 
+# Shift mode times every functional input from scan_clk's mean arrival at the clk_core
+# registers, which at FF lies before clk_half's: sign-off read 28 AXI inputs up to 9.1 ps short of
+# hold in shift mode while functional mode passed. The inputs' hold is repaired here from 20 ps
+# earlier than the functional SDC gives.
+set_input_delay {*}[at_mean_arrival clk_half] -min -20 [get_ports -filter "direction == input" axi_*]
+set_input_delay {*}[at_mean_arrival clk_quarter] -min -20 [get_ports {us*_rx_* ds*_rx_*}]
+set_input_delay {*}[at_mean_arrival clk_core] -min -20 [get_ports {rst_core_n rst_half_n rst_quarter_n}]
+
 # Global routing layers as in the routing stage: without M8 in the range the global router closes
 # M7 over the lanes, and the nets that an ECO adds or changes then went round lane 3 through the
 # edge margin (a BUFx6f in ch23 drove 43 fF to a register 47 um north, 96 um of it on M2).
