@@ -47,7 +47,7 @@ Sizes
 The plan sized the outline from 0.165 um2 a cell after scan and 24,000 cells a
 lane. The first synthesis gave 34,300 cells a lane with two triggers per
 direction (the least the specification allows), at 4,878 um2 after scan, so
-the outline was redone from that. At the plan's 185 um width the lanes would
+the outline was redone from that. At the first plan's 185 um width the lanes would
 have made the die about 288 um tall, 1.52 times as tall as wide, so we widened
 them until the die came back to about 1.3.
 
@@ -513,7 +513,7 @@ report, and ``make signoff`` checks that the two still match.
 The static IR limit is 3% of the supply per rail, shared as 1% inside the lane
 and 2% in the top, because the drops of the two levels add at a lane's
 registers. For IR analysis each 256x128 SRAM draws 3 mW and each 256x64 draws
-2 mW, as the specification gives them, since the SRAM views carry no power.
+2 mW, as the sign-off configuration sets them, since the SRAM views carry no power.
 
 ======================  ==========  =====================================================
 figure                  limit       last recorded (make signoff of 4124fcd)

@@ -1,21 +1,23 @@
 guereza-rtmr interface
 ======================
 
-This page gives what is seen at the ports and registers of ``rtmr_top`` and of
-the hardened ``rtmr_lane``, and what happens wherever two requests meet on one
-register or SRAM. Formats, the pipeline and the training rules are defined in
-the specification. Every register is 32 bits wide, and a field not listed reads
-0 and ignores writes.
+``rtmr_top`` meets the chip at the PHY word ports of its four lanes on the west
+and east edges, an AXI4-Lite slave and four sideband line pairs on the north
+edge, and the clock, reset and scan inputs. Inside, each hardened ``rtmr_lane``
+meets the top at its ports and a register bus. Line formats, the lane pipeline
+and the training rules are defined in the guereza-rtmr specification. All
+registers are 32 bits wide, and a field not listed reads 0 and ignores
+writes.
 
 Clocks and phases at the ports
 ------------------------------
 
 The chip gives the block ``clk_core`` alone. The block divides it into clk_half
-and clk_quarter with clock gates that pass one clk_core pulse in two or in four,
-so every divided edge is a clk_core rising edge. Each interface on a divided
-clock has a phase output beside it, which counts clk_core cycles modulo 4 and is
-0 in the clk_core cycle that starts with a clk_quarter rising edge, as seen at
-that pin. clk_half rises at the edges that start phases 0 and 2.
+and clk_quarter with clock gates that pass one clk_core pulse in two or in four.
+Each divided edge is therefore a clk_core rising edge. Each interface on a
+divided clock has a phase output beside it, which counts clk_core cycles modulo
+4 and is 0 in the clk_core cycle that starts with a clk_quarter rising edge, as
+seen at that pin. clk_half rises at the edges that start phases 0 and 2.
 
 The chip launches and captures a PHY word at the clk_core edge that starts
 phase 0 (``clk_phase_west`` for ``us{k}_*``, ``clk_phase_east`` for
@@ -86,7 +88,7 @@ dash marks an input, or an output that no reset sets.
      - scan_clk
      - \-
      - chain *k* input, 0 in functional mode. Chains 8j to 8j+7 pass lane *j*,
-       chains 32 to 35 are the top's own.
+       and chains 32 to 35 are in the top.
    * - ``scan_out``
      - 36
      - out
@@ -241,9 +243,9 @@ dash marks an input, or an output that no reset sets.
 
 Downstream-going traffic enters on ``us{k}_rx`` and leaves on ``ds{k}_tx``, and
 upstream-going traffic enters on ``ds{k}_rx`` and leaves on ``us{k}_tx``. The
-content of an invalid word is forwarded unchanged. Lanes 0 and 1 form port 0,
-lanes 2 and 3 port 1, and sideband engines 0 and 1 belong to port 0, engines 2
-and 3 to port 1. The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``.
+content of an invalid word is forwarded unchanged. Lanes 0 and 1 and sideband
+engines 0 and 1 belong to port 0. Lanes 2 and 3 and engines 2 and 3 belong to
+port 1. The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``.
 
 AXI4-Lite
 ---------
@@ -251,11 +253,11 @@ AXI4-Lite
 The slave holds one write (address and data beat) and one read at a time, and
 passes one access at a time to the register file. A write needs both its beats,
 in either order. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
-registered: each is high while its beat register is empty and no response of
-that kind waits for its ready, so it can be high before the valid arrives, and
-it falls for at least one cycle after each handshake. Byte strobes are honoured
-only on the top registers, sideband registers included. Elsewhere a write with
-any strobe low is answered with SLVERR and has no effect.
+registered. Each is high while its beat register is empty and no response of
+that kind waits for its ready. A ready can therefore be high before the valid
+arrives, and it falls for at least one cycle after each handshake. Byte strobes
+are honoured only on the top registers, sideband registers included. Elsewhere a
+write with any strobe low is answered with SLVERR and has no effect.
 
 =========  ===================================================================
 response   when
@@ -283,8 +285,8 @@ address              size                   content
 0x8000 + 0x800 p     0x800                  sideband buffer of port p
 ===================  =====================  ===============================================
 
-Every other address, 0x0100 to 0x0FFF, 0x2000 to 0x3FFF and 0x9000 to 0xFFFF
-included, answers DECERR.
+All other addresses, including 0x0100 to 0x0FFF, 0x2000 to 0x3FFF and 0x9000
+to 0xFFFF, answer DECERR.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -454,15 +456,15 @@ History window
 ~~~~~~~~~~~~~~
 
 Offset ``32 r + 16 w + 4 q`` reads bits ``32q+31:32q`` of word *w* (0 or 1) of
-record *r* (0 to 127), whose layout is in the specification (guereza-rtmr
-specification, Capture records). A read of a record that is not stored returns
-whatever the SRAM holds. A write with every strobe set is answered with OKAY and
+record *r* (0 to 127). The record layout is given in the guereza-rtmr
+specification (Capture records). A read of a record that is not stored returns
+whatever the SRAM holds. A write with all strobes set is answered with OKAY and
 ignored.
 
 The timestamp in a record is the timestamp's value when word 1 reaches the
 history buffer's input register. ``HIST_FILL`` counts a record once its word 1
-has been written, so a record counted there can be read. Room is counted from
-the records accepted, each from its word 0 on: the top withdraws ``cap_room``
+has been written, and a record counted there can be read. Room is counted from
+the records accepted, each from its word 0 on. The top withdraws ``cap_room``
 when the 126th unfreed record is accepted, which may be before ``HIST_FILL``
 reads 126. A lane that keeps to ``cap_room`` stops there, and the fill reaches
 127 or 128 only with records that were already on their way. ``HIST_READ``
@@ -475,9 +477,10 @@ Row *n* of the port's SRAM is at offset ``8 n``, bits 31:0 at +0 and bits 63:32
 at +4. Engine *e* of the port (0 or 1) receives into rows 128 *e* to 128 *e* +
 63 and sends from rows 128 *e* + 64 to 128 *e* + 127, byte 0 of a row in bits
 7:0. A write to +0 is held in a staging register of the buffer, and a write to
-+4 writes the whole row from the staging register and the new data, so software
-writes the low half first. The staging register is one per port and is not
-reset. Reads may be made in any order. The SRAM contents are not reset.
++4 writes the whole row from the staging register and the new data. Software
+therefore writes the low half first. There is one staging register per port, and
+it is not reset. Reads may be made in any order. The SRAM contents are not
+reset.
 
 Sideband frames
 ~~~~~~~~~~~~~~~
@@ -498,13 +501,13 @@ specification, Sideband):
 Lane registers
 ~~~~~~~~~~~~~~
 
-Word addresses on the lane's register bus. The AXI offset in the lane's window
-is four times the word. Direction *d* is 0 for ``dn`` and 1 for ``up``, and
-trigger *t* runs from 0 to ``TRIGGERS`` - 1 (``TRIGGERS`` is 2, so the triggers
-sit at words 0x40, 0x50, 0xA0 and 0xB0). Partial strobes are refused by the top
-with SLVERR. The registers take their reset values with the lane's
-``rst_half_n``, and ``STATUS`` shows 0 after either stream reset (``rst_core_n``
-or ``rst_quarter_n``).
+The lane registers are listed by their word address on the register bus. The AXI
+offset in the lane window is four times the word address. Direction *d* is 0 for
+``dn`` and 1 for ``up``, and trigger *t* runs from 0 to ``TRIGGERS`` - 1 (with
+``TRIGGERS`` at 2, the triggers sit at words 0x40, 0x50, 0xA0 and 0xB0). Partial
+strobes are refused by the top with SLVERR. The registers take their reset
+values with the lane's ``rst_half_n``, and ``STATUS`` shows 0 after either
+stream reset (``rst_core_n`` or ``rst_quarter_n``).
 
 .. list-table::
    :header-rows: 1
@@ -644,10 +647,10 @@ or ``rst_quarter_n``).
      - 0
      - matches, whether capture is on or not, wrapping
 
-The lane answers every word of its window. A word not listed above, including
+The lane answers all words of its window. A word not listed above, including
 those of triggers beyond ``TRIGGERS``, reads 0 with OKAY and ignores writes.
 ``TRIG_VALUE`` and ``TRIG_MASK`` have no reset, and ``STATUS`` is sampled from
-the lane's clk_core state every clk_half cycle. ``CTRL`` is written whole, and
+the lane clk_core state in each clk_half cycle. ``CTRL`` is written whole, and
 ``CLEAR`` acts on the bits written as 1.
 
 Requests that meet
@@ -665,10 +668,10 @@ them as follows.
      - outcome
    * - AXI slave
      - a complete write and a read both waiting
-     - They take turns: the one that was not issued last goes first, and the
-       first after the reset of all three domains is the write. Accesses are
-       issued one at a time, so each sees the effect of every access issued
-       before it, a read of the address just written included.
+     - They take turns. The one that was not issued last goes first, and the
+       first after the reset of all three domains is the write. Because
+       accesses are issued one at a time, each sees the effect of all earlier
+       accesses. A read of an address just written returns the new value.
    * - ``IRQ_STATUS``
      - an event and a write of 1 to its bit in one cycle
      - the bit stays set
@@ -678,19 +681,19 @@ them as follows.
        record, which stays stored
    * - history SRAM of lane k
      - capture writes and an AXI window read
-     - They never meet. Of every three clk_half cycles two are write slots and
-       one a read slot. A word that arrives outside a write slot waits in a
-       hold register, and a read waits at most two cycles for its slot.
+     - They do not meet. Of each three clk_half cycles, two are write slots
+       and one is a read slot. A word that arrives outside a write slot waits
+       in a hold register, and a read waits at most two cycles for its slot.
    * - history window
      - a read of a record while the lane sends records
-     - A record is written only into a free slot, so a record counted in
-       ``HIST_FILL`` never changes until it is freed.
+     - A record is written only into a free slot. A record counted in
+       ``HIST_FILL`` therefore does not change until it is freed.
    * - sideband SRAM of port p
      - engine 0, engine 1 and AXI in one clk_quarter cycle
-     - Engine 0 is served first, then engine 1, then AXI. Each engine then
-       waits seven cycles before it asks again, so an AXI access waits at
-       most two cycles. Accesses to one row take effect in the order served.
-       A write to +0 only stages its data and does not use the SRAM.
+     - Engine 0 is served first, then engine 1, then AXI. A served engine
+       waits seven cycles before it asks again, and an AXI access therefore
+       waits at most two cycles. Accesses to one row take effect in the order
+       served. A write to +0 only stages its data and does not use the SRAM.
    * - buffer port of engine e
      - a receive row to write and a transmit row to read
      - the receive write goes first
@@ -703,8 +706,8 @@ them as follows.
        one half
    * - receive area of engine e
      - a frame arrives while ``SB_RX_LEN`` is not 0
-     - the frame is not written and is counted as dropped at its DLE ETX, so
-       the area does not change while a length is published
+     - the frame is not written and is counted as dropped at its DLE ETX. The
+       area does not change while a length is published.
    * - ``SB_RX_LEN`` e
      - an AXI write and a frame completing in one clk_quarter cycle
      - the write wins, and the frame's length and its interrupt appear in the
@@ -731,8 +734,8 @@ them as follows.
    * - ``TRIG_VALUE``, ``TRIG_MASK``
      - a write while the trigger compares
      - Each ordered set is compared with the words as they stand in its
-       clk_core cycle. The four words are written by separate accesses, so
-       software clears ``TRIG_CTRL`` while it rewrites them.
+       clk_core cycle. The four words are written by separate accesses, and
+       software therefore clears ``TRIG_CTRL`` while it rewrites them.
    * - capture of lane k
      - matches in both directions in one clk_core cycle
      - the dn match is offered and the up match counts as dropped
@@ -743,8 +746,9 @@ them as follows.
 Resets during an access
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The reset of each domain reaches the lanes before the band (integration notes,
-Resets), so a lane can be in reset a few cycles before the top's register file.
+The reset of each domain reaches the lanes before the north band (integration
+notes, Resets). A lane can therefore be in reset a few cycles before the top
+register file.
 
 .. list-table::
    :header-rows: 1
@@ -756,11 +760,11 @@ Resets), so a lane can be in reset a few cycles before the top's register file.
    * - ``rst_half_n``
      - any access that has a beat inside the slave
      - SLVERR, with read data 0, while the ready outputs stay low. A response
-       already waiting for its ready is kept. A write answered so may have been
-       made before its unit's reset arrived: in a lane the reset then clears it
-       again, except in ``TRIG_VALUE`` and ``TRIG_MASK``, and a sideband
-       register or buffer write that had crossed into clk_quarter stays made,
-       since ``rst_half_n`` does not reset the sideband units.
+       already waiting for its ready is kept. A write answered with SLVERR may
+       have been made before the reset reached its unit. In a lane the reset
+       then clears it again, except in ``TRIG_VALUE`` and ``TRIG_MASK``. A
+       sideband register or buffer write that had crossed into clk_quarter
+       stays made, because ``rst_half_n`` does not reset the sideband units.
    * - ``rst_half_n``
      - a write whose reset came between its address and data beats
      - SLVERR once the missing beat arrives, with no effect
@@ -785,7 +789,7 @@ A unit accepts a transfer in the first cycle after its internal reset ends.
 Lane ports
 ----------
 
-Reset values are those while the lane's own resets are in effect.
+Reset values are those while the lane resets are in effect.
 
 .. list-table::
    :header-rows: 1
@@ -955,7 +959,7 @@ Reset values are those while the lane's own resets are in effect.
      - chain outputs, tied low in the RTL and stitched from the placement
        stage on
 
-The lane registers every functional input and output at its own side.
+Each functional input and output is registered inside the lane.
 
 Register bus timing
 ~~~~~~~~~~~~~~~~~~~
@@ -972,11 +976,11 @@ cycle      bus
 *c* + 2    ``cfg_ack`` high for this cycle only, ``cfg_rdata`` valid
 =========  =====================================================================
 
-A request may come in every cycle. ``cfg_rdata`` is 0 in every cycle in which
-``cfg_ack`` is low, so the top can OR the lanes together. For a write,
-``cfg_rdata`` holds the word's value before the write, and the top ignores it.
-While the lane's ``rst_half_n``, as registered at its port, is active, the lane
-neither answers nor takes a request.
+A request may come in each cycle. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is
+low, which lets the top OR the lanes together. For a write, ``cfg_rdata`` holds
+the word's value before the write, and the top ignores it. While the lane's
+``rst_half_n``, as registered at its port, is active, the lane neither answers
+nor takes a request.
 
 Capture timing
 ~~~~~~~~~~~~~~
@@ -996,8 +1000,8 @@ clk_half cycle           port
 Word 0 is therefore on the port 2 clk_core cycles after ``os_valid`` for a
 match in phase 0 or 2, and 3 clk_core cycles after it for a match in phase 1 or
 3. The next word 0 can follow at the earliest at the spacing of stored records
-(guereza-rtmr specification, Capture records). ``cap_data`` is not 0 outside a
-record.
+(guereza-rtmr specification, Capture records). ``cap_data`` is not held at 0
+outside a record.
 
 ``cap_room`` is registered at the port. Its value in clk_half cycle *h* - 2
 decides a record whose word 0 would be in cycle *h*. ``CAP_STORED`` or

@@ -2,24 +2,24 @@ guereza-rtmr specification
 ==========================
 
 guereza-rtmr is the lane engine of a two-port USB4 retimer in ASAP7. It has four
-lanes, two on each port, and every lane carries both directions between the
+lanes, two on each port, and each lane carries both directions between the
 upstream-facing PHY on the west edge and the downstream-facing PHY on the east
 edge. The PHYs exchange 128-bit PIPE-style words with a data-valid bit, one word
-per clk_quarter cycle. The retimer keeps every received bit in its position and
-rewrites only its own fields in the training ordered sets, so an unchanged
-stream leaves exactly as it came in, after a fixed latency.
+per clk_quarter cycle. The retimer keeps each received bit in its position and
+rewrites only the retimer fields of the training ordered sets. An unchanged
+stream therefore leaves as it came in, after a fixed latency.
 
 The design is built at two levels. ``rtmr_lane`` (no SRAM) is hardened once and
 placed four times as ``u_lane0`` to ``u_lane3`` in ``rtmr_top``. The top holds
 the clock generator, the reset pipelines, the AXI4-Lite register port, the two
 bonding coordinators, four history buffers with their 256x128 SRAMs, four
 sideband engines and two sideband buffers with their 256x64 SRAMs. Lanes 0 and 1
-form port 0, lanes 2 and 3 form port 1.
+form port 0, and lanes 2 and 3 form port 1.
 
-The line format below is the project's own reduced model of the USB4 logical
-layer. It keeps the structure that sets the hardware (sync headers, an additive
-scrambler, ordered sets, a Reed-Solomon code with its parity inside a fixed
-frame) with bit positions chosen here. It has not been checked against the
+The line format below is a reduced model of the USB4 logical layer, made for
+this design. It keeps the structure that sets the hardware (sync headers, an
+additive scrambler, ordered sets, a Reed-Solomon code with its parity inside a
+fixed frame) with bit positions chosen here. It has not been checked against the
 USB4 specification, which is not available to the project.
 
 Line format
@@ -50,7 +50,7 @@ header (bit 0, bit 1)   block      payload
 
 An ordered set is 128 bits of content and takes two consecutive ordered-set
 blocks in Gen2. Block one carries content bits 0 to 63 and block two bits 64
-to 127. Pairing follows every header that the aligner checks, whether the
+to 127. Pairing follows each header that the aligner checks, whether the
 block is locked or not. An ordered-set block that follows a data block, an
 invalid header or the second block of a pair is the first of a pair.
 
@@ -58,7 +58,7 @@ An ordered set is reported to the triggers, capture and training only when both
 of its blocks are locked. A pair broken by a data block or an invalid header is
 not reported. If its first block carries a TS1 or TS2, that block has already
 left with its fields rewritten as usual, because the rewrite cannot wait for the
-next header, so only the report is dropped.
+next header. Only the report is dropped.
 
 Gen3 frames (128b/132b with RS(198,194))
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -78,7 +78,7 @@ frame bits                      bytes        content
 1552 to 1583                    194 to 197   RS parity
 ==============================  ===========  ==========================================================
 
-A Gen3 ordered set is one ordered-set symbol, so its 128 content bits are the
+A Gen3 ordered set is one ordered-set symbol, and its 128 content bits are the
 symbol's payload.
 
 Frame byte *j* holds frame bits ``8j`` to ``8j+7``, with the first bit as the
@@ -107,11 +107,11 @@ The scrambler is additive. Its keystream k_n follows
 
 from the characteristic polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1,
 with k_0 to k_22 equal to bits 0 to 22 of the seed 0x1DBFBC. Sync headers, Gen3
-type bits, frame markers and parity are not payload and are never counted or
-scrambled.
+type bits, frame markers and parity are not payload, and they are neither
+counted nor scrambled.
 
-The keystream index *n* counts every payload bit of every Gen2 block, including
-blocks with an invalid header, and of every Gen3 symbol. It returns to 0 at
+The keystream index *n* counts all payload bits of Gen2 blocks, including
+blocks with an invalid header, and of Gen3 symbols. It returns to 0 at
 two kinds of points:
 
 * At lock, index 0 is the first payload bit of the first locked block, or of
@@ -133,11 +133,11 @@ Ordered sets
 =========  ====================  ====================================================
 content    field                 use
 =========  ====================  ====================================================
-7:0        type                  0xA5 SLOS, 0x1E TS1, 0x2D TS2; any other is "other"
+7:0        type                  0xA5 SLOS, 0x1E TS1, 0x2D TS2, any other value "other"
 8          gen3 request          set by a port that can run Gen3
 15:9       link parameters       forwarded
-19:16      retimer count         rewritten in TS1 and TS2: incremented, modulo 16
-20         retimer ready         rewritten in TS1 and TS2: AND with this lane's ready
+19:16      retimer count         incremented modulo 16 in TS1 and TS2
+20         retimer ready         ANDed with the lane's ready bit in TS1 and TS2
 23:21      reserved              forwarded
 31:24      lane number           forwarded
 127:32     rest of the set       forwarded
@@ -145,17 +145,17 @@ content    field                 use
 
 The retimer rewrites only bits 16 to 20 of a TS1 or TS2, and only in a lane
 whose ``CTRL.rewrite`` is set. Each new bit depends only on content bits at or
-before it and on this lane's state, so the rewrite of a bit never waits for a
-later slice, whatever the gaps in the stream. Incrementing modulo 16 keeps that
-property, which is why the count wraps instead of saturating.
+before it and on the lane state. The rewrite of a bit therefore does not wait
+for a later slice, whatever the gaps in the stream. Incrementing modulo 16 keeps
+that property, which is why the count wraps instead of saturating.
 
-The retimer ready bit of this lane is set while the lane's commanded training
-state is TS2 or active and both of its directions are locked.
+A lane sets its retimer ready bit while its commanded training state is TS2 or
+active and both of its directions are locked.
 
 The decision is made per slice, with no latch per ordered set. ``CTRL.rewrite``
 and the ready bit are sampled for each field bit as it passes the field decision
-stage, so a change during a set applies to the field bits that have not yet
-passed. If the direction loses lock during a set, the field bits after that
+stage. A change during a set therefore applies to the field bits that have not
+yet passed. If the direction loses lock during a set, the field bits after that
 point are not rewritten.
 
 Rewrite by difference
@@ -166,8 +166,7 @@ bits and XORs it into the outgoing stream. Because the scrambler is additive,
 the same difference applies before and after scrambling. In Gen3, the parity
 of that difference, taken as a message with zeros everywhere else, is XORed
 into the received parity bytes of the same frame. An unchanged frame therefore
-leaves exactly as received, and an errored frame keeps its syndrome for the
-far end.
+leaves as received, and an errored frame keeps its syndrome for the far end.
 
 An error inside a rewritten field is forwarded with the rest of the frame. The
 difference is computed from the received (wrong) bits, so after the far end
@@ -177,16 +176,16 @@ syndrome unit counts the frame as errored.
 Block alignment
 ~~~~~~~~~~~~~~~
 
-Each direction has its own aligner. Gen2 or Gen3 is the lane's mode, set by the
-bonding coordinator (see below). A change of mode, a retrain command or a
-clk_quarter reset puts both aligners of the lane back into search, starting
+The two directions have separate aligners. The lane mode, Gen2 or Gen3, is set
+by the bonding coordinator (see Bonding). A change of mode, a retrain command or
+a clk_quarter reset puts both aligners of the lane back into search, starting
 with the first slice that they process afterwards.
 
 In Gen2 the aligner checks one candidate header per block. The first candidate
 after a reset, retrain or mode change is bits 0 and 1 of the first slice
 processed. Normally the next header checked is 66 bits further on. An invalid
 header during search slips the candidate by one bit, so the next header checked
-is the next block's, 67 bits further on, and the same header is never checked
+is the next block's, 67 bits further on, and the same header is not checked
 again at the shifted position. The 16th valid header in a row locks the
 aligner, and its block is the first locked block. While locked, the 4th
 invalid header in a row unlocks the aligner. That block is not locked, and the
@@ -195,8 +194,8 @@ candidate slips by one bit as in search.
 In Gen3 the aligner looks for the frame marker. During search its candidate is
 the first marker found in the stream. After a reset, retrain or mode change
 that marker may end in the first slice processed and start up to three bits
-before it. The marker found in search counts as the first of four in a row, so
-three more at the candidate position lock the aligner, and the frame whose
+before it. The marker found in search counts as the first of four in a row.
+Three more at the candidate position lock the aligner, and the frame whose
 marker completes the four is the first locked frame. A miss before lock sends
 the aligner back to search, and the next candidate is the first marker that
 starts at or after the bit following the missed marker's first bit. Markers may
@@ -218,10 +217,10 @@ Lane pipeline
 -------------
 
 The lane moves a 32-bit slice per clk_core cycle with a slice valid. An invalid
-PHY word passes through as four invalid slices. Every slice leaves the lane
-exactly 24 clk_core cycles after its word entered the RX word register, so a
-word leaves six clk_quarter cycles after it came in, with the valid bit it came
-in with. The content of an invalid word is forwarded unchanged.
+PHY word passes through as four invalid slices. Each slice leaves the lane
+24 clk_core cycles after its word entered the RX word register. A word therefore
+leaves six clk_quarter cycles after it came in, with the valid bit it came in
+with. The content of an invalid word is forwarded unchanged.
 
 ======================================  ========================  ======  ==============================================================
 stage                                   unit                      cycles  registers
@@ -273,8 +272,9 @@ Triggers
 ~~~~~~~~
 
 Each direction has ``TRIGGERS`` comparators (a parameter of ``rtmr_pkg``, 2 to
-6). It is 2, the count that brings the lane nearest its planned size: the first
-synthesis gave 41,600 cells with four and 34,300 with two. Trigger *t* matches an ordered set when it is enabled and
+6). It is set to 2, the count that brings the lane nearest its planned size.
+The first synthesis gave 41,600 cells with four triggers and 34,300 with two.
+Trigger *t* matches an ordered set when it is enabled and
 ``((content ^ value) & mask) == 0``. Each match increments the trigger's match
 counter. The match counters and the capture decision use the content as
 received and descrambled, before any rewrite.
@@ -299,26 +299,26 @@ word     bits        content
 =======  ==========  =======================================================
 
 A record goes to the top as two words in consecutive clk_half cycles. The
-history buffer writes them in two of every
-three SRAM cycles and keeps the third for AXI reads, so a read waits at most
-two clk_half cycles for its SRAM slot.
+history buffer writes them in two of each three SRAM cycles and keeps the third
+for AXI reads. A read therefore waits at most two clk_half cycles for its SRAM
+slot.
 
 The lane gathers matches over capture periods of two clk_core cycles, whose
-exact timing is given with the capture port (guereza-rtmr interface, Capture
-timing). The first match of a period is offered,
-the downstream-going one first when both directions match in the same
-clk_core cycle, and every other match of the period is dropped. The offered
-record is stored when the top reports room and the last stored record is at
-least three clk_half cycles old, and is dropped otherwise. Only a stored record
-starts a new spacing. Every match is counted either in ``CAP_STORED`` or in
-``CAP_DROPPED``. With ``CTRL.capture`` clear, a match counts in neither.
+timing is given in the guereza-rtmr interface (Capture timing). The first match
+of a period is offered, and the other matches of the period are dropped. When
+both directions match in the same clk_core cycle, the downstream-going match is
+the first. The offered record is stored when the top reports room and the last
+stored record is at least three clk_half cycles old, and is dropped otherwise.
+Only a stored record starts a new spacing. Each match is counted in either
+``CAP_STORED`` or ``CAP_DROPPED``. With ``CTRL.capture`` clear, a match counts
+in neither.
 
 History buffer
 ~~~~~~~~~~~~~~
 
 Each lane has a buffer of 128 records in one 256x128 SRAM, record *r* in words
 2 *r* and 2 *r* + 1. The buffer is a ring with a write index and a read index.
-Capture stops when the buffer is full, so a stored record is never overwritten.
+Capture stops when the buffer is full, and a stored record is not overwritten.
 Software reads a record through the history window and then frees the oldest
 records by writing their number to ``HIST_RELEASE``. ``HIST_FILL`` gives the
 number of stored records that have not been freed, and ``HIST_READ`` the record
@@ -334,32 +334,44 @@ clock             source                         period   clocks
 clk_core          port ``clk_core``              1.0 ns   lane pipelines, lane training, coordinators, phase counter
 clk_half          clock gate on clk_core         2.0 ns   AXI4-Lite, register files, counters, history SRAMs
 clk_quarter       clock gate on clk_core         4.0 ns   PHY word registers, sideband engines and SRAMs
-scan_clk          port ``scan_clk``              10 ns    every flop, in shift mode only
+scan_clk          port ``scan_clk``              10 ns    all flops, in shift mode only
 ================  =============================  =======  ==================================================
 
 ``rtmr_clkgen`` holds the scan clock mux on clk_core, a 2-bit phase counter and
-the gate enables. The scan clock mux is an INVx2 and an AO22x2, because the kit
-has no 2:1 mux cell. The gates stand at three taps: ch01 (lanes 0 and 1), ch23
-(lanes 2 and 3) and the north band. Each tap has a clk_half gate, a clk_quarter
-gate and an always-enabled gate of the same cell for clk_core. Each of the nine
-gates takes its enable through its own pipeline of three registers. The enables
-of the three clk_core gates come from kit flops (DFFHQNx1) with D tied to 0,
-whose inverted output holds 1.
+the gate enables. The scan clock mux is an INVx2 and an AO22x2, because the
+standard-cell library has no 2:1 mux cell. The gates are placed at three taps:
+ch01 (lanes 0 and 1), ch23 (lanes 2 and 3) and the north band. Each tap has a
+clk_half gate, a clk_quarter gate and an always-enabled gate of the same cell
+for clk_core. Each of the nine gates takes its enable through a separate
+pipeline of three registers. The enables of the three clk_core gates come from
+library flops (DFFHQNx1) with D tied to 0, whose inverted output holds 1.
 
 The phase counter counts clk_core cycles modulo 4. clk_quarter rises at the
 clk_core edge that starts phase 0, and clk_half at the edges that start phases
-0 and 2. Every lane receives the count as ``clk_phase[1:0]``, and the block
+0 and 2. Each lane receives the count as ``clk_phase[1:0]``, and the block
 gives it to the chip as ``clk_phase_west``, ``clk_phase_east`` and
-``clk_phase_north``. Each of these seven destinations has its own pipeline of
+``clk_phase_north``. Each of these seven destinations has a separate pipeline of
 three registers. In each case the value is 0 in the clk_core cycle that starts
 with a clk_quarter rising edge, as seen at that port.
+
+Inside the lane, each of the three trees is built to a mean insertion of
+145 ps at SS on placement parasitics, and the gearbox registers at the west and
+east ends hang on branches of their own, built alike on clk_core and
+clk_quarter. The clock budget gave those registers 150 ps. Routed, the gearbox
+branches come to between 140 and 165 ps at SS (the lane of the closing
+``make signoff``, commit c9d83bc), up to 15 ps over.
+We keep this, because what matters at the gearbox is the skew between the two
+clocks at both ends of each crossing, and both clocks' branches move together.
+The lane's own report gives at most 34 ps there (nominal skew plus 5% of each
+side), within the lane's 40 ps share of the 60 ps limit, and the per-clock
+report of the flat top checks the whole limit.
 
 Resets
 ------
 
 The three resets are synchronous and active low, one for each domain. All three
 are timed on clk_core at the ports, registered at the southwest corner and
-carried to every unit by fixed pipelines. Each lane registers them again.
+carried to each unit by fixed pipelines.
 
 ============================  ===================================================================
 event                         effect
@@ -374,17 +386,21 @@ event                         effect
                               and the clk_core alignment, descrambler, FEC, parser and training
                               state of every lane, so that each direction searches again.
 all three                     also resets the phase counter and the AXI slave. While all three are
-                              asserted both gates pass every clk_core pulse, so each domain clocks
+                              asserted, both gates pass each clk_core pulse and each domain clocks
                               its reset.
 ============================  ===================================================================
 
 A reset of one domain alone leaves the phase counter, and so clk_half and
 clk_quarter, running in phase. No port accepts a transfer while the logic
-behind it is in reset: ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
-low while ``rst_half_n`` is active, the PHY RX valid is ignored while
-``rst_quarter_n`` is active, and an AXI access to a unit whose domain is in
-reset completes with SLVERR. A handshake between clk_half and clk_quarter is
-cleared on both sides when either domain is in reset.
+behind it is in reset:
+
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
+  ``rst_half_n`` is active.
+* The PHY RX valid is ignored while ``rst_quarter_n`` is active.
+* An AXI access to a unit whose domain is in reset completes with SLVERR.
+
+A handshake between clk_half and clk_quarter is cleared on both sides when
+either domain is in reset.
 
 The pipelines from the southwest corner have these lengths:
 
@@ -396,8 +412,8 @@ north band clk_half units                                          10
 north band clk_quarter units, clk_half to clk_quarter handshake    6
 =================================================================  ===============
 
-Each lane adds one stage of its own, and the north band's clk_half units are
-released about four clk_half cycles after the lanes.
+Each lane registers the resets once more, which adds one stage, and the north
+band's clk_half units are released about four clk_half cycles after the lanes.
 
 When all three resets are released together, the phase counter starts and the
 gates begin to divide only once the new enables have reached every tap. The
@@ -415,7 +431,7 @@ Bonding
 
 ``rtmr_lane_train`` proposes the next training state from the ordered sets seen
 in both directions and reports it on ``bond_status``. Each coordinator takes
-the two lanes of its port and commands one state to both on ``bond_cmd``, so
+the two lanes of its port and commands one state to both on ``bond_cmd``, and
 both lanes move in the same cycle.
 
 ========================  ==========================================================
@@ -438,7 +454,7 @@ data blocks that the parser reports:
   run. The pair counts only after a TS1 seen since the last SLOS.
 * A data block after the last TS2 marks it as having seen data after TS2. A
   later TS2 clears this mark.
-* An SLOS or a loss of lock clears all three marks. A TS1 never clears one.
+* An SLOS or a loss of lock clears all three marks. A TS1 does not clear any.
 * The gen3 request bit of the last TS2 is kept through SLOS and loss of lock,
   and is cleared only by the lane's clk_core or clk_quarter reset.
 
@@ -446,9 +462,9 @@ A lane proposes SLOS while either direction is unlocked or has no TS1 mark, TS1
 once both directions have a TS1 mark, TS2 once both have the TS2 pair, and
 active once both also have data after TS2.
 
-The coordinator sets Gen3 mode when both lanes request Gen3 while its own
-command register holds TS2, and clears it when both lanes propose SLOS and
-neither requests Gen3. It pulses retrain for one cycle when either lane drops
+The coordinator sets Gen3 mode when both lanes request Gen3 while its command
+register holds TS2, and clears it when both lanes propose SLOS and neither
+requests Gen3. It pulses retrain for one cycle when either lane drops
 its locked bit while its command register holds active. In the lane, Gen3 mode
 and retrain reach the directions one clk_core cycle after the lane's command
 register. The round trip is three clk_core cycles: lane status register,
@@ -482,15 +498,15 @@ and sends it, and clears ``SB_TX_LEN`` when the last stop bit has gone.
 Floorplan and budgets
 ---------------------
 
-The die is 208 x 274.6 um, 1.32 times as tall as wide. The north band holds the six SRAMs and the top's
-logic. The four lanes span the width below it, separated by the channels ch01
-(6 um, port 0 coordinator and clock tap), ch12 (2 um, repeaters and clock
-buffers) and ch23 (6 um, port 1 coordinator and clock tap). The channels were
-4 um at first; 6 um gives global routing of the top no overflow, where 4 um
-left seven. The south strip
-holds clk_core's pin, the clock generator, the reset registers and scan. The
-derivation of these sizes and the clock and IR budgets are given in the
-floorplan section of the integration notes.
+The die is 208 x 274.6 um, 1.32 times as tall as wide. The north band holds the
+six SRAMs and the top logic. The four lanes span the width below it, separated
+by the channels ch01 (6 um, port 0 coordinator and clock tap), ch12 (2 um,
+repeaters and clock buffers) and ch23 (6 um, port 1 coordinator and clock tap).
+The channels were 4 um at first, and global routing of the top then left seven
+overflows. At 6 um it has none. The south strip holds the clk_core pin, the
+clock generator, the reset registers and scan. The derivation of these sizes
+is given in the integration notes (Floorplan), and the clock and IR budgets in
+the same notes (Clocks, Power).
 
 Known limitations
 -----------------
@@ -499,8 +515,8 @@ Known limitations
   4-bit marker appears often, so each false candidate costs a frame before it
   misses. Lock can take about 100 frames.
 * Because the marker is only four bits long, a stream whose type bits repeat
-  1, 1, 0, 1 at the same position in four frames in a row can lock the aligner there
-  instead of at the marker.
+  1, 1, 0, 1 at the same position in four frames in a row can lock the aligner
+  there instead of at the marker.
 * A retrain or mode change that cuts a Gen3 frame after one of its fields was
   rewritten leaves that frame's parity not updated. The far end then sees a
   correctable error in that frame.
@@ -514,8 +530,10 @@ further change, and neither did the lane's layout. From here, an RTL change
 needs a reason from a report, a review finding or a failing test, and each one
 is listed below with that reason and its commit.
 
-The lane's sign-off run found 21 registers that synthesis removes because they
-hold a constant after reset or equal another register (for example bits 0 and 1
-of ``event_count_q[5]`` to ``[9]``), and the RTL comparison then differs on the
-registers that they feed. Taking them out of the RTL would be the first change
-under this rule, with that run as its reason. It has not been made.
+No change has been made under this rule. An earlier lane sign-off run found
+registers whose next state differed from the RTL's, among them 21 that
+synthesis removes because they hold a constant after reset or equal another
+register. The cause was the mapping of register arrays, not those registers.
+With arrays mapped one word to a register ahead of synthesis, the rtl check
+passes on the lane of the closing ``make signoff`` (README, Release 1.0), so
+the RTL stays as it was.
