@@ -337,7 +337,10 @@ def main():
     parser.add_argument("--report", type=Path, help="written only when every view reads back")
     args = parser.parse_args()
 
+    # Sessions run in the logs folder, so every path is made absolute first.
     args.logs = args.logs.resolve()
+    if args.macros:
+        args.macros = str(Path(args.macros).resolve())
     args.logs.mkdir(parents=True, exist_ok=True)
     handoff = args.handoff.resolve()
     check = Check(args.level, args.logs)
