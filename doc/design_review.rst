@@ -167,3 +167,66 @@ Second review
      - Capture stops when the buffer is full. Software frees records with
        ``HIST_RELEASE``, and ``HIST_FILL`` gives the count.
      - ``test=capture`` (fill, stop, release, restart)
+
+Closure review
+--------------
+
+These cases came from reading the reports of ``make signoff`` of 4124fcd, which
+left both levels open. Each was fixed at its cause, and the closing run below
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The rtl check of rtmr_lane found 712 of 5,810 registers whose next
+       state differed from the RTL's. Synthesis merged the words of register
+       arrays pairwise before mapping them to flip-flops, so a netlist register
+       held another RTL word than its name says.
+     - serious
+     - Register arrays are mapped to flip-flops one word to a register ahead
+       of synthesis, at both levels.
+     - ``rtl`` and ``equiv`` at rtmr_lane in ``make signoff`` of c9d83bc
+       (release 1.0), both passed
+   * - C2
+     - Lane outputs that cross two lanes to the band (``cap_data`` of lane 1,
+       140 um of M7, 51 fF) reached 710 ps of slew at SS against 320 ps. The
+       lane's SDC gave every output 10 fF, and the top can place no cell over a
+       lane, so neither side buffered them.
+     - serious
+     - The integration notes derive each lane pin group's load and input slew
+       in the top, and the lane's SDC uses them (40 fF on ``cap_data`` and
+       ``cap_valid``, 150 to 280 ps on the inputs). The top's placement puts a
+       repeater in ch01, ch12 or ch23 on every net whose driver and loads are
+       two or more lanes apart.
+     - ``electrical`` at rtmr_top in ``make signoff`` of c9d83bc, passed at
+       every corner in both modes (worst slew 274.7 ps)
+   * - C3
+     - The per-clock report failed at SS: clk_quarter skew 103.1 ps against
+       100 ps, and 44 core-to-quarter crossings inside the lanes over 60 ps
+       (worst 64.1 ps). The lane's two clk_quarter reset registers hung on a
+       chain of six buffers and arrived 38 ps late, and the top's quarter gates
+       drove the lanes' clk_quarter pins about 40 ps after the core gates,
+       because the three pins differ in load.
+     - moderate
+     - The lane's reset branch has four buffers. The top pads each tap gate on
+       its own, aiming its lanes' registers at one arrival with each clock's
+       insertion from the lane's timing view.
+     - ``make clock-report`` (SS and FF) in ``make signoff`` of c9d83bc.
+       Still failing at SS: clk_quarter skew 65.6 ps passes, but 5 crossings
+       are over 60 ps (worst 63.1 ps); FF passes. Open.
+   * - C4
+     - The changes above move the margins that were thin (lane setup +6.2 ps,
+       top hold +4.0 ps).
+     - moderate
+     - Each change was judged at placement and global route on both levels
+       before routing. The figures before and after are in the run record
+       Closure of the open classes after make signoff of 4124fcd.
+     - ``slack`` at both levels in ``make signoff`` of c9d83bc, passed (lane
+       +19.1 / +4.3 ps, top +38.8 / +5.5 ps)

@@ -52,8 +52,8 @@ have made the die about 288 um tall, 1.52 times as tall as wide, so we widened
 them until the die came back to about 1.3.
 
 The outline goals allow one row (0.27 um) per lane for rounding, and sign-off
-checks the die area against them. The last two rows are the die areas that
-``make signoff`` of 4124fcd recorded.
+checks the die area against them. The last two rows are the die areas of the
+release run, ``make signoff`` of c9d83bc.
 
 ==================================  ===============================================  ==================
 quantity                            derivation                                       value
@@ -71,8 +71,8 @@ top cells and SRAMs at floorplan    3,000 + 4 x 1,404 + 2 x 702                 
 top utilization over its free area  measured by the floorplan check                  45.0%
 rtmr_lane outline goal              204.0 x (42.66 + 0.27)                           at most 8,760 um2
 rtmr_top outline goal               208.0 x (274.6 + 4 x 0.27)                       at most 57,350 um2
-rtmr_lane die, last recorded        204.012 x 42.66                                  8,703.15 um2
-rtmr_top die, last recorded         208.008 x 274.59                                 57,116.9 um2
+rtmr_lane die, release run          204.012 x 42.66                                  8,703.2 um2
+rtmr_top die, release run           208.008 x 274.59                                 57,117 um2
 ==================================  ===============================================  ==================
 
 The top starts near 45% instead of 53%. Reaching 53% at this width would need
@@ -393,46 +393,29 @@ part is the tap-to-pin nets and the lane's own trees. The lane's SDC reserves
 the top's 20 ps as uncertainty between the clocks, because the lane's own run
 sees its clock pins as ideal.
 
-The figures below are those of the last recorded run, ``make signoff`` of
-4124fcd, from the project's clock report (flat, both levels' final netlists and
-sign-off's parasitics, SS, insertion from the clk_core port). The closing run
-replaces this table.
+The table gives the figures of the release run, ``make signoff`` of c9d83bc,
+from the project's clock report (flat, both levels' final netlists and
+sign-off's parasitics, insertion from the clk_core port). The run record Clock
+tree figures of the flat rtmr_top has them at both corners and by crossing
+class.
 
-.. list-table:: Clock figures of the last recorded run, make signoff of 4124fcd (SS), to be replaced by the closing run
-   :header-rows: 1
-   :widths: 40 20 40
+=====================================  ======  =========  =========
+figure                                 limit   SS         FF
+=====================================  ======  =========  =========
+clk_core insertion, latest             595 ps  550.1 ps   334.5 ps
+clk_half insertion, latest             714 ps  555.6 ps   341.5 ps
+clk_quarter insertion, latest          714 ps  565.2 ps   345.6 ps
+clk_core skew                          100 ps  55.9 ps    52.5 ps
+clk_half skew                          100 ps  53.2 ps    48.8 ps
+clk_quarter skew                       100 ps  65.6 ps    63.8 ps
+core to divided skew at crossings      60 ps   63.1 ps    under 60
+=====================================  ======  =========  =========
 
-   * - figure
-     - limit
-     - last recorded
-   * - clk_core insertion, late
-     - 595 ps
-     - 534.1 ps
-   * - clk_half insertion, late
-     - 714 ps
-     - 550.3 ps
-   * - clk_quarter insertion, late
-     - 714 ps
-     - 583.3 ps
-   * - clk_core skew
-     - 100 ps
-     - 50.1 ps
-   * - clk_half skew
-     - 100 ps
-     - 69.6 ps
-   * - clk_quarter skew
-     - 100 ps
-     - 103.1 ps, over: the top's own sinks from 440 ps, lane 3's latest at 543 ps
-   * - core to divided skew at crossings
-     - 60 ps
-     - 64.1 ps, over: 44 crossings inside lanes 0, 1 and 3, where clk_quarter's
-       sinks arrive about 30 ps after clk_core's
-
-FF passed every row in that run. Inside the lane, the lane's own sign-off run in
-``make signoff`` of 2fab332 read a mean arrival of 147 to 150 ps for all three
-clocks and 47.7 ps of skew at SS, and the gearbox registers at the east end are
-reached at up to 154 ps against the plan's 150 (run records, Lane scan chains,
-balanced trees and routing).
+At SS five pairs are over 60 ps, by at most 3.1 ps: two from the top's
+``bond_command_north`` registers to the register file, and three in lane 3's
+gearboxes. The causes are given under Known limitations. Inside the lane, the
+gearbox branches come to 140 to 165 ps at SS against the clock budget's
+150 ps, which the specification's clock section explains.
 
 Resets
 ------
@@ -516,12 +499,12 @@ registers. For IR analysis each 256x128 SRAM draws 3 mW and each 256x64 draws
 2 mW, as the sign-off configuration sets them, since the SRAM views carry no power.
 
 ======================  ==========  =====================================================
-figure                  limit       last recorded (make signoff of 4124fcd)
+figure                  limit       release run (make signoff of c9d83bc)
 ======================  ==========  =====================================================
-lane static IR drop     1%          0.27% VDD, 0.27% VSS
-top static IR drop      2%          0.84% VDD, 1.09% VSS
-lane power (workload)               14.8 mW at TT
-top power (workload)                87.5 mW, the four lanes included
+lane static IR drop     1%          0.31% VDD, 0.30% VSS
+top static IR drop      2%          0.89% VDD, 1.09% VSS
+lane power (workload)               14.9 mW at TT
+top power (workload)                87.6 mW, the four lanes included
 ======================  ==========  =====================================================
 
 Scan
@@ -577,8 +560,8 @@ single typical point (0.7 V, 25 C). That one view serves the SS, TT and FF
 corners alike, and the SDCs derate its cell delays by 10% each way instead of
 the 5% of the standard cells. Every figure on a path that starts or ends at an
 SRAM is therefore an estimate, and so are the corners of the top's timing
-views where they touch one. In ``make signoff`` of 4124fcd the worst functional
-hold path at FF ended at a history SRAM's address pin. The views carry no power,
+views where they touch one. In the release run the worst functional hold path
+at FF ended at a history SRAM's input. The views carry no power,
 so IR analysis takes the powers given under Power. Simulation uses the
 behavioural models in ``tb/models``, where a read returns the word at the
 clock edge after its address and a write returns nothing.
@@ -670,14 +653,27 @@ properties:
 Known limitations
 -----------------
 
-* The design is not signed off. The last recorded run (``make signoff`` of
-  4124fcd) left the lane's rtl check open (712 of 5,810 registers, a naming
-  effect of synthesis), 8 pins of the top over the 320 ps slew limit at SS (up
-  to 710 ps, on long nets across the lanes), and the clock report's
-  clk_quarter skew and core-to-divided crossings above.
-* Lane input slews above the top's limit (up to 375 ps at ``cap_room`` and
-  356 ps at ``cfg_we``) are not seen by the top's own check, since the lane's
-  timing view has no slew limit. The lane is built for 280 ps.
+* The per-clock report fails at SS by at most 3.1 ps on five of 7,017
+  core-to-divided pairs. In lane 3 the clk_quarter registers come about 28 ps
+  after its clk_core registers, because the top aims each clock's lane pins
+  with the midpoint of that clock's shortest and longest clock-tree paths in
+  the lane's timing view, which puts clk_quarter about 20 ps below the others
+  while the routed lane has the three within a few ps. In the top, the band's
+  nine-register clk_core branch (``bond_command_north``) runs early against
+  the late end of its 1,838-register clk_half branch (``u_regfile.bond_seen``).
+  Sign-off passes both levels, since each level's own run sees its part only.
+* The hand-off SDC gives each clock one reference pin for its port budgets,
+  chosen over all three corners, where sign-off chooses one per corner. Timed
+  with it alone, the top's shift-mode hold at FF reads -5.6 ps where sign-off
+  reads +5.5 ps.
+* The kit's clock-gate Liberty puts a condition on the ICG's falling arc that
+  blocks the clock through a gate held open. Timed with the Liberty as shipped,
+  the top in shift mode reads about -240 ps of hold at SS. The read-back uses a
+  copy without that condition, as sign-off does, and an integrator needs the
+  same, or must time shift mode with ``scan_mode`` free.
+* Lane input slews above the top's limit are not seen by the top's own check,
+  since the lane's timing view has no slew limit. The lane is built for 280 ps
+  on the register-bus inputs.
 * The SRAM figures are estimates at every corner, as above.
 * The kit has one RC corner, so the parasitics of every corner are one
   extraction.

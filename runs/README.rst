@@ -29,7 +29,19 @@ rtmr_top    2fab332    signoff    +53.2     0         -18.8     0         -    3
 rtmr_top    4124fcd    ECO        +48.4     0         +6.0      0         0                          top-closure.rst, run 4, scratch
 rtmr_lane   4124fcd    signoff    +6.2      0         +6.6      0         0    5,069 um2   31,703  make-signoff.rst, OPEN, rtl
 rtmr_top    4124fcd    signoff    +69.9     0         +4.0      0         0    3,448 um2   17,649  make-signoff.rst, OPEN, electrical
+rtmr_lane   58cc15c    signoff    +23.5     0         +5.6      0         0    5,109 um2   31,877  closure-classes.rst, judging build
+rtmr_top    ca9d033    placement  +30.0     0                                                       closure-classes.rst, 455 repeaters
+rtmr_top    75f7281    ECO        +64.4     0         +8.0      0         0                          closure-classes.rst, no slew miss
+rtmr_top    75f7281    signoff    +63.5     0         -9.1      0         0    3,385 um2   17,649  closure-classes.rst, shift FF hold
+rtmr_lane   c9d83bc    signoff    +19.1     0         +4.3      0         0    5,109 um2   31,877  release-1.0.rst, SIGNOFF PASS
+rtmr_top    c9d83bc    signoff    +38.8     0         +5.5      0         0    3,386 um2   17,649  release-1.0.rst, SIGNOFF PASS
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
+
+``make signoff`` at commit c9d83bc from a fresh clone with an empty build
+folder is release 1.0: SIGNOFF PASS at both levels (release-1.0.rst). The rows
+of commits 58cc15c to 75f7281 are the builds that judged its changes
+(closure-classes.rst). Cells in sign-off rows are sign-off's size figure,
+buffers and ties aside.
 
 ``make signoff`` at commit 4124fcd from a fresh clone with an empty build
 folder ran every step in two hours: both levels SIGNOFF OPEN (lane: rtl; top:
