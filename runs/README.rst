@@ -41,7 +41,8 @@ rtmr_top    c9d83bc    signoff    +38.8     0         +5.5      0         0    3
 folder is release 1.0: SIGNOFF PASS at both levels (release-1.0.rst). The rows
 of commits 58cc15c to 75f7281 are the builds that judged its changes
 (closure-classes.rst). Cells in sign-off rows are sign-off's size figure,
-buffers and ties aside.
+buffers and ties aside. ``.ci/run`` from a fresh clone of c9d83bc, with an empty
+HOME and ``NUM_CORES=3`` beside that run, ended ``ci: 11 passed, 0 failed``.
 
 ``make signoff`` at commit 4124fcd from a fresh clone with an empty build
 folder ran every step in two hours: both levels SIGNOFF OPEN (lane: rtl; top:

@@ -11,87 +11,89 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_lane routed, with its scan chains (commit d14f6ce)](runs/rtmr_lane_final.png)
+![rtmr_top routed with its four lanes, from make signoff at commit c9d83bc](runs/rtmr_top_final.png)
 
-![rtmr_top routed with its four lanes, from make signoff at commit 4124fcd](runs/rtmr_top_final.png)
+## Release 1.0
 
-The design is not signed off. `make signoff` from a fresh clone with an empty
-build folder (commit 4124fcd; the open-item list and notes from e7947cb were
-taken in before the top's run, runs/make-signoff.rst) built both levels to GDS
-and ran the whole `signoff` at each level, both modes and every corner:
+Release 1.0 is commit c9d83bc. `make signoff` from a fresh clone of that commit
+with an empty build folder built both levels to GDS and their hand-off views,
+ran the whole `signoff` at each level in both modes and at every corner, and
+then the project's own checks (runs/release-1.0.rst). The commit is tagged
+v1.0, and `signoff run --release` on the same build also gave SIGNOFF PASS at
+both levels. `.ci/run` on c9d83bc with an empty HOME passed 11 of 11 steps.
 
 | level | verdict | passed | open |
 |---|---|---|---|
-| rtmr_lane | SIGNOFF OPEN | 25 | rtl |
-| rtmr_top | SIGNOFF OPEN | 27 | electrical, levels (the lane is open) |
+| rtmr_lane | SIGNOFF PASS | 27 | none |
+| rtmr_top | SIGNOFF PASS | 29 | none (levels passed with the lane) |
 
-The lane's rtl miss comes from synthesis renaming the words of register arrays;
-a Yosys hook now keeps the RTL's names and the top uses it, and the lane is not
-yet rebuilt with it (runs/signoff-lane.rst). The top keeps 8 slew misses at SS,
-up to 710 ps, on long nets across the lanes (runs/top-closure.rst). Of the
-project's own checks in the same run, the per-clock report fails at SS
-(clk_quarter skew 103.1 ps against 100, and 44 core-quarter crossings inside
-lanes 0, 1 and 3 over 60 ps, worst 64.1 ps); the others pass. The RTL is
-frozen (doc/plan.rst, RTL freeze).
+Both levels are signed off. Of the project's own checks in the same run, the
+per-clock report fails at SS: 5 of 7,017 core-to-divided pairs are over the
+60 ps limit, by at most 3.1 ps (two in the top's register file, three in lane
+3's gearboxes). The top's hand-off read-back also failed in that run, on a
+path bug in the read-back script that was fixed after the release; the views
+themselves were written, and read back by hand on the release build they pass
+(runs/release-1.0.rst). Every other own check passed with its bad case: flat timing in both modes at SS and FF, the scan shift of every chain, four-state simulation, the SLVT share, floorplan and chains, bump sources, bonding, and the hand-off read-back's bad case. The RTL is frozen (guereza-rtmr specification, RTL
+freeze).
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/ has their records.
-Unless a row says otherwise, figures are from `make signoff` at commit 4124fcd (runs/make-signoff.rst): sign-off's own for slack and IR, the project's clock report (flat, both levels' final netlists and sign-off's parasitics, SS) for the clock rows.
+Figures are from the release run unless a row names another; runs/ has the
+records. Slack, IR and electrical figures are sign-off's own. Clock rows come
+from the project's clock report (flat, both levels' final netlists and
+sign-off's parasitics); runs/clock-table.rst has its table by crossing class.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 | bench `test=workload`, FIGURE lines |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight | bench `test=workload` |
 | bonding round trip | at most 6 clk_core cycles | 3 on all four lanes | `scripts/bonding.sh` |
-| setup at SS | met in both modes | lane +6.2 ps, top +69.9 ps (worst of modes and corners); flat +69.0 ps func, +3,654 ps shift | runs/make-signoff.rst |
-| hold at SS and FF | met in both modes | lane +6.6 ps, top +4.0 ps (worst of modes and corners); flat +5.0 ps at FF | runs/make-signoff.rst |
-| clk_core insertion delay | at most 595 ps | 495.0 ps latest nominal, 534.1 ps late | runs/make-signoff.rst |
-| clk_half, clk_quarter insertion delay | at most 714 ps | 550.3 and 583.3 ps late | runs/make-signoff.rst |
-| skew within a domain | at most 100 ps | clk_core 50.1, clk_half 69.6, clk_quarter 103.1 ps (open) | runs/make-signoff.rst |
-| core to divided skew at crossings | at most 60 ps | 64.1 ps worst, 44 lane-internal core-quarter pairs over (open) | runs/make-signoff.rst |
+| setup | met in both modes at SS, TT and FF | lane +19.1 ps, top +38.8 ps (worst of modes and corners, both at SS, functional mode) | runs/release-1.0.rst |
+| hold | met in both modes at SS, TT and FF | lane +4.3 ps, top +5.5 ps (worst of modes and corners, both at FF) | runs/release-1.0.rst |
+| slew, capacitance, fanout | no miss at any corner in either mode | none at either level; worst top slew 274.7 ps at SS (limit 320) | runs/release-1.0.rst |
+| clk_core insertion delay | at most 595 ps | 550.1 ps latest at SS (334.5 at FF) | runs/clock-table.rst |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 555.6 and 565.2 ps latest at SS | runs/clock-table.rst |
+| skew within a domain | at most 100 ps | clk_core 55.9, clk_half 53.2, clk_quarter 65.6 ps at SS | runs/clock-table.rst |
+| core to divided skew at crossings | at most 60 ps | 63.1 ps worst at SS, 5 of 7,017 pairs over (open); every pair passes at FF | runs/clock-table.rst |
 | lane utilization at start | 57% | 56.8% (59.3% routed) | runs/lane-placement.rst |
 | top utilization at start | 53% | 45.0% of its free area (see the review table, R6) | `make check-floorplan` on the top of runs/top-routing.rst, trial C |
-| outline | about 1.3 times as tall as wide | 208.0 x 274.6 um, 1.32 | runs/top-routing.rst, trial C |
+| outline | about 1.3 times as tall as wide; lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 | runs/release-1.0.rst |
 | channels | at most 12 um | 6.19, 2.18, 6.19 um | runs/top-routing.rst, trial C |
-| SLVT share | at most 25% of cells | lane 0.0%, top 3.5%, all 0.5% (final netlists) | `make check-vt` in runs/make-signoff.rst |
-| static IR drop | 1% lane, 2% top | lane 0.27%; top 0.84% VDD, 1.09% VSS | runs/make-signoff.rst |
-| lane size | about 24,000 cells | 35,502 placed (no fill or taps), with the least trigger count (2) | runs/signoff-lane.rst |
-| top size | about 13,000 cells | 23,753 after its tree, taps aside | runs/top-clock-tree.rst |
+| SLVT share | at most 25% of cells | lane 0.0%, top 3.6%, all 0.5% (final netlists) | `make check-vt` in runs/release-1.0.rst |
+| static IR drop | 1% lane, 2% top | lane 0.31% VDD, 0.30% VSS; top 0.89% VDD, 1.09% VSS | runs/release-1.0.rst |
+| lane size | about 24,000 cells | 31,877 cells, buffers and ties aside (sign-off's size figure); 5,830 registers | runs/release-1.0.rst |
+| top size | about 13,000 cells | 17,649 cells, buffers and ties aside, lanes not counted; 3,632 registers | runs/release-1.0.rst |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the RTL of every unit at full size
-(frozen), the reference model and the self-checking testbench (coverage 99.5%
-of lines and 98.9% of branches at the top, 100% in the lane; top-level mutants
-27 of 30, lane-level mutants 28 of 30 after tests written for the lane's
-survivors), the constraints of both levels and modes, synthesis, the scan swap
-and stitching, floorplan, power grid, placement, clock trees, routing, ECO and
-final stages of both levels with their GDS and hand-off views, and at the top:
-slack in both modes at every corner, IR drop, clock-pin slew, DRC, LVS, rtl and
-equivalence, all passed by `signoff` in `make signoff` of 4124fcd. Flat timing,
-the scan shift of every chain, the four-state simulation, the SLVT share, the
-floorplan and chain check, the bonding round trip and the bump-source check run
-in `make signoff` with their bad cases (runs/make-signoff.rst).
+Closed, in release 1.0: the specification and interface, the RTL of every unit
+at full size (frozen), the reference model and the self-checking testbench
+(coverage 99.5% of lines and 98.9% of branches at the top, 100% in the lane;
+top-level mutants 27 of 30, lane-level mutants 28 of 30 after tests written
+for the lane's survivors), the constraints of both levels and modes with the
+lane's port budgets derived from the top, synthesis, the scan swap and
+stitching, floorplan, power grid, placement, clock trees, routing, ECO and
+final stages of both levels with their GDS and hand-off views, and every check
+of `signoff` at both levels (SIGNOFF PASS). The open classes of the run before
+(lane rtl, top electrical and levels) were closed at their causes
+(runs/closure-classes.rst).
 
-Open, each in signoff/pending with its figure where `signoff` judges it:
+Open:
 
-- lane `rtl`: 712 of 5,810 registers compared unequal. Synthesis merges the
-  words of register arrays before mapping them, so registers of equal names
-  hold different bits; the hook that keeps the RTL's names
-  (flow/common/synth_names.tcl) is in the top's synthesis, and the lane still
-  has to be rebuilt with it;
-- top `electrical`: 8 pins over the 320 ps slew limit at SS, up to 710 ps. The
-  worst are lane outputs that cross lanes 2 and 3 unbuffered to the history
-  buffers, and the others long nets across the lanes whose ECO repeaters route
-  heavier than estimated;
-- the per-clock report at SS: clk_quarter skew 103.1 ps against 100, since the
-  top's own clk_quarter sinks arrive from 440 ps and lane 3's latest at 543 ps,
-  and 44 core-quarter crossings inside lanes 0, 1 and 3 over 60 ps (worst
-  64.1 ps), because inside a lane clk_quarter's sinks arrive about 30 ps after
-  clk_core's;
-- the gearbox registers at the lane's east end are reached at up to 154 ps,
-  over the plan's 150.
+- the per-clock report at SS: 5 crossings over 60 ps, worst 63.1 ps. Two are
+  ``bond_command_north`` (clk_core, a nine-register branch at the band's tap)
+  to ``u_regfile.bond_seen`` (clk_half, at the late end of the band's largest
+  branch), 37.7 ps nominal. Three are in lane 3's gearboxes, where the lane's
+  clk_quarter registers come about 28 ps after its clk_core registers, because
+  the top aims each clock's lane pins with the midpoint of that clock's shortest
+  and longest paths from the lane's timing view, which puts clk_quarter about
+  20 ps low. Next: the mean of the three insertions for every clock, with the
+  gates still padded one by one, and a tighter band tree (runs/clock-table.rst);
+- the top's hand-off read-back failed in the release run on a relative path
+  (fixed in 2c91bd8 and passed by hand on the release build);
+- the hand-off SDC chooses one reference pin per clock over all corners, so
+  read with it alone the top's shift-mode hold at FF is -5.6 ps where sign-off
+  reads +5.5 ps (integration notes, Known limitations).
 
 ## Testbench
 
@@ -166,7 +168,7 @@ one. It takes hours and runs outside CI.
 | `make scan-shift`, `make scan-shift-bad` | a shift through every chain of the final netlists, and a cut chain that must fail |
 | `make check-vt`, `make check-vt-bad` | the SLVT share at each level and over the block, and its bad case |
 | `scripts/bonding.sh`, `tests/cases/bonding_slow/run.sh` | the bonding round trip on the RTL, and a slow copy that must fail |
-| `make check-floorplan` | floorplan, utilization and scan-chain targets (FLOORPLAN_STAGE=final for the final databases) |
+| `make check-floorplan`, `make check-floorplan-bad` | floorplan, utilization and scan-chain targets (FLOORPLAN_STAGE=final for the final databases), and a bad floorplan that must fail every check |
 | `make check-bump-sources`, `make check-bump-sources-bad` | the top's IR sources in signoff/rtmr_top.toml against the bumps of its power grid stage, and a moved bump that must fail |
 | `make picture` | layout pictures of both levels |
 
