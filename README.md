@@ -91,6 +91,10 @@ Open:
   gates still padded one by one, and a tighter band tree (runs/clock-table.rst);
 - the top's hand-off read-back failed in the release run on a relative path
   (fixed in 2c91bd8 and passed by hand on the release build);
+- the release run's own lane sign-off step stopped at once on a folder that a
+  sign-off process from an earlier, stopped start had written into. The same
+  command, run by hand on the same build before the top's sign-off, gave
+  SIGNOFF PASS, and those are the lane's figures here;
 - the hand-off SDC chooses one reference pin per clock over all corners, so
   read with it alone the top's shift-mode hold at FF is -5.6 ps where sign-off
   reads +5.5 ps (integration notes, Known limitations).
