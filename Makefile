@@ -142,14 +142,15 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/final.v &: $(BUILD)/%/final
 
 # Hand-off views of a routed level, one corner a session
 VIEW_CORNERS := slow typical fast
-view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
+  $(BUILD)/$(1)/views/$(1)_$(corner).clocks)
 
 # The routed stage whose parasitics the views carry
 ROUTED_rtmr_lane := 8_eco
 ROUTED_rtmr_top := 8_eco
 
 $(BUILD)/%/views.digest: $(BUILD)/%/final.gds FORCE
-	$(call digest,$(BUILD)/$*/final.odb $(BUILD)/$*/$(ROUTED_$*).spef flow/common/views.tcl \
+	$(call digest,$(BUILD)/$*/final.odb $(BUILD)/$*/$(ROUTED_$*).spef flow/common/views.tcl flow/common/clock_insertion.tcl \
 	  $(wildcard flow/$*/plan.tcl) flow/common/platform.tcl constraints/$*.func.sdc)
 
 define run_views
@@ -175,12 +176,14 @@ lane-views: $(LANE)/reports/handoff.rpt
 # ---------------------------------------------------------------------------------------------
 TOP := $(BUILD)/rtmr_top
 TOP_VIEWS := $(TOP)/lane/rtmr_lane.lef $(addprefix $(TOP)/lane/rtmr_lane_,$(addsuffix .lib,slow typical fast))
+# The lane's clock insertion tables, which only the top's tree reads
+TOP_CLOCKS := $(addprefix $(TOP)/lane/rtmr_lane_,$(addsuffix .clocks,slow typical fast))
 
 .PHONY: top top-lane-views top-synth top-scan top-floorplan top-pdn top-place top-cts top-route \
   top-final top-views top-early check-floorplan check-floorplan-bad
 
 top: top-final
-top-lane-views: $(TOP_VIEWS)
+top-lane-views: $(TOP_VIEWS) $(TOP_CLOCKS)
 top-synth: $(TOP)/1_synth.v
 top-scan: $(TOP)/2_scan.odb
 top-floorplan: $(TOP)/3_floorplan.odb
@@ -259,7 +262,7 @@ views-bad: $(LANE)/reports/handoff.rpt
 # The top's tree is built and repaired for setup with the slow corner alone, and hold is then
 # repaired with the fast corner alone, since a divided clock's latency mixes the corners.
 $(TOP)/cts.digest: $(TOP)/5_place.odb FORCE
-	$(call digest,$< $(call stage_inputs,rtmr_top,cts) constraints/rtmr_top.func.sdc $(TOP_VIEWS))
+	$(call digest,$< $(call stage_inputs,rtmr_top,cts) constraints/rtmr_top.func.sdc $(TOP_VIEWS) $(TOP_CLOCKS))
 
 $(TOP)/6_1_tree.odb: $(TOP)/cts.digest
 	$(call run_stage,rtmr_top,cts)
@@ -299,14 +302,14 @@ LANE_VIEW_SOURCE ?= routed
 ifeq ($(LANE_VIEW_SOURCE),placed)
 LANE_VIEW_SCRIPT := lane_views_placed.tcl
 $(TOP)/lane.digest: $(LANE)/5_place.odb FORCE
-	$(call digest,$< flow/rtmr_top/$(LANE_VIEW_SCRIPT) constraints/rtmr_lane.func.sdc)
+	$(call digest,$< flow/rtmr_top/$(LANE_VIEW_SCRIPT) flow/common/clock_insertion.tcl constraints/rtmr_lane.func.sdc)
 else
 LANE_VIEW_SCRIPT := lane_views.tcl
 $(TOP)/lane.digest: $(LANE_VIEWS) FORCE
 	$(call digest,$(LANE_VIEWS) flow/rtmr_top/$(LANE_VIEW_SCRIPT))
 endif
 
-$(TOP_VIEWS) &: $(TOP)/lane.digest
+$(TOP_VIEWS) $(TOP_CLOCKS) &: $(TOP)/lane.digest
 	@mkdir -p $(TOP)/lane $(TOP)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  cd $(BUILD_DIR)/rtmr_top && LEVEL=rtmr_top PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \

@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_insertion.tcl
 
 set corner $::env(CORNER)
 set views $build_dir/views
@@ -37,6 +38,8 @@ read_spef $routed_spef
 # latency, since the parent's own tree comes in front of it.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+# Insertion of each clock at its registers, for the parent's tree
+write_clock_insertion $views/${level}_$corner.clocks $corner
 
 # Abstract, netlist, parasitics and constraints, once
 if {$corner eq "slow"} {

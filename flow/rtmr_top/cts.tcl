@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/reports.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_insertion.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 
 # The kit's views go first, so that their units (ps, fF) are the session's.
@@ -24,25 +25,16 @@ set root_cell BUFx16f_ASAP7_75t_L
 set pad_cell BUFx4_ASAP7_75t_L
 
 # Lane insertion
-# Each timing view gives each lane clock pin a shortest and a longest clock-tree path. The three
-# differ by up to 28 ps (SS), so each clock's gates aim at that clock's own insertion.
+# The lane's views carry, for each corner, the mean arrival of each clock at the lane's registers
+# from its clock port (flow/common/clock_insertion.tcl). The three clocks differ, so each clock's
+# gates aim at that clock's own insertion. The timing view's shortest and longest clock-tree paths
+# served before: their midpoint put clk_quarter 20 to 25 ps early, and lane 3's core-quarter
+# crossings failed the per-clock report at SS by 1 ps.
 proc lane_insertion {corner} {
   global lane_views
-  set file [open $lane_views/rtmr_lane_$corner.lib]
-  set text [read $file]
-  close $file
-  set insertion {}
+  set insertion [read_clock_insertion $lane_views/rtmr_lane_$corner.clocks]
   foreach clock {clk_core clk_half clk_quarter} {
-    set start [string first "pin(\"$clock\")" $text]
-    set values {}
-    foreach kind {min max} {
-      if {![regexp -start $start "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" \
-          $text -> value]} {
-        utl::error FLW 90 "No $kind clock-tree path for $clock in the lane's $corner view."
-      }
-      lappend values $value
-    }
-    dict set insertion $clock [expr {[tcl::mathop::+ {*}$values] / 2.0}]
+    if {![dict exists $insertion $clock]} { utl::error FLW 90 "No $clock in the lane's $corner clock insertion." }
   }
   return $insertion
 }
@@ -173,13 +165,14 @@ proc build_branch {name items} {
 
 proc head_of {item} { return [[[lindex $item 2] getInst] getName] }
 
-# Sinks of a clock net, less its driver, the tap gates and the lanes' clock pins
+# Sinks of a clock net, less its driver, the tap gates, the lanes' clock pins and tree buffers
 proc own_sinks {net} {
   set items {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "rtmr_lane" || [string match ICG* [$master getName]]} continue
+    if {[string match ctree_* [[$iterm getInst] getName]]} continue
     lappend items [item_of $iterm]
   }
   return $items
@@ -213,9 +206,79 @@ proc nearest_tap {y} {
   return [expr {$y < $ch12 ? "tap01" : ($y < ($band + [dict get $::channel_y ch23]) / 2 ? "tap23" : "north")}]
 }
 
+# Crossing registers
+# The per-clock report judges every pair of registers that exchange data between clk_core and a
+# divided clock by the skew between their clock pins. The top's own pairs are few (21 in the
+# release run), but its two large band branches spread their sinks over 50 ps at SS, and pairs
+# that met the late end of clk_half (bond_command_north into u_regfile.bond_seen) failed the
+# report by 3 ps. The top's registers at either end of such a path go on branches of their own,
+# which are aimed at the common target like every branch.
+set crossing {}
+foreach {from to} {clk_core clk_half clk_half clk_core clk_core clk_quarter clk_quarter clk_core} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 100] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[$pin is_top_level_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] getName] eq "rtmr_lane"} continue
+      dict set crossing [$inst getName] $from/$to
+    }
+  }
+}
+utl::info FLW 99 "[dict size $crossing] of the top's registers start or end a path between clk_core and a divided clock."
+if {![dict size $crossing]} { utl::error FLW 100 "No crossing between clk_core and a divided clock was found." }
+
+# ITEMS split into those that aren't crossing registers and those that are
+proc split_crossing {items} {
+  set plain {}
+  set cross {}
+  foreach item $items {
+    if {[dict exists $::crossing [[[lindex $item 2] getInst] getName]]} { lappend cross $item } else { lappend plain $item }
+  }
+  return [list $plain $cross]
+}
+
+# Lane drivers
+# Each gate in a channel feeds the clock pins of the lanes on both sides of it, 7 to 15 fF each
+# (two lane root buffers behind clk_core and clk_quarter). Driven by the gate (ICGx2) alone, the
+# lanes' clk_quarter pins saw 213 ps of slew at SS and clk_core 100 ps (release run), and the
+# lanes' root buffers were then slower than the lane's own insertion, which counts from a sharp
+# edge: clk_quarter came 20 to 25 ps late at the lanes' registers against clk_core, and lane 3's
+# crossings between them failed the per-clock report. Each gate drives its lanes' pins through a
+# buffer of their own, between the two pins.
+set lane_drivers {}
+dict for {tap gates} $tap_gates {
+  dict for {clock gate} $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "rtmr_lane"} { lappend loads [item_of $iterm] }
+    }
+    if {![llength $loads]} continue
+    set driver [place_clock_buffer ctree_${tap}_${clock}_lanes $root_cell $loads]
+    [lindex $driver 2] connect $net
+    dict set lane_drivers [$gate getName] ctree_${tap}_${clock}_lanes
+  }
+}
+
+# Lane clock pins behind GATE, through its lane driver
+proc lane_iterms {gate} {
+  set iterms {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  if {[dict exists $::lane_drivers [$gate getName]]} {
+    lappend nets [[[[ord::get_db_block] findInst [dict get $::lane_drivers [$gate getName]]] findITerm Y] getNet]
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "rtmr_lane"} { lappend iterms $iterm }
+    }
+  }
+  return $iterms
+}
+
 # Branches behind the gates
-# Each gate drives its lanes' clock pins directly, a few um away, and the head of a branch for
-# the top's own registers and SRAMs behind it. Registers that placement put near another tap
+# Each gate drives its lanes' clock pins through its lane driver, a few um away, and the head of
+# a branch for the top's own registers and SRAMs behind it. Registers that placement put near another tap
 # (history capture registers beside lanes 2 and 3, for one) get a branch of their own, fed from
 # a buffer at the gate, so that they don't stretch the main branch.
 set branch_tap {}
@@ -225,13 +288,16 @@ dict for {tap gates} $tap_gates {
     set regions {}
     foreach item [own_sinks $net] { dict lappend regions [nearest_tap [lindex $item 1]] $item }
     dict for {region items} $regions {
-      set name ctree_${tap}_$clock[expr {$region eq $tap ? "" : "_$region"}]
-      set top [build_branch $name $items]
-      if {$region ne $tap} {
-        set top [place_clock_buffer ${name}_feed $root_cell [list $top] [lrange [item_of [$gate findITerm GCLK]] 0 1]]
+      set base ctree_${tap}_$clock[expr {$region eq $tap ? "" : "_$region"}]
+      foreach name [list $base ${base}_cross] part [split_crossing $items] {
+        if {![llength $part]} continue
+        set top [build_branch $name $part]
+        if {$region ne $tap} {
+          set top [place_clock_buffer ${name}_feed $root_cell [list $top] [lrange [item_of [$gate findITerm GCLK]] 0 1]]
+        }
+        [lindex $top 2] connect $net
+        dict set branch_tap [head_of $top] $tap
       }
-      [lindex $top 2] connect $net
-      dict set branch_tap [head_of $top] $tap
     }
   }
 }
@@ -250,9 +316,12 @@ foreach item $root_items { dict lappend root_groups [nearest_tap [lindex $item 1
 dict for {tap gates} $tap_gates {
   set loads [lmap gate [dict values $gates] { item_of [$gate findITerm CLK] }]
   if {[dict exists $root_groups $tap]} {
-    set top [build_branch ctree_${tap}_root [dict get $root_groups $tap]]
-    lappend loads $top
-    dict set branch_tap [head_of $top] $tap
+    foreach name [list ctree_${tap}_root ctree_${tap}_root_cross] part [split_crossing [dict get $root_groups $tap]] {
+      if {![llength $part]} continue
+      set top [build_branch $name $part]
+      lappend loads $top
+      dict set branch_tap [head_of $top] $tap
+    }
   }
   dict set tap_loads $tap $loads
 }
@@ -410,11 +479,9 @@ set gate_clock {}
 dict for {tap gates} $tap_gates {
   dict set gate_pins $tap [lmap gate [dict values $gates] { sta_pin [$gate getName] CLK }]
   dict for {clock gate} $gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "rtmr_lane"} {
-        dict lappend lane_pins [$gate getName] [sta_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        dict set gate_clock [$gate getName] [list $tap clk_$clock]
-      }
+    foreach iterm [lane_iterms $gate] {
+      dict lappend lane_pins [$gate getName] [sta_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      dict set gate_clock [$gate getName] [list $tap clk_$clock]
     }
   }
 }
@@ -500,8 +567,7 @@ proc report_clock_tree {file} {
         set pins {}
         set lane_times {}
         set own {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-          if {[[[$iterm getInst] getMaster] getName] ne "rtmr_lane"} continue
+        foreach iterm [lane_iterms $gate] {
           set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
           set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
           lappend lane_times [expr {1e12 * [dict get $times $clock $corner]}]

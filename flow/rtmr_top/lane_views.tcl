@@ -5,7 +5,7 @@ source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 
 set corner $::env(CORNER)
 set lane_build [file dirname $build_dir]/rtmr_lane
-set files [list rtmr_lane_$corner.lib]
+set files [list rtmr_lane_$corner.lib rtmr_lane_$corner.clocks]
 if {$corner eq "slow"} { lappend files rtmr_lane.lef }
 
 # A view older than the lane's final database belongs to an earlier layout.

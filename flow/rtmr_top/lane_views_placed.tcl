@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_insertion.tcl
 
 set corner $::env(CORNER)
 open_stage $::env(LANE_DATABASE) $corner
@@ -61,3 +62,4 @@ if {$untreed} {
 # The model carries no source latency: the top's own tree comes in front of it.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name rtmr_lane_$corner $lane_views/rtmr_lane_$corner.lib
+write_clock_insertion $lane_views/rtmr_lane_$corner.clocks $corner
