@@ -193,7 +193,7 @@ covers them.
      - Register arrays are mapped to flip-flops one word to a register ahead
        of synthesis, at both levels.
      - ``rtl`` and ``equiv`` at rtmr_lane in ``make signoff`` of c9d83bc
-       (release 1.0), both passed
+       (release 1.0) and of 870d538 (release 1.1), both passed in each
    * - C2
      - Lane outputs that cross two lanes to the band (``cap_data`` of lane 1,
        140 um of M7, 51 fF) reached 710 ps of slew at SS against 320 ps. The
@@ -205,8 +205,9 @@ covers them.
        ``cap_valid``, 150 to 280 ps on the inputs). The top's placement puts a
        repeater in ch01, ch12 or ch23 on every net whose driver and loads are
        two or more lanes apart.
-     - ``electrical`` at rtmr_top in ``make signoff`` of c9d83bc, passed at
-       every corner in both modes (worst slew 274.7 ps)
+     - ``electrical`` at rtmr_top in ``make signoff`` of c9d83bc and of
+       870d538, passed at every corner in both modes (worst slew 274.7 and
+       279.4 ps)
    * - C3
      - The per-clock report failed at SS: clk_quarter skew 103.1 ps against
        100 ps, and 44 core-to-quarter crossings inside the lanes over 60 ps
@@ -218,9 +219,16 @@ covers them.
      - The lane's reset branch has four buffers. The top pads each tap gate on
        its own, aiming its lanes' registers at one arrival with each clock's
        insertion from the lane's timing view.
-     - ``make clock-report`` (SS and FF) in ``make signoff`` of c9d83bc.
-       Still failing at SS: clk_quarter skew 65.6 ps passes, but 5 crossings
-       are over 60 ps (worst 63.1 ps); FF passes. Open.
+     - ``make clock-report`` (SS and FF) in ``make signoff`` of c9d83bc
+       still failed at SS: clk_quarter skew 65.6 ps passed, but 5 crossings
+       were over 60 ps (worst 63.1 ps). Measured then: the gates drove the
+       lanes' clk_quarter pins with 213 ps of slew, which slowed the lanes'
+       root buffers, and two of the top's crossing pairs sat at opposite ends
+       of the band's large branches. Each gate now drives its lanes' pins
+       through a BUFx16f, the top aims at the lane's mean insertion from its
+       views, and the top's 45 crossing registers have branches of their own.
+       ``make clock-report`` in ``make signoff`` of 870d538 passed at SS and
+       FF (worst crossing 50.3 ps, clk_quarter skew 38.3 ps).
    * - C4
      - The changes above move the margins that were thin (lane setup +6.2 ps,
        top hold +4.0 ps).
@@ -229,4 +237,5 @@ covers them.
        before routing. The figures before and after are in the run record
        Closure of the open classes after make signoff of 4124fcd.
      - ``slack`` at both levels in ``make signoff`` of c9d83bc, passed (lane
-       +19.1 / +4.3 ps, top +38.8 / +5.5 ps)
+       +19.1 / +4.3 ps, top +38.8 / +5.5 ps), and in ``make signoff`` of
+       870d538, passed (lane +23.5 / +5.6 ps, top +55.0 / +5.9 ps)

@@ -53,7 +53,7 @@ them until the die came back to about 1.3.
 
 The outline goals allow one row (0.27 um) per lane for rounding, and sign-off
 checks the die area against them. The last two rows are the die areas of the
-release run, ``make signoff`` of c9d83bc.
+release runs, ``make signoff`` of c9d83bc and of 870d538, which are the same.
 
 ==================================  ===============================================  ==================
 quantity                            derivation                                       value
@@ -363,17 +363,32 @@ the south strip and north through the channels to three taps: ch01 (lanes 0 and
 1), ch23 (lanes 2 and 3) and the foot of the band, just west of the sideband
 SRAMs. Each tap has a clk_half gate, a clk_quarter gate and an always-enabled
 clk_core gate of the same cell (ICGx2), so the three clocks leave the tap through
-matched cells. A gate drives its two lanes' clock pins directly, a few microns
-away, and the head of a branch for the top's own registers and SRAMs. Each SRAM
-clock pin has a leaf buffer of its own.
+matched cells. A gate drives its two lanes' clock pins through a BUFx16f of their
+own, placed between them, and the head of a branch for the top's own registers
+and SRAMs. Each SRAM clock pin has a leaf buffer of its own.
 
 A lane's three clock pins sit together at the middle of its inner edge, facing
 its tap. Inside the lane the three trees are balanced to one insertion delay, and
 the gearbox registers at the west and east ends have branches of their own.
 
+The lane's clock pins are heavy (clk_quarter 14.8 fF, clk_core 6.9 fF,
+clk_half 2.9 fF at SS), and a lane's insertion grows with the slew at its pins.
+Driven by the gate alone, the lanes' clk_quarter pins saw 213 ps of slew at SS
+and clk_core 100 ps (release 1.0), and the lanes' clk_quarter registers then came
+20 to 25 ps late against their clk_core registers. An integrator who builds a
+tree of their own should drive each lane clock pin with a sharp edge (the
+lane's insertion tables below count from an ideal one).
+
 The top balances the whole hierarchy, not the taps. Every sink of the top is
 padded to one arrival at SS, where a lane's registers count as the arrival at
-its clock pin plus the lane's insertion from its timing view. The band's
+its clock pin plus the lane's mean insertion of that clock at its registers.
+The lane's views carry that insertion for each corner and clock
+(``build/rtmr_lane/views/rtmr_lane_CORNER.clocks``: shortest, mean and longest
+arrival at its registers from the clock pin, written by the views step). The
+top's registers at either end of a path between clk_core and a divided clock
+(45) are taken out of the large band branches onto branches of their own,
+aimed at the same arrival, since the per-clock report judges each such pair by
+the skew between its two ends. The band's
 clk_half tree is the deepest (1,982 registers and SRAM pins in the run of
 d14f6ce), so the ch01 and ch23 taps are delayed with BUFx4 pads ahead of their
 trunk buffers and their gates, and every branch ahead of its head.
@@ -393,7 +408,7 @@ part is the tap-to-pin nets and the lane's own trees. The lane's SDC reserves
 the top's 20 ps as uncertainty between the clocks, because the lane's own run
 sees its clock pins as ideal.
 
-The table gives the figures of the release run, ``make signoff`` of c9d83bc,
+The table gives the figures of the release run, ``make signoff`` of 870d538,
 from the project's clock report (flat, both levels' final netlists and
 sign-off's parasitics, insertion from the clk_core port). The run record Clock
 tree figures of the flat rtmr_top has them at both corners and by crossing
@@ -402,18 +417,19 @@ class.
 =====================================  ======  =========  =========
 figure                                 limit   SS         FF
 =====================================  ======  =========  =========
-clk_core insertion, latest             595 ps  550.1 ps   334.5 ps
-clk_half insertion, latest             714 ps  555.6 ps   341.5 ps
-clk_quarter insertion, latest          714 ps  565.2 ps   345.6 ps
-clk_core skew                          100 ps  55.9 ps    52.5 ps
-clk_half skew                          100 ps  53.2 ps    48.8 ps
-clk_quarter skew                       100 ps  65.6 ps    63.8 ps
-core to divided skew at crossings      60 ps   63.1 ps    under 60
+clk_core insertion, latest             595 ps  545.1 ps   332.4 ps
+clk_half insertion, latest             714 ps  584.6 ps   362.5 ps
+clk_quarter insertion, latest          714 ps  533.2 ps   324.3 ps
+clk_core skew                          100 ps  44.4 ps    35.5 ps
+clk_half skew                          100 ps  77.3 ps    61.7 ps
+clk_quarter skew                       100 ps  38.3 ps    27.6 ps
+core to divided skew at crossings      60 ps   50.3 ps    36.1 ps
 =====================================  ======  =========  =========
 
-At SS five pairs are over 60 ps, by at most 3.1 ps: two from the top's
-``bond_command_north`` registers to the register file, and three in lane 3's
-gearboxes. The causes are given under Known limitations. Inside the lane, the
+Every figure passes at both corners. The worst crossing is inside lane 2, from
+its clk_half registers to its clk_core registers. clk_half's skew is set by one
+register of the band's crossing branch, ``gen_history[0].u_history.read_lane_select[1]``,
+whose ten registers lie across the band. Inside the lane, the
 gearbox branches come to 140 to 165 ps at SS against the clock budget's
 150 ps, which the specification's clock section explains.
 
@@ -499,12 +515,12 @@ registers. For IR analysis each 256x128 SRAM draws 3 mW and each 256x64 draws
 2 mW, as the sign-off configuration sets them, since the SRAM views carry no power.
 
 ======================  ==========  =====================================================
-figure                  limit       release run (make signoff of c9d83bc)
+figure                  limit       release run (make signoff of 870d538)
 ======================  ==========  =====================================================
 lane static IR drop     1%          0.31% VDD, 0.30% VSS
-top static IR drop      2%          0.89% VDD, 1.09% VSS
+top static IR drop      2%          0.88% VDD, 1.10% VSS
 lane power (workload)               14.9 mW at TT
-top power (workload)                87.6 mW, the four lanes included
+top power (workload)                87.9 mW, the four lanes included
 ======================  ==========  =====================================================
 
 Scan
@@ -653,19 +669,16 @@ properties:
 Known limitations
 -----------------
 
-* The per-clock report fails at SS by at most 3.1 ps on five of 7,017
-  core-to-divided pairs. In lane 3 the clk_quarter registers come about 28 ps
-  after its clk_core registers, because the top aims each clock's lane pins
-  with the midpoint of that clock's shortest and longest clock-tree paths in
-  the lane's timing view, which puts clk_quarter about 20 ps below the others
-  while the routed lane has the three within a few ps. In the top, the band's
-  nine-register clk_core branch (``bond_command_north``) runs early against
-  the late end of its 1,838-register clk_half branch (``u_regfile.bond_seen``).
-  Sign-off passes both levels, since each level's own run sees its part only.
 * The hand-off SDC gives each clock one reference pin for its port budgets,
   chosen over all three corners, where sign-off chooses one per corner. Timed
-  with it alone, the top's shift-mode hold at FF reads -5.6 ps where sign-off
-  reads +5.5 ps.
+  with it alone, the top's shift-mode hold at FF read -5.6 ps in release 1.0
+  where sign-off read +5.5 ps; in release 1.1 the read-back gives +5.9 ps, as
+  sign-off does, but the choice of pin still differs.
+* The lane's clock insertion tables count from an ideal edge at its clock
+  pins. The top drives them with 14 to 43 ps of slew at SS (release 1.1, read
+  in a flat session on sign-off's parasitics); a slower edge makes the lane's
+  root buffers slower than the tables say (about 20 ps at 210 ps of slew on
+  clk_quarter in release 1.0).
 * The kit's clock-gate Liberty puts a condition on the ICG's falling arc that
   blocks the clock through a gate held open. Timed with the Liberty as shipped,
   the top in shift mode reads about -240 ps of hold at SS. The read-back uses a

@@ -35,7 +35,19 @@ rtmr_top    75f7281    ECO        +64.4     0         +8.0      0         0     
 rtmr_top    75f7281    signoff    +63.5     0         -9.1      0         0    3,385 um2   17,649  closure-classes.rst, shift FF hold
 rtmr_lane   c9d83bc    signoff    +19.1     0         +4.3      0         0    5,109 um2   31,877  release-1.0.rst, SIGNOFF PASS
 rtmr_top    c9d83bc    signoff    +38.8     0         +5.5      0         0    3,386 um2   17,649  release-1.0.rst, SIGNOFF PASS
+rtmr_top    870d538    routed     +56.0     0         +10.3 SS  0         0                          closure-classes.rst, judging build
+rtmr_top    870d538    signoff    +55.0     0         +5.9      0         0    3,495 um2   17,649  closure-classes.rst, judging build
+rtmr_lane   870d538    signoff    +23.5     0         +5.6      0         0    5,109 um2   31,877  release-1.1.rst, SIGNOFF PASS
+rtmr_top    870d538    signoff    +55.0     0         +5.9      0         0    3,495 um2   17,649  release-1.1.rst, SIGNOFF PASS
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
+
+``make signoff`` at commit 870d538 from a fresh clone with an empty build
+folder is release 1.1: SIGNOFF PASS at both levels and every own check passed
+(release-1.1.rst). The two judging rows of 870d538 are the main build folder,
+whose lane sign-off folder was older (closure-classes.rst); its top sign-off
+run failed levels and record for that reason alone. ``.ci/run`` from a fresh
+clone of 870d538, with an empty HOME and ``NUM_CORES=3`` beside that run, ended
+``ci: 11 passed, 0 failed``.
 
 ``make signoff`` at commit c9d83bc from a fresh clone with an empty build
 folder is release 1.0: SIGNOFF PASS at both levels (release-1.0.rst). The rows

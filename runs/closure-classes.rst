@@ -110,6 +110,78 @@ functional inputs' hold from 20 ps earlier than the functional SDC gives
 (commit c9d83bc). Electrical, levels, goals, drc, lvs, rtl and every other check
 passed on that run.
 
+Per-clock report, second attempt
+--------------------------------
+
+After release 1.0 the first cause above was measured rather than inferred. A
+flat session on the release run's netlists and sign-off parasitics (SS) read
+the lanes' clock pins: the gates drove clk_quarter with 206 to 214 ps of slew,
+clk_core with about 100 ps and clk_half with about 49 ps, because each ICGx2
+gate fed two lane pins of up to 15 fF. The lane's root buffers behind a slow
+edge are slower than the lane's views say, since those count from an ideal
+edge. The midpoint of the view's clock-tree paths was not the cause: the
+lane's own mean arrival at its registers, now written with its views, is
+within 8 ps of it for each clock.
+
+=============  ==========================  =============================
+clock at SS    view midpoint (shortest,    lane registers from the pin
+               longest clock-tree path)    (shortest / mean / longest)
+=============  ==========================  =============================
+clk_core       135.6 ps                    128.0 / 141.4 / 164.1 ps
+clk_half       143.7 ps                    146.1 / 151.6 / 164.6 ps
+clk_quarter    116.1 ps                    117.6 / 123.0 / 134.2 ps
+=============  ==========================  =============================
+
+Three changes to the top's tree (commit 870d538):
+
+- each tap gate drives its lanes' clock pins through a BUFx16f of their own,
+  between the two pins;
+- the top aims each clock at the lane's mean insertion of that clock from the
+  lane's clock insertion table, in place of the view's midpoint;
+- the top's registers at either end of a path between clk_core and a divided
+  clock (45, found from timing paths in the tree's session) are taken out of
+  the large band branches onto branches of their own, aimed at the common
+  target. The second cause above was such a pair at opposite ends of two
+  band branches.
+
+Balancing the sixteen subtrees of each large band branch by pads ahead of
+their heads was tried first and dropped at the tree stage: one BUFx4 pad there
+added 13 to 28 ps, so the subtrees' spread only fell from 28 to 24 ps at
+placement parasitics while the branch's latest subtree came 16 ps later.
+
+The judging build was the main build folder: the top of 870d538 from its tree
+stage on, at six threads, on the views of the lane of 58cc15c (the release's
+lane flow), then the top's sign-off run, the per-clock report and flat timing on
+its sign-off parasitics. The lane side of those two flat checks was read from
+the lane sign-off folder that this build folder then held, from an older lane
+(24 December, before 58cc15c), so their lane figures below only show the
+direction; the closing run gives the figures of one commit.
+
+==================================  =================  ===================
+figure                              release 1.0        judging build
+==================================  =================  ===================
+crossings over 60 ps at SS          5, worst 63.1 ps   none, worst 49.0 ps
+lane crossings, worst at SS         61.1 ps (lane 3)   46.6 ps (lane 2)
+top crossings, worst at SS          63.1 ps            49.0 ps
+skew within clk_core / half /       55.9 / 53.2 /      35.9 / 79.7 /
+quarter at SS                       65.6 ps            54.7 ps
+insertion, late at SS               550.1 / 555.6 /    534.0 / 584.6 /
+                                    565.2 ps           549.1 ps
+per-clock report                    FAIL at SS         PASS at SS and FF
+top routed, SS setup / hold         +44.4 / +4.0 ps    +56.0 / +10.3 ps
+top sign-off, setup / hold          +38.8 / +5.5 ps    +55.0 / +5.9 ps
+flat timing, func SS / FF hold      +57.5 / +5.5 ps    +44.1 / +5.9 ps
+==================================  =================  ===================
+
+The top's sign-off run on the judging build passed every check but two that
+the folder, not the design, decided: levels (no sign-off run of its own had
+judged that folder's lane GDS, for the reason above) and record (with the lane's power unknown for
+that reason, the top's power read 28.4 mW against the recorded 87.6 mW, and its
+cell area was 3.2% above the release, from the new tree buffers). clk_half's
+skew within the domain rose to 79.7 ps, on one register
+(``gen_history[0].u_history.read_lane_select[1]``) at the far end of the band's
+crossing branch, whose ten registers lie across the band; it passes.
+
 Margins
 -------
 
@@ -131,35 +203,49 @@ top sign-off           +69.9 / +4.0 ps      +63.5 / -9.1 ps (shift, FF)
 Sign-off figures are the worst setup and hold over modes and corners from
 ``signoff run`` on the judging build at each level.
 
-Closing run
------------
+Closing runs
+------------
 
 ``make signoff`` of c9d83bc, from a fresh clone with an empty build folder, is
-release 1.0 (runs/release-1.0.rst).
+release 1.0 (runs/release-1.0.rst). ``make signoff`` of 870d538, from a fresh
+clone with an empty build folder that was not touched while it ran, is release
+1.1 (runs/release-1.1.rst), and the closing run of this work.
 
-==============================  ============================  ==============================
-class                           make signoff of 4124fcd       make signoff of c9d83bc
-==============================  ============================  ==============================
-rtmr_lane                       SIGNOFF OPEN, rtl             SIGNOFF PASS, 27 passed
-lane rtl                        712 of 5,810 registers        pass (5,830 registers)
-lane setup / hold               +6.2 / +6.6 ps                +19.1 / +4.3 ps
-rtmr_top                        SIGNOFF OPEN, electrical,     SIGNOFF PASS, 29 passed
-                                levels
-top electrical                  8 slew misses at SS, 710 ps   none, worst 274.7 ps
-top setup / hold                +69.9 / +4.0 ps               +38.8 / +5.5 ps
-top IR, VDD / VSS               0.84% / 1.09%                 0.89% / 1.09%
-clock report at SS              FAIL                          FAIL
-clk_quarter skew                103.1 ps                      65.6 ps
-crossings over 60 ps            44, worst 64.1 ps             5, worst 63.1 ps
-insertion, late                 534.1 / 550.3 / 583.3 ps      550.1 / 555.6 / 565.2 ps
-==============================  ============================  ==============================
+==========================  ==================  ==================  ==================
+class                       4124fcd             c9d83bc             870d538
+==========================  ==================  ==================  ==================
+rtmr_lane                   SIGNOFF OPEN, rtl   SIGNOFF PASS, 27    SIGNOFF PASS, 27
+lane rtl                    712 of 5,810        pass (5,830         pass (5,830
+                            registers           registers)          registers)
+lane setup / hold           +6.2 / +6.6 ps      +19.1 / +4.3 ps     +23.5 / +5.6 ps
+rtmr_top                    SIGNOFF OPEN,       SIGNOFF PASS, 29    SIGNOFF PASS, 29
+                            electrical, levels
+top electrical              8 slew misses at    none, worst         none, worst
+                            SS, 710 ps          274.7 ps            279.4 ps
+top setup / hold            +69.9 / +4.0 ps     +38.8 / +5.5 ps     +55.0 / +5.9 ps
+top IR, VDD / VSS           0.84% / 1.09%       0.89% / 1.09%       0.88% / 1.10%
+clock report at SS          FAIL                FAIL                PASS (FF: PASS)
+clk_quarter skew            103.1 ps            65.6 ps             38.3 ps
+crossings over 60 ps        44, worst 64.1 ps   5, worst 63.1 ps    none, worst 50.3 ps
+insertion, late             534.1 / 550.3 /     550.1 / 555.6 /     545.1 / 584.6 /
+                            583.3 ps            565.2 ps            533.2 ps
+==========================  ==================  ==================  ==================
 
-The per-clock report is the one class left. Its five pairs are the two causes
-described above: two of the register file's ``bond_seen`` pairs at 63.1 and
-61.7 ps, and three of lane 3's gearbox pairs at 60.6 to 61.1 ps. FF passes every
-pair. This session made one attempt at each cause (the lane's reset branch and
-the tap gates padded one by one); the next is described above.
+Every class is closed in the run of 870d538. Read in the same flat session as
+before on its sign-off parasitics, the lanes' clock pins see 24 ps of slew on
+clk_core, 14 ps on clk_half and 37 to 43 ps on clk_quarter at SS. Its worst
+crossing is inside lane
+2, from the lane's clk_half registers to its clk_core registers (50.3 ps, of
+which 29.5 ps nominal); the worst of the top's own is 49.0 ps (clk_core to
+clk_quarter in the reset unit). The tap gates' lane pins still land within
+-4.9 to +9.7 ps of their target at placement parasitics, one pad of a gate being
+about 13 ps, which is most of what is left between the lanes. clk_half's skew
+within the domain rose from 53.2 to 77.3 ps on one register of the band's
+crossing branch (above) and passes.
 
-Lane setup rose from +6.2 to +19.1 ps. Top setup fell from +69.9 to +38.8 ps,
-on a scan output path that the repeaters across the lanes now carry (Worst paths of the release run). Top hold rose from +4.0 to +5.5 ps, and the
-lane's fell from +6.6 to +4.3 ps, on a scan input in shift mode.
+Lane setup rose from +6.2 to +23.5 ps over the two runs. Top setup fell from
++69.9 to +38.8 ps in release 1.0, on a scan output path that the repeaters
+across the lanes carry, and rose again to +55.0 ps on the same path with the new
+tree (Worst paths of the closing run). Hold stays near the ECO's margins: top
++5.9 ps at FF on a history SRAM input, lane +5.6 ps on a scan input in shift
+mode.

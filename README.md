@@ -11,30 +11,31 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top routed with its four lanes, from make signoff at commit c9d83bc](runs/rtmr_top_final.png)
+![rtmr_top routed with its four lanes, from make signoff at commit 870d538](runs/rtmr_top_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit c9d83bc. `make signoff` from a fresh clone of that commit
-with an empty build folder built both levels to GDS and their hand-off views,
-ran the whole `signoff` at each level in both modes and at every corner, and
-then the project's own checks (runs/release-1.0.rst). The commit is tagged
-v1.0, and `signoff run --release` on the same build also gave SIGNOFF PASS at
-both levels. `.ci/run` on c9d83bc with an empty HOME passed 11 of 11 steps.
+Release 1.1 is commit 870d538. `make signoff` from a fresh clone of that commit
+with an empty build folder, not touched while it ran, built both levels to GDS
+and their hand-off views, ran the whole `signoff` at each level in both modes
+and at every corner, and then the project's own checks: every step passed
+(runs/release-1.1.rst). The commit is tagged v1.1, and `signoff run --release`
+on the same build also gave SIGNOFF PASS at both levels. `.ci/run` on 870d538
+with an empty HOME passed 11 of 11 steps.
 
 | level | verdict | passed | open |
 |---|---|---|---|
 | rtmr_lane | SIGNOFF PASS | 27 | none |
 | rtmr_top | SIGNOFF PASS | 29 | none (levels passed with the lane) |
 
-Both levels are signed off. Of the project's own checks in the same run, the
-per-clock report fails at SS: 5 of 7,017 core-to-divided pairs are over the
-60 ps limit, by at most 3.1 ps (two in the top's register file, three in lane
-3's gearboxes). The top's hand-off read-back also failed in that run, on a
-path bug in the read-back script that was fixed after the release; the views
-themselves were written, and read back by hand on the release build they pass
-(runs/release-1.0.rst). Every other own check passed with its bad case: flat timing in both modes at SS and FF, the scan shift of every chain, four-state simulation, the SLVT share, floorplan and chains, bump sources, bonding, and the hand-off read-back's bad case. The RTL is frozen (guereza-rtmr specification, RTL
-freeze).
+Both levels are signed off, and every own check passed with its bad case in the
+same run: flat timing in both modes at SS and FF, the per-clock report at SS and
+FF with its table by crossing class, the scan shift of every chain, four-state
+simulation, the SLVT share, floorplan and chains, bump sources, bonding, and the
+hand-off read-back at both levels. The RTL is frozen (guereza-rtmr
+specification, RTL freeze). Release 1.1 changes only the top's clock tree
+against release 1.0 (c9d83bc, tag v1.0), whose per-clock report failed at SS
+by 3.1 ps (runs/release-1.0.rst, runs/closure-classes.rst).
 
 ## Targets and results
 
@@ -48,56 +49,59 @@ sign-off's parasitics); runs/clock-table.rst has its table by crossing class.
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 | bench `test=workload`, FIGURE lines |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight | bench `test=workload` |
 | bonding round trip | at most 6 clk_core cycles | 3 on all four lanes | `scripts/bonding.sh` |
-| setup | met in both modes at SS, TT and FF | lane +19.1 ps, top +38.8 ps (worst of modes and corners, both at SS, functional mode) | runs/release-1.0.rst |
-| hold | met in both modes at SS, TT and FF | lane +4.3 ps, top +5.5 ps (worst of modes and corners, both at FF) | runs/release-1.0.rst |
-| slew, capacitance, fanout | no miss at any corner in either mode | none at either level; worst top slew 274.7 ps at SS (limit 320) | runs/release-1.0.rst |
-| clk_core insertion delay | at most 595 ps | 550.1 ps latest at SS (334.5 at FF) | runs/clock-table.rst |
-| clk_half, clk_quarter insertion delay | at most 714 ps | 555.6 and 565.2 ps latest at SS | runs/clock-table.rst |
-| skew within a domain | at most 100 ps | clk_core 55.9, clk_half 53.2, clk_quarter 65.6 ps at SS | runs/clock-table.rst |
-| core to divided skew at crossings | at most 60 ps | 63.1 ps worst at SS, 5 of 7,017 pairs over (open); every pair passes at FF | runs/clock-table.rst |
+| setup | met in both modes at SS, TT and FF | lane +23.5 ps, top +55.0 ps (worst of modes and corners, both at SS, functional mode) | runs/release-1.1.rst |
+| hold | met in both modes at SS, TT and FF | lane +5.6 ps, top +5.9 ps (worst of modes and corners, both at FF) | runs/release-1.1.rst |
+| slew, capacitance, fanout | no miss at any corner in either mode | none at either level; worst slew lane 286.1 ps, top 279.4 ps, both at SS (limit 320) | runs/release-1.1.rst |
+| clk_core insertion delay | at most 595 ps | 545.1 ps latest at SS (332.4 at FF) | runs/clock-table.rst |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 584.6 and 533.2 ps latest at SS | runs/clock-table.rst |
+| skew within a domain | at most 100 ps | clk_core 44.4, clk_half 77.3, clk_quarter 38.3 ps at SS | runs/clock-table.rst |
+| core to divided skew at crossings | at most 60 ps | 50.3 ps worst of 7,017 pairs at SS, 36.1 ps at FF | runs/clock-table.rst |
 | lane utilization at start | 57% | 56.8% (59.3% routed) | runs/lane-placement.rst |
 | top utilization at start | 53% | 45.0% of its free area (see the review table, R6) | `make check-floorplan` on the top of runs/top-routing.rst, trial C |
-| outline | about 1.3 times as tall as wide; lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 | runs/release-1.0.rst |
+| outline | about 1.3 times as tall as wide; lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 | runs/release-1.1.rst |
 | channels | at most 12 um | 6.19, 2.18, 6.19 um | runs/top-routing.rst, trial C |
-| SLVT share | at most 25% of cells | lane 0.0%, top 3.6%, all 0.5% (final netlists) | `make check-vt` in runs/release-1.0.rst |
-| static IR drop | 1% lane, 2% top | lane 0.31% VDD, 0.30% VSS; top 0.89% VDD, 1.09% VSS | runs/release-1.0.rst |
-| lane size | about 24,000 cells | 31,877 cells, buffers and ties aside (sign-off's size figure); 5,830 registers | runs/release-1.0.rst |
-| top size | about 13,000 cells | 17,649 cells, buffers and ties aside, lanes not counted; 3,632 registers | runs/release-1.0.rst |
+| SLVT share | at most 25% of cells | lane 0.1%, top 3.5%, all 0.6% (final netlists) | `make check-vt` in runs/release-1.1.rst |
+| static IR drop | 1% lane, 2% top | lane 0.31% VDD, 0.30% VSS; top 0.88% VDD, 1.10% VSS | runs/release-1.1.rst |
+| lane size | about 24,000 cells | 31,877 cells, buffers and ties aside (sign-off's size figure); 5,830 registers | runs/release-1.1.rst |
+| top size | about 13,000 cells | 17,649 cells, buffers and ties aside, lanes not counted; 3,632 registers | runs/release-1.1.rst |
 
 ## What is closed and what is open
 
-Closed, in release 1.0: the specification and interface, the RTL of every unit
+Closed, in release 1.1: the specification and interface, the RTL of every unit
 at full size (frozen), the reference model and the self-checking testbench
 (coverage 99.5% of lines and 98.9% of branches at the top, 100% in the lane;
 top-level mutants 27 of 30, lane-level mutants 28 of 30 after tests written
 for the lane's survivors), the constraints of both levels and modes with the
 lane's port budgets derived from the top, synthesis, the scan swap and
 stitching, floorplan, power grid, placement, clock trees, routing, ECO and
-final stages of both levels with their GDS and hand-off views, and every check
-of `signoff` at both levels (SIGNOFF PASS). The open classes of the run before
-(lane rtl, top electrical and levels) were closed at their causes
-(runs/closure-classes.rst).
+final stages of both levels with their GDS and hand-off views, every check of
+`signoff` at both levels (SIGNOFF PASS), and every own check with its bad case
+in one clean `make signoff`. The open classes of the run of 4124fcd (lane rtl,
+top electrical and levels, the per-clock report) were closed at their causes
+(runs/closure-classes.rst). The two script faults of the release 1.0 run (the
+top's hand-off read-back on a relative path, and a stale sign-off folder) did
+not recur.
 
-Open:
+Open: nothing that a check or target fails. Known limitations and weaknesses
+that stay:
 
-- the per-clock report at SS: 5 crossings over 60 ps, worst 63.1 ps. Two are
-  ``bond_command_north`` (clk_core, a nine-register branch at the band's tap)
-  to ``u_regfile.bond_seen`` (clk_half, at the late end of the band's largest
-  branch), 37.7 ps nominal. Three are in lane 3's gearboxes, where the lane's
-  clk_quarter registers come about 28 ps after its clk_core registers, because
-  the top aims each clock's lane pins with the midpoint of that clock's shortest
-  and longest paths from the lane's timing view, which puts clk_quarter about
-  20 ps low. Next: the mean of the three insertions for every clock, with the
-  gates still padded one by one, and a tighter band tree (runs/clock-table.rst);
-- the top's hand-off read-back failed in the release run on a relative path
-  (fixed in 2c91bd8 and passed by hand on the release build);
-- the release run's own lane sign-off step stopped at once on a folder that a
-  sign-off process from an earlier, stopped start had written into. The same
-  command, run by hand on the same build before the top's sign-off, gave
-  SIGNOFF PASS, and those are the lane's figures here;
-- the hand-off SDC chooses one reference pin per clock over all corners, so
-  read with it alone the top's shift-mode hold at FF is -5.6 ps where sign-off
-  reads +5.5 ps (integration notes, Known limitations).
+- the hand-off SDC chooses one reference pin per clock over all corners, where
+  sign-off chooses one per corner (read back in release 1.1 it gives the same
+  shift-mode hold at FF as sign-off, +5.9 ps; in release 1.0 it gave -5.6 ps
+  against +5.5 ps; integration notes, Known limitations);
+- the tap gates' lane pins land up to 10 ps from their target, one BUFx4 pad
+  being about 13 ps, which leaves the worst crossing (50.3 ps, inside lane 2)
+  9.7 ps from the limit;
+- the lane's clock insertion tables count from an ideal edge at its clock pins,
+  so a parent that drives them slowly lands later than the tables say;
+- the kit's clock-gate Liberty blocks the clock through a gate held open in
+  shift mode; sign-off and the read-back time it with the condition removed,
+  and an integrator needs the same (integration notes, Known limitations);
+- the lanes' ``scan_in`` and ``scan_out`` pins are not in the partition
+  budgets, and the worst setup paths of both levels end at scan outputs in
+  functional mode (runs/worst-paths.rst);
+- the top's ECO script (flow/common/eco.tcl) repeats steps of the lane's ECO
+  stage instead of sharing them.
 
 ## Testbench
 
@@ -165,7 +169,7 @@ one. It takes hours and runs outside CI.
 |---|---|
 | `make lane-final`, `make top-final` | a level through clock tree, routing, its ECO stage and the final stage (fill, database, netlist, GDS) |
 | `make lane-eco`, `make top-eco` | the ECO stage on the routed database: repair with old cells locked, then detailed routing again |
-| `make lane-views`, `make top-views` | abstract LEF, Liberty per corner (one corner a session), netlist, SPEF and SDC in build/LEVEL/views, and the level's hand-off in build/LEVEL/handoff, read back |
+| `make lane-views`, `make top-views` | abstract LEF, Liberty and a clock insertion table per corner (one corner a session), netlist, SPEF and SDC in build/LEVEL/views, and the level's hand-off in build/LEVEL/handoff, read back |
 | `make views`, `make views-bad` | the hand-off of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, both netlists, func and shift SDC), and damaged copies that must fail the read-back |
 | `make flat-timing`, `make flat-timing-bad` | both levels' final netlists and parasitics timed flat, func and shift, SS and FF, and a lane copy with a slowed clock that must fail |
 | `make clock-report`, `make clock-report-bad`, `make clock-table-bad` | the per-clock insertion and skew report with its table by crossing class, its bad case, and doctored tables that must fail |
