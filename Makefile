@@ -400,7 +400,8 @@ FLOW_FAULTS := unmatched:rtmr_lane:FLW-0060.*u_missing_register/D \
   off_grid:rtmr_top:FLW-0063.*u_lane1.has.[0-9]+.signal.pins.off.the.tracks \
   overlap:rtmr_top:FLW-0063.*overlaps \
   outside:rtmr_top:FLW-0063.*u_lane0.reaches.outside.the.core \
-  supply:rtmr_lane:FLW-0065.*/VDD
+  supply:rtmr_lane:FLW-0065.*/VDD \
+  clock_table:rtmr_top:FLW-0123.*Unreadable.line
 
 .PHONY: flow-faults
 flow-faults: $(LANE)/5_place.odb $(TOP)/5_place.odb

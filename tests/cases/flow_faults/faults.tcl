@@ -60,6 +60,18 @@ switch $fault {
     }
     check_macros
   }
+  clock_table {
+    # A lane clock insertion table with one line cut short, read as the top's tree reads it
+    source $::env(PROJECT_ROOT)/flow/common/clock_insertion.tcl
+    set table $build_dir/clock_table.clocks
+    set file [open $table w]
+    puts $file "# Deliberate bad case (clock_table), made by the flow-faults target"
+    puts $file [format "%-12s %6s %8s %8s %8s" clock sinks min mean max]
+    puts $file [format "%-12s %6d %8.1f %8.1f %8.1f" clk_core 3715 128.0 141.4 164.1]
+    puts $file [format "%-12s %6d %8.1f %8.1f" clk_quarter 518 117.6 123.0]
+    close $file
+    read_clock_insertion $table
+  }
   supply {
     # One cell's VDD taken off its net after global_connect
     read_db $::env(DATABASE)
