@@ -375,9 +375,12 @@ The lane's clock pins are heavy (clk_quarter 14.8 fF, clk_core 6.9 fF,
 clk_half 2.9 fF at SS), and a lane's insertion grows with the slew at its pins.
 Driven by the gate alone, the lanes' clk_quarter pins saw 213 ps of slew at SS
 and clk_core 100 ps (release 1.0), and the lanes' clk_quarter registers then came
-20 to 25 ps late against their clk_core registers. An integrator who builds a
-tree of their own should drive each lane clock pin with a sharp edge (the
-lane's insertion tables below count from an ideal one).
+20 to 25 ps late against their clk_core registers. In release 1.1 the lane's
+own sign-off run, which drives the pins through the SDC's driving cell, reads
+mean arrivals of 151.9, 151.4 and 155.9 ps at SS (clk_core, clk_half,
+clk_quarter), while from an ideal edge the lane's insertion tables below give
+141.4, 151.6 and 123.0 ps. An integrator who builds a tree of their own should
+drive each lane clock pin with a sharp edge, as the top does (14 to 43 ps).
 
 The top balances the whole hierarchy, not the taps. Every sink of the top is
 padded to one arrival at SS, where a lane's registers count as the arrival at

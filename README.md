@@ -33,9 +33,11 @@ same run: flat timing in both modes at SS and FF, the per-clock report at SS and
 FF with its table by crossing class, the scan shift of every chain, four-state
 simulation, the SLVT share, floorplan and chains, bump sources, bonding, and the
 hand-off read-back at both levels. The RTL is frozen (guereza-rtmr
-specification, RTL freeze). Release 1.1 changes only the top's clock tree
-against release 1.0 (c9d83bc, tag v1.0), whose per-clock report failed at SS
-by 3.1 ps (runs/release-1.0.rst, runs/closure-classes.rst).
+specification, RTL freeze). Against release 1.0 (c9d83bc, tag v1.0), whose
+per-clock report failed at SS by 3.1 ps, release 1.1 changes only the top's
+clock tree and adds the lane's clock insertion tables to its views
+(runs/release-1.0.rst, runs/closure-classes.rst). The commits after 870d538
+change records, documents and one flow-fault case, not the design or its flow.
 
 ## Targets and results
 
