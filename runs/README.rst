@@ -47,7 +47,8 @@ folder is release 1.1: SIGNOFF PASS at both levels and every own check passed
 whose lane sign-off folder was older (closure-classes.rst); its top sign-off
 run failed levels and record for that reason alone. ``.ci/run`` from a fresh
 clone of 870d538, with an empty HOME and ``NUM_CORES=3`` beside that run, ended
-``ci: 11 passed, 0 failed``.
+``ci: 11 passed, 0 failed``, and so did a fresh clone of ddb6fcc (``NUM_CORES=6``,
+25 minutes), whose flow-fault step caught 7 of 7.
 
 ``make signoff`` at commit c9d83bc from a fresh clone with an empty build
 folder is release 1.0: SIGNOFF PASS at both levels (release-1.0.rst). The rows

@@ -20,8 +20,9 @@ with an empty build folder, not touched while it ran, built both levels to GDS
 and their hand-off views, ran the whole `signoff` at each level in both modes
 and at every corner, and then the project's own checks: every step passed
 (runs/release-1.1.rst). The commit is tagged v1.1, and `signoff run --release`
-on the same build also gave SIGNOFF PASS at both levels. `.ci/run` on 870d538
-with an empty HOME passed 11 of 11 steps.
+on the same build also gave SIGNOFF PASS at both levels. `.ci/run` with an
+empty HOME passed 11 of 11 steps on 870d538 and again on ddb6fcc, which adds a
+flow-fault case.
 
 | level | verdict | passed | open |
 |---|---|---|---|
