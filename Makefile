@@ -156,7 +156,7 @@ $(BUILD)/%/views.digest: $(BUILD)/%/final.gds FORCE
 define run_views
 @mkdir -p $(BUILD_DIR)/$(1)/logs
 for corner in $(VIEW_CORNERS); do \
-  cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
+  cd $(BUILD_DIR)/$(1) && LEVEL=$(or $(2),$(1)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
     ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/views_$$corner.log \
     $(CURDIR)/flow/common/views.tcl > logs/views_$$corner.out || exit 1; \
 done
@@ -198,13 +198,16 @@ $(call view_files,rtmr_top) &: $(TOP)/views.digest
 	$(call run_views,rtmr_top)
 
 # Hand-off of each level in LEVEL/handoff: GDS, abstract, Liberty and SPEF of each sign-off corner,
-# the netlist with and without supplies, and the SDC of both modes, each read back in a fresh
-# session. The flow extracts once, since ASAP7's extraction rules hold one RC corner, and sign-off
-# too uses one extraction for SS, TT and FF. Every corner's SPEF is therefore a copy of the routed
-# stage's.
+# the netlist with and without supplies, and the SDC of each mode at each corner, each read back in
+# a fresh session. The flow extracts once, since ASAP7's extraction rules hold one RC corner, and
+# sign-off too uses one extraction for SS, TT and FF. Every corner's SPEF is therefore a copy of the
+# routed stage's.
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
-handoff_files = $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .lef .v .pg.v .func.sdc .shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(lastword $(subst :, ,$(corner))).lib _$(lastword $(subst :, ,$(corner))).spef))
+HANDOFF_MODES := func shift
+handoff_names := $(foreach corner,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(corner))))
+handoff_files = $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .lef .v .pg.v \
+  $(foreach corner,$(handoff_names),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_names),.$(mode).$(corner).sdc)))
 LANE_HANDOFF := $(call handoff_files,rtmr_lane)
 TOP_HANDOFF := $(call handoff_files,rtmr_top)
 PYTHON_EXE ?= python3
@@ -217,20 +220,24 @@ $(BUILD)/%/handoff.digest: FORCE
 $(LANE)/handoff.digest: $(LANE_VIEWS)
 $(TOP)/handoff.digest: $(call view_files,rtmr_top)
 
-# The SDC of each mode is written from a session that has read it, so that it needs no helper file.
+# The SDC of each mode and corner is written from a session that has read it with that corner
+# alone, as sign-off reads it, so that it needs no helper file and keeps sign-off's reference pins.
+# The folder starts empty, so that no view of an earlier hand-off stays in it.
 define run_handoff
+@rm -rf $(BUILD_DIR)/$(1)/handoff
 @mkdir -p $(BUILD_DIR)/$(1)/handoff $(BUILD_DIR)/$(1)/logs
-cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/handoff/$(1).gds
-cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/$(1).lef
+cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/handoff/$(call handoff_level,$(1)).gds
+cp $(BUILD)/$(1)/views/$(call handoff_level,$(1)).lef $(BUILD)/$(1)/handoff/$(call handoff_level,$(1)).lef
 for corner in $(HANDOFF_CORNERS); do \
-  cp $(BUILD)/$(1)/views/$(1)_$${corner%:*}.lib $(BUILD)/$(1)/handoff/$(1)_$${corner#*:}.lib && \
-  cp $(BUILD)/$(1)/$(ROUTED_$(1)).spef $(BUILD)/$(1)/handoff/$(1)_$${corner#*:}.spef || exit 1; \
+  cp $(BUILD)/$(1)/views/$(call handoff_level,$(1))_$${corner%:*}.lib $(BUILD)/$(1)/handoff/$(call handoff_level,$(1))_$${corner#*:}.lib && \
+  cp $(BUILD)/$(1)/$(ROUTED_$(1)).spef $(BUILD)/$(1)/handoff/$(call handoff_level,$(1))_$${corner#*:}.spef || exit 1; \
 done
-for mode in func shift; do \
-  cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=$$mode \
-    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/handoff_$$mode.log \
-    $(CURDIR)/flow/common/handoff.tcl > logs/handoff_$$mode.out || exit 1; \
-done
+for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+  cd $(BUILD_DIR)/$(1) && LEVEL=$(call handoff_level,$(1)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$${corner%:*} \
+    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+    -log logs/handoff_$${mode}_$${corner#*:}.log $(CURDIR)/flow/common/handoff.tcl \
+    > logs/handoff_$${mode}_$${corner#*:}.out || exit 1; \
+done; done
 endef
 
 $(LANE_HANDOFF) &: $(LANE)/handoff.digest
@@ -240,21 +247,59 @@ $(TOP_HANDOFF) &: $(TOP)/handoff.digest
 	$(call run_handoff,rtmr_top)
 
 # The report is written only when every view reads back. The top is read with the lane's views.
+# Beside it, the worst slacks that it read (handoff_slack.json), for the comparison with sign-off.
 $(LANE)/reports/handoff.rpt: $(LANE_HANDOFF) scripts/check_handoff.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/check_handoff.py rtmr_lane $(LANE)/handoff --flow-home $(FLOW_HOME) \
-	  --logs $(LANE)/logs/handoff_check --report $@
+	  --logs $(LANE)/logs/handoff_check --report $@ --slacks $(@D)/handoff_slack.json
 
 $(TOP)/reports/handoff.rpt: $(TOP_HANDOFF) $(LANE_HANDOFF) scripts/check_handoff.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/check_handoff.py rtmr_top $(TOP)/handoff --macros $(LANE)/handoff \
-	  --flow-home $(FLOW_HOME) --logs $(TOP)/logs/handoff_check --report $@
+	  --flow-home $(FLOW_HOME) --logs $(TOP)/logs/handoff_check --report $@ --slacks $(@D)/handoff_slack.json
+
+# Read-back against sign-off: the worst setup and hold of each mode and corner must be sign-off's
+# figures (SIGNOFF_REPORTS/CONFIG/report.json) within HANDOFF_TOLERANCE_PS, and each SDC must keep
+# sign-off's reference pins. It runs after sign-off (scripts/signoff.sh), so it reads whatever report
+# is there and runs each time. CONFIG names the build and report folders; HANDOFF_LEVEL_CONFIG names
+# the design in the hand-off files, where it differs (a configuration rtmr_top_eco hands off rtmr_top).
+# The tolerance: both sides time the one layout in OpenSTA, the read-back from the netlist and the
+# routed stage's SPEF, sign-off from its database and own extraction; in release 1.1 they agree to
+# 0.001 ps at all 24 figures. 1 ps leaves room for rounding in another timer and is under what a
+# port delay counted from another corner's register moved: 1.2 and 2.2 ps of the top's func setup
+# at FF and SS in 1.1, 11 ps of hold in 1.0. Smaller moves of the pin are caught by the pin check itself.
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
+HANDOFF_TOLERANCE_PS ?= 1
+handoff_level = $(or $(HANDOFF_LEVEL_$(1)),$(1))
+
+$(BUILD)/%/reports/handoff_compare.rpt: $(BUILD)/%/reports/handoff.rpt scripts/compare_handoff.py FORCE
+	$(PYTHON_EXE) scripts/compare_handoff.py $(call handoff_level,$*) $(BUILD)/$*/handoff \
+	  $(BUILD)/$*/reports/handoff_slack.json $(SIGNOFF_REPORTS)/$* --label $* \
+	  --tolerance $(HANDOFF_TOLERANCE_PS) --report $@
+
+.PHONY: handoff-compare lane-handoff-compare top-handoff-compare handoff-compare-bad
+ifneq ($(CONFIG),)
+handoff-compare: $(BUILD)/$(CONFIG)/reports/handoff_compare.rpt
+else
+handoff-compare:
+	@echo "handoff-compare: name the configuration, e.g. make handoff-compare CONFIG=rtmr_lane"; exit 1
+endif
+lane-handoff-compare: $(LANE)/reports/handoff_compare.rpt
+top-handoff-compare: $(TOP)/reports/handoff_compare.rpt
+
+# Passes only when the comparison rejects the lane's read-back against a sign-off report whose
+# shift-mode hold at FF is moved by twice the tolerance, and a hand-off whose shift-mode SDC at FF
+# is the one written at SS.
+handoff-compare-bad: $(LANE)/reports/handoff_compare.rpt
+	PYTHON_EXE=$(PYTHON_EXE) TOLERANCE=$(HANDOFF_TOLERANCE_PS) tests/cases/handoff_compare_bad/run.sh rtmr_lane \
+	  $(LANE)/handoff $(LANE)/reports/handoff_slack.json $(SIGNOFF_REPORTS)/rtmr_lane $(BUILD_DIR)/handoff_compare_bad
 
 .PHONY: views views-bad
 views: lane-views top-views
 
 # Passes only when the read-back rejects each damaged copy of the lane's hand-off: a Liberty cut
 # short, a netlist with a broken line, an SDC that still sources the helper file and a missing SPEF.
+# A doctored sign-off figure is handoff-compare-bad's.
 views-bad: $(LANE)/reports/handoff.rpt
 	PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) tests/cases/handoff_bad/run.sh $(LANE)/handoff \
 	  $(BUILD_DIR)/handoff_bad
@@ -468,3 +513,162 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 
 scan-shift-bad: $(LANE)/final.odb
 	./tests/cases/scan_cut/run.sh $(LANE)/final.odb $(LANE)/reports/scan_chains.tsv
+
+# ---------------------------------------------------------------------------------------------
+# Change 1 after release 1.1, as an ECO on the released top: sideband counts that clear and
+# saturate. The released sources stay as they are. The patch is applied to a copy in the build
+# folder, the copy is synthesized with the top's own script, and the changed registers' cones are
+# copied into the released top's final database.
+# ---------------------------------------------------------------------------------------------
+ECO := $(BUILD)/rtmr_top_eco
+ECO_PATCH := eco/sideband-counts.patch
+ECO_BASE := $(sort $(shell find rtl tb model tests/cases -type f)) design.json
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO)/src/design.json
+eco-synth: $(ECO)/1_synth.v
+
+$(ECO)/sources.digest: FORCE
+	$(call digest,$(ECO_BASE) $(ECO_PATCH) eco/sources.py)
+
+$(ECO)/src/design.json: $(ECO)/sources.digest
+	python3 eco/sources.py --patch $(ECO_PATCH) --out $(ECO)/src
+
+$(ECO)/synth.digest: $(ECO)/src/design.json $(TOP_VIEWS) FORCE
+	$(call digest,$(ECO)/src/design.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/src/design.json 2>/dev/null) \
+	  flow/rtmr_top/config.mk $(call synth_hooks,rtmr_top) constraints/rtmr_top.func.sdc $(TOP_VIEWS))
+
+$(ECO)/1_synth.v: $(ECO)/synth.digest
+	@mkdir -p $(@D)/reports $(@D)/logs
+	/usr/bin/time -f 'synth: %e s, %M kB' -o $(@D)/logs/synth.time \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rtmr_top/config.mk DESIGN_JSON=$(CURDIR)/$(ECO)/src/design.json \
+	  LANE_VIEWS=$(BUILD_DIR)/rtmr_top/lane WORK_HOME=$(BUILD_DIR)/rtmr_top_eco/orfs clean_synth synth > $(@D)/logs/synth.log
+	cp $(@D)/orfs/results/asap7/rtmr_top/base/1_2_yosys.v $@
+	cp $(@D)/orfs/reports/asap7/rtmr_top/base/synth_stat.txt $(@D)/reports/synth_stat.txt
+	@cat $(@D)/logs/synth.time
+
+# Cones of the count registers in the resynthesized netlist, as data for the ECO stage
+ECO_REGISTERS := gen_engine\[[0-9]\]\.u_engine\.(framing_errors|frames_dropped)\[[0-9]+\]
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ECO_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef) $(TOP)/lane/rtmr_lane.lef
+
+$(ECO)/cones.digest: $(ECO)/1_synth.v $(TOP)/final.v FORCE
+	$(call digest,$(ECO)/1_synth.v $(TOP)/final.v eco/cones.py)
+
+$(ECO)/cones.tcl: $(ECO)/cones.digest
+	python3 eco/cones.py --synth $(ECO)/1_synth.v --released $(TOP)/final.v --registers '$(ECO_REGISTERS)' \
+	  --lef $(ECO_LEFS) --out $@
+
+# ECO stages run in the ECO's build folder on the top's plan, SDC and lane views.
+eco_stage_inputs = eco/$(1).tcl flow/common/platform.tcl flow/common/final.tcl flow/common/checks.tcl flow/rtmr_top/plan.tcl
+define run_eco_stage
+@mkdir -p $(BUILD_DIR)/rtmr_top_eco/logs $(BUILD_DIR)/rtmr_top_eco/reports
+@ln -sfn ../rtmr_top/lane $(BUILD_DIR)/rtmr_top_eco/lane
+cd $(BUILD_DIR)/rtmr_top_eco && LEVEL=rtmr_top PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  RELEASED_DATABASE=$(BUILD_DIR)/rtmr_top/final.odb /usr/bin/time -f '$(1): %e s, %M kB' -o logs/$(1).time \
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/$(1).log $(CURDIR)/eco/$(1).tcl > logs/$(1).out
+@cat $(BUILD_DIR)/rtmr_top_eco/logs/$(1).time
+endef
+
+$(ECO)/place.digest: $(ECO)/cones.tcl $(TOP)/final.odb FORCE
+	$(call digest,$(ECO)/cones.tcl $(TOP)/final.odb $(call eco_stage_inputs,place))
+
+$(ECO)/1_place.odb: $(ECO)/place.digest
+	$(call run_eco_stage,place)
+	python3 eco/frozen.py $(ECO)/reports/eco_swept.txt $(ECO)/frozen.toml
+
+$(ECO)/route.digest: $(ECO)/1_place.odb FORCE
+	$(call digest,$< $(call eco_stage_inputs,route))
+
+$(ECO)/2_route.odb $(ECO)/2_route.spef &: $(ECO)/route.digest
+	$(call run_eco_stage,route)
+
+$(ECO)/final.digest: $(ECO)/2_route.odb $(LANE)/final.gds FORCE
+	$(call digest,$< $(LANE)/final.gds $(call eco_stage_inputs,final))
+
+$(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.v &: $(ECO)/final.digest
+	$(call run_eco_stage,final)
+
+# Views and hand-off of the ECO database, named after the design (rtmr_top)
+ROUTED_rtmr_top_eco := 2_route
+HANDOFF_LEVEL_rtmr_top_eco := rtmr_top
+ECO_VIEWS := $(ECO)/views/rtmr_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/rtmr_top_$(corner).lib \
+  $(ECO)/views/rtmr_top_$(corner).clocks)
+ECO_HANDOFF := $(addprefix $(ECO)/handoff/rtmr_top,.gds .lef .v .pg.v \
+  $(foreach corner,$(handoff_names),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_names),.$(mode).$(corner).sdc)))
+
+$(ECO)/views.digest: $(ECO)/final.gds FORCE
+	$(call digest,$(ECO)/final.odb $(ECO)/2_route.spef flow/common/views.tcl flow/common/clock_insertion.tcl \
+	  flow/rtmr_top/plan.tcl flow/common/platform.tcl constraints/rtmr_top.func.sdc)
+
+$(ECO_VIEWS) &: $(ECO)/views.digest
+	$(call run_views,rtmr_top_eco,rtmr_top)
+
+$(ECO)/handoff.digest: $(ECO_VIEWS) FORCE
+	$(call digest,$(ECO_VIEWS) $(ECO)/final.gds $(ECO)/final.odb $(ECO)/2_route.spef flow/common/handoff.tcl \
+	  flow/common/final.tcl flow/common/platform.tcl flow/rtmr_top/plan.tcl constraints/rtmr_top.func.sdc \
+	  constraints/rtmr_top.shift.sdc)
+
+$(ECO_HANDOFF) &: $(ECO)/handoff.digest
+	$(call run_handoff,rtmr_top_eco)
+
+$(ECO)/reports/handoff.rpt: $(ECO_HANDOFF) $(LANE_HANDOFF) scripts/check_handoff.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/check_handoff.py rtmr_top $(ECO)/handoff --macros $(LANE)/handoff \
+	  --flow-home $(FLOW_HOME) --logs $(ECO)/logs/handoff_check --report $@ --slacks $(@D)/handoff_slack.json
+
+# Saturation is out of the bench's reach, so it is proved on rtmr_sb_engine alone. The bad case
+# removes the saturation of each count in a copy and passes only when the proof fails.
+.PHONY: eco eco-place eco-route eco-final eco-views eco-proof eco-proof-bad eco-handoff-compare
+eco: eco-views eco-proof
+eco-place: $(ECO)/1_place.odb
+eco-route: $(ECO)/2_route.odb
+eco-final: $(ECO)/final.gds
+eco-views: $(ECO)/reports/handoff.rpt
+
+eco-proof: $(ECO)/src/design.json
+	eco/proof/prove.sh $(ECO)/src/rtl $(BUILD_DIR)/rtmr_top_eco/proof
+
+eco-proof-bad: $(ECO)/src/design.json
+	eco/proof/prove.sh --bad $(ECO)/src/rtl $(BUILD_DIR)/rtmr_top_eco/proof_bad
+
+eco-handoff-compare: $(ECO)/reports/handoff_compare.rpt
+
+# Own checks on the ECO database, with the release's targets. Flat timing and the per-clock report
+# read the ECO's sign-off folder; the scan chains are the released top's, which the ECO keeps.
+ECO_FLAT_ARGS := --top $(BUILD_DIR)/signoff/rtmr_top_eco
+.PHONY: eco-flat-timing eco-flat-timing-bad eco-clock-report eco-clock-report-bad eco-scan-shift eco-check-vt \
+  eco-check-floorplan eco-fourstate eco-fourstate-bad eco-bonding
+
+eco-flat-timing:
+	scripts/flat_timing.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco
+
+eco-flat-timing-bad:
+	tests/cases/flat_timing_bad/run.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco_bad
+
+eco-clock-report:
+	scripts/clock_report.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco_clocks
+
+eco-clock-report-bad:
+	tests/cases/clock_report_bad/run.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco_clocks_bad
+
+eco-scan-shift: $(LANE)/final.odb $(ECO)/final.odb
+	./scripts/scan_shift.sh --lane $(LANE)/final.odb $(LANE)/reports/scan_chains.tsv \
+	  --top $(ECO)/final.odb $(TOP)/reports/scan_chains.tsv --out $(BUILD_DIR)/scan-sim/eco
+
+eco-check-vt: $(LANE)/final.v $(ECO)/final.v
+	python3 scripts/check_vt.py --lane $(LANE)/final.v --top $(ECO)/final.v
+
+eco-check-floorplan: $(LANE)/final.odb $(ECO)/final.odb
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py --lane $(LANE)/final.odb --top $(ECO)/final.odb
+
+eco-fourstate: $(ECO)/src/design.json
+	DESIGN_JSON=$(ECO)/src/design.json FOURSTATE_OUT=$(BUILD_DIR)/fourstate_eco ./scripts/fourstate.sh
+
+eco-fourstate-bad: $(ECO)/src/design.json
+	DESIGN_JSON=$(ECO)/src/design.json FOURSTATE_OUT=$(BUILD_DIR)/fourstate_eco ./scripts/fourstate.sh fault
+
+eco-bonding: $(ECO)/src/design.json
+	scripts/bonding.sh $(ECO)/src/rtl $(BUILD_DIR)/bench/bonding_eco

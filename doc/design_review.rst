@@ -239,3 +239,107 @@ covers them.
      - ``slack`` at both levels in ``make signoff`` of c9d83bc, passed (lane
        +19.1 / +4.3 ps, top +38.8 / +5.5 ps), and in ``make signoff`` of
        870d538, passed (lane +23.5 / +5.6 ps, top +55.0 / +5.9 ps)
+
+Change 1 after release 1.1
+--------------------------
+
+The plan of the first change after release 1.1 (sideband counts that clear and
+saturate, made as an ECO on the released top) was reviewed in the same way
+before it was built. The review of release 1.1 itself gave the rows F1 to F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``SB_DIV`` stores at least 8, so the quickest framing error costs about
+       160 clk_quarter cycles, and 0xFFFF takes about 10.5 million cycles (26
+       million for dropped frames). No bench run reaches saturation, and a
+       mutant that keeps the count wrapping survives.
+     - serious
+     - Saturation, the clear and the single increment are proved on
+       ``rtmr_sb_engine`` alone by k-induction (SymbiYosys, smtbmc with z3),
+       and the bench covers the clear, each strobe half and ordinary counting.
+     - ``make eco-proof`` passes (induction at depth 1) and
+       ``make eco-proof-bad`` fails the proof on a copy of each count that
+       wraps, in the closing run of release 1.2
+   * - E2
+     - The plan's first estimate of 250 added cells counted only new gates, but
+       the ECO copies each count's whole fan-in cone, so a goal from it fails
+       on the first run, and the frozen placement check reports every removed
+       cell.
+     - moderate
+     - The goals on added, removed and moved cells and rerouted nets are
+       derived from the cones in the specification (Change 1 after release
+       1.1), and the frozen exceptions are generated from the sweep.
+     - ``goals`` and ``frozen`` of rtmr_top_eco in the closing run of release
+       1.2
+   * - E3
+     - With the interface change only inside the patch, the interface still
+       said read-only and wrapping, and firmware that takes differences modulo
+       2^16 sees no new errors once a count holds at 0xFFFF. Views written from
+       the released database would not match the ECO's GDS.
+     - moderate
+     - The interface is edited in place and says which release behaves how,
+       with rows in Requests that meet and in the reset table. Every hand-off
+       view of the top is written from the ECO's database.
+     - the interface (Top registers, Requests that meet, Resets during an
+       access) and ``make eco-views`` (hand-off read-back of the ECO database)
+       in the closing run of release 1.2
+   * - E4
+     - The new cones sit beside the count registers in the north band among the
+       clk_half and clk_quarter trunks, and incremental detailed routing can
+       move clock wires while the frozen clock tree check, which keeps cells
+       and sinks but not wires, still passes.
+     - moderate
+     - The ECO's route stage records every clock net whose wires it moved, and
+       the per-clock report, flat timing and every own check run on the ECO
+       database with the release's targets.
+     - ``make eco-clock-report`` and ``make eco-flat-timing`` in the closing
+       run of release 1.2, and the route stage's record of moved clock wires
+       (runs/eco-change-1.rst)
+   * - E5
+     - A count reads 0x0012, software clears it, and a framing error arrives in
+       the cycle that the write reaches the engine. A clear to 0 loses that
+       error.
+     - minor
+     - A clear that meets an increment of the same count leaves 1. The
+       interface says that events between a read and the following clear are
+       in neither value.
+     - ``test=registers`` sweeps a clear across a framing error cycle by cycle,
+       and the proof's clear rule
+   * - F1
+     - Three top-level and two lane-level mutants survived the release 1.1
+       runs without a better test.
+     - moderate
+     - A trigger check on an SLOS whose last bits share a slice with the next
+       unit catches the block aligner survivor. The other six can't be reached
+       by a short run or change no output at the ports that a bench of the top
+       can see, and each is named with its reason in the bench's survivor file.
+     - ``mutants`` of rtmr_top_eco in the closing run of release 1.2
+   * - F2
+     - The bench's AXI master drove the ports from a class, which Verilator
+       re-evaluates only at the next edge, so a netlist with cells ahead of the
+       AXI flops could see a late input.
+     - moderate
+     - The AXI master's outputs are module-level variables, written by a
+       process that the class tasks wake in the same time step.
+     - ``bench`` and ``gatesim`` of rtmr_top_eco, every run on the RTL and on
+       both netlists, in the closing run of release 1.2
+   * - F3
+     - The hand-off SDC picked one reference pin per clock over all corners,
+       and read back it gave -5.6 ps shift-mode hold at FF in release 1.0 where
+       sign-off read +5.5 ps.
+     - moderate
+     - The hand-off has an SDC for each mode and corner, written in a session
+       with that corner alone, and a comparison holds the read-back's worst
+       setup and hold at each mode and corner to sign-off's within 1 ps, and
+       its reference pins to sign-off's.
+     - ``make lane-handoff-compare``, ``top-handoff-compare``,
+       ``eco-handoff-compare`` and ``handoff-compare-bad`` in the closing run
+       of release 1.2

@@ -609,8 +609,9 @@ view                            content
 ``LEVEL_SS.spef``,              parasitics of the routed level for each sign-off corner
 ``LEVEL_TT.spef``,
 ``LEVEL_FF.spef``
-``LEVEL.func.sdc``,             constraints of each mode, stand-alone: they name no file of the
-``LEVEL.shift.sdc``             project or of the sign-off tool
+``LEVEL.func.SS.sdc``,          constraints of each mode at each corner, stand-alone: they name no
+``LEVEL.func.TT.sdc``, ...,     file of the project or of the sign-off tool
+``LEVEL.shift.FF.sdc``
 ==============================  ===================================================================
 
 Each timing view is written with its corner alone, because with several corners
@@ -620,8 +621,14 @@ driving cell into every arc that the parent's tree already gives. The kit's
 extraction rules hold one RC corner and sign-off extracts once for SS, TT and
 FF, so the three SPEF files are one extraction. Taps, fill and decaps are left
 out of both netlists. The project's SDCs take the reference pin of their port
-budgets from a helper of the sign-off tool. The hand-off SDCs are written out
-of a session that has read them, with that pin fixed.
+budgets from a helper of the sign-off tool, which picks the register nearest
+the mean clock arrival of the corner. Each hand-off SDC is written out of a
+session of its corner alone that has read the project's SDC, as sign-off does,
+with the pin that sign-off chose at that corner fixed. After sign-off,
+``make lane-handoff-compare`` and ``make top-handoff-compare`` (or ``make
+handoff-compare CONFIG=NAME``) check that the read-back's worst setup and hold
+of each mode and corner are sign-off's within 1 ps (``build/signoff/NAME``),
+and that each SDC keeps sign-off's reference pins.
 
 To place the block, read its abstract and its timing view with the kit's
 technology LEF, one corner a session. In OpenROAD:
@@ -649,7 +656,7 @@ parasitics and its SDC. In OpenSTA (or OpenROAD) at SS:
     read_verilog build/rtmr_top/handoff/rtmr_top.v
     link_design rtmr_top
     read_spef build/rtmr_top/handoff/rtmr_top_SS.spef
-    read_sdc build/rtmr_top/handoff/rtmr_top.func.sdc
+    read_sdc build/rtmr_top/handoff/rtmr_top.func.SS.sdc
     report_checks -path_delay min_max
 
 Here ``$kit`` is the ASAP7 platform folder of OpenROAD-flow-scripts, and the
@@ -672,11 +679,6 @@ properties:
 Known limitations
 -----------------
 
-* The hand-off SDC gives each clock one reference pin for its port budgets,
-  chosen over all three corners, where sign-off chooses one per corner. Timed
-  with it alone, the top's shift-mode hold at FF read -5.6 ps in release 1.0
-  where sign-off read +5.5 ps; in release 1.1 the read-back gives +5.9 ps, as
-  sign-off does, but the choice of pin still differs.
 * The lane's clock insertion tables count from an ideal edge at its clock
   pins. The top drives them with 14 to 43 ps of slew at SS (release 1.1, read
   in a flat session on sign-off's parasitics); a slower edge makes the lane's

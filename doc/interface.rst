@@ -431,16 +431,18 @@ resets.
      - ``SB_COUNT`` e
      - framing_errors
      - 15:0
-     - RO
+     - RW
      - 0
-     - framing errors, wrapping
+     - framing errors, saturating at 0xFFFF. A write with strobe 0 or 1 set
+       clears the count, whatever the data.
    * -
      -
      - frames_dropped
      - 31:16
-     - RO
+     - RW
      - 0
-     - frames dropped because the receive area was full, wrapping
+     - frames dropped because the receive area was full, saturating at 0xFFFF.
+       A write with strobe 2 or 3 set clears the count, whatever the data.
 
 The timestamp counts clk_half cycles from the end of ``rst_half_n``. ``irq``
 follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one clk_half cycle later. The
@@ -451,6 +453,18 @@ registers and one clk_half register.
 Sideband registers of engine *e* belong to the clk_quarter domain. They are
 read and written through a handshake into clk_quarter, and answer SLVERR while
 either ``rst_half_n`` or ``rst_quarter_n`` is in effect in the band.
+
+A write to ``SB_COUNT`` with no strobe set is answered with OKAY and changes
+neither count. Events that occur between a read of ``SB_COUNT`` and the clear
+that follows it are in neither value. Software that needs every event must
+accept this loss or leave the counts uncleared.
+
+Saturation and the clear of ``SB_COUNT`` were introduced in release 1.2, with no
+change at the ports. In release 1.1 and earlier both counts wrap and are
+read-only, and only ``rst_quarter_n`` clears them, which also stops the four
+sideband engines and the PHY interface of every lane. Firmware that takes
+differences of the counts modulo 65536 must not rely on wrap-around from release
+1.2 on, because a saturated count no longer moves.
 
 History window
 ~~~~~~~~~~~~~~
@@ -722,6 +736,14 @@ them as follows.
    * - ``SB_DIV`` e
      - a write while a byte is received or sent
      - the new bit time applies from the next bit boundary of each direction
+   * - ``SB_COUNT`` e
+     - a clear and an event of the same count in one clk_quarter cycle
+     - the count reads 1, and the event is kept
+   * - ``SB_COUNT`` e
+     - a read or a clear while events are counted
+     - A read and a write take the same path into clk_quarter. The read
+       returns the counts as they stand when it reaches the engine, and the
+       clear takes effect one clk_quarter cycle after the write reaches it.
    * - lane counters
      - a ``CLEAR`` write and an increment in one cycle
      - the counter reads 0, and the increment is lost
@@ -768,11 +790,23 @@ register file.
    * - ``rst_half_n``
      - a write whose reset came between its address and data beats
      - SLVERR once the missing beat arrives, with no effect
+   * - ``rst_half_n``
+     - a write to ``SB_COUNT`` e
+     - The counts are not reset and keep counting. As for the other sideband
+       registers, a clear that had crossed into clk_quarter stays made, and one
+       answered with SLVERR may or may not have been made. A clear issued while
+       the reset is asserted waits for the ready outputs to rise and is then
+       made and answered with OKAY.
    * - ``rst_quarter_n``
      - an access to a sideband register or buffer
      - SLVERR. The handshake is cleared on both sides. A buffer write that had
        reached the SRAM stays, and the engines' registers take their reset
        values.
+   * - ``rst_quarter_n``
+     - a write to ``SB_COUNT`` e
+     - SLVERR, and both counts read 0 after the reset whether or not the clear
+       was made. Writes are refused with SLVERR until the band leaves reset,
+       and counting then goes on from 0.
    * - ``rst_quarter_n`` or ``rst_core_n``
      - an access to a top, lane or history register or window
      - none, the access completes

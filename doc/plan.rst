@@ -537,3 +537,83 @@ register. The cause was the mapping of register arrays, not those registers.
 With arrays mapped one word to a register ahead of synthesis, the rtl check
 passes on the lane of the closing ``make signoff`` (README, Release 1.0), so
 the RTL stays as it was.
+
+Change 1 after release 1.1
+--------------------------
+
+Release 1.2 changes the sideband counts. In release 1.1 both counts of
+``SB_COUNT`` wrap, and only ``rst_quarter_n`` clears them, which also stops
+every sideband link and the PHY interface of every lane. From release 1.2 both
+counts stop at 0xFFFF, and a write to ``SB_COUNT`` clears framing_errors when
+strobe 0 or 1 is set and frames_dropped when strobe 2 or 3 is set. A clear that
+meets an increment of the same count in one clk_quarter cycle leaves 1, so that
+the event is kept. The interface gives the register, the requests that meet and
+the resets.
+
+The write reaches the engine on the register path that carries ``SB_DIV``,
+``SB_RX_LEN`` and ``SB_TX_LEN`` (index 3, which release 1.1 ignores), and the
+register file already answers it with OKAY. So the change adds no port, clock,
+crossing or register outside the four ``rtmr_sb_engine`` instances, and only
+the next-state logic of their 128 count registers changes.
+
+The change is made as an ECO on the released top, whose sources stay as they
+are, so that make still rebuilds release 1.1. The RTL and testbench changes are
+a patch (``eco/``) that make applies to a copy of the sources in the build
+folder. The copy is synthesized with the top's own script, and that netlist is
+the ECO's reference for equivalence. The ECO's place stage then works on the
+released top's final database:
+
+#. Each count register's fan-in cone is traced in the new netlist back to
+   register outputs, and its cells are created in the database. The count
+   registers keep their cells and names, and their D pins move to the new
+   cones.
+#. Cells that now drive nothing are swept, one level after another.
+#. The new cells are placed beside their loads with every other cell locked,
+   and the changed nets are routed globally.
+
+The route stage runs the detailed router with the clock nets held as fixed
+wiring. The router takes every guided net again and gives most of them the
+wires they had, but a trial without the hold moved two clk_quarter branches of
+the band, which the frozen clock tree check does not see (it keeps the tree's
+cells and sinks, not its wires). Holding every routed net was tried too, and
+left 15 markers where new pins had no way past the held wires beside them.
+Fill, the GDS and every hand-off view are then written from the ECO's
+database.
+
+The cones are larger than a first estimate that counted only new gates. Each
+count has a 16-bit incrementer, the saturation test, the clear and the reset
+gating, and the cone of a bit repeats the logic that it shares with the other
+bits of its count. The first build gave these figures, from which the ECO's
+targets follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - from the cones
+     - target
+   * - cells added
+     - 626 cone cells, about 78 for each count
+     - at most 650 (room for antenna diodes)
+   * - cells removed
+     - 363 swept cells of the released cones, their repair buffers included
+     - 300 to 420
+   * - cells moved
+     - none, every released cell is locked
+     - 0
+   * - nets routed again
+     - 626 new nets and the 222 released nets that gain loads, and the
+       neighbours that the router moves (453 in the first trial)
+     - at most 1,500
+
+The sign-off configuration of the ECO includes the top's limits and keeps the
+released top's ports, pins, pin order, outline, clock tree and the place of
+every cell. Its exceptions are the swept cells, which the place stage lists.
+Saturation takes about 10.5 million clk_quarter cycles of framing errors to
+reach, far beyond a bench run, so it is proved on ``rtmr_sb_engine`` alone
+(SymbiYosys, k-induction with z3): each count holds at 0xFFFF, a clear gives 0
+or 1 as above, and otherwise each event adds exactly 1. The proof fails, as it
+must, on a copy of the engine whose count wraps. The testbench covers the clear
+of each strobe half, a clear swept cycle by cycle across a framing error,
+ordinary counting against the model, writes during and right after each reset,
+and reads while counting.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the top's IR sources into signoff/rtmr_top.toml.
+"""Write the top's IR sources into signoff/rtmr_top.common.toml.
 
 The power grid stage lists each bump's feed points in reports/4_pdn_bumps.txt, one per line as
 "NET LAYER X Y" (um). This script replaces the sources.VDD and sources.VSS lists of the [power]

@@ -3,7 +3,7 @@
 # power grid stage placed. Usage: scripts/check_bump_sources.sh BUMPS_TXT [TOML]
 set -euo pipefail
 bumps=$1
-toml=${2:-signoff/rtmr_top.toml}
+toml=${2:-signoff/rtmr_top.common.toml}
 scratch=$(mktemp)
 trap 'rm -f "$scratch"' EXIT
 cp "$toml" "$scratch"

@@ -2,6 +2,7 @@
 """Read-back of a level's hand-off views, each loaded in a fresh session as the integrator loads it."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -111,15 +112,24 @@ def expected_files(level):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pg.v"]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
-    names += [f"{level}.{mode}.sdc" for mode in MODES]
+    names += [sdc_name(level, mode, corner) for mode in MODES for corner in CORNERS]
     return names
+
+
+def sdc_name(level, mode, corner):
+    """The hand-off SDC of one mode at one corner, written in a session of that corner alone."""
+    return f"{level}.{mode}.{corner}.sdc"
 
 
 def check_files(check, handoff):
     missing = [name for name in expected_files(check.level)
                if not (handoff / name).is_file() or (handoff / name).stat().st_size == 0]
-    check.result(not missing, "file list",
-                 f"missing or empty: {', '.join(missing)}" if missing
+    # A file of another name, such as the single SDC of each mode of earlier hand-offs, is one
+    # that an integrator could read in place of a view.
+    extra = sorted(path.name for path in handoff.iterdir() if path.name not in expected_files(check.level))
+    problems = ([f"missing or empty: {', '.join(missing)}"] if missing else []) + \
+               ([f"not a view: {', '.join(extra)}"] if extra else [])
+    check.result(not problems, "file list", "; ".join(problems) if problems
                  else f"{len(expected_files(check.level))} views in {handoff}")
     return not missing
 
@@ -249,7 +259,9 @@ def macro_libs(args, corner):
     return libs
 
 
-def check_timing(check, handoff, args):
+# Sign-off times recovery, removal and clock gating checks too (an integrator's timer does by
+# default), so the read-back does, and its worst slacks compare with sign-off's.
+def check_timing(check, handoff, args, slacks_out):
     level = check.level
     for mode in MODES:
         for corner in CORNERS:
@@ -259,10 +271,12 @@ def check_timing(check, handoff, args):
 step liberty {{ foreach lib [list {tcl_list(libs)}] {{ read_liberty $lib }} }}
 step netlist {{ read_verilog {{{handoff / f"{level}.v"}}}; link_design {level} }}
 step spef {{ read_spef {{{handoff / f"{level}_{corner}.spef"}}} }}
-step sdc {{ read_sdc {{{handoff / f"{level}.{mode}.sdc"}}} }}
+step sdc {{ read_sdc {{{handoff / sdc_name(level, mode, corner)}}} }}
 step annotation {{ report_parasitic_annotation }}
-step setup {{ report_checks -path_delay max -format full -digits 1; report_worst_slack -max -digits 1 }}
-step hold {{ report_checks -path_delay min -format full -digits 1; report_worst_slack -min -digits 1 }}
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+step setup {{ report_checks -path_delay max -format full -digits 1; report_worst_slack -max -digits 3 }}
+step hold {{ report_checks -path_delay min -format full -digits 1; report_worst_slack -min -digits 3 }}
 """
             code, output = check.run(f"timing_{mode}_{corner}", "sta", script)
             if code or section(output, "hold") is None:
@@ -281,12 +295,14 @@ step hold {{ report_checks -path_delay min -format full -digits 1; report_worst_
                 report = section(output, check_type)
                 worst = re.search(rf"^worst slack {side} (-?[\d.]+)", report, re.M)
                 if re.search(r"slack \((?:MET|VIOLATED)\)", report) and worst:
-                    slacks[check_type] = worst.group(1)
+                    slacks[check_type] = float(worst.group(1))
                 else:
                     problems.append(f"no {check_type} path reported")
+            if not problems:
+                slacks_out.setdefault(mode, {})[corner] = slacks
             check.result(not problems, name, "; ".join(problems) if problems else
-                         f"{level}.v, {level}_{corner}.spef and {level}.{mode}.sdc read, worst setup slack"
-                         f" {slacks['setup']} ps, hold {slacks['hold']} ps")
+                         f"{level}.v, {level}_{corner}.spef and {sdc_name(level, mode, corner)} read, worst setup"
+                         f" slack {slacks['setup']:.1f} ps, hold {slacks['hold']:.1f} ps")
 
 
 def check_power_netlist(check, handoff, args):
@@ -335,6 +351,8 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--logs", type=Path, required=True, help="folder for each session's script and log")
     parser.add_argument("--report", type=Path, help="written only when every view reads back")
+    parser.add_argument("--slacks", type=Path, help="worst setup and hold slack (ps) of each mode and corner, as JSON,"
+                        " written with the report (scripts/compare_handoff.py compares them with sign-off's)")
     args = parser.parse_args()
 
     # Sessions run in the logs folder, so every path is made absolute first.
@@ -344,6 +362,10 @@ def main():
     args.logs.mkdir(parents=True, exist_ok=True)
     handoff = args.handoff.resolve()
     check = Check(args.level, args.logs)
+    slacks = {}
+    for written in (args.report, args.slacks):
+        if written and written.exists():
+            written.unlink()
 
     if check_files(check, handoff):
         check_paths(check, handoff)
@@ -351,7 +373,7 @@ def main():
         check_lef(check, handoff, args.flow_home, lef)
         check_gds(check, handoff, lef)
         check_liberty(check, handoff)
-        check_timing(check, handoff, args)
+        check_timing(check, handoff, args, slacks)
         check_power_netlist(check, handoff, args)
 
     verdict = (f"{args.level}: {len(check.lines) - check.failed} passed, {check.failed} failed"
@@ -361,6 +383,9 @@ def main():
         sys.exit(1)
     if args.report:
         args.report.write_text("\n".join(check.lines + [verdict]) + "\n")
+    if args.slacks:
+        args.slacks.write_text(json.dumps({"level": args.level, "handoff": str(handoff), "unit": "ps",
+                                           "slacks": slacks}, indent=1) + "\n")
 
 
 if __name__ == "__main__":

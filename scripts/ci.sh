@@ -39,6 +39,11 @@ signoff_step() {
 step top_function signoff_step signoff/rtmr_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 step lane_function signoff_step signoff/rtmr_lane.toml --only lock,design,bench,coverage --out build/ci/signoff_lane
 
+# Change 1 ECO: the patched copy's bench, and the proof of the saturating counts with its bad case
+step eco_function bash -c "make eco-sources && signoff run signoff/rtmr_top_eco.toml --only lock,design,bench -D frozen_table=signoff/rtmr_top_eco.ci.toml -j $cores --out build/ci/signoff_eco"
+step eco_proof make eco-proof
+step eco_proof_fault make eco-proof-bad
+
 # Four-state simulation, and its check seen to fail without the half-domain reset
 step fourstate ./scripts/fourstate.sh
 step fourstate_fault ./scripts/fourstate.sh fault

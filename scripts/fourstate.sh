@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Four-state simulation of rtmr_top in Icarus: no control output may be unknown after reset.
+# DESIGN_JSON names another design file (the ECO's patched copy), FOURSTATE_OUT another output folder.
 # With "fault" as the first argument the half-domain reset is never applied, and the check must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${DESIGN_JSON:-design.json}")
 
 iverilog -g2012 -gsupported-assertions -o "$out/fourstate.vvp" -s rtmr_fourstate_tb \
   tests/fourstate/rtmr_fourstate_tb.v $files tests/fourstate/kit_cells.v \

@@ -36,26 +36,54 @@ expect_failure() {
   echo "the check failed on the bad input, as it must"
 }
 
-# Layout of both levels
-# The lane is signed off while the top is built on the routed lane's views.
-step lane_layout make lane-final lane-views NUM_CORES="$cores"
-signoff run signoff/rtmr_lane.toml -j 4 --record > "$log_dir/lane_signoff.log" 2>&1 &
-lane_signoff=$!
-step top_layout make top-final top-views NUM_CORES="$cores" LANE_VIEW_SOURCE=routed
+# A background step, waited for by name
+declare -A background
+start_step() {
+  local name=$1
+  shift
+  echo "=== $name (background): $*"
+  ( "$@" > "$log_dir/$name.log" 2>&1 ) &
+  background[$name]=$!
+}
 
-echo "=== lane_signoff: signoff run signoff/rtmr_lane.toml -j 4 --record"
-if wait $lane_signoff; then
-  passed=$((passed + 1)); echo "PASS lane_signoff"
-else
-  failed=$((failed + 1)); failures="$failures lane_signoff"; echo "FAIL lane_signoff"
-fi
-tail -n 4 "$log_dir/lane_signoff.log"
-step top_signoff signoff run signoff/rtmr_top.toml -j "$cores" --record
+wait_step() {
+  local name=$1
+  if wait "${background[$name]}"; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name"
+  fi
+  tail -n 4 "$log_dir/$name.log"
+}
+
+# Layout of both levels
+# The lane is signed off while the top is built on the routed lane's views, and the top while its
+# ECO is built. Sign-off runs take four threads each beside a flow of CORES.
+step lane_layout make lane-final lane-views NUM_CORES="$cores"
+start_step lane_signoff signoff run signoff/rtmr_lane.toml -j 4 --record
+step top_layout make top-final top-views NUM_CORES="$cores" LANE_VIEW_SOURCE=routed
+start_step top_signoff signoff run signoff/rtmr_top.toml -j 4 --record
+
+# Change 1 after release 1.1: the ECO on the released top's final database, and its proof
+step eco_layout make eco-views NUM_CORES="$cores"
+step eco_proof make eco-proof
+step eco_proof_fault make eco-proof-bad
+wait_step lane_signoff
+wait_step top_signoff
+start_step eco_signoff signoff run signoff/rtmr_top_eco.toml -j 6 --record
 
 # Hand-off read-back must reject damaged views
 step views_fault make views-bad
 
-# Own checks on the final netlists and parasitics
+# Each level's hand-off, read back, against its sign-off
+step lane_handoff_compare make lane-handoff-compare
+step top_handoff_compare make top-handoff-compare
+step handoff_compare_fault make handoff-compare-bad
+
+# Own checks on the final netlists and parasitics of release 1.1
 step flat_timing make flat-timing
 step flat_timing_fault make flat-timing-bad
 step clock_report make clock-report
@@ -73,6 +101,20 @@ step bonding scripts/bonding.sh
 step bonding_fault tests/cases/bonding_slow/run.sh
 step fourstate ./scripts/fourstate.sh
 step fourstate_fault ./scripts/fourstate.sh fault
+
+# Own checks on the ECO database, with the same targets and bad cases
+wait_step eco_signoff
+step eco_handoff_compare make eco-handoff-compare
+step eco_flat_timing make eco-flat-timing
+step eco_flat_timing_fault make eco-flat-timing-bad
+step eco_clock_report make eco-clock-report
+step eco_clock_report_fault make eco-clock-report-bad
+step eco_scan_shift make eco-scan-shift
+step eco_slvt_share make eco-check-vt
+step eco_floorplan make eco-check-floorplan
+step eco_bonding make eco-bonding
+step eco_fourstate make eco-fourstate
+step eco_fourstate_fault make eco-fourstate-bad
 
 echo
 if [ -n "$failures" ]; then

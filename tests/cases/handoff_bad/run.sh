@@ -13,7 +13,7 @@ python=${PYTHON_EXE:-python3}
 faults=(
   "liberty_cut:${level}_SS.lib:${level}_SS.lib"
   "netlist_line:${level}.v:func SS"
-  "sdc_source:${level}.func.sdc:${level}.func.sdc"
+  "sdc_source:${level}.func.FF.sdc:${level}.func.FF.sdc"
   "spef_missing:${level}_FF.spef:file list"
 )
 

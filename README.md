@@ -173,14 +173,15 @@ one. It takes hours and runs outside CI.
 | `make lane-final`, `make top-final` | a level through clock tree, routing, its ECO stage and the final stage (fill, database, netlist, GDS) |
 | `make lane-eco`, `make top-eco` | the ECO stage on the routed database: repair with old cells locked, then detailed routing again |
 | `make lane-views`, `make top-views` | abstract LEF, Liberty and a clock insertion table per corner (one corner a session), netlist, SPEF and SDC in build/LEVEL/views, and the level's hand-off in build/LEVEL/handoff, read back |
-| `make views`, `make views-bad` | the hand-off of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, both netlists, func and shift SDC), and damaged copies that must fail the read-back |
+| `make views`, `make views-bad` | the hand-off of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF, both netlists, func and shift SDC at each corner), and damaged copies that must fail the read-back |
+| `make lane-handoff-compare`, `make top-handoff-compare`, `make handoff-compare-bad` | after sign-off: each level's read-back against sign-off's worst setup and hold per mode and corner (1 ps) and its reference pins, and a moved figure and a wrong-corner SDC that must fail |
 | `make flat-timing`, `make flat-timing-bad` | both levels' final netlists and parasitics timed flat, func and shift, SS and FF, and a lane copy with a slowed clock that must fail |
 | `make clock-report`, `make clock-report-bad`, `make clock-table-bad` | the per-clock insertion and skew report with its table by crossing class, its bad case, and doctored tables that must fail |
 | `make scan-shift`, `make scan-shift-bad` | a shift through every chain of the final netlists, and a cut chain that must fail |
 | `make check-vt`, `make check-vt-bad` | the SLVT share at each level and over the block, and its bad case |
 | `scripts/bonding.sh`, `tests/cases/bonding_slow/run.sh` | the bonding round trip on the RTL, and a slow copy that must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan, utilization and scan-chain targets (FLOORPLAN_STAGE=final for the final databases), and a bad floorplan that must fail every check |
-| `make check-bump-sources`, `make check-bump-sources-bad` | the top's IR sources in signoff/rtmr_top.toml against the bumps of its power grid stage, and a moved bump that must fail |
+| `make check-bump-sources`, `make check-bump-sources-bad` | the top's IR sources in signoff/rtmr_top.common.toml against the bumps of its power grid stage, and a moved bump that must fail |
 | `make picture` | layout pictures of both levels |
 
 A stage is rebuilt when the content of its inputs changes.
