@@ -13,7 +13,9 @@ set block [ord::get_db_block]
 # frozen clock tree check doesn't see. Holding every routed net left 15 markers where new pins had
 # no way past held wires, and freeing the nets within 1 um of a new cell freed 3,829. So the clock
 # nets alone are held: their shapes become special wires, which the router takes as fixed, their
-# guides go, and their own wires are detached and attached again after routing.
+# guides go, and their own wires are detached and attached again after routing. Their pins are
+# disconnected meanwhile, since the router stops with DRT-0300 on a special net's pins, for which it
+# finds no access point.
 proc hold_clock_nets {} {
   set held {}
   set count 0
@@ -39,10 +41,15 @@ proc hold_clock_nets {} {
         incr count
       }
     }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+    }
     $net setSpecial
     $net clearGuides
     $wire detach
-    dict set held [$net getName] $wire
+    dict set held [$net getName] [list $wire $pins]
   }
   utl::info FLW 143 "Held [dict size $held] clock nets ($count shapes) as special wires."
   return $held
@@ -50,10 +57,15 @@ proc hold_clock_nets {} {
 
 proc release_held_nets {held} {
   set block [ord::get_db_block]
-  dict for {name wire} $held {
+  dict for {name entry} $held {
+    lassign $entry wire pins
     set net [$block findNet $name]
     odb::dbNet_destroySWires $net
     $net clearSpecial
+    foreach pin $pins {
+      lassign $pin inst_name pin_name
+      [[$block findInst $inst_name] findITerm $pin_name] connect $net
+    }
     $wire attach $net
   }
 }

@@ -182,13 +182,17 @@ one. It takes hours and runs outside CI.
 | `scripts/bonding.sh`, `tests/cases/bonding_slow/run.sh` | the bonding round trip on the RTL, and a slow copy that must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan, utilization and scan-chain targets (FLOORPLAN_STAGE=final for the final databases), and a bad floorplan that must fail every check |
 | `make check-bump-sources`, `make check-bump-sources-bad` | the top's IR sources in signoff/rtmr_top.common.toml against the bumps of its power grid stage, and a moved bump that must fail |
+| `make eco` | change 1 as an ECO on the released top: the patched copy of the sources, its synthesis, the cone copy, sweep and placement, routing, fill and GDS, the hand-off read back (build/rtmr_top_eco), and the proof |
+| `make eco-proof`, `make eco-proof-bad` | the proof of the saturating, clearable counts on `rtmr_sb_engine` (SymbiYosys, smtbmc with z3), and a wrapping copy that must fail it |
+| `make eco-handoff-compare`, `make eco-flat-timing`, `make eco-clock-report`, `make eco-scan-shift`, `make eco-check-vt`, `make eco-check-floorplan`, `make eco-fourstate`, `make eco-bonding` (and their `-bad` cases) | the own checks on the ECO's database and patched sources, with the release's targets |
 | `make picture` | layout pictures of both levels |
 
 A stage is rebuilt when the content of its inputs changes.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Yosys
-with read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
+with read_slang, SymbiYosys with z3, Verilator, Icarus Verilog, KLayout, GNU
+patch and Python 3.
 
 ## Layout of the repository
 
