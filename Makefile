@@ -672,3 +672,12 @@ eco-fourstate-bad: $(ECO)/src/design.json
 
 eco-bonding: $(ECO)/src/design.json
 	scripts/bonding.sh $(ECO)/src/rtl $(BUILD_DIR)/bench/bonding_eco
+
+# The ECO route holds the clock nets; every clock net must keep the released wires. The bad case
+# takes the wire off one clock net of a copy and must fail.
+.PHONY: eco-clock-wires eco-clock-wires-bad
+eco-clock-wires: $(ECO)/final.odb
+	scripts/clock_wires.sh $(TOP)/final.odb $(ECO)/final.odb $(BUILD_DIR)/clock_wires
+
+eco-clock-wires-bad: $(ECO)/final.odb
+	scripts/clock_wires.sh --bad $(TOP)/final.odb $(ECO)/final.odb $(BUILD_DIR)/clock_wires_bad

@@ -297,12 +297,14 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
        move clock wires while the frozen clock tree check, which keeps cells
        and sinks but not wires, still passes.
      - moderate
-     - The ECO's route stage records every clock net whose wires it moved, and
-       the per-clock report, flat timing and every own check run on the ECO
+     - A first route moved two clk_quarter branches of the band, so the ECO's
+       route stage holds every clock net as fixed wiring. A comparison of
+       every clock net's wires with the released database stands beside the
+       per-clock report, flat timing and every own check, which run on the ECO
        database with the release's targets.
-     - ``make eco-clock-report`` and ``make eco-flat-timing`` in the closing
-       run of release 1.2, and the route stage's record of moved clock wires
-       (runs/eco-change-1.rst)
+     - ``make eco-clock-wires`` (483 of 483 clock nets unchanged, and its bad
+       case), ``make eco-clock-report`` and ``make eco-flat-timing`` on the
+       closing build of release 1.2 (runs/eco-change-1.rst)
    * - E5
      - A count reads 0x0012, software clears it, and a framing error arrives in
        the cycle that the write reaches the engine. A clear to 0 loses that

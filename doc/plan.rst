@@ -577,6 +577,8 @@ wires they had, but a trial without the hold moved two clk_quarter branches of
 the band, which the frozen clock tree check does not see (it keeps the tree's
 cells and sinks, not its wires). Holding every routed net was tried too, and
 left 15 markers where new pins had no way past the held wires beside them.
+A comparison of each clock net's wires with the released database shows that
+the hold keeps them.
 Fill, the GDS and every hand-off view are then written from the ECO's
 database.
 

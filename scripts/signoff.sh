@@ -105,6 +105,8 @@ step fourstate_fault ./scripts/fourstate.sh fault
 # Own checks on the ECO database, with the same targets and bad cases
 wait_step eco_signoff
 step eco_handoff_compare make eco-handoff-compare
+step eco_clock_wires make eco-clock-wires
+step eco_clock_wires_fault make eco-clock-wires-bad
 step eco_flat_timing make eco-flat-timing
 step eco_flat_timing_fault make eco-flat-timing-bad
 step eco_clock_report make eco-clock-report
