@@ -4,9 +4,13 @@
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/final.tcl
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 
+read_platform_libs slow
+read_macro_libs slow
 read_db $::env(RELEASED_DATABASE)
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 source $build_dir/cones.tcl
@@ -114,6 +118,11 @@ while {[llength $sweep_names]} {
   odb::dbNet_destroy $net
 }
 
+set released {}
+foreach inst [$block getInsts] {
+  if {![string match eco_cell_* [$inst getName]]} { dict set released [$inst getName] 1 }
+}
+
 set out [open $build_dir/reports/eco_swept.txt w]
 foreach cell $swept { puts $out [join $cell "\t"] }
 close $out
@@ -156,19 +165,53 @@ foreach inst $new_cells {
   if {![dict exists $placed $inst]} { utl::error FLW 135 "No starting place for [$inst getName]." }
 }
 
-# Legalise the new cells alone, a site of padding each side so that none abuts a neighbour's pins
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni [lmap cell $eco_cells { lindex $cell 0 }]} {
-    $inst setPlacementStatus LOCKED
+# Then a few rounds in which each new cell moves to the mean of every cell on its nets, which pulls
+# a driver that started among far registers back to its loads (a first build left an OR3x1 30 um
+# from its six loads, 13.6 ps over the slew limit at SS)
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [net_insts $net] {
+        if {$other eq $inst} continue
+        lassign [$other getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   }
 }
-set_placement_padding -instances [lmap inst $new_cells { get_cells [$inst getName] }] -left 1 -right 1
-detailed_placement
-check_placement -verbose
-set_placement_padding -global -left 0 -right 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+
+# Legalise the new cells alone, a site of padding each side so that none abuts a neighbour's pins.
+# Every released cell is locked.
+proc legalize_new_cells {} {
+  global released
+  set block [ord::get_db_block]
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend new_cells $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set_placement_padding -instances [lmap inst $new_cells { get_cells [$inst getName] }] -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  set_placement_padding -global -left 0 -right 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  return [llength $new_cells]
 }
+
+legalize_new_cells
 global_connect
 
 # Nets whose pins changed lose their wires and are routed again with the new nets
@@ -182,5 +225,81 @@ dict for {name unused} $touched_nets {
 }
 utl::info FLW 136 "$rewired released nets gain or lose pins and are routed again."
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+# Slew of the new nets at SS on global-route parasitics. Placement parasitics gave a first build's
+# worst new net 172 ps, global routing 316 ps, and sign-off 333.6 ps against the 320 ps limit, since
+# the band's wires detour. The resizer can't serve here: it buffers before the count registers' D
+# pins, which must stay untouched with every released cell. So each new cell whose loads see over
+# 85% of the limit takes the next drive strength of its kind, and where a released register drives
+# such a net, a buffer beside it takes over the new loads, in up to three rounds.
+set_platform_rc
+set ::clock_tree_built 1
+read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+
+proc stronger_master {name} {
+  global dont_use_cells
+  if {![regexp {^(.*)x(\d+)(_ASAP7_75t_\w+)$} $name -> kind drive flavour]} { return "" }
+  set db [ord::get_db]
+  for {set next [expr {$drive + 1}]} {$next <= 12} {incr next} {
+    set candidate ${kind}x$next$flavour
+    if {[$db findMaster $candidate] ne "NULL"} { return $candidate }
+  }
+  return ""
+}
+
+set limit 320.0
+set buffered 0
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set upsized 0
+  foreach net [$block getNets] {
+    if {![string match eco_net_* [$net getName]] && ![dict exists $touched_nets [$net getName]]} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$driver eq "" || $worst <= 0.85 * $limit} continue
+    if {[dict exists $released [$driver getName]]} {
+      # A released register drives the net: a buffer beside it takes over the new loads
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $released [[$iterm getInst] getName]]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      lassign [$driver getLocation] x y
+      incr buffered
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_buffer_$buffered -net_name eco_buffer_net_$buffered
+      utl::info FLW 146 [format "Round %d: %s drives %s at %.0f ps; eco_buffer_%d takes its %d new loads." \
+        $round [$driver getName] [$net getName] $worst $buffered [llength $loads]]
+      incr upsized
+      continue
+    }
+    set master [stronger_master [[$driver getMaster] getName]]
+    if {$master eq ""} {
+      utl::warn FLW 139 "[$driver getName] ([[$driver getMaster] getName]) drives [$net getName] at [format %.0f $worst] ps and has no stronger kind."
+      continue
+    }
+    utl::info FLW 145 [format "Round %d: %s (%s) drives %s at %.0f ps, now %s." $round [$driver getName] \
+      [[$driver getMaster] getName] [$net getName] $worst $master]
+    replace_cell [get_cells [$driver getName]] [get_lib_cells $master]
+    incr upsized
+  }
+  if {!$upsized} break
+  legalize_new_cells
+}
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco_place_electrical.rpt
 
 save_stage 1_place
