@@ -297,14 +297,14 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
        move clock wires while the frozen clock tree check, which keeps cells
        and sinks but not wires, still passes.
      - moderate
-     - A first route moved two clk_quarter branches of the band, so the ECO's
-       route stage holds every clock net as fixed wiring. A comparison of
-       every clock net's wires with the released database stands beside the
-       per-clock report, flat timing and every own check, which run on the ECO
-       database with the release's targets.
-     - ``make eco-clock-wires`` (483 of 483 clock nets unchanged, and its bad
-       case), ``make eco-clock-report`` and ``make eco-flat-timing`` on the
-       closing build of release 1.2 (runs/eco-change-1.rst)
+     - The per-clock report, flat timing and every own check run on the ECO
+       database with the release's targets, and a comparison lists each
+       clock net whose wires differ from the released database. Holding the
+       clock nets during the route failed three ways (runs/eco-change-1.rst),
+       so two clk_quarter branches of the band are rerouted, which stays open.
+     - ``make eco-clock-report`` and ``make eco-flat-timing`` in the closing
+       run of release 1.2, and ``make eco-clock-wires`` (open in the pending
+       list, 2 of 483 clock nets moved)
    * - E5
      - A count reads 0x0012, software clears it, and a framing error arrives in
        the cycle that the write reaches the engine. A clear to 0 loses that

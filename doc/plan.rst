@@ -570,17 +570,23 @@ released top's final database:
 #. Cells that now drive nothing are swept, one level after another.
 #. The new cells are placed beside their loads with every other cell locked,
    and the changed nets are routed globally.
+#. On global-route parasitics at SS, each new cell whose loads see over 85% of
+   the slew limit takes the next drive strength of its kind, and where a
+   released register drives such a net, a buffer beside it takes over the new
+   loads. Placement parasitics are no guide here: in the first build they gave
+   the worst new net 172 ps, global routing 316 ps, and sign-off 333.6 ps
+   against 320 ps, since the band's wires detour.
 
-The route stage runs the detailed router with the clock nets held as fixed
-wiring. The router takes every guided net again and gives most of them the
-wires they had, but a trial without the hold moved two clk_quarter branches of
-the band, which the frozen clock tree check does not see (it keeps the tree's
-cells and sinks, not its wires). Holding every routed net was tried too, and
-left 15 markers where new pins had no way past the held wires beside them.
-A comparison of each clock net's wires with the released database shows that
-the hold keeps them.
-Fill, the GDS and every hand-off view are then written from the ECO's
-database.
+The route stage runs the detailed router on every guided net. It gives most of
+them the wires they had, but two clk_quarter branches of the band move, which
+the frozen clock tree check does not see (it keeps the tree's cells and sinks,
+not its wires). Three ways of holding them were tried and dropped: holding
+every routed net as fixed wiring left 15 markers where new pins had no way past
+it, and holding the clock nets alone either stopped the router or left corner
+spacing violations against the held wires. So the per-clock report and flat
+timing on the ECO database judge the moved branches, and a comparison of each
+clock net's wires with the released database lists them. Fill, the GDS and
+every hand-off view are then written from the ECO's database.
 
 The cones are larger than a first estimate that counted only new gates. Each
 count has a 16-bit incrementer, the saturation test, the clear and the reset
@@ -595,8 +601,9 @@ targets follow.
      - from the cones
      - target
    * - cells added
-     - 626 cone cells, about 78 for each count
-     - at most 650 (room for antenna diodes)
+     - 626 cone cells, about 78 for each count, and the buffers of the slew
+       repair (three in the first builds)
+     - at most 650
    * - cells removed
      - 363 swept cells of the released cones, their repair buffers included
      - 300 to 420
@@ -605,7 +612,7 @@ targets follow.
      - 0
    * - nets routed again
      - 626 new nets and the 222 released nets that gain loads, and the
-       neighbours that the router moves (453 in the first trial)
+       neighbours that the router moves (453 in the first build)
      - at most 1,500
 
 The sign-off configuration of the ECO includes the top's limits and keeps the

@@ -1,5 +1,4 @@
-# Change 1 ECO, second stage: detailed routing of the new and changed nets alone, antenna repair,
-# and the released top's parasitics extracted again.
+# Change 1 ECO, second stage: detailed routing, antenna repair, and parasitics extracted again
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
@@ -7,76 +6,17 @@ source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 read_db $build_dir/1_place.odb
 set block [ord::get_db_block]
 
-# Held clock nets
-# The detailed router routes every net that has a guide again. It gives most of them the wires they
-# had, but a trial moved 1,301 nets, two clk_quarter branches of the band among them, which the
-# frozen clock tree check doesn't see. Holding every routed net left 15 markers where new pins had
-# no way past held wires, and freeing the nets within 1 um of a new cell freed 3,829. So the clock
-# nets alone are held: their shapes become special wires, which the router takes as fixed, their
-# guides go, and their own wires are detached and attached again after routing. Their pins are
-# disconnected meanwhile, since the router stops with DRT-0300 on a special net's pins, for which it
-# finds no access point.
-proc hold_clock_nets {} {
-  set held {}
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set path_iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-        incr count
-      }
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      $iterm disconnect
-    }
-    $net setSpecial
-    $net clearGuides
-    $wire detach
-    dict set held [$net getName] [list $wire $pins]
-  }
-  utl::info FLW 143 "Held [dict size $held] clock nets ($count shapes) as special wires."
-  return $held
-}
-
-proc release_held_nets {held} {
-  set block [ord::get_db_block]
-  dict for {name entry} $held {
-    lassign $entry wire pins
-    set net [$block findNet $name]
-    odb::dbNet_destroySWires $net
-    $net clearSpecial
-    foreach pin $pins {
-      lassign $pin inst_name pin_name
-      [[$block findInst $inst_name] findITerm $pin_name] connect $net
-    }
-    $wire attach $net
-  }
-}
-
-# Detailed routing, the clock nets held
+# Detailed routing
+# The router routes every net that has a guide again, and gives most of them the wires they had:
+# in the first build 1,301 nets moved, two clk_quarter branches of the band among them. Three ways
+# of holding released wires were tried and dropped (runs/eco-change-1.rst): holding every routed
+# net as special wiring left 15 markers where new pins had no way past it, and holding the clock
+# nets so stopped the router (DRT-0300) or, with their pins disconnected meanwhile, left 11 corner
+# spacing violations against the held wires that only sign-off saw.
 proc route_round {stage} {
   global build_dir signal_layers clock_layers
-  set held [hold_clock_nets]
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
-  release_held_nets $held
   set markers 0
   if {[file exists $build_dir/reports/${stage}_drc.rpt]} {
     set drc [open $build_dir/reports/${stage}_drc.rpt]

@@ -65,3 +65,36 @@ Routing
        while the router runs
      - routed to 0 violations, no antenna violation, and the clock wires as
        they were; the route stage holds the clock nets so
+
+Slew of the new nets
+--------------------
+
+The first full sign-off of the ECO (trial 1's placement, trial 5's routing)
+passed every check it had finished but one::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst eco_cell_258/C 0.3336 ns (at most 0.32)
+
+An OR3x1 of a count's clear logic drove six loads over 42 um of wire
+(``eco_net_343``). The place stage had judged nothing, and placement
+parasitics gave that net 172 ps at SS where global routing gives 316 ps. Pulling
+each new cell to the mean of its nets moved it little, because its loads serve
+different bits. The resizer can't serve the new nets, since it buffers ahead of
+the count registers' D pins, which stay untouched with every released cell. So
+the place stage now reads global-route parasitics at SS and gives each new net
+over 85% of the limit a stronger driver of the same kind, or a buffer beside
+the released register that drives it::
+
+    [INFO FLW-0146] Round 1: gen_engine\[0\].u_engine.frames_dropped\[11\]$_SDFFE_PN0P_ drives _00974_ at 335 ps; eco_buffer_2 takes its 2 new loads.
+    [INFO FLW-0145] Round 1: eco_cell_257 (OR3x1_ASAP7_75t_R) drives eco_net_343 at 316 ps, now OR3x2_ASAP7_75t_R.
+
+Seven cells took a stronger drive and three buffers were added, and the global
+route estimate then had no slew miss on any net.
+
+The first full sign-off of trial 5's routing then failed ``routing`` with 11
+corner spacing violations (M2 to M4) between held clock wires and new or
+rerouted signal wires, for example ``ctree_north_quarter_6_54_1_out and
+eco_net_248 at 119.190 239.157 um``. The router does not apply corner spacing
+to special wires. With three ways of holding the clock nets dropped, the route
+stage goes back to trial 1, and the two moved clock nets stand open in the
+pending list under ``eco-clock-wires``.
