@@ -594,6 +594,11 @@ database, and then load every view in a fresh session, as below, before they
 write ``build/LEVEL/reports/handoff.rpt``. The top is read with the lane's
 views.
 
+Release 1.2 hands off the top from the ECO's database. ``make eco-views``
+writes the same views, named ``rtmr_top``, into ``build/rtmr_top_eco/handoff``
+and reads them back in the same way, and ``make eco-handoff-compare`` holds
+them to the ECO's sign-off. The lane's views are the same in both releases.
+
 ==============================  ===================================================================
 view                            content
 ==============================  ===================================================================

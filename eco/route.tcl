@@ -58,3 +58,60 @@ save_stage 2_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/2_route.spef
+
+# Slew of the new nets on extracted parasitics at SS. A new cell whose loads see over 90% of the
+# limit takes the next drive strength of its kind, and its net is routed again, as a last round.
+read_platform_libs slow
+read_macro_libs slow
+set_dont_use $dont_use_cells
+read_spef $build_dir/2_route.spef
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+proc stronger_master {name} {
+  if {![regexp {^(.*)x(\d+)(_ASAP7_75t_\w+)$} $name -> kind drive flavour]} { return "" }
+  for {set next [expr {$drive + 1}]} {$next <= 12} {incr next} {
+    if {[[ord::get_db] findMaster ${kind}x$next$flavour] ne "NULL"} { return ${kind}x$next$flavour }
+  }
+  return ""
+}
+
+set upsized {}
+foreach net [$block getNets] {
+  if {![string match eco_* [$net getName]]} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+  }
+  if {$driver eq "" || $worst <= 288.0 || ![string match eco_* [$driver getName]]} continue
+  set master [stronger_master [[$driver getMaster] getName]]
+  if {$master eq ""} { utl::error FLW 147 "[$driver getName] drives [$net getName] at [format %.0f $worst] ps and has no stronger kind." }
+  utl::info FLW 148 [format "%s (%s) drives %s at %.0f ps, now %s." [$driver getName] [[$driver getMaster] getName] \
+    [$net getName] $worst $master]
+  lappend upsized [$driver getName] $master
+}
+if {[llength $upsized]} {
+  global_route -start_incremental
+  foreach {name master} $upsized { replace_cell [get_cells $name] [get_lib_cells $master] }
+  foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental
+  if {[route_round eco_slew] > 0} { utl::error FLW 144 "The ECO route left DRC markers." }
+  save_stage 2_route
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/2_route.spef
+}
+utl::info FLW 149 "[expr {[llength $upsized] / 2}] new cells took a stronger drive after routing."

@@ -98,3 +98,13 @@ eco_net_248 at 119.190 239.157 um``. The router does not apply corner spacing
 to special wires. With three ways of holding the clock nets dropped, the route
 stage goes back to trial 1, and the two moved clock nets stand open in the
 pending list under ``eco-clock-wires``.
+
+With the 85% threshold and the full route, a second build's sign-off still
+had one pin over (``eco_cell_342/C`` at 325.6 ps), which global routing had put
+at 234 ps and the flow's own extraction at 326 ps. The place stage's threshold
+is now 65%, and after routing the route stage reads its own extraction at SS
+and gives each new cell whose loads see over 288 ps (90% of the limit) a
+stronger drive, then routes again. On that build this last round would have
+taken four cells. The same build kept all 483 clock nets' wires, passed
+``routing`` and ``frozen`` (629 cells added, 363 removed, none moved, 1,321 nets
+rerouted) and ``slack`` (worst hold 4.7 ps).

@@ -134,14 +134,33 @@ monitor fails any run in which a ready rises while an accepted beat is
 unanswered, and `test=reset_each` starts register and sideband accesses across
 `rst_half_n` and expects each one answered.
 
+Release 1.2's bench is the patched copy (eco/), which make builds in
+build/rtmr_top_eco/src. It adds the `SB_COUNT` checks to `test=sideband`
+(every strobe half, reads while counting), `test=registers` (a clear swept
+cycle by cycle across a framing error, and the model's own check of saturation
+and the meeting rule) and `test=reset_each` (writes during and right after
+`rst_half_n` and `rst_quarter_n`), and a trigger check on SLOS copies whose last
+bits share a slice with the next unit to `test=triggers`. Its AXI master drives
+the ports from module-level variables, which a process woken by the master's
+tasks writes in the same time step. With it the mutants of the patched RTL give
+28 of 30 and 19 of 20 (survivors: bit 29 of a 32-bit capture count, a clock
+gate's test pin, and a buffer read enable whose change reaches no port; the
+reasons are in tb/rtmr_tb_survivors.svh of the patch).
+
 Known weaknesses of the bench, listed here until they are fixed:
 
-- Its AXI master runs in a class, and Verilator 5.046 does not re-evaluate
-  continuous logic driven from a class task until the next clock edge. The AXI
-  slave now samples its inputs only at the edge, but a netlist has cells ahead of
-  those flops, so gate-level runs of the registers test may show the same late
-  evaluation. The lasting fix is in the bench (ports driven from module-level
-  variables).
+- In release 1.1's bench the AXI master still runs in a class, and Verilator
+  5.046 does not re-evaluate continuous logic driven from a class task until the
+  next clock edge (fixed in release 1.2's bench). Resets, sideband lines and PHY
+  words still reach the ports through the class's copy loop in both.
+- Saturation of `SB_COUNT` is out of reach of a bench run (about 10.5 million
+  clk_quarter cycles); the bench checks it only in the model's own check, and
+  the proof on `rtmr_sb_engine` covers the RTL.
+- The reads-while-counting check allows 64 cycles of slack, and a write
+  answered SLVERR during `rst_half_n` may or may not have cleared, as the
+  interface allows. The meeting sweep expects the first write that clears an error
+  to start four cycles before the first read that returns it, a relation that
+  comes from the register file's read path, so a change to that path moves it.
 - The exact capture drop pattern is not modelled; the checks are stored plus
   dropped against offered, order, fill and timestamps.
 - Training transitions and gaining lock are checked within bounds, not to the
