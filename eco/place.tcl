@@ -230,9 +230,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/eco_con
 # worst new net 172 ps, global routing 316 ps, and sign-off 333.6 ps against the 320 ps limit, since
 # the band's wires detour. The resizer can't serve here: it buffers before the count registers' D
 # pins, which must stay untouched with every released cell. So each new cell whose loads see over
-# 65% of the limit takes the next drive strength of its kind, and where a released register drives
-# such a net, a buffer beside it takes over the new loads, in up to three rounds. At 85% a second
-# build still had one pin 5.6 ps over at sign-off, which global routing had put at 234 ps.
+# 65% of the limit takes the next drive strength of its kind, in up to three rounds. At 85% a second
+# build still had one pin 5.6 ps over at sign-off, which global routing had put at 234 ps. Where a
+# released register drives a net over 85%, a buffer beside it takes over the new loads; at 65%
+# that took 45 buffers, most of them on nets that sign-off had passed.
 set_platform_rc
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
@@ -268,6 +269,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     if {$driver eq "" || $worst <= 0.65 * $limit} continue
     if {[dict exists $released [$driver getName]]} {
+      if {$worst <= 0.85 * $limit} continue
       # A released register drives the net: a buffer beside it takes over the new loads
       set loads {}
       foreach iterm [$net getITerms] {
