@@ -39,6 +39,10 @@ rtmr_top    870d538    routed     +56.0     0         +10.3 SS  0         0     
 rtmr_top    870d538    signoff    +55.0     0         +5.9      0         0    3,495 um2   17,649  closure-classes.rst, judging build
 rtmr_lane   870d538    signoff    +23.5     0         +5.6      0         0    5,109 um2   31,877  release-1.1.rst, SIGNOFF PASS
 rtmr_top    870d538    signoff    +55.0     0         +5.9      0         0    3,495 um2   17,649  release-1.1.rst, SIGNOFF PASS
+rtmr_top    52f15b7    ECO                                      0         0                        eco-change-1.rst, trial 1, full route
+rtmr_top    ae726d1    ECO                                      0         11                       eco-change-1.rst, clock nets held
+rtmr_top    530d623    ECO        +48.8     0         +4.7      0         0                        eco-change-1.rst, one slew miss
+rtmr_top    7cc298b    ECO        +47.4     0         +6.2      0         0                        eco-change-1.rst, trial build
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 ``make signoff`` at commit 870d538 from a fresh clone with an empty build

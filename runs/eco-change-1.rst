@@ -108,3 +108,23 @@ stronger drive, then routes again. On that build this last round would have
 taken four cells. The same build kept all 483 clock nets' wires, passed
 ``routing`` and ``frozen`` (629 cells added, 363 removed, none moved, 1,321 nets
 rerouted) and ``slack`` (worst hold 4.7 ps).
+
+A first 65% round also buffered every released register's net over 65%,
+45 buffers, which passed the goal of 650 added cells. Buffers are now added
+only over 85%. The trial build of 7cc298b then gave:
+
+==========================================  ==========================
+place stage                                 3 buffers, 21 cells upsized
+route stage                                 0 markers, no antenna violation, no cell upsized after routing
+frozen (cells added, removed, moved)        629, 363, 0
+frozen (nets rerouted)                      1,327
+clock nets with other wires                 0 of 483 (``make eco-clock-wires``)
+routing, electrical, slack, drc             passed
+setup and hold, worst of modes and corners  +47.4 ps (SS), +6.2 ps (FF)
+==========================================  ==========================
+
+Setup was +55.0 ps on the release 1.1 top that this trial started from, and
+hold +5.9 ps. The worst setup path is the same in both, a functional-mode path
+from ``gen_history[3].u_history.hold_data[77]`` to ``scan_out[33]`` (that
+port's budget), and it lost 7.6 ps, while the next one, to ``scan_out[32]``,
+lost 7.6 ps too. Why both came out slower was not traced.
