@@ -13,10 +13,30 @@ set block [ord::get_db_block]
 # net as special wiring left 15 markers where new pins had no way past it, and holding the clock
 # nets so stopped the router (DRT-0300) or, with their pins disconnected meanwhile, left 11 corner
 # spacing violations against the held wires that only sign-off saw.
+# The router can stop on a released pin without an access point (DRT-1231), since it takes access
+# points only for the pins of nets without wires. The nets of that pin's cell then lose their wires
+# too, and the round starts again.
 proc route_round {stage} {
   global build_dir signal_layers clock_layers
+  set block [ord::get_db_block]
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1} message options]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt > 4 || ![llength $pins]} { return -options $options $message }
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 150 "$stage: [$net getName] loses its wires, for $pin (DRT-1231)."
+      }
+    }
+  }
   set markers 0
   if {[file exists $build_dir/reports/${stage}_drc.rpt]} {
     set drc [open $build_dir/reports/${stage}_drc.rpt]
