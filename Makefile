@@ -581,7 +581,17 @@ $(ECO)/1_place.odb: $(ECO)/place.digest
 $(ECO)/route.digest: $(ECO)/1_place.odb FORCE
 	$(call digest,$< $(call eco_stage_inputs,route))
 
+# A route that stops on a pin without an access point lists its net, and runs again (three at most).
 $(ECO)/2_route.odb $(ECO)/2_route.spef &: $(ECO)/route.digest
+	@rm -f $(ECO)/reports/eco_route_freed.txt
+	@for attempt in 1 2 3; do \
+	  $(MAKE) --no-print-directory eco-route-session && exit 0; \
+	  grep -q . $(ECO)/reports/eco_route_freed.txt 2>/dev/null || exit 1; \
+	  echo "route: attempt $$attempt stopped on a pin without an access point; again with the listed nets freed"; \
+	done; exit 1
+
+.PHONY: eco-route-session
+eco-route-session:
 	$(call run_eco_stage,route)
 
 $(ECO)/final.digest: $(ECO)/2_route.odb $(LANE)/final.gds FORCE

@@ -6,6 +6,7 @@ source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 read_db $build_dir/1_place.odb
 set block [ord::get_db_block]
 
+
 # Detailed routing
 # The router routes every net that has a guide again, and gives most of them the wires they had:
 # in the first build 1,301 nets moved, two clk_quarter branches of the band among them. Three ways
@@ -14,28 +15,37 @@ set block [ord::get_db_block]
 # nets so stopped the router (DRT-0300) or, with their pins disconnected meanwhile, left 11 corner
 # spacing violations against the held wires that only sign-off saw.
 # The router can stop on a released pin without an access point (DRT-1231), since it takes access
-# points only for the pins of nets without wires. The nets of that pin's cell then lose their wires
-# too, and the round starts again.
+# points only for the pins of nets without wires. The stage then lists that pin's net, and make
+# runs it again in a new session, which takes the wires off every listed net before routing. A
+# retry in the same session stuck at the markers of the stopped round (1,137 shorts).
+set freed_list $build_dir/reports/eco_route_freed.txt
+if {[file exists $freed_list]} {
+  set in [open $freed_list]
+  foreach name [split [string trim [read $in]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 150 "$name loses its wires (DRT-1231 in an earlier session)."
+    }
+  }
+  close $in
+}
+
 proc route_round {stage} {
-  global build_dir signal_layers clock_layers
+  global build_dir signal_layers clock_layers freed_list
   set block [ord::get_db_block]
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1} message options]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt > 4 || ![llength $pins]} { return -options $options $message }
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        utl::info FLW 150 "$stage: [$net getName] loses its wires, for $pin (DRT-1231)."
-      }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1} message options]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set out [open $freed_list a]
+    foreach {line inst_name pin_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log] {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      if {$net ne "NULL"} { puts $out [$net getName] }
     }
+    close $out
+    return -options $options $message
   }
   set markers 0
   if {[file exists $build_dir/reports/${stage}_drc.rpt]} {
