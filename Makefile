@@ -671,7 +671,10 @@ eco-scan-shift: $(LANE)/final.odb $(ECO)/final.odb
 eco-check-vt: $(LANE)/final.v $(ECO)/final.v
 	python3 scripts/check_vt.py --lane $(LANE)/final.v --top $(ECO)/final.v
 
+# The check reads the start utilization from 3_floorplan.odb beside the database. The ECO keeps the
+# released floorplan, so that is the released top's.
 eco-check-floorplan: $(LANE)/final.odb $(ECO)/final.odb
+	ln -sfn ../rtmr_top/3_floorplan.odb $(ECO)/3_floorplan.odb
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py --lane $(LANE)/final.odb --top $(ECO)/final.odb
 
 eco-fourstate: $(ECO)/src/design.json

@@ -128,3 +128,15 @@ hold +5.9 ps. The worst setup path is the same in both, a functional-mode path
 from ``gen_history[3].u_history.hold_data[77]`` to ``scan_out[33]`` (that
 port's budget), and it lost 7.6 ps, while the next one, to ``scan_out[32]``,
 lost 7.6 ps too. Why both came out slower was not traced.
+
+In the closing run of 7cc298b the route stopped two minutes in::
+
+    [ERROR DRT-1231] Pin gen_engine\[0\].u_engine.row_data\[3\]$_DFFE_PP_/SE does not have access point
+
+on a released scan flop beside the new cells, whose scan-enable net kept its
+wires (the router takes access points only for the pins of nets without
+wires). A retry in the same session, with the wires of that flop's nets taken
+off, stuck at 1,137 markers (595 shorts) for 64 iterations, the count at which
+the first round had stopped. The route stage now lists the stopping pin's net
+and make runs it again in a new session that frees the listed nets first: on the
+same build the second session started with ``net3372 loses its wires``.
