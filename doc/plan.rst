@@ -578,7 +578,8 @@ released top's final database:
    against 320 ps, since the band's wires detour.
 
 The route stage runs the detailed router on every guided net. It gives most of
-them the wires they had, but two clk_quarter branches of the band move, which
+them the wires they had, but a clock branch of the band can move (two in the
+first build, one in the closing one, none in two others), which
 the frozen clock tree check does not see (it keeps the tree's cells and sinks,
 not its wires). Three ways of holding them were tried and dropped: holding
 every routed net as fixed wiring left 15 markers where new pins had no way past

@@ -43,6 +43,9 @@ rtmr_top    52f15b7    ECO                                      0         0     
 rtmr_top    ae726d1    ECO                                      0         11                       eco-change-1.rst, clock nets held
 rtmr_top    530d623    ECO        +48.8     0         +4.7      0         0                        eco-change-1.rst, one slew miss
 rtmr_top    7cc298b    ECO        +47.4     0         +6.2      0         0                        eco-change-1.rst, trial build
+rtmr_lane   7cc298b    signoff    +19.1     0         +4.3      0         0    5,109 um2   31,877  release-1.2.rst, run 1, SIGNOFF PASS
+rtmr_top    7cc298b    signoff    +14.6     0         -0.3      0         0    3,513 um2   17,649  release-1.2.rst, run 1, 1.1 rebuilt
+rtmr_top    47f444d    signoff    +10.4     0         +0.7      0         0    3,533 um2   17,900  release-1.2.rst, run 2, ECO, PASS
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 ``make signoff`` at commit 870d538 from a fresh clone with an empty build

@@ -11,98 +11,139 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top routed with its four lanes, from make signoff at commit 870d538](runs/rtmr_top_final.png)
+![rtmr_top of release 1.2 (the ECO's database) routed with its four lanes, from the ECO build of 47f444d on the release build of make signoff at 7cc298b](runs/rtmr_top_final.png)
+
+## Release 1.2
+
+Release 1.2 changes one thing against release 1.1: the sideband counts of
+`SB_COUNT` stop at 0xFFFF, and a write clears them by strobe half (the
+interface, Top registers; the specification, Change 1 after release 1.1). The
+change is an ECO on the released top's final database. The RTL, bench and flow
+of release 1.1 are unchanged, so `make` still rebuilds release 1.1, and the
+ECO's RTL and bench changes are a patch (eco/) that make applies to a copy in
+the build folder. The lanes and the SRAMs are untouched.
+
+Release 1.2 is not yet signed off by one clean `make signoff`. The closing run
+was `make signoff` of 7cc298b from a fresh clone with an empty build folder. It
+rebuilt release 1.1 and signed off the lane, but its ECO route stopped on a
+released pin without an access point (DRT-1231). The fix (47f444d) was built on
+a copy of that run's release build, in a clone of its own, and the ECO was
+signed off there with every own check (runs/release-1.2.rst). The rebuilt
+release 1.1 top itself missed hold at FF by 0.345 ps at one SRAM input, where
+the run of 870d538 had passed with +5.9 ps; two builds of the same scripts
+differ from the lane's tree stage on.
+
+| configuration | database | verdict | passed | open |
+|---|---|---|---|---|
+| rtmr_lane | the lane, make signoff of 7cc298b | SIGNOFF PASS | 27 | none |
+| rtmr_top | release 1.1 rebuilt, make signoff of 7cc298b | SIGNOFF FAIL | 28 | slack (hold at FF, -0.345 ps, one endpoint; now in the pending list) |
+| rtmr_top_eco | release 1.2, ECO of 47f444d on that build | SIGNOFF PASS | 30 | none (levels passed with the lane) |
+
+| ECO figure | target | measured |
+|---|---|---|
+| cells added | at most 650 | 627 |
+| cells removed | 300 to 420 | 363 swept |
+| cells moved | none | 0 |
+| nets rerouted | at most 1,500 | 1,321 |
+| setup, worst of modes and corners | met | +14.6 ps before (release 1.1 rebuilt), +10.4 ps after (both at SS) |
+| hold, worst of modes and corners | met | -0.345 ps before, +0.7 ps after (both at FF) |
+| clock nets with other wires than release 1.1 | none (the review, E4) | 1 of 483, open |
+
+The review findings of release 1.1 have their runs in the same builds: the
+hand-off now has an SDC for each mode and corner, whose read-back matches
+sign-off's worst setup and hold and reference pins at every mode and corner;
+the bench of release 1.2 drives the AXI ports from module-level variables and
+passes every run, the registers test included, on both netlists (`gatesim`);
+and a trigger check catches one of the seven survivors, while the other six are
+named with their reasons (Testbench, below).
 
 ## Release 1.1
 
-Release 1.1 is commit 870d538. `make signoff` from a fresh clone of that commit
-with an empty build folder, not touched while it ran, built both levels to GDS
-and their hand-off views, ran the whole `signoff` at each level in both modes
-and at every corner, and then the project's own checks: every step passed
-(runs/release-1.1.rst). The commit is tagged v1.1, and `signoff run --release`
-on the same build also gave SIGNOFF PASS at both levels. `.ci/run` with an
-empty HOME passed 11 of 11 steps on 870d538 and again on ddb6fcc, which adds a
-flow-fault case.
-
-| level | verdict | passed | open |
-|---|---|---|---|
-| rtmr_lane | SIGNOFF PASS | 27 | none |
-| rtmr_top | SIGNOFF PASS | 29 | none (levels passed with the lane) |
-
-Both levels are signed off, and every own check passed with its bad case in the
-same run: flat timing in both modes at SS and FF, the per-clock report at SS and
-FF with its table by crossing class, the scan shift of every chain, four-state
-simulation, the SLVT share, floorplan and chains, bump sources, bonding, and the
-hand-off read-back at both levels. The RTL is frozen (guereza-rtmr
-specification, RTL freeze). Against release 1.0 (c9d83bc, tag v1.0), whose
-per-clock report failed at SS by 3.1 ps, release 1.1 changes only the top's
-clock tree and adds the lane's clock insertion tables to its views
-(runs/release-1.0.rst, runs/closure-classes.rst). The commits after 870d538
-change records, documents and one flow-fault case, not the design or its flow.
+Release 1.1 is commit 870d538 (tag v1.1). `make signoff` of that commit gave
+SIGNOFF PASS at both levels with every own check passed, and `signoff run
+--release` on the same build also passed (runs/release-1.1.rst). It differs from
+release 1.0 (c9d83bc, tag v1.0) only in the top's clock tree and the lane's
+clock insertion tables (runs/release-1.0.rst, runs/closure-classes.rst). Two
+builds of release 1.1's scripts are not identical bit for bit: the lane's tree
+stage mirrored 13,340 cells in one and 13,339 in another, so the top differs
+too, and each build's figures are its own.
 
 ## Targets and results
 
-Figures are from the release run unless a row names another; runs/ has the
-records. Slack, IR and electrical figures are sign-off's own. Clock rows come
-from the project's clock report (flat, both levels' final netlists and
-sign-off's parasitics); runs/clock-table.rst has its table by crossing class.
+Top figures are release 1.2's, from the ECO database (runs/release-1.2.rst),
+and lane figures from the lane of the same build, unless a row names another
+run. Slack, IR and electrical figures are sign-off's own. Clock rows come from
+the project's clock report (flat, the lane's and the ECO's final netlists with
+sign-off's parasitics); runs/clock-table.rst has release 1.1's table by
+crossing class.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 | bench `test=workload`, FIGURE lines |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight | bench `test=workload` |
 | bonding round trip | at most 6 clk_core cycles | 3 on all four lanes | `scripts/bonding.sh` |
-| setup | met in both modes at SS, TT and FF | lane +23.5 ps, top +55.0 ps (worst of modes and corners, both at SS, functional mode) | runs/release-1.1.rst |
-| hold | met in both modes at SS, TT and FF | lane +5.6 ps, top +5.9 ps (worst of modes and corners, both at FF) | runs/release-1.1.rst |
-| slew, capacitance, fanout | no miss at any corner in either mode | none at either level; worst slew lane 286.1 ps, top 279.4 ps, both at SS (limit 320) | runs/release-1.1.rst |
-| clk_core insertion delay | at most 595 ps | 545.1 ps latest at SS (332.4 at FF) | runs/clock-table.rst |
-| clk_half, clk_quarter insertion delay | at most 714 ps | 584.6 and 533.2 ps latest at SS | runs/clock-table.rst |
-| skew within a domain | at most 100 ps | clk_core 44.4, clk_half 77.3, clk_quarter 38.3 ps at SS | runs/clock-table.rst |
-| core to divided skew at crossings | at most 60 ps | 50.3 ps worst of 7,017 pairs at SS, 36.1 ps at FF | runs/clock-table.rst |
+| setup | met in both modes at SS, TT and FF | lane +19.1 ps, top +10.4 ps (worst of modes and corners, both at SS, functional mode; release 1.1: +23.5 and +55.0) | runs/release-1.2.rst |
+| hold | met in both modes at SS, TT and FF | lane +4.3 ps, top +0.7 ps (worst of modes and corners, both at FF; release 1.1: +5.6 and +5.9) | runs/release-1.2.rst |
+| slew, capacitance, fanout | no miss at any corner in either mode | none at either level; worst slew lane 285.6 ps, top 288.0 ps, both at SS (limit 320) | runs/release-1.2.rst |
+| clk_core insertion delay | at most 595 ps | 542.9 ps latest at SS (330.9 at FF) | `make eco-clock-report`, runs/release-1.2.rst |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 596.7 and 533.2 ps latest at SS | `make eco-clock-report` |
+| skew within a domain | at most 100 ps | clk_core 42.9, clk_half 89.9, clk_quarter 39.3 ps at SS | `make eco-clock-report` |
+| core to divided skew at crossings | at most 60 ps | 49.0 ps worst of 7,017 pairs at SS, 34.9 ps at FF | `make eco-clock-report` |
 | lane utilization at start | 57% | 56.8% (59.3% routed) | runs/lane-placement.rst |
 | top utilization at start | 53% | 45.0% of its free area (see the review table, R6) | `make check-floorplan` on the top of runs/top-routing.rst, trial C |
-| outline | about 1.3 times as tall as wide; lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 | runs/release-1.1.rst |
+| outline | about 1.3 times as tall as wide; lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 | runs/release-1.2.rst |
 | channels | at most 12 um | 6.19, 2.18, 6.19 um | runs/top-routing.rst, trial C |
-| SLVT share | at most 25% of cells | lane 0.1%, top 3.5%, all 0.6% (final netlists) | `make check-vt` in runs/release-1.1.rst |
-| static IR drop | 1% lane, 2% top | lane 0.31% VDD, 0.30% VSS; top 0.88% VDD, 1.10% VSS | runs/release-1.1.rst |
-| lane size | about 24,000 cells | 31,877 cells, buffers and ties aside (sign-off's size figure); 5,830 registers | runs/release-1.1.rst |
-| top size | about 13,000 cells | 17,649 cells, buffers and ties aside, lanes not counted; 3,632 registers | runs/release-1.1.rst |
+| SLVT share | at most 25% of cells | lane 0.0%, top 3.6%, all 0.6% (final netlists) | `make eco-check-vt` |
+| static IR drop | 1% lane, 2% top | lane 0.31% VDD, 0.30% VSS; top 0.89% VDD, 1.10% VSS | runs/release-1.2.rst |
+| lane size | about 24,000 cells | 31,877 cells, buffers and ties aside (sign-off's size figure); 5,830 registers | runs/release-1.2.rst |
+| top size | about 13,000 cells | 17,900 cells, buffers and ties aside, lanes not counted; 3,632 registers | runs/release-1.2.rst |
 
 ## What is closed and what is open
 
 Closed, in release 1.1: the specification and interface, the RTL of every unit
-at full size (frozen), the reference model and the self-checking testbench
-(coverage 99.5% of lines and 98.9% of branches at the top, 100% in the lane;
-top-level mutants 27 of 30, lane-level mutants 28 of 30 after tests written
-for the lane's survivors), the constraints of both levels and modes with the
-lane's port budgets derived from the top, synthesis, the scan swap and
-stitching, floorplan, power grid, placement, clock trees, routing, ECO and
-final stages of both levels with their GDS and hand-off views, every check of
-`signoff` at both levels (SIGNOFF PASS), and every own check with its bad case
-in one clean `make signoff`. The open classes of the run of 4124fcd (lane rtl,
-top electrical and levels, the per-clock report) were closed at their causes
-(runs/closure-classes.rst). The two script faults of the release 1.0 run (the
-top's hand-off read-back on a relative path, and a stale sign-off folder) did
-not recur.
+at full size (frozen), the reference model and the self-checking testbench, the
+constraints of both levels and modes, synthesis, the scan swap and stitching,
+floorplan, power grid, placement, clock trees, routing, ECO and final stages of
+both levels with their GDS and hand-off views, every check of `signoff` at both
+levels (SIGNOFF PASS) and every own check with its bad case in one clean `make
+signoff` of 870d538 (runs/release-1.1.rst).
 
-Open: nothing that a check or target fails. Known limitations and weaknesses
-that stay:
+Closed, for release 1.2: the change (patch, proof and bench), its ECO stages
+(cone copy, sweep, placement with every released cell locked, slew repair of
+the new nets, routing, fill and GDS), its sign-off configuration with the
+frozen table and the goals, the hand-off of the ECO database read back and held
+to sign-off, SIGNOFF PASS of the ECO, and every own check on the ECO database
+with its bad case (runs/release-1.2.rst). The three review findings of release
+1.1 have their tests and runs (design review, F1 to F3).
 
-- the hand-off SDC chooses one reference pin per clock over all corners, where
-  sign-off chooses one per corner (read back in release 1.1 it gives the same
-  shift-mode hold at FF as sign-off, +5.9 ps; in release 1.0 it gave -5.6 ps
-  against +5.5 ps; integration notes, Known limitations);
+Open:
+
+- release 1.2 has no single clean `make signoff`: the closing run of 7cc298b
+  stopped in the ECO route (DRT-1231), and the ECO of the fix (47f444d) was
+  built and signed off on a copy of that run's release build;
+- the rebuilt release 1.1 top missed hold at FF by 0.345 ps on one SRAM input
+  (pending list), where the run of 870d538 passed with +5.9 ps; release 1.1
+  does not rebuild bit for bit, because the lane's tree stage mirrors a
+  different number of cells from run to run, and the rebuilt top's setup was
+  +14.6 ps against +55.0 ps;
+- the ECO route takes every guided net again and moved one clock net of the
+  band in the closing build (pending list, eco-clock-wires); holding the clock
+  nets failed three ways (runs/eco-change-1.rst);
+- release 1.2's hold margin is +0.7 ps at FF and its clk_half skew 89.9 ps,
+  both on the rebuilt release 1.1 top.
+
+Known limitations and weaknesses that stay:
+
 - the tap gates' lane pins land up to 10 ps from their target, one BUFx4 pad
-  being about 13 ps, which leaves the worst crossing (50.3 ps, inside lane 2)
-  9.7 ps from the limit;
+  being about 13 ps;
 - the lane's clock insertion tables count from an ideal edge at its clock pins,
   so a parent that drives them slowly lands later than the tables say;
 - the kit's clock-gate Liberty blocks the clock through a gate held open in
-  shift mode; sign-off and the read-back time it with the condition removed,
-  and an integrator needs the same (integration notes, Known limitations);
-- the lanes' ``scan_in`` and ``scan_out`` pins are not in the partition
-  budgets, and the worst setup paths of both levels end at scan outputs in
-  functional mode (runs/worst-paths.rst);
+  shift mode; sign-off, the hand-off and its read-back time it with the
+  condition removed, and an integrator needs the same (integration notes,
+  Known limitations);
+- the lanes' `scan_in` and `scan_out` pins are not in the partition budgets,
+  and the worst setup paths of the top end at scan outputs in functional mode;
 - the top's ECO script (flow/common/eco.tcl) repeats steps of the lane's ECO
   stage instead of sharing them.
 
