@@ -570,12 +570,15 @@ released top's final database:
 #. Cells that now drive nothing are swept, one level after another.
 #. The new cells are placed beside their loads with every other cell locked,
    and the changed nets are routed globally.
-#. On global-route parasitics at SS, each new cell whose loads see over 85% of
+#. On global-route parasitics at SS, each new cell whose loads see over 65% of
    the slew limit takes the next drive strength of its kind, and where a
-   released register drives such a net, a buffer beside it takes over the new
-   loads. Placement parasitics are no guide here: in the first build they gave
-   the worst new net 172 ps, global routing 316 ps, and sign-off 333.6 ps
-   against 320 ps, since the band's wires detour.
+   released register drives a net over 85%, a buffer beside it takes over the
+   new loads. Placement parasitics are no guide here: in the first build they
+   gave the worst new net 172 ps, global routing 316 ps, and sign-off 333.6 ps
+   against 320 ps, since the band's wires detour. After routing, the flow's own
+   extraction, which read 326 ps where sign-off read 325.6 ps, catches what is
+   left: a new cell whose loads see over 288 ps takes a stronger drive, and its
+   net is routed again.
 
 The route stage runs the detailed router on every guided net. It gives most of
 them the wires they had, but a clock branch of the band can move (two in the
@@ -603,7 +606,7 @@ targets follow.
      - target
    * - cells added
      - 626 cone cells, about 78 for each count, and the buffers of the slew
-       repair (three in the first builds)
+       repair (one to three in the builds so far)
      - at most 650
    * - cells removed
      - 363 swept cells of the released cones, their repair buffers included

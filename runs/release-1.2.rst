@@ -68,7 +68,7 @@ eco_proof, _fault       PASS    proof passed; a wrapping copy of each count fail
 lane_signoff            PASS    SIGNOFF PASS, 27
 top_signoff             FAIL    hold at FF, -0.345 ps, one endpoint
 views_fault             PASS    four damaged lane views rejected
-lane/top_handoff_compare PASS   read-back equals sign-off at every mode and corner (1 ps)
+handoff_compare (both)  PASS    read-back equals sign-off at every mode and corner (1 ps)
 handoff_compare_fault   PASS    a moved figure and a wrong-corner SDC rejected
 flat_timing             FAIL    hold at FF -0.3 ps in both modes (the same endpoint)
 flat_timing_fault       PASS
@@ -88,7 +88,7 @@ Run 2 (the ECO of 47f444d on run 1's release build):
 =======================  ======  ===============================================================
 step                     result  note
 =======================  ======  ===============================================================
-eco-views                PASS    place 26 s (3 buffers, new drivers upsized), route in two sessions, final, views; hand-off read back 20 of 20
+eco-views                PASS    place 26 s (1 buffer, 7 drivers upsized), route in two sessions, final, views; hand-off read back 20 of 20
 signoff, rtmr_top_eco    PASS    30 passed
 eco-handoff-compare      PASS    13 of 13, tolerance 1 ps
 eco-flat-timing          PASS    func SS setup +4.1 ps, FF hold +0.7 ps; shift the same hold
