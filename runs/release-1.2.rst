@@ -7,8 +7,8 @@ signed off.
 
 1. ``make signoff`` of 7cc298b (``scripts/signoff.sh``, ten threads for the
    flows, four for the lane's and the top's sign-off runs) ran from a fresh
-   clone with an empty build folder, from 11:44 to about 14:30 UTC on
-   2026-12-25, untouched while it ran. It rebuilt release 1.1 from its frozen
+   clone with an empty build folder, from 11:44 to 14:41 UTC on 2026-12-25,
+   untouched while it ran, and ended ``signoff: 28 passed, 14 failed``. It rebuilt release 1.1 from its frozen
    sources and scripts and signed off the lane and the rebuilt top. Its ECO
    route stopped after two minutes::
 
@@ -80,7 +80,8 @@ floorplan, _fault       PASS
 bump_sources, _fault    PASS
 bonding, _fault         PASS
 fourstate, _fault       PASS
-eco_signoff and later   FAIL    no ECO database in this run
+eco_signoff, layout     FAIL    no ECO database in this run (11 steps)
+eco_bonding, fourstate  PASS    these read the patched sources only
 ======================  ======  ================================================================
 
 Run 2 (the ECO of 47f444d on run 1's release build):
