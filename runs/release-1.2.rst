@@ -108,7 +108,6 @@ eco-clock-wires-bad      PASS    a clock net without its wire is found
 
 The bad cases that the ECO shares with the release (damaged views, the cut
 chain, the SLVT and floorplan cases, the moved bump, the slow bonding copy)
-ran in run 1. ``.ci/run`` with an empty HOME passed 14 of 14 on 530d623, which
-differs from 7cc298b in the ECO's place and route scripts and in documents,
-none of which CI runs; it took 30 minutes at four threads beside the trial
-builds.
+ran in run 1. ``.ci/run`` with an empty HOME passed 14 of 14 on 530d623 (30 minutes at
+four threads beside the trial builds) and again on 29fd583, whose later
+commits change records only (23 minutes of steps at five threads).
