@@ -3,49 +3,49 @@ rtmr_lane,bench_cycles,8758
 rtmr_lane,bench_direction_gbps,32
 rtmr_lane,bench_forward_latency_cycles,24
 rtmr_lane,bench_forward_latency_spread_cycles,0
-rtmr_lane,cell_area_um2,5108.57
+rtmr_lane,cell_area_um2,5108.64
 rtmr_lane,core_area_um2,8592.99
 rtmr_lane,die_area_um2,8703.15
 rtmr_lane,excepted_endpoints,0
 rtmr_lane,exceptions,2
-rtmr_lane,hold_slack_ns,0.004287
+rtmr_lane,hold_slack_ns,0.005601
 rtmr_lane,period_ns,1
-rtmr_lane,power_mw,14.8654
-rtmr_lane,setup_slack_ns,0.019136
+rtmr_lane,power_mw,14.8623
+rtmr_lane,setup_slack_ns,0.023518
 rtmr_lane,synth_cells,34503
 rtmr_lane,timed_endpoints,30012
-rtmr_lane,wire_length_um,198690
+rtmr_lane,wire_length_um,198624
 rtmr_top,bench_cycles,8758
 rtmr_top,bench_direction_gbps,32
 rtmr_top,bench_forward_latency_cycles,24
 rtmr_top,bench_forward_latency_spread_cycles,0
-rtmr_top,cell_area_um2,3513.26
+rtmr_top,cell_area_um2,3495.16
 rtmr_top,core_area_um2,57004.6
 rtmr_top,die_area_um2,57116.9
 rtmr_top,excepted_endpoints,32
 rtmr_top,exceptions,18
-rtmr_top,hold_slack_ns,-0.000345
+rtmr_top,hold_slack_ns,0.005937
 rtmr_top,max_delays_ns,4
 rtmr_top,period_ns,1
-rtmr_top,power_mw,87.9085
-rtmr_top,setup_slack_ns,0.014625
+rtmr_top,power_mw,87.8809
+rtmr_top,setup_slack_ns,0.055018
 rtmr_top,synth_cells,19184
 rtmr_top,timed_endpoints,24306
-rtmr_top,wire_length_um,279578
+rtmr_top,wire_length_um,279651
 rtmr_top_eco,bench_cycles,8758
 rtmr_top_eco,bench_direction_gbps,32
 rtmr_top_eco,bench_forward_latency_cycles,24
 rtmr_top_eco,bench_forward_latency_spread_cycles,0
-rtmr_top_eco,cell_area_um2,3533.46
+rtmr_top_eco,cell_area_um2,3515.98
 rtmr_top_eco,core_area_um2,57004.6
 rtmr_top_eco,die_area_um2,57116.9
 rtmr_top_eco,excepted_endpoints,32
 rtmr_top_eco,exceptions,18
-rtmr_top_eco,hold_slack_ns,0.000715
+rtmr_top_eco,hold_slack_ns,0.006234
 rtmr_top_eco,max_delays_ns,4
 rtmr_top_eco,period_ns,1
-rtmr_top_eco,power_mw,87.9128
-rtmr_top_eco,setup_slack_ns,0.010391
+rtmr_top_eco,power_mw,87.8851
+rtmr_top_eco,setup_slack_ns,0.04742
 rtmr_top_eco,synth_cells,19424
 rtmr_top_eco,timed_endpoints,24306
-rtmr_top_eco,wire_length_um,288620
+rtmr_top_eco,wire_length_um,289202
