@@ -267,7 +267,7 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
        and the bench covers the clear, each strobe half and ordinary counting.
      - ``make eco-proof`` passes (induction at depth 1) and
        ``make eco-proof-bad`` fails the proof on a copy of each count that
-       wraps, in the release 1.2 runs (runs/release-1.2.rst)
+       wraps, in make signoff of 314fc6e (runs/release-1.2.rst)
    * - E2
      - The plan's first estimate of 250 added cells counted only new gates, but
        the ECO copies each count's whole fan-in cone, so a goal from it fails
@@ -277,7 +277,7 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
      - The goals on added, removed and moved cells and rerouted nets are
        derived from the cones in the specification (Change 1 after release
        1.1), and the frozen exceptions are generated from the sweep.
-     - ``goals`` and ``frozen`` of rtmr_top_eco in the release 1.2 runs
+     - ``goals`` and ``frozen`` of rtmr_top_eco in make signoff of 314fc6e
        (runs/release-1.2.rst)
    * - E3
      - With the interface change only inside the patch, the interface still
@@ -290,7 +290,7 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
        view of the top is written from the ECO's database.
      - the interface (Top registers, Requests that meet, Resets during an
        access) and ``make eco-views`` (hand-off read-back of the ECO database)
-       in the release 1.2 runs (runs/release-1.2.rst)
+       in make signoff of 314fc6e (runs/release-1.2.rst)
    * - E4
      - The new cones sit beside the count registers in the north band among the
        clk_half and clk_quarter trunks, and incremental detailed routing can
@@ -301,10 +301,11 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
        database with the release's targets, and a comparison lists each
        clock net whose wires differ from the released database. Holding the
        clock nets during the route failed three ways (runs/eco-change-1.rst),
-       so two clk_quarter branches of the band are rerouted, which stays open.
-     - ``make eco-clock-report`` and ``make eco-flat-timing`` in the release
-       1.2 runs (runs/release-1.2.rst), and ``make eco-clock-wires`` (open in the pending
-       list, 2 of 483 clock nets moved)
+       so the wires are compared after the route instead of held.
+     - ``make eco-clock-report`` and ``make eco-flat-timing`` in make signoff
+       of 314fc6e (runs/release-1.2.rst), and ``make eco-clock-wires`` (0 of
+       483 clock nets moved in make signoff of 314fc6e; 1 in the ECO of 47f444d
+       on the other layout of release 1.1, runs/release-1.2.rst)
    * - E5
      - A count reads 0x0012, software clears it, and a framing error arrives in
        the cycle that the write reaches the engine. A clear to 0 loses that
@@ -323,7 +324,7 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
        unit catches the block aligner survivor. The other six can't be reached
        by a short run or change no output at the ports that a bench of the top
        can see, and each is named with its reason in the bench's survivor file.
-     - ``mutants`` of rtmr_top_eco in the release 1.2 runs (runs/release-1.2.rst)
+     - ``mutants`` of rtmr_top_eco in make signoff of 314fc6e (runs/release-1.2.rst)
    * - F2
      - The bench's AXI master drove the ports from a class, which Verilator
        re-evaluates only at the next edge, so a netlist with cells ahead of the
@@ -332,7 +333,7 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
      - The AXI master's outputs are module-level variables, written by a
        process that the class tasks wake in the same time step.
      - ``bench`` and ``gatesim`` of rtmr_top_eco, every run on the RTL and on
-       both netlists, in the release 1.2 runs (runs/release-1.2.rst)
+       both netlists, in make signoff of 314fc6e (runs/release-1.2.rst)
    * - F3
      - The hand-off SDC picked one reference pin per clock over all corners,
        and read back it gave -5.6 ps shift-mode hold at FF in release 1.0 where
@@ -343,5 +344,5 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
        setup and hold at each mode and corner to sign-off's within 1 ps, and
        its reference pins to sign-off's.
      - ``make lane-handoff-compare``, ``top-handoff-compare``,
-       ``eco-handoff-compare`` and ``handoff-compare-bad`` in the release 1.2
-       runs (runs/release-1.2.rst)
+       ``eco-handoff-compare`` and ``handoff-compare-bad`` in make signoff of
+       314fc6e (runs/release-1.2.rst)

@@ -429,6 +429,13 @@ clk_quarter skew                       100 ps  38.3 ps    27.6 ps
 core to divided skew at crossings      60 ps   50.3 ps    36.1 ps
 =====================================  ======  =========  =========
 
+Release 1.2's top (the ECO's database, ``make eco-clock-report`` in ``make
+signoff`` of 314fc6e) keeps every clock wire, but the signal wires rerouted
+beside them add capacitance to the north band's clock nets. Its clk_half
+insertion is 590.1 ps at SS and 365.4 ps at FF, clk_half skew 82.6 and 64.5
+ps, clk_quarter insertion 533.4 and 326.1 ps and clk_quarter skew 35.8 and
+27.6 ps; the other rows are unchanged.
+
 Every figure passes at both corners. The worst crossing is inside lane 2, from
 its clk_half registers to its clk_core registers. clk_half's skew is set by one
 register of the band's crossing branch, ``gen_history[0].u_history.read_lane_select[1]``,

@@ -46,7 +46,21 @@ rtmr_top    7cc298b    ECO        +47.4     0         +6.2      0         0     
 rtmr_lane   7cc298b    signoff    +19.1     0         +4.3      0         0    5,109 um2   31,877  release-1.2.rst, run 1, SIGNOFF PASS
 rtmr_top    7cc298b    signoff    +14.6     0         -0.3      0         0    3,513 um2   17,649  release-1.2.rst, run 1, 1.1 rebuilt
 rtmr_top    47f444d    signoff    +10.4     0         +0.7      0         0    3,533 um2   17,900  release-1.2.rst, run 2, ECO, PASS
+rtmr_lane   314fc6e    signoff    +23.5     0         +5.6      0         0    5,109 um2   31,877  release-1.2.rst, closing run, PASS
+rtmr_top    314fc6e    signoff    +55.0     0         +5.9      0         0    3,495 um2   17,649  release-1.2.rst, 1.1 rebuilt, PASS*
+rtmr_top    314fc6e    signoff    +47.4     0         +6.2      0         0    3,516 um2   17,900  release-1.2.rst, ECO, PASS
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
+
+``make signoff`` at commit 314fc6e from a fresh clone with an empty build
+folder is release 1.2 (release-1.2.rst): the lane and the ECO SIGNOFF PASS and
+every own check passed. It rebuilt release 1.1 identical to 870d538's build.
+The row marked * failed in that run on two stale pending rows alone, and passed
+in ``signoff run --record`` at 99d3829 on the same build, which removes them.
+7cc298b and 47f444d are the earlier runs of release 1.2, on the other layout
+that release 1.1's scripts build.
+``.ci/run`` from a fresh clone of 7bf7a78, with an empty HOME and
+``NUM_CORES=4`` beside the sign-off runs, ended ``ci: 14 passed, 0 failed`` in
+1,378 s.
 
 ``make signoff`` at commit 870d538 from a fresh clone with an empty build
 folder is release 1.1: SIGNOFF PASS at both levels and every own check passed

@@ -140,3 +140,13 @@ off, stuck at 1,137 markers (595 shorts) for 64 iterations, the count at which
 the first round had stopped. The route stage now lists the stopping pin's net
 and make runs it again in a new session that frees the listed nets first: on the
 same build the second session started with ``net3372 loses its wires``.
+
+``make signoff`` of 314fc6e, the closing run of release 1.2, rebuilt release
+1.1 identical to 870d538's build, the layout that the trial build of 7cc298b
+also started from, and its ECO gave that trial's figures again: 3 buffers and
+21 upsized drivers in the place stage, one route session without DRT-1231 (0
+markers, no antenna violation, no cell upsized after routing), 629 cells added,
+363 removed, none moved, 1,327 nets rerouted, 0 of 483 clock nets with other
+wires, SIGNOFF PASS with +47.4 ps of setup and +6.2 ps of hold
+(release-1.2.rst). The stop at DRT-1231 and the moved clock net came on the
+other layout, which release 1.1's scripts build in some runs.

@@ -11,7 +11,7 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top of release 1.2 (the ECO's database) routed with its four lanes, from the ECO build of 47f444d on the release build of make signoff at 7cc298b](runs/rtmr_top_final.png)
+![rtmr_top of release 1.2 (the ECO's database) routed with its four lanes, from make signoff of 314fc6e](runs/rtmr_top_final.png)
 
 ## Release 1.2
 
@@ -23,34 +23,39 @@ of release 1.1 are unchanged, so `make` still rebuilds release 1.1, and the
 ECO's RTL and bench changes are a patch (eco/) that make applies to a copy in
 the build folder. The lanes and the SRAMs are untouched.
 
-Release 1.2 is not yet signed off by one clean `make signoff`. The closing run
-was `make signoff` of 7cc298b from a fresh clone with an empty build folder. It
-rebuilt release 1.1 and signed off the lane, but its ECO route stopped on a
-released pin without an access point (DRT-1231). The fix (47f444d) was built on
-a copy of that run's release build, in a clone of its own, and the ECO was
-signed off there with every own check (runs/release-1.2.rst). The rebuilt
-release 1.1 top itself missed hold at FF by 0.345 ps at one SRAM input, where
-the run of 870d538 had passed with +5.9 ps; two builds of the same scripts
-differ from the lane's tree stage on.
+The closing run is `make signoff` of 314fc6e (tag v1.2) from a fresh clone with an empty
+build folder (ten threads, 15:17 to 17:53 UTC on 2026-12-25, untouched while it
+ran; runs/release-1.2.rst). It rebuilt release 1.1 identical to the build of
+870d538 (both levels' databases equal by checksum, their GDS the same layout by
+`strmcmp`), built the ECO on it, signed off all three configurations, ran every
+own check, and ended `signoff: 41 passed, 1 failed`. The one failure was the
+rebuilt top's sign-off: every check passed, but the pending list still held two
+hold rows written for another build of the same scripts (below), and sign-off
+fails a row under which nothing fails. 99d3829 removed those rows, and
+`signoff run --record` of the top at 99d3829 on the same build gave
+SIGNOFF PASS (29 passed). `signoff run --release` on the same build passed the lane
+(SIGNOFF PASS, 28 passed), the top (SIGNOFF PASS, 30 passed) and the ECO
+(SIGNOFF PASS, 31 passed), once b734ddd had committed this run's figures to
+runs/signoff.csv.
 
 | configuration | database | verdict | passed | open |
 |---|---|---|---|---|
-| rtmr_lane | the lane, make signoff of 7cc298b | SIGNOFF PASS | 27 | none |
-| rtmr_top | release 1.1 rebuilt, make signoff of 7cc298b | SIGNOFF FAIL | 28 | slack (hold at FF, -0.345 ps, one endpoint; now in the pending list) |
-| rtmr_top_eco | release 1.2, ECO of 47f444d on that build | SIGNOFF PASS | 30 | none (levels passed with the lane) |
+| rtmr_lane | the lane, make signoff of 314fc6e | SIGNOFF PASS | 27 | none |
+| rtmr_top | release 1.1 rebuilt, make signoff of 314fc6e | SIGNOFF FAIL in the run (two stale pending rows), SIGNOFF PASS (29 passed) at 99d3829 | 28 | none |
+| rtmr_top_eco | release 1.2, the ECO in make signoff of 314fc6e | SIGNOFF PASS | 30 | none (levels passed with the lane) |
 
 | ECO figure | target | measured |
 |---|---|---|
-| cells added | at most 650 | 627 |
+| cells added | at most 650 | 629 |
 | cells removed | 300 to 420 | 363 swept |
-| cells moved | none | 0 |
-| nets rerouted | at most 1,500 | 1,321 |
-| setup, worst of modes and corners | met | +14.6 ps before (release 1.1 rebuilt), +10.4 ps after (both at SS) |
-| hold, worst of modes and corners | met | -0.345 ps before, +0.7 ps after (both at FF) |
-| clock nets with other wires than release 1.1 | none (the review, E4) | 1 of 483, open |
+| cells moved | none | 0 (none resized) |
+| nets rerouted | at most 1,500 | 1,327 |
+| setup, worst of modes and corners | met | +55.0 ps before (release 1.1 rebuilt), +47.4 ps after (both at SS) |
+| hold, worst of modes and corners | met | +5.9 ps before, +6.2 ps after (both at FF) |
+| clock nets with other wires than release 1.1 | none (the review, E4) | 0 of 483 |
 
-The review findings of release 1.1 have their runs in the same builds: the
-hand-off now has an SDC for each mode and corner, whose read-back matches
+The review findings of release 1.1 have their runs in the same build: the
+hand-off has an SDC for each mode and corner, whose read-back matches
 sign-off's worst setup and hold and reference pins at every mode and corner;
 the bench of release 1.2 drives the AXI ports from module-level variables and
 passes every run, the registers test included, on both netlists (`gatesim`);
@@ -63,10 +68,20 @@ Release 1.1 is commit 870d538 (tag v1.1). `make signoff` of that commit gave
 SIGNOFF PASS at both levels with every own check passed, and `signoff run
 --release` on the same build also passed (runs/release-1.1.rst). It differs from
 release 1.0 (c9d83bc, tag v1.0) only in the top's clock tree and the lane's
-clock insertion tables (runs/release-1.0.rst, runs/closure-classes.rst). Two
-builds of release 1.1's scripts are not identical bit for bit: the lane's tree
-stage mirrored 13,340 cells in one and 13,339 in another, so the top differs
-too, and each build's figures are its own.
+clock insertion tables (runs/release-1.0.rst, runs/closure-classes.rst).
+
+Release 1.1's scripts rebuild one of two layouts. The lane's tree stage ends
+with the detailed placer's mirror pass, which mirrored 13,340 cells in two of
+five builds from the same inputs (870d538's closing run and 314fc6e's) and
+13,339 in the other three, at eight and at ten threads alike; the installed
+OpenROAD (26Q2) does not make that pass repeat, and at one thread it still gave
+either (runs/release-1.2.rst, Rebuilding release 1.1). Every later stage of both
+levels repeated exactly on the same inputs in the builds compared (eight and
+ten threads), so the whole build is one of two: the released one, or one whose
+top misses hold at FF by 0.345 ps on one SRAM input (`make signoff` of
+7cc298b, runs/release-1.2.rst). That second layout fails
+the top's sign-off, and the pending list can't hold a row for it, since
+sign-off fails a row that the released layout passes.
 
 ## Targets and results
 
@@ -82,19 +97,19 @@ crossing class.
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 | bench `test=workload`, FIGURE lines |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight | bench `test=workload` |
 | bonding round trip | at most 6 clk_core cycles | 3 on all four lanes | `scripts/bonding.sh` |
-| setup | met in both modes at SS, TT and FF | lane +19.1 ps, top +10.4 ps (worst of modes and corners, both at SS, functional mode; release 1.1: +23.5 and +55.0) | runs/release-1.2.rst |
-| hold | met in both modes at SS, TT and FF | lane +4.3 ps, top +0.7 ps (worst of modes and corners, both at FF; release 1.1: +5.6 and +5.9) | runs/release-1.2.rst |
-| slew, capacitance, fanout | no miss at any corner in either mode | none at either level; worst slew lane 285.6 ps, top 288.0 ps, both at SS (limit 320) | runs/release-1.2.rst |
-| clk_core insertion delay | at most 595 ps | 542.9 ps latest at SS (330.9 at FF) | `make eco-clock-report`, runs/release-1.2.rst |
-| clk_half, clk_quarter insertion delay | at most 714 ps | 596.7 and 533.2 ps latest at SS | `make eco-clock-report` |
-| skew within a domain | at most 100 ps | clk_core 42.9, clk_half 89.9, clk_quarter 39.3 ps at SS | `make eco-clock-report` |
-| core to divided skew at crossings | at most 60 ps | 49.0 ps worst of 7,017 pairs at SS, 34.9 ps at FF | `make eco-clock-report` |
+| setup | met in both modes at SS, TT and FF | lane +23.5 ps, top +47.4 ps (worst of modes and corners, both at SS, functional mode; release 1.1: +23.5 and +55.0) | runs/release-1.2.rst |
+| hold | met in both modes at SS, TT and FF | lane +5.6 ps, top +6.2 ps (worst of modes and corners, both at FF; release 1.1: +5.6 and +5.9) | runs/release-1.2.rst |
+| slew, capacitance, fanout | no miss at any corner in either mode | none at either level; worst slew lane 286.1 ps, top 296.0 ps, both at SS (limit 320) | runs/release-1.2.rst |
+| clk_core insertion delay | at most 595 ps | 545.1 ps latest at SS (332.4 at FF) | `make eco-clock-report`, runs/release-1.2.rst |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 590.1 and 533.4 ps latest at SS | `make eco-clock-report` |
+| skew within a domain | at most 100 ps | clk_core 44.4, clk_half 82.6, clk_quarter 35.8 ps at SS | `make eco-clock-report` |
+| core to divided skew at crossings | at most 60 ps | 50.3 ps worst of 7,017 pairs at SS, 36.1 ps at FF | `make eco-clock-report` |
 | lane utilization at start | 57% | 56.8% (59.3% routed) | runs/lane-placement.rst |
 | top utilization at start | 53% | 45.0% of its free area (see the review table, R6) | `make check-floorplan` on the top of runs/top-routing.rst, trial C |
 | outline | about 1.3 times as tall as wide; lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 | runs/release-1.2.rst |
 | channels | at most 12 um | 6.19, 2.18, 6.19 um | runs/top-routing.rst, trial C |
-| SLVT share | at most 25% of cells | lane 0.0%, top 3.6%, all 0.6% (final netlists) | `make eco-check-vt` |
-| static IR drop | 1% lane, 2% top | lane 0.31% VDD, 0.30% VSS; top 0.89% VDD, 1.10% VSS | runs/release-1.2.rst |
+| SLVT share | at most 25% of cells | lane 0.1%, top 3.7%, all 0.6% (final netlists) | `make eco-check-vt` |
+| static IR drop | 1% lane, 2% top | lane 0.31% VDD, 0.30% VSS; top 0.88% VDD, 1.10% VSS | runs/release-1.2.rst |
 | lane size | about 24,000 cells | 31,877 cells, buffers and ties aside (sign-off's size figure); 5,830 registers | runs/release-1.2.rst |
 | top size | about 13,000 cells | 17,900 cells, buffers and ties aside, lanes not counted; 3,632 registers | runs/release-1.2.rst |
 
@@ -112,25 +127,26 @@ Closed, for release 1.2: the change (patch, proof and bench), its ECO stages
 (cone copy, sweep, placement with every released cell locked, slew repair of
 the new nets, routing, fill and GDS), its sign-off configuration with the
 frozen table and the goals, the hand-off of the ECO database read back and held
-to sign-off, SIGNOFF PASS of the ECO, and every own check on the ECO database
-with its bad case (runs/release-1.2.rst). The three review findings of release
-1.1 have their tests and runs (design review, F1 to F3).
+to sign-off, and one clean `make signoff` of 314fc6e in which the lane and
+the ECO passed sign-off and every own check passed with its bad case, the
+comparison of the ECO's clock wires with release 1.1 included (0 of 483 moved);
+the rebuilt top passed every check of its sign-off there but for two stale
+pending rows, and passed after they were removed (runs/release-1.2.rst). The
+three review findings of release 1.1 have their tests and runs (design review,
+F1 to F3).
 
 Open:
 
-- release 1.2 has no single clean `make signoff`: the closing run of 7cc298b
-  stopped in the ECO route (DRT-1231), and the ECO of the fix (47f444d) was
-  built and signed off on a copy of that run's release build;
-- the rebuilt release 1.1 top missed hold at FF by 0.345 ps on one SRAM input
-  (pending list), where the run of 870d538 passed with +5.9 ps; release 1.1
-  does not rebuild bit for bit, because the lane's tree stage mirrors a
-  different number of cells from run to run, and the rebuilt top's setup was
-  +14.6 ps against +55.0 ps;
-- the ECO route takes every guided net again and moved one clock net of the
-  band in the closing build (pending list, eco-clock-wires); holding the clock
-  nets failed three ways (runs/eco-change-1.rst);
-- release 1.2's hold margin is +0.7 ps at FF and its clk_half skew 89.9 ps,
-  both on the rebuilt release 1.1 top.
+- release 1.1's scripts rebuild one of two layouts (Release 1.1, above). On the
+  other one the top misses hold at FF by 0.345 ps, so `make signoff` of the
+  same commit can end with the top's sign-off failed; the ECO built on that
+  layout (47f444d, runs/release-1.2.rst) passed its sign-off with +0.7 ps of
+  hold, but moved one of 483 clock nets. Only a flow change, which a frozen
+  release does not take, or a placer whose mirror pass repeats would settle it;
+- the ECO route takes every guided net again, 1,327 nets, more than carry new
+  or moved pins; holding the clock nets failed three ways
+  (runs/eco-change-1.rst), so the clock wires are compared after the route,
+  not held.
 
 Known limitations and weaknesses that stay:
 
@@ -146,6 +162,11 @@ Known limitations and weaknesses that stay:
   and the worst setup paths of the top end at scan outputs in functional mode;
 - the top's ECO script (flow/common/eco.tcl) repeats steps of the lane's ECO
   stage instead of sharing them.
+- the ECO keeps every clock wire, but the signal wires that it reroutes beside
+  them give 115 of the top's 523 clock nets up to 1.7 fF more, and the top's
+  clk_half skew rose from 77.3 to 82.6 ps at SS (runs/release-1.2.rst);
+- make copies the routed lane's views for the top again at each call, since
+  the copies keep the views' dates; the content is the same.
 
 ## Testbench
 
