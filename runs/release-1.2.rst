@@ -127,6 +127,15 @@ eco_bonding               PASS    32 s     round trip 1 to 3 clk_core cycles
 eco_fourstate, _fault     PASS    8 s
 ========================  ======  =======  =====================================================================
 
+The ECO's own checks use the release's targets. The bad cases that it shares
+with the release ran on the release's databases in the same run: damaged
+views, a wrong-corner SDC, the cut chain, the SLVT and floorplan cases, the
+moved bump and the slow bonding copy. The ECO has no power grid stage of its
+own: its configuration takes the IR sources of the same
+signoff/rtmr_top.common.toml, which ``bump_sources`` held to the released
+grid's bumps; the ECO's stages do not touch the grid, and sign-off's drop
+figures of the two databases are equal (0.88% VDD, 1.10% VSS).
+
 The clock wires stayed, but the clock figures of the top's own sinks moved:
 clk_half skew 77.3 to 82.6 ps and its latest sink 546.0 to 551.3 ps,
 clk_quarter skew 38.3 to 35.8 ps, and the top's worst crossing 49.0 to 46.7
