@@ -638,4 +638,133 @@ package rtmr_model_pkg;
     endfunction
   endclass
 
+  // Receive side of one sideband engine as software sees it: the framing rules of the specification
+  // (Sideband) and of the interface (Sideband frames) applied to the bytes on SBRX, and SB_COUNT.
+  // Both counts stop at 0xFFFF. A write to SB_COUNT clears framing_errors when strobe 0 or 1 is set and
+  // frames_dropped when strobe 2 or 3 is set, whatever the data; an event in the clk_quarter cycle of
+  // the clear is kept, so the count reads 1.
+  localparam logic [7:0] SB_DLE = 8'hFE;
+  localparam logic [7:0] SB_STX = 8'h40;
+  localparam logic [7:0] SB_ETX = 8'h80;
+  localparam int SB_MAX_PAYLOAD = 120;
+
+  typedef enum int {SB_OUT, SB_OUT_DLE, SB_IN, SB_IN_DLE} sb_parse_t;
+
+  function automatic logic [15:0] sb_count_step(logic [15:0] count, bit event_seen);
+    if (event_seen && count != 16'hFFFF)
+      return count + 16'd1;
+    return count;
+  endfunction
+
+  // One count: a clear and an event in the same cycle leave 1
+  function automatic logic [15:0] sb_count_next(logic [15:0] count, bit clear, bit event_seen);
+    if (clear)
+      return {15'd0, event_seen};
+    return sb_count_step(count, event_seen);
+  endfunction
+
+  class rtmr_sb_receiver;
+    logic [15:0] framing_errors;
+    logic [15:0] frames_dropped;
+    sb_parse_t   state;
+    int          payload;
+    bit          dropping;
+    bit          full;       // a received frame is published and not yet freed
+
+    function new();
+      reset();
+    endfunction
+
+    // rst_quarter_n
+    function void reset();
+      framing_errors = '0;
+      frames_dropped = '0;
+      state = SB_OUT;
+      payload = 0;
+      dropping = 1'b0;
+      full = 1'b0;
+    endfunction
+
+    function logic [31:0] value();
+      return {frames_dropped, framing_errors};
+    endfunction
+
+    // One clk_quarter cycle of the counts: events of that cycle and a clear that reaches the engine in it
+    function void cycle(bit framing_event, bit drop_event, logic [3:0] clear_strobe = 4'b0000);
+      framing_errors = sb_count_next(framing_errors, clear_strobe[0] || clear_strobe[1], framing_event);
+      frames_dropped = sb_count_next(frames_dropped, clear_strobe[2] || clear_strobe[3], drop_event);
+    endfunction
+
+    // A write to SB_COUNT that meets no event
+    function void clear(logic [3:0] strobe);
+      cycle(1'b0, 1'b0, strobe);
+    endfunction
+
+    // A write to SB_RX_LEN with any strobe set
+    function void free_area();
+      full = 1'b0;
+    endfunction
+
+    function void start_frame();
+      state = SB_IN;
+      payload = 0;
+      dropping = full;
+    endfunction
+
+    function void store(output bit framing_event);
+      framing_event = 1'b0;
+      if (payload == SB_MAX_PAYLOAD) begin
+        framing_event = 1'b1;
+        state = SB_OUT;
+      end else begin
+        payload++;
+        state = SB_IN;
+      end
+    endfunction
+
+    // One character as sent on SBRX; stop_bit 0 makes a break. Returns the events it causes.
+    function void take_byte(logic [7:0] data, bit stop_bit, output bit framing_event, output bit drop_event);
+      framing_event = 1'b0;
+      drop_event = 1'b0;
+      if (!stop_bit) begin
+        framing_event = (state == SB_IN || state == SB_IN_DLE);
+        state = SB_OUT;
+      end else begin
+        case (state)
+          SB_OUT: state = (data == SB_DLE) ? SB_OUT_DLE : SB_OUT;
+          SB_OUT_DLE: begin
+            if (data == SB_STX)
+              start_frame();
+            else
+              state = (data == SB_DLE) ? SB_OUT_DLE : SB_OUT;
+          end
+          SB_IN: begin
+            if (data == SB_DLE)
+              state = SB_IN_DLE;
+            else
+              store(framing_event);
+          end
+          default: begin
+            if (data == SB_DLE) begin
+              store(framing_event);
+            end else if (data == SB_ETX) begin
+              state = SB_OUT;
+              if (payload != 0 && dropping)
+                drop_event = 1'b1;
+              else if (payload != 0)
+                full = 1'b1;
+            end else if (data == SB_STX) begin
+              framing_event = 1'b1;
+              start_frame();
+            end else begin
+              framing_event = 1'b1;
+              state = SB_OUT;
+            end
+          end
+        endcase
+      end
+      cycle(framing_event, drop_event);
+    endfunction
+  endclass
+
 endpackage

@@ -45,16 +45,21 @@ module rtmr_sb_engine (
   localparam logic [1:0] REG_DIV = 2'd0;
   localparam logic [1:0] REG_RX_LEN = 2'd1;
   localparam logic [1:0] REG_TX_LEN = 2'd2;
+  localparam logic [1:0] REG_COUNT = 2'd3;
 
   // Register writes
   logic        write_div;
   logic        write_rx_length;
   logic        write_tx_length;
+  logic        clear_framing_errors;
+  logic        clear_frames_dropped;
   logic [11:0] div_written;
 
   assign write_div = reg_write && reg_index == REG_DIV;
   assign write_rx_length = reg_write && reg_index == REG_RX_LEN && reg_wstrb != 4'd0;
   assign write_tx_length = reg_write && reg_index == REG_TX_LEN && reg_wstrb[0];
+  assign clear_framing_errors = reg_write && reg_index == REG_COUNT && (reg_wstrb[0] || reg_wstrb[1]);
+  assign clear_frames_dropped = reg_write && reg_index == REG_COUNT && (reg_wstrb[2] || reg_wstrb[3]);
   assign div_written[11:8] = reg_wstrb[1] ? reg_wdata[11:8] : bit_time[11:8];
   assign div_written[7:0] = reg_wstrb[0] ? reg_wdata[7:0] : bit_time[7:0];
 
@@ -185,6 +190,8 @@ module rtmr_sb_engine (
   logic frame_finish;
   logic frame_error;
   logic frame_overflow;
+  logic count_framing_error;
+  logic count_frame_dropped;
 
   always_comb begin
     frame_start = 1'b0;
@@ -211,6 +218,8 @@ module rtmr_sb_engine (
 
   assign frame_overflow = frame_store && (frame_count == MAX_PAYLOAD);
   assign publish = publish_pending && !rx_write_pending && !write_rx_length;
+  assign count_framing_error = frame_error || frame_overflow;
+  assign count_frame_dropped = frame_finish && frame_count != 7'd0 && frame_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,7 +269,10 @@ module rtmr_sb_engine (
       end
 
       // End of frame
-      if (frame_finish && frame_count != 7'd0 && frame_drop) begin
+      // Counts stop at 0xFFFF. A clear that meets an event leaves 1, so that the event is kept.
+      if (clear_frames_dropped) begin
+        frames_dropped <= {15'd0, count_frame_dropped};
+      end else if (count_frame_dropped && frames_dropped != 16'hFFFF) begin
         frames_dropped <= frames_dropped + 16'd1;
       end
       if (frame_finish && frame_count != 7'd0 && !frame_drop) begin
@@ -269,7 +281,9 @@ module rtmr_sb_engine (
       end else if (publish) begin
         publish_pending <= 1'b0;
       end
-      if (frame_error || frame_overflow) begin
+      if (clear_framing_errors) begin
+        framing_errors <= {15'd0, count_framing_error};
+      end else if (count_framing_error && framing_errors != 16'hFFFF) begin
         framing_errors <= framing_errors + 16'd1;
       end
 
