@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -87,7 +87,7 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=triggers",
-      "+test=registers"
+      "+test=registers +scan"
     ]
   },
   "spec": "doc/plan.rst",

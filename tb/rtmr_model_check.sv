@@ -125,6 +125,54 @@ module rtmr_model_check;
     expect_equal("Gen2 blocks", 1584'(rx[527:0]), 1584'(VEC_GEN2_STREAM));
     expect_equal("Gen2 blocks rewritten", 1584'(expected[527:0]), 1584'(VEC_GEN2_REWRITTEN));
 
+    // SB_COUNT: the counts stop at 0xFFFF, a clear acts per strobe half, and a clear that meets an
+    // event leaves 1 (a bench run cannot reach 0xFFFF, so the model's own rule is checked here)
+    begin
+      rtmr_sb_receiver sb;
+      sb = new;
+      for (int i = 0; i < 65534; i++)
+        sb.cycle(1'b1, i % 2 == 0);
+      expect_equal("SB_COUNT one below the top", 1584'(sb.value()), 1584'(32'h7FFF_FFFE));
+      for (int i = 0; i < 32770; i++)
+        sb.cycle(1'b1, 1'b1);
+      expect_equal("SB_COUNT stops at 0xFFFF", 1584'(sb.value()), 1584'(32'hFFFF_FFFF));
+      sb.cycle(1'b1, 1'b1, 4'b0010);
+      expect_equal("SB_COUNT strobe 1 meets a framing error", 1584'(sb.value()), 1584'(32'hFFFF_0001));
+      sb.cycle(1'b0, 1'b1, 4'b0100);
+      expect_equal("SB_COUNT strobe 2 meets a drop", 1584'(sb.value()), 1584'(32'h0001_0001));
+      sb.cycle(1'b0, 1'b0, 4'b1001);
+      expect_equal("SB_COUNT strobes 0 and 3", 1584'(sb.value()), 1584'(32'h0000_0000));
+      sb.cycle(1'b1, 1'b0, 4'b0000);
+      sb.clear(4'b0000);
+      expect_equal("SB_COUNT no strobe", 1584'(sb.value()), 1584'(32'h0000_0001));
+      // Framing rules: a drop while full, a DLE STX inside a frame, a lone DLE, a break in and out of
+      // a frame, an empty frame, and 121 payload bytes
+      sb.reset();
+      begin
+        logic [7:0] bytes [$];
+        bit stops [$];
+        bit framing_event;
+        bit drop_event;
+        bytes = '{8'hFE, 8'h40, 8'h11, 8'hFE, 8'h80,            // kept: the area is full
+                  8'hFE, 8'h40, 8'h22, 8'hFE, 8'h80,            // dropped
+                  8'hFE, 8'h40, 8'hFE, 8'h40, 8'h33,            // DLE STX inside a frame
+                  8'hFE, 8'h55,                                 // lone DLE
+                  8'h00,                                        // break outside a frame
+                  8'hFE, 8'h40, 8'h00,                          // break inside a frame
+                  8'hFE, 8'h40, 8'hFE, 8'h80};                  // empty frame
+        stops = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 1, 0, 1, 1, 1, 1};
+        foreach (bytes[i])
+          sb.take_byte(bytes[i], stops[i], framing_event, drop_event);
+        expect_equal("SB_COUNT framing rules", 1584'(sb.value()), 1584'(32'h0001_0003));
+        sb.free_area();
+        sb.take_byte(8'hFE, 1'b1, framing_event, drop_event);
+        sb.take_byte(8'h40, 1'b1, framing_event, drop_event);
+        for (int i = 0; i < 121; i++)
+          sb.take_byte(8'h01, 1'b1, framing_event, drop_event);
+        expect_equal("SB_COUNT after 121 payload bytes", 1584'(sb.value()), 1584'(32'h0001_0004));
+      end
+    end
+
     done = 1'b1;
   end
 

@@ -8,6 +8,7 @@ module rtmr_tb;
   string test_name = "workload";
   longint unsigned seed = 1;
   longint watchdog_cycles = 200000;
+  longint watchdog_base = 0;        // a test's watchdog counts from here (after a +scan check)
   bit verbose = 1'b0;
 
   // Clock
@@ -59,118 +60,75 @@ module rtmr_tb;
   wire  [127:0] tx_data [8];
   wire          tx_valid [8];
 
-  // DUT inputs
-  logic         port_scan_mode;
-  logic         port_scan_en;
-  logic [35:0]  port_scan_in;
-  logic         port_rst_core_n;
-  logic         port_rst_half_n;
-  logic         port_rst_quarter_n;
-  logic         port_axi_awvalid;
-  logic [15:0]  port_axi_awaddr;
-  logic         port_axi_wvalid;
-  logic [31:0]  port_axi_wdata;
-  logic [3:0]   port_axi_wstrb;
-  logic         port_axi_bready;
-  logic         port_axi_arvalid;
-  logic [15:0]  port_axi_araddr;
-  logic         port_axi_rready;
-  logic [3:0]   port_sbrx;
-  logic [7:0][127:0] port_rx_data;
-  logic [7:0]   port_rx_valid;
-
-  // Writes made inside the sequences class are hidden from Verilator when it orders the DUT's logic,
-  // so logic behind a port written there settled only at the next clock edge. We copy every input
-  // here instead, in the same time step, from a process whose writes it does see.
-  initial
-    forever begin
-      port_scan_mode = scan_mode;
-      port_scan_en = scan_en;
-      port_scan_in = scan_in;
-      port_rst_core_n = rst_core_n;
-      port_rst_half_n = rst_half_n;
-      port_rst_quarter_n = rst_quarter_n;
-      port_axi_awvalid = axi_awvalid;
-      port_axi_awaddr = axi_awaddr;
-      port_axi_wvalid = axi_wvalid;
-      port_axi_wdata = axi_wdata;
-      port_axi_wstrb = axi_wstrb;
-      port_axi_bready = axi_bready;
-      port_axi_arvalid = axi_arvalid;
-      port_axi_araddr = axi_araddr;
-      port_axi_rready = axi_rready;
-      port_sbrx = sbrx;
-      port_rx_data = rx_data;
-      port_rx_valid = rx_valid;
-      @(scan_mode or scan_en or scan_in or rst_core_n or rst_half_n or rst_quarter_n
-        or axi_awvalid or axi_awaddr or axi_wvalid or axi_wdata or axi_wstrb or axi_bready
-        or axi_arvalid or axi_araddr or axi_rready or sbrx or rx_data or rx_valid);
-    end
+  // Every input of the dut is one of the module-level variables above, wired straight to its port.
+  // Module-level processes write them: the clock generators, the PHY model (drive_word) and the AXI
+  // master's and the port drive's processes in rtmr_tb_infra.svh, which the sequences in the class
+  // wake with the values they want.
 
   rtmr_top dut (
     .clk_core        (clk_core),
     .scan_clk        (scan_clk),
-    .rst_core_n      (port_rst_core_n),
-    .rst_half_n      (port_rst_half_n),
-    .rst_quarter_n   (port_rst_quarter_n),
-    .scan_mode       (port_scan_mode),
-    .scan_en         (port_scan_en),
-    .scan_in         (port_scan_in),
+    .rst_core_n      (rst_core_n),
+    .rst_half_n      (rst_half_n),
+    .rst_quarter_n   (rst_quarter_n),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
     .scan_out        (scan_out),
-    .us0_rx_data     (port_rx_data[0]),
-    .us0_rx_valid    (port_rx_valid[0]),
+    .us0_rx_data     (rx_data[0]),
+    .us0_rx_valid    (rx_valid[0]),
     .us0_tx_data     (tx_data[1]),
     .us0_tx_valid    (tx_valid[1]),
-    .ds0_rx_data     (port_rx_data[1]),
-    .ds0_rx_valid    (port_rx_valid[1]),
+    .ds0_rx_data     (rx_data[1]),
+    .ds0_rx_valid    (rx_valid[1]),
     .ds0_tx_data     (tx_data[0]),
     .ds0_tx_valid    (tx_valid[0]),
-    .us1_rx_data     (port_rx_data[2]),
-    .us1_rx_valid    (port_rx_valid[2]),
+    .us1_rx_data     (rx_data[2]),
+    .us1_rx_valid    (rx_valid[2]),
     .us1_tx_data     (tx_data[3]),
     .us1_tx_valid    (tx_valid[3]),
-    .ds1_rx_data     (port_rx_data[3]),
-    .ds1_rx_valid    (port_rx_valid[3]),
+    .ds1_rx_data     (rx_data[3]),
+    .ds1_rx_valid    (rx_valid[3]),
     .ds1_tx_data     (tx_data[2]),
     .ds1_tx_valid    (tx_valid[2]),
-    .us2_rx_data     (port_rx_data[4]),
-    .us2_rx_valid    (port_rx_valid[4]),
+    .us2_rx_data     (rx_data[4]),
+    .us2_rx_valid    (rx_valid[4]),
     .us2_tx_data     (tx_data[5]),
     .us2_tx_valid    (tx_valid[5]),
-    .ds2_rx_data     (port_rx_data[5]),
-    .ds2_rx_valid    (port_rx_valid[5]),
+    .ds2_rx_data     (rx_data[5]),
+    .ds2_rx_valid    (rx_valid[5]),
     .ds2_tx_data     (tx_data[4]),
     .ds2_tx_valid    (tx_valid[4]),
-    .us3_rx_data     (port_rx_data[6]),
-    .us3_rx_valid    (port_rx_valid[6]),
+    .us3_rx_data     (rx_data[6]),
+    .us3_rx_valid    (rx_valid[6]),
     .us3_tx_data     (tx_data[7]),
     .us3_tx_valid    (tx_valid[7]),
-    .ds3_rx_data     (port_rx_data[7]),
-    .ds3_rx_valid    (port_rx_valid[7]),
+    .ds3_rx_data     (rx_data[7]),
+    .ds3_rx_valid    (rx_valid[7]),
     .ds3_tx_data     (tx_data[6]),
     .ds3_tx_valid    (tx_valid[6]),
     .clk_phase_west  (clk_phase_west),
     .clk_phase_east  (clk_phase_east),
     .clk_phase_north (clk_phase_north),
-    .axi_awvalid     (port_axi_awvalid),
+    .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
-    .axi_awaddr      (port_axi_awaddr),
-    .axi_wvalid      (port_axi_wvalid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
     .axi_wready      (axi_wready),
-    .axi_wdata       (port_axi_wdata),
-    .axi_wstrb       (port_axi_wstrb),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
     .axi_bvalid      (axi_bvalid),
-    .axi_bready      (port_axi_bready),
+    .axi_bready      (axi_bready),
     .axi_bresp       (axi_bresp),
-    .axi_arvalid     (port_axi_arvalid),
+    .axi_arvalid     (axi_arvalid),
     .axi_arready     (axi_arready),
-    .axi_araddr      (port_axi_araddr),
+    .axi_araddr      (axi_araddr),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (port_axi_rready),
+    .axi_rready      (axi_rready),
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .irq             (irq),
-    .sbrx            (port_sbrx),
+    .sbrx            (sbrx),
     .sbtx            (sbtx)
   );
 
@@ -183,6 +141,8 @@ module rtmr_tb;
   class bench_sequences;
     `include "rtmr_tb_flows.svh"
     `include "rtmr_tb_tests.svh"
+    `include "rtmr_tb_sb_count.svh"
+    `include "rtmr_tb_scan.svh"
   endclass
 
   // Test selection
@@ -195,10 +155,15 @@ module rtmr_tb;
       streams[d] = new(d, seed);
     sequences = new;
     wait (u_model_check.done);
-    if (test_name == "registers" || test_name == "sideband")
+    if (test_name == "registers" || test_name == "sideband" || test_name == "scan")
       for (int d = 0; d < 8; d++)
         phy_on[d] = 1'b0;
     sequences.start_up();
+    // +scan: the scan mode check first, then a full reset and the test as it stands alone
+    if ($test$plusargs("scan") && test_name != "scan") begin
+      sequences.scan_check();
+      watchdog_base = cycle;
+    end
     case (test_name)
       "workload":  sequences.test_workload();
       "gaps":      sequences.test_gaps();
@@ -211,6 +176,7 @@ module rtmr_tb;
       "reset_min": sequences.test_reset_min();
       "registers": sequences.test_registers();
       "triggers":  sequences.test_triggers();
+      "scan":      sequences.scan_check();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     sequences.finish_run();

@@ -19,9 +19,17 @@
     repeat (count) @(negedge clk_core);
   endtask
 
+  // In scan mode every gate passes every scan_clk edge (scan check, rtmr_tb_scan.svh), so the master
+  // samples just before and drives just after each scan_clk rising edge
   task automatic half_sample();
     int guard;
     guard = 0;
+    if (scan_active) begin
+      do
+        @(negedge clk_core);
+      while (!scan_rises_next());
+      return;
+    end
     do begin
       @(negedge clk_core);
       guard++;
@@ -31,6 +39,12 @@
   task automatic half_drive();
     int guard;
     guard = 0;
+    if (scan_active) begin
+      do
+        @(negedge clk_core);
+      while (!scan_just_rose());
+      return;
+    end
     do begin
       @(negedge clk_core);
       guard++;
@@ -46,11 +60,8 @@
       @(negedge clk_core);
     write_busy = 1'b1;
     half_drive();
-    axi_awaddr = addr;
-    axi_wdata = data;
-    axi_wstrb = strobe;
-    axi_awvalid = data_delay >= 0;
-    axi_wvalid = data_delay <= 0;
+    axi_drive_aw(data_delay >= 0, addr);
+    axi_drive_w(data_delay <= 0, data, strobe);
     address_done = 1'b0;
     data_done = 1'b0;
     waited = 0;
@@ -64,17 +75,17 @@
       waited++;
       half_drive();
       if (address_done)
-        axi_awvalid = 1'b0;
+        axi_drive_aw_valid(1'b0);
       else if (waited >= -data_delay)
-        axi_awvalid = 1'b1;
+        axi_drive_aw_valid(1'b1);
       if (data_done)
-        axi_wvalid = 1'b0;
+        axi_drive_w_valid(1'b0);
       else if (waited >= data_delay)
-        axi_wvalid = 1'b1;
+        axi_drive_w_valid(1'b1);
       if (waited > axi_timeout) begin
         fatal($sformatf("AXI write to %h: address or data never accepted", addr));
-        axi_awvalid = 1'b0;
-        axi_wvalid = 1'b0;
+        axi_drive_aw_valid(1'b0);
+        axi_drive_w_valid(1'b0);
         write_busy = 1'b0;
         return;
       end
@@ -88,6 +99,7 @@
     if (waited >= axi_timeout)
       fatal($sformatf("AXI write to %h: no response", addr));
     resp = axi_bresp;
+    sb_model_axi_write(addr, strobe, resp);
     half_drive();
     write_outstanding = 1'b0;
     write_busy = 1'b0;
@@ -96,12 +108,12 @@
   task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
     int waited;
     longint accepted;
+    longint accepted_edges;
     while (read_busy)
       @(negedge clk_core);
     read_busy = 1'b1;
     half_drive();
-    axi_araddr = addr;
-    axi_arvalid = 1'b1;
+    axi_drive_ar(1'b1, addr);
     waited = 0;
     data = 'x;
     resp = 2'bxx;
@@ -110,11 +122,14 @@
       waited++;
     end while (!axi_arready && waited < axi_timeout);
     accepted = cycle;
+    accepted_edges = scan_edges;
+    read_accepted_cycle = accepted;
+    read_accepted_edge = accepted_edges;
     read_outstanding = 1'b1;
     if (waited >= axi_timeout) begin
       fatal($sformatf("AXI read of %h: address never accepted", addr));
       half_drive();
-      axi_arvalid = 1'b0;
+      axi_drive_ar_valid(1'b0);
       read_outstanding = 1'b0;
       read_busy = 1'b0;
       return;
@@ -123,7 +138,7 @@
     do begin
       if (waited == 0) begin
         half_drive();
-        axi_arvalid = 1'b0;
+        axi_drive_ar_valid(1'b0);
       end
       half_sample();
       waited++;
@@ -132,7 +147,7 @@
       fatal($sformatf("AXI read of %h: no response", addr));
     data = axi_rdata;
     resp = axi_rresp;
-    read_latency = (cycle - accepted) / 2;
+    read_latency = scan_active ? scan_edges - accepted_edges : (cycle - accepted) / 2;
     half_drive();
     read_outstanding = 1'b0;
     read_busy = 1'b0;
@@ -163,17 +178,18 @@
   task automatic sb_send_byte(int e, logic [7:0] value, bit stop = 1'b1);
     int bit_cycles;
     bit_cycles = 4 * sb_div[e];
-    sbrx[e] = 1'b0;
+    drive_sbrx(e, 1'b0);
     wait_cycles(bit_cycles);
     for (int i = 0; i < 8; i++) begin
-      sbrx[e] = value[i];
+      drive_sbrx(e, value[i]);
       wait_cycles(bit_cycles);
     end
-    sbrx[e] = stop;
+    drive_sbrx(e, stop);
     wait_cycles(bit_cycles);
-    sbrx[e] = 1'b1;
+    drive_sbrx(e, 1'b1);
     if (!stop)
       wait_cycles(bit_cycles);
+    sb_model_byte(e, value, stop);
   endtask
 
   task automatic sb_send_frame(int e, sb_frame_t frame);
@@ -194,19 +210,16 @@
     if (core && half && quarter) begin
       open_drop_window(cycle + 1, length, 1'b0);
       phy_run = 1'b0;
-      for (int d = 0; d < 8; d++)
-        rx_valid[d] = 1'b0;
+      drive_rx_valid_off();
       phase_check_on = 1'b0;
       axi_check_on = 1'b0;
       sb_check_on = 1'b0;
     end
-    rst_core_n = !core;
-    rst_half_n = !half;
-    rst_quarter_n = !quarter;
+    drive_resets(!core, !half, !quarter);
+    if (quarter)
+      sb_model_quarter_reset();
     wait_cycles(length);
-    rst_core_n = 1'b1;
-    rst_half_n = 1'b1;
-    rst_quarter_n = 1'b1;
+    drive_resets(1'b1, 1'b1, 1'b1);
     if (core && half && quarter) begin
       // the phase counter restarts; words resume once the divided clocks are running again
       wait_cycles(40);

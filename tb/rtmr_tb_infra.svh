@@ -322,7 +322,7 @@
     logic [1:0] rx_phase;
     logic [1:0] tx_phase;
     cycle = cycle + 1;
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_base > watchdog_cycles) begin
       $display("ERROR at cycle %0d: watchdog, test %s did not finish", cycle, test_name);
       $display("BENCH FAIL: watchdog");
       $finish;
@@ -363,13 +363,208 @@
   bit read_busy = 1'b0;
   bit write_outstanding = 1'b0;
   bit read_outstanding = 1'b0;
-  longint read_latency;
+  longint read_latency;             // of the last read, in clk_half cycles (scan_clk cycles in scan mode)
+  longint read_accepted_cycle;      // clk_core cycle of the last read's address handshake
+  longint read_accepted_edge;       // and the scan_clk rising edges until then
   int axi_timeout = 400;
   logic [5:0] axi_out_last;
   logic [31:0] rdata_last;
   logic [1:0] axi_bresp_last;
   logic [1:0] axi_rresp_last;
   logic [3:0] sbtx_last;
+
+  // The master's drive. Its sequences run in the class, and Verilator 5.046 re-evaluates logic behind a
+  // variable written from a class task only at the next edge, also when the class calls a module task
+  // that writes it. So the class only posts the value it wants on a channel (axi_drive_*), and this
+  // module-level process writes the port variables (axi_awvalid ... axi_rready, wired to the dut) in
+  // the same time step. Only the channels posted since its last wake-up are written.
+  event        axi_drive_event;
+  logic [4:0]  axi_drive_posted = '0;   // aw, w, ar, b, r
+  logic        want_awvalid = 1'b0;
+  logic [15:0] want_awaddr = '0;
+  logic        want_wvalid = 1'b0;
+  logic [31:0] want_wdata = '0;
+  logic [3:0]  want_wstrb = '0;
+  logic        want_arvalid = 1'b0;
+  logic [15:0] want_araddr = '0;
+  logic        want_bready = 1'b1;
+  logic        want_rready = 1'b1;
+  longint      axi_aw_rise_cycle = -1;  // cycle in which awvalid last rose, and arvalid
+  longint      axi_ar_rise_cycle = -1;
+  realtime     axi_aw_rise_time = 0;    // and the time, which does not depend on process order
+  realtime     axi_ar_rise_time = 0;
+
+  initial
+    forever begin
+      @(axi_drive_event);
+      if (axi_drive_posted[0]) begin
+        if (want_awvalid && !axi_awvalid) begin
+          axi_aw_rise_cycle = cycle;
+          axi_aw_rise_time = $realtime;
+        end
+        axi_awvalid = want_awvalid;
+        axi_awaddr = want_awaddr;
+      end
+      if (axi_drive_posted[1]) begin
+        axi_wvalid = want_wvalid;
+        axi_wdata = want_wdata;
+        axi_wstrb = want_wstrb;
+      end
+      if (axi_drive_posted[2]) begin
+        if (want_arvalid && !axi_arvalid) begin
+          axi_ar_rise_cycle = cycle;
+          axi_ar_rise_time = $realtime;
+        end
+        axi_arvalid = want_arvalid;
+        axi_araddr = want_araddr;
+      end
+      if (axi_drive_posted[3])
+        axi_bready = want_bready;
+      if (axi_drive_posted[4])
+        axi_rready = want_rready;
+      axi_drive_posted = '0;
+    end
+
+  function automatic void axi_drive_aw(logic valid, logic [15:0] addr);
+    want_awvalid = valid;
+    want_awaddr = addr;
+    axi_drive_posted[0] = 1'b1;
+    -> axi_drive_event;
+  endfunction
+
+  function automatic void axi_drive_aw_valid(logic valid);
+    axi_drive_aw(valid, axi_drive_posted[0] ? want_awaddr : axi_awaddr);
+  endfunction
+
+  function automatic void axi_drive_w(logic valid, logic [31:0] data, logic [3:0] strobe);
+    want_wvalid = valid;
+    want_wdata = data;
+    want_wstrb = strobe;
+    axi_drive_posted[1] = 1'b1;
+    -> axi_drive_event;
+  endfunction
+
+  function automatic void axi_drive_w_valid(logic valid);
+    if (axi_drive_posted[1])
+      axi_drive_w(valid, want_wdata, want_wstrb);
+    else
+      axi_drive_w(valid, axi_wdata, axi_wstrb);
+  endfunction
+
+  function automatic void axi_drive_ar(logic valid, logic [15:0] addr);
+    want_arvalid = valid;
+    want_araddr = addr;
+    axi_drive_posted[2] = 1'b1;
+    -> axi_drive_event;
+  endfunction
+
+  function automatic void axi_drive_ar_valid(logic valid);
+    axi_drive_ar(valid, axi_drive_posted[2] ? want_araddr : axi_araddr);
+  endfunction
+
+  function automatic void axi_drive_bready(logic ready);
+    want_bready = ready;
+    axi_drive_posted[3] = 1'b1;
+    -> axi_drive_event;
+  endfunction
+
+  function automatic void axi_drive_rready(logic ready);
+    want_rready = ready;
+    axi_drive_posted[4] = 1'b1;
+    -> axi_drive_event;
+  endfunction
+
+  // The drive of every other input that the sequences set: the three resets, the sbrx lines, the PHY
+  // valids (when a full reset stops the PHY model) and scan_mode, scan_en and scan_in. As for the AXI
+  // master, the class posts the value it wants (port_want_*) and wakes this module-level process,
+  // which writes the port variables (wired straight to the dut) in the same time step. Only what was
+  // posted since its last wake-up is written; the PHY model's drive_word and the scan clock below are
+  // module-level processes already and write their variables themselves.
+  event        port_drive_event;
+  bit          port_resets_posted = 1'b0;
+  logic [2:0]  port_want_resets_n = '0;      // rst_core_n, rst_half_n, rst_quarter_n
+  logic [3:0]  port_sbrx_posted = '0;
+  logic [3:0]  port_want_sbrx = '1;
+  bit          port_rx_valid_off_posted = 1'b0;
+  bit          port_scan_posted = 1'b0;
+  logic        port_want_scan_mode = 1'b0;
+  logic        port_want_scan_en = 1'b0;
+  logic [35:0] port_want_scan_in = '0;
+
+  initial
+    forever begin
+      @(port_drive_event);
+      if (port_resets_posted)
+        {rst_core_n, rst_half_n, rst_quarter_n} = port_want_resets_n;
+      for (int e = 0; e < 4; e++)
+        if (port_sbrx_posted[e])
+          sbrx[e] = port_want_sbrx[e];
+      if (port_rx_valid_off_posted)
+        rx_valid = '0;
+      if (port_scan_posted) begin
+        scan_mode = port_want_scan_mode;
+        scan_en = port_want_scan_en;
+        scan_in = port_want_scan_in;
+      end
+      port_resets_posted = 1'b0;
+      port_sbrx_posted = '0;
+      port_rx_valid_off_posted = 1'b0;
+      port_scan_posted = 1'b0;
+    end
+
+  function automatic void drive_resets(logic core_n, logic half_n, logic quarter_n);
+    port_want_resets_n = {core_n, half_n, quarter_n};
+    port_resets_posted = 1'b1;
+    -> port_drive_event;
+  endfunction
+
+  function automatic void drive_sbrx(int e, logic value);
+    port_want_sbrx[e] = value;
+    port_sbrx_posted[e] = 1'b1;
+    -> port_drive_event;
+  endfunction
+
+  function automatic void drive_rx_valid_off();
+    port_rx_valid_off_posted = 1'b1;
+    -> port_drive_event;
+  endfunction
+
+  function automatic void drive_scan(logic mode, logic enable, logic [35:0] chains_in);
+    port_want_scan_mode = mode;
+    port_want_scan_en = enable;
+    port_want_scan_in = chains_in;
+    port_scan_posted = 1'b1;
+    -> port_drive_event;
+  endfunction
+
+  // Scan clock: 10 clk_core cycles a period (10 ns, the interface's scan_clk), rising and falling at
+  // clk_core rising edges, so that the bench's samples at clk_core falling edges never meet one of
+  // its edges. It runs only while the scan check wants it, from its low half, and stops low.
+  localparam int SCAN_PERIOD_CYCLES = 10;
+  bit     scan_clk_run = 1'b0;
+  bit     scan_active = 1'b0;       // the AXI master and the sbtx receiver take scan_clk as every clock
+  int     scan_count = SCAN_PERIOD_CYCLES / 2;   // clk_core cycles since scan_clk last rose
+  longint scan_edges = 0;           // scan_clk rising edges
+
+  always @(posedge clk_core)
+    if (scan_clk_run) begin
+      scan_count = (scan_count + 1) % SCAN_PERIOD_CYCLES;
+      if (scan_count == 0) begin
+        scan_clk = 1'b1;
+        scan_edges++;
+      end else if (scan_count == SCAN_PERIOD_CYCLES / 2) begin
+        scan_clk = 1'b0;
+      end
+    end
+
+  // The clk_core falling edge just after a scan_clk rising edge, and the one just before the next
+  function automatic bit scan_just_rose();
+    return scan_clk_run && scan_count == 0;
+  endfunction
+
+  function automatic bit scan_rises_next();
+    return scan_clk_run && scan_count == SCAN_PERIOD_CYCLES - 1;
+  endfunction
 
   // AXI responses only for accepted requests, and outputs moving only at clk_half edges
   always @(negedge clk_core) begin
@@ -445,6 +640,45 @@
       sb_parse_state[e] = 0;
     end
 
+  // Receive side of each engine as the reference model predicts it (rtmr_model_pkg, rtmr_sb_receiver).
+  // Every character sent on sbrx, every OKAY write of SB_RX_LEN or SB_COUNT and every rst_quarter_n
+  // reaches it. Each framing error is logged with the span in which the engine must count it: from
+  // the start of its stop bit to the end of the character as sent (the synchronizer and the sampling
+  // in the middle of the bit fit in the second half of the stop bit at a bit time of 8 or more).
+  rtmr_sb_receiver sb_rx_model [4];
+  longint sb_error_from [4][$];
+  longint sb_error_by [4][$];
+
+  initial
+    for (int e = 0; e < 4; e++)
+      sb_rx_model[e] = new;
+
+  function automatic void sb_model_byte(int e, logic [7:0] value, bit stop);
+    bit framing_event;
+    bit drop_event;
+    sb_rx_model[e].take_byte(value, stop, framing_event, drop_event);
+    if (framing_event) begin
+      sb_error_from[e].push_back(cycle - (stop ? 1 : 2) * 4 * sb_div[e]);
+      sb_error_by[e].push_back(cycle);
+    end
+  endfunction
+
+  function automatic void sb_model_axi_write(logic [15:0] addr, logic [3:0] strobe, logic [1:0] resp);
+    if (resp !== RESP_OKAY)
+      return;
+    for (int e = 0; e < 4; e++) begin
+      if (addr == addr_sb_rx_len(e) && strobe != 4'b0000)
+        sb_rx_model[e].free_area();
+      if (addr == addr_sb_count(e))
+        sb_rx_model[e].clear(strobe);
+    end
+  endfunction
+
+  function automatic void sb_model_quarter_reset();
+    for (int e = 0; e < 4; e++)
+      sb_rx_model[e].reset();
+  endfunction
+
   function automatic void sb_take_byte(int e, logic [7:0] value);
     case (sb_parse_state[e])
       0: begin
@@ -497,7 +731,7 @@
         if (sbtx[e] === 1'b0) begin
           sb_state[e] = 1;
           sb_start[e] = cycle;
-          sb_bit_cycles[e] = 4 * sb_div[e];
+          sb_bit_cycles[e] = (scan_active ? SCAN_PERIOD_CYCLES : 4) * sb_div[e];
         end
       end else begin
         longint offset;

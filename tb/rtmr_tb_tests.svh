@@ -1,5 +1,7 @@
 // Test sequences of the testbench
 
+`include "rtmr_tb_survivors.svh"
+
   // Sustained Gen3 traffic on all eight directions, with the figures
   task automatic test_workload();
     int window;
@@ -866,6 +868,7 @@
     for (int e = 0; e < 4; e++)
       if (sb_frames[e].size() != 0)
         fail($sformatf("sbtx %0d sent a frame nobody asked for", e));
+    sb_count_sideband();
   endtask
 
   // Lanes of a port in lockstep: each pair of lanes gets one stream, and must send one stream
@@ -1667,6 +1670,7 @@
     wait_cycles(300);
     set_fill(ALL_DIRS, FILL_DATA);
     wait_sent(ALL_DIRS);
+    sb_count_resets(2);
   endtask
 
   // Minimum-length resets from a random state, and across every cycle of a sideband buffer access
@@ -1942,14 +1946,14 @@
     read_expect(addr_lane(2, LANE_CTRL), 32'h1, "CTRL written address first");
     axi_write(addr_lane(2, LANE_CTRL), 32'h6, 4'hF, resp, -3);
     read_expect(addr_lane(2, LANE_CTRL), 32'h6, "CTRL written data first");
-    axi_bready = 1'b0;
-    axi_rready = 1'b0;
+    axi_drive_bready(1'b0);
+    axi_drive_rready(1'b0);
     fork
       reg_write(addr_lane(2, LANE_CTRL), 32'h2);
       begin
         wait_cycles(30);
         half_drive();
-        axi_bready = 1'b1;
+        axi_drive_bready(1'b1);
       end
     join
     fork
@@ -1957,7 +1961,7 @@
       begin
         wait_cycles(30);
         half_drive();
-        axi_rready = 1'b1;
+        axi_drive_rready(1'b1);
       end
     join
 
@@ -2017,14 +2021,13 @@
         @(negedge clk_core);
       read_busy = 1'b1;
       half_drive();
-      axi_araddr = addr_lane(0, LANE_ID);
-      axi_arvalid = 1'b1;
+      axi_drive_ar(1'b1, addr_lane(0, LANE_ID));
       do
         half_sample();
       while (!axi_arready);
       read_outstanding = 1'b1;
       half_drive();
-      axi_araddr = addr_lane(1, LANE_ID);
+      axi_drive_ar(1'b1, addr_lane(1, LANE_ID));
       second_accept = -1;
       first_response = -1;
       waited = 0;
@@ -2040,7 +2043,7 @@
           second_accept = cycle;
         half_drive();
         if (second_accept >= 0)
-          axi_arvalid = 1'b0;
+          axi_drive_ar_valid(1'b0);
       end
       if (second_accept < first_response)
         fail($sformatf("a second read address was accepted at cycle %0d, before the first response at %0d", second_accept, first_response));
@@ -2075,11 +2078,8 @@
       responses = 0;
       waited = 0;
       half_drive();
-      axi_awaddr = addr_lane(0, LANE_CTRL);
-      axi_awvalid = 1'b1;
-      axi_wdata = 32'h3;
-      axi_wstrb = 4'hF;
-      axi_wvalid = 1'b0;
+      axi_drive_aw(1'b1, addr_lane(0, LANE_CTRL));
+      axi_drive_w(1'b0, 32'h3, 4'hF);
       while (responses < 2 && waited < 200) begin
         half_sample();
         waited++;
@@ -2096,24 +2096,22 @@
             first_response = cycle;
         end
         half_drive();
-        axi_awaddr = addr_lane(first_address ? 1 : 0, LANE_CTRL);
-        axi_awvalid = second_accept < 0;
-        axi_wvalid = (data_beats == 0 && waited >= 6) || (data_beats == 1 && responses >= 1);
+        axi_drive_aw(second_accept < 0, addr_lane(first_address ? 1 : 0, LANE_CTRL));
+        axi_drive_w_valid((data_beats == 0 && waited >= 6) || (data_beats == 1 && responses >= 1));
       end
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
+      axi_drive_aw_valid(1'b0);
+      axi_drive_w_valid(1'b0);
       if (responses < 2) begin
         fail("two writes in a row: no response to the second");
         // the second data beat may sit in the slave, so an address to a read-only register takes it
         if (data_beats == 2) begin
           half_drive();
-          axi_awaddr = ADDR_ID;
-          axi_awvalid = 1'b1;
+          axi_drive_aw(1'b1, ADDR_ID);
           do
             half_sample();
           while (!axi_awready);
           half_drive();
-          axi_awvalid = 1'b0;
+          axi_drive_aw_valid(1'b0);
           waited = 0;
           do begin
             half_sample();
@@ -2131,6 +2129,7 @@
       reg_write(addr_lane(0, LANE_CTRL), 32'h2);
       reg_write(addr_lane(1, LANE_CTRL), 32'h2);
     end
+    sb_count_meet_sweep(1);
   endtask
 
 
@@ -2263,4 +2262,5 @@
     set_fill(ALL_DIRS, FILL_DATA);
     wait_sent(ALL_DIRS);
     trigger_round(1'b1);
+    survivor_slos_tail_triggers();
   endtask
