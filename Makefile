@@ -1,5 +1,8 @@
 # guereza-rtmr build
 
+# Every flow stage runs at this thread count, whatever NUM_CORES says: a stage gives the same
+# database from the same inputs only at one count. NUM_CORES sets the sign-off runs' jobs.
+override FLOW_THREADS := 6
 NUM_CORES ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
@@ -17,7 +20,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # command line. DFFHQx4 is left out because it has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory PROJECT_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # A stage runs again when the content of its inputs changes. The digest file is rewritten only
@@ -34,16 +37,18 @@ common_sources = $(sort $(shell grep -o 'flow/common/[a-z_]*\.tcl' flow/$(1)/$(2
 stage_inputs = flow/$(1)/$(2).tcl $(wildcard flow/$(1)/plan.tcl) $(call common_sources,$(1),$(2))
 define run_stage
 @mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
-cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+cd $(BUILD_DIR)/$(1) && LEVEL=$(1) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   /usr/bin/time -f '$(2): %e s, %M kB' -o logs/$(2).time \
-  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/$(2).log $(CURDIR)/flow/$(1)/$(2).tcl > logs/$(2).out
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log logs/$(2).log $(CURDIR)/flow/$(1)/$(2).tcl > logs/$(2).out
 @cat $(BUILD_DIR)/$(1)/logs/$(2).time
 endef
 
 .SECONDARY:
 .PHONY: FORCE
 
-# Synthesis (ORFS), with the project's Yosys hooks that the level's config.mk names
+# Synthesis (ORFS), with the project's Yosys hooks that the level's config.mk names. The netlist
+# is kept without Yosys's source attributes, which name the checkout's path, so that clones at
+# other paths build the same netlist.
 synth_hooks = $(sort $(shell grep -o 'flow/common/synth_[a-z_]*\.tcl' flow/$(1)/config.mk))
 $(BUILD)/%/synth.digest: FORCE
 	$(call digest,$(call design_files,$*) $(DESIGN_JSON_$*) flow/$*/config.mk $(call synth_hooks,$*))
@@ -53,7 +58,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.digest
 	/usr/bin/time -f 'synth: %e s, %M kB' -o $(@D)/logs/synth.time \
 	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON_$*) \
 	  WORK_HOME=$(BUILD_DIR)/$*/orfs clean_synth synth > $(@D)/logs/synth.log
-	cp $(@D)/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	grep -v -E '^ *\(\* src = "[^"]*" \*\)$$' $(@D)/orfs/results/asap7/$*/base/1_2_yosys.v > $@
 	cp $(@D)/orfs/reports/asap7/$*/base/synth_stat.txt $(@D)/reports/synth_stat.txt
 	@cat $(@D)/logs/synth.time
 
@@ -118,19 +123,39 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/route.digest
 lane-cts: $(LANE)/6_cts.odb
 lane-route: $(LANE)/7_route.odb
 
-# Lane ECO on the routed database: shift-mode hold and slew, which the functional flow doesn't
-# see, repaired with the old cells locked.
-$(LANE)/eco.digest: $(LANE)/7_route.odb FORCE
-	$(call digest,$< $(LANE)/7_route.spef $(call stage_inputs,rtmr_lane,eco) constraints/rtmr_lane.shift.sdc)
+# Lane ECO on the routed database, in sessions of one corner each: slew at SS, functional hold at
+# FF, then shift-mode hold at FF and detailed routing again.
+$(LANE)/eco_slow.digest: $(LANE)/7_route.odb FORCE
+	$(call digest,$< $(LANE)/7_route.spef $(call stage_inputs,rtmr_lane,eco_slow) constraints/rtmr_lane.shift.sdc)
 
-$(LANE)/8_eco.odb: $(LANE)/eco.digest
-	$(call run_stage,rtmr_lane,eco)
+$(LANE)/8_1_eco.odb: $(LANE)/eco_slow.digest
+	$(call run_stage,rtmr_lane,eco_slow)
 
 $(LANE)/final.digest: $(LANE)/8_eco.odb FORCE
 	$(call digest,$< $(call stage_inputs,rtmr_lane,final))
 
 .PHONY: lane-eco
 lane-eco: $(LANE)/8_eco.odb
+
+# Hold at FF in both modes, each in a session of its own on the routed parasitics: functional
+# hold, then shift-mode hold with detailed routing again and the final extraction.
+$(BUILD)/%/eco_func.digest: $(BUILD)/%/8_1_eco.odb FORCE
+	$(call digest,$< $(BUILD)/$*/7_route.spef $(call stage_inputs,$*,eco_func) constraints/$*.func.sdc)
+
+$(BUILD)/%/8_2_eco.odb: $(BUILD)/%/eco_func.digest
+	$(call run_stage,$*,eco_func)
+
+$(BUILD)/%/eco_shift.digest: $(BUILD)/%/8_2_eco.odb FORCE
+	$(call digest,$< $(BUILD)/$*/7_route.spef $(call stage_inputs,$*,eco_shift) constraints/$*.shift.sdc)
+
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/eco_shift.digest
+	$(call run_stage,$*,eco_shift)
+
+# Functional hold at FF on the final extraction, for the hold table
+$(BUILD)/%/reports/8_eco_hold_final_func.tsv: $(BUILD)/%/8_eco.odb flow/common/hold_report.tcl
+	cd $(BUILD_DIR)/$* && LEVEL=$* PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=func \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log logs/hold_report_func.log \
+	  $(CURDIR)/flow/common/hold_report.tcl > logs/hold_report_func.out
 
 # Final stage: fill, database, netlist, DEF and GDS. The top's GDS takes each lane copy from
 # the lane's GDS.
@@ -157,7 +182,7 @@ define run_views
 @mkdir -p $(BUILD_DIR)/$(1)/logs
 for corner in $(VIEW_CORNERS); do \
   cd $(BUILD_DIR)/$(1) && LEVEL=$(or $(2),$(1)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
-    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/views_$$corner.log \
+    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log logs/views_$$corner.log \
     $(CURDIR)/flow/common/views.tcl > logs/views_$$corner.out || exit 1; \
 done
 endef
@@ -214,7 +239,8 @@ PYTHON_EXE ?= python3
 
 $(BUILD)/%/handoff.digest: FORCE
 	$(call digest,$(call view_files,$*) $(BUILD)/$*/final.gds $(BUILD)/$*/final.odb $(BUILD)/$*/$(ROUTED_$*).spef \
-	  flow/common/handoff.tcl flow/common/final.tcl flow/common/platform.tcl $(wildcard flow/$*/plan.tcl) \
+	  flow/common/handoff.tcl flow/common/final.tcl flow/common/liberty.tcl flow/common/platform.tcl \
+	  $(wildcard flow/$*/plan.tcl) \
 	  constraints/$*.func.sdc constraints/$*.shift.sdc)
 
 $(LANE)/handoff.digest: $(LANE_VIEWS)
@@ -234,7 +260,7 @@ for corner in $(HANDOFF_CORNERS); do \
 done
 for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
   cd $(BUILD_DIR)/$(1) && LEVEL=$(call handoff_level,$(1)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=$$mode CORNER=$${corner%:*} \
-    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+    ROUTED_STAGE=$(ROUTED_$(1)) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
     -log logs/handoff_$${mode}_$${corner#*:}.log $(CURDIR)/flow/common/handoff.tcl \
     > logs/handoff_$${mode}_$${corner#*:}.out || exit 1; \
 done; done
@@ -262,7 +288,7 @@ $(TOP)/reports/handoff.rpt: $(TOP_HANDOFF) $(LANE_HANDOFF) scripts/check_handoff
 # figures (SIGNOFF_REPORTS/CONFIG/report.json) within HANDOFF_TOLERANCE_PS, and each SDC must keep
 # sign-off's reference pins. It runs after sign-off (scripts/signoff.sh), so it reads whatever report
 # is there and runs each time. CONFIG names the build and report folders; HANDOFF_LEVEL_CONFIG names
-# the design in the hand-off files, where it differs (a configuration rtmr_top_eco hands off rtmr_top).
+# the design in the hand-off files, where it differs.
 # The tolerance: both sides time the one layout in OpenSTA, the read-back from the netlist and the
 # routed stage's SPEF, sign-off from its database and own extraction; in release 1.1 they agree to
 # 0.001 ps at all 24 figures. 1 ps leaves room for rounding in another timer and is under what a
@@ -318,19 +344,13 @@ $(TOP)/hold.digest: $(TOP)/6_1_tree.odb FORCE
 $(TOP)/6_cts.odb: $(TOP)/hold.digest
 	$(call run_stage,rtmr_top,hold)
 
-# Top ECO on the routed database, in two sessions of one corner each: hold at FF, then slew and
-# hold at SS, and detailed routing again.
-$(TOP)/eco_fast.digest: $(TOP)/7_route.odb FORCE
-	$(call digest,$< $(TOP)/7_route.spef $(call stage_inputs,rtmr_top,eco_fast) constraints/rtmr_top.func.sdc)
+# Top ECO on the routed database, in sessions of one corner each: slew and hold at SS, functional
+# hold at FF, then shift-mode hold at FF and detailed routing again.
+$(TOP)/eco_slow.digest: $(TOP)/7_route.odb FORCE
+	$(call digest,$< $(TOP)/7_route.spef $(call stage_inputs,rtmr_top,eco_slow) constraints/rtmr_top.func.sdc)
 
-$(TOP)/8_1_eco.odb: $(TOP)/eco_fast.digest
-	$(call run_stage,rtmr_top,eco_fast)
-
-$(TOP)/eco.digest: $(TOP)/8_1_eco.odb FORCE
-	$(call digest,$< $(TOP)/7_route.spef $(call stage_inputs,rtmr_top,eco) constraints/rtmr_top.func.sdc)
-
-$(TOP)/8_eco.odb: $(TOP)/eco.digest
-	$(call run_stage,rtmr_top,eco)
+$(TOP)/8_1_eco.odb: $(TOP)/eco_slow.digest
+	$(call run_stage,rtmr_top,eco_slow)
 
 .PHONY: top-eco
 top-eco: $(TOP)/8_eco.odb
@@ -359,7 +379,7 @@ $(TOP_VIEWS) $(TOP_CLOCKS) &: $(TOP)/lane.digest
 	for corner in $(VIEW_CORNERS); do \
 	  cd $(BUILD_DIR)/rtmr_top && LEVEL=rtmr_top PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CORNER=$$corner \
 	    LANE_DATABASE=$(abspath $(LANE)/5_place.odb) \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/lane_views_$$corner.log \
+	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log logs/lane_views_$$corner.log \
 	    $(CURDIR)/flow/rtmr_top/$(LANE_VIEW_SCRIPT) > logs/lane_views_$$corner.out || exit 1; \
 	done
 
@@ -401,7 +421,8 @@ check-bump-sources-bad: $(TOP)/4_pdn.odb
 	@echo "check_bump_sources failed on a moved bump, as it must"
 
 # The check must reject a top whose outline, lanes, lane abstract, SRAM, pins, port buffers,
-# layers and flops are all wrong.
+# layers, flops and spare cells are all wrong: a spare flop clocked, and a tile of 20 flops with no
+# spare.
 check-floorplan-bad:
 	@mkdir -p $(BUILD_DIR)/rtmr_top
 	@if $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py \
@@ -409,7 +430,8 @@ check-floorplan-bad:
 	    > $(BUILD_DIR)/rtmr_top/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@for check in outline "lane orientation" channels "SRAM halo" "SRAM facing" "pin sides" "port buffers" \
-	    "lane abstract" "side pin layer" "lane pins on track" "signal layers" "scan swap" "scan chains"; do \
+	    "lane abstract" "side pin layer" "lane pins on track" "signal layers" "scan swap" "scan chains" \
+	    "spare cells" "spare regions"; do \
 	  grep -q "^rtmr_top   $$check .*FAIL$$" $(BUILD_DIR)/rtmr_top/check_floorplan_bad.log || \
 	    { echo "check_floorplan missed: $$check"; exit 1; }; \
 	done
@@ -455,7 +477,7 @@ flow-faults: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	  fault=$${entry%%:*}; rest=$${entry#*:}; level=$${rest%%:*}; expected=$${rest#*:}; \
 	  log=$(BUILD_DIR)/flow_faults/$$fault.log; \
 	  if (cd $(BUILD_DIR)/flow_faults && FAULT=$$fault LEVEL=$$level DATABASE=$(BUILD_DIR)/$$level/5_place.odb \
-	      PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	      PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	      -log $$log $(CURDIR)/tests/cases/flow_faults/faults.tcl > /dev/null 2>&1); then \
 	    echo "MISSED $$fault: the run went through"; missed=$$((missed + 1)); \
 	  elif line=$$(grep -m1 -E "ERROR $$expected" $$log); then \
@@ -515,182 +537,39 @@ scan-shift-bad: $(LANE)/final.odb
 	./tests/cases/scan_cut/run.sh $(LANE)/final.odb $(LANE)/reports/scan_chains.tsv
 
 # ---------------------------------------------------------------------------------------------
-# Change 1 after release 1.1, as an ECO on the released top: sideband counts that clear and
-# saturate. The released sources stay as they are. The patch is applied to a copy in the build
-# folder, the copy is synthesized with the top's own script, and the changed registers' cones are
-# copied into the released top's final database.
+# Proof of the sideband counts
 # ---------------------------------------------------------------------------------------------
-ECO := $(BUILD)/rtmr_top_eco
-ECO_PATCH := eco/sideband-counts.patch
-ECO_BASE := $(sort $(shell find rtl tb model tests/cases -type f)) design.json
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO)/src/design.json
-eco-synth: $(ECO)/1_synth.v
-
-$(ECO)/sources.digest: FORCE
-	$(call digest,$(ECO_BASE) $(ECO_PATCH) eco/sources.py)
-
-$(ECO)/src/design.json: $(ECO)/sources.digest
-	python3 eco/sources.py --patch $(ECO_PATCH) --out $(ECO)/src
-
-$(ECO)/synth.digest: $(ECO)/src/design.json $(TOP_VIEWS) FORCE
-	$(call digest,$(ECO)/src/design.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/src/design.json 2>/dev/null) \
-	  flow/rtmr_top/config.mk $(call synth_hooks,rtmr_top) constraints/rtmr_top.func.sdc $(TOP_VIEWS))
-
-$(ECO)/1_synth.v: $(ECO)/synth.digest
-	@mkdir -p $(@D)/reports $(@D)/logs
-	/usr/bin/time -f 'synth: %e s, %M kB' -o $(@D)/logs/synth.time \
-	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rtmr_top/config.mk DESIGN_JSON=$(CURDIR)/$(ECO)/src/design.json \
-	  LANE_VIEWS=$(BUILD_DIR)/rtmr_top/lane WORK_HOME=$(BUILD_DIR)/rtmr_top_eco/orfs clean_synth synth > $(@D)/logs/synth.log
-	cp $(@D)/orfs/results/asap7/rtmr_top/base/1_2_yosys.v $@
-	cp $(@D)/orfs/reports/asap7/rtmr_top/base/synth_stat.txt $(@D)/reports/synth_stat.txt
-	@cat $(@D)/logs/synth.time
-
-# Cones of the count registers in the resynthesized netlist, as data for the ECO stage
-ECO_REGISTERS := gen_engine\[[0-9]\]\.u_engine\.(framing_errors|frames_dropped)\[[0-9]+\]
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-ECO_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef) $(TOP)/lane/rtmr_lane.lef
-
-$(ECO)/cones.digest: $(ECO)/1_synth.v $(TOP)/final.v FORCE
-	$(call digest,$(ECO)/1_synth.v $(TOP)/final.v eco/cones.py)
-
-$(ECO)/cones.tcl: $(ECO)/cones.digest
-	python3 eco/cones.py --synth $(ECO)/1_synth.v --released $(TOP)/final.v --registers '$(ECO_REGISTERS)' \
-	  --lef $(ECO_LEFS) --out $@
-
-# ECO stages run in the ECO's build folder on the top's plan, SDC and lane views.
-eco_stage_inputs = eco/$(1).tcl flow/common/platform.tcl flow/common/final.tcl flow/common/checks.tcl flow/rtmr_top/plan.tcl
-define run_eco_stage
-@mkdir -p $(BUILD_DIR)/rtmr_top_eco/logs $(BUILD_DIR)/rtmr_top_eco/reports
-@ln -sfn ../rtmr_top/lane $(BUILD_DIR)/rtmr_top_eco/lane
-cd $(BUILD_DIR)/rtmr_top_eco && LEVEL=rtmr_top PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-  RELEASED_DATABASE=$(BUILD_DIR)/rtmr_top/final.odb /usr/bin/time -f '$(1): %e s, %M kB' -o logs/$(1).time \
-  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log logs/$(1).log $(CURDIR)/eco/$(1).tcl > logs/$(1).out
-@cat $(BUILD_DIR)/rtmr_top_eco/logs/$(1).time
-endef
-
-$(ECO)/place.digest: $(ECO)/cones.tcl $(TOP)/final.odb FORCE
-	$(call digest,$(ECO)/cones.tcl $(TOP)/final.odb $(call eco_stage_inputs,place))
-
-$(ECO)/1_place.odb: $(ECO)/place.digest
-	$(call run_eco_stage,place)
-	python3 eco/frozen.py $(ECO)/reports/eco_swept.txt $(ECO)/frozen.toml
-
-$(ECO)/route.digest: $(ECO)/1_place.odb FORCE
-	$(call digest,$< $(call eco_stage_inputs,route))
-
-# A route that stops on a pin without an access point lists its net, and runs again (three at most).
-$(ECO)/2_route.odb $(ECO)/2_route.spef &: $(ECO)/route.digest
-	@rm -f $(ECO)/reports/eco_route_freed.txt
-	@for attempt in 1 2 3; do \
-	  $(MAKE) --no-print-directory eco-route-session && exit 0; \
-	  grep -q . $(ECO)/reports/eco_route_freed.txt 2>/dev/null || exit 1; \
-	  echo "route: attempt $$attempt stopped on a pin without an access point; again with the listed nets freed"; \
-	done; exit 1
-
-.PHONY: eco-route-session
-eco-route-session:
-	$(call run_eco_stage,route)
-
-$(ECO)/final.digest: $(ECO)/2_route.odb $(LANE)/final.gds FORCE
-	$(call digest,$< $(LANE)/final.gds $(call eco_stage_inputs,final))
-
-$(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.v &: $(ECO)/final.digest
-	$(call run_eco_stage,final)
-
-# Views and hand-off of the ECO database, named after the design (rtmr_top)
-ROUTED_rtmr_top_eco := 2_route
-HANDOFF_LEVEL_rtmr_top_eco := rtmr_top
-ECO_VIEWS := $(ECO)/views/rtmr_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/rtmr_top_$(corner).lib \
-  $(ECO)/views/rtmr_top_$(corner).clocks)
-ECO_HANDOFF := $(addprefix $(ECO)/handoff/rtmr_top,.gds .lef .v .pg.v \
-  $(foreach corner,$(handoff_names),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(handoff_names),.$(mode).$(corner).sdc)))
-
-$(ECO)/views.digest: $(ECO)/final.gds FORCE
-	$(call digest,$(ECO)/final.odb $(ECO)/2_route.spef flow/common/views.tcl flow/common/clock_insertion.tcl \
-	  flow/rtmr_top/plan.tcl flow/common/platform.tcl constraints/rtmr_top.func.sdc)
-
-$(ECO_VIEWS) &: $(ECO)/views.digest
-	$(call run_views,rtmr_top_eco,rtmr_top)
-
-$(ECO)/handoff.digest: $(ECO_VIEWS) FORCE
-	$(call digest,$(ECO_VIEWS) $(ECO)/final.gds $(ECO)/final.odb $(ECO)/2_route.spef flow/common/handoff.tcl \
-	  flow/common/final.tcl flow/common/platform.tcl flow/rtmr_top/plan.tcl constraints/rtmr_top.func.sdc \
-	  constraints/rtmr_top.shift.sdc)
-
-$(ECO_HANDOFF) &: $(ECO)/handoff.digest
-	$(call run_handoff,rtmr_top_eco)
-
-$(ECO)/reports/handoff.rpt: $(ECO_HANDOFF) $(LANE_HANDOFF) scripts/check_handoff.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/check_handoff.py rtmr_top $(ECO)/handoff --macros $(LANE)/handoff \
-	  --flow-home $(FLOW_HOME) --logs $(ECO)/logs/handoff_check --report $@ --slacks $(@D)/handoff_slack.json
-
 # Saturation is out of the bench's reach, so it is proved on rtmr_sb_engine alone. The bad case
 # removes the saturation of each count in a copy and passes only when the proof fails.
-.PHONY: eco eco-place eco-route eco-final eco-views eco-proof eco-proof-bad eco-handoff-compare
-eco: eco-views eco-proof
-eco-place: $(ECO)/1_place.odb
-eco-route: $(ECO)/2_route.odb
-eco-final: $(ECO)/final.gds
-eco-views: $(ECO)/reports/handoff.rpt
+.PHONY: proof proof-bad
+proof:
+	proof/prove.sh rtl $(BUILD_DIR)/proof/counts
 
-eco-proof: $(ECO)/src/design.json
-	eco/proof/prove.sh $(ECO)/src/rtl $(BUILD_DIR)/rtmr_top_eco/proof
+proof-bad:
+	proof/prove.sh --bad rtl $(BUILD_DIR)/proof/counts_bad
 
-eco-proof-bad: $(ECO)/src/design.json
-	eco/proof/prove.sh --bad $(ECO)/src/rtl $(BUILD_DIR)/rtmr_top_eco/proof_bad
+# ---------------------------------------------------------------------------------------------
+# Hold at FF: the flow's last session against sign-off
+# ---------------------------------------------------------------------------------------------
+# The margin is read from each level's functional FF round. The bad case lowers every hold slack of a
+# copy of the lane's functional FF sign-off by the margin and 1 ps, and passes only when the table
+# fails.
+hold_margin = $(shell sed -n 's/^repair_timing -hold -hold_margin \([0-9.]*\)$$/\1/p' flow/$(1)/eco_func.tcl)
+hold_table = $(PYTHON_EXE) scripts/hold_table.py $(1) --flow $(BUILD)/$(1)/reports --margin $(call hold_margin,$(1))
 
-eco-handoff-compare: $(ECO)/reports/handoff_compare.rpt
+.PHONY: hold-table hold-table-bad
+hold-table: $(LANE)/reports/8_eco_hold_final_func.tsv $(TOP)/reports/8_eco_hold_final_func.tsv
+	$(call hold_table,rtmr_lane) --signoff $(SIGNOFF_REPORTS)/rtmr_lane --report $(LANE)/reports/hold_table.rpt
+	$(call hold_table,rtmr_top) --signoff $(SIGNOFF_REPORTS)/rtmr_top --report $(TOP)/reports/hold_table.rpt
 
-# Own checks on the ECO database, with the release's targets. Flat timing and the per-clock report
-# read the ECO's sign-off folder; the scan chains are the released top's, which the ECO keeps.
-ECO_FLAT_ARGS := --top $(BUILD_DIR)/signoff/rtmr_top_eco
-.PHONY: eco-flat-timing eco-flat-timing-bad eco-clock-report eco-clock-report-bad eco-scan-shift eco-check-vt \
-  eco-check-floorplan eco-fourstate eco-fourstate-bad eco-bonding
-
-eco-flat-timing:
-	scripts/flat_timing.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco
-
-eco-flat-timing-bad:
-	tests/cases/flat_timing_bad/run.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco_bad
-
-eco-clock-report:
-	scripts/clock_report.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco_clocks
-
-eco-clock-report-bad:
-	tests/cases/clock_report_bad/run.sh $(ECO_FLAT_ARGS) --out $(BUILD_DIR)/flat/eco_clocks_bad
-
-eco-scan-shift: $(LANE)/final.odb $(ECO)/final.odb
-	./scripts/scan_shift.sh --lane $(LANE)/final.odb $(LANE)/reports/scan_chains.tsv \
-	  --top $(ECO)/final.odb $(TOP)/reports/scan_chains.tsv --out $(BUILD_DIR)/scan-sim/eco
-
-eco-check-vt: $(LANE)/final.v $(ECO)/final.v
-	python3 scripts/check_vt.py --lane $(LANE)/final.v --top $(ECO)/final.v
-
-# The check reads the start utilization from 3_floorplan.odb beside the database. The ECO keeps the
-# released floorplan, so that is the released top's.
-eco-check-floorplan: $(LANE)/final.odb $(ECO)/final.odb
-	ln -sfn ../rtmr_top/3_floorplan.odb $(ECO)/3_floorplan.odb
-	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py --lane $(LANE)/final.odb --top $(ECO)/final.odb
-
-eco-fourstate: $(ECO)/src/design.json
-	DESIGN_JSON=$(ECO)/src/design.json FOURSTATE_OUT=$(BUILD_DIR)/fourstate_eco ./scripts/fourstate.sh
-
-eco-fourstate-bad: $(ECO)/src/design.json
-	DESIGN_JSON=$(ECO)/src/design.json FOURSTATE_OUT=$(BUILD_DIR)/fourstate_eco ./scripts/fourstate.sh fault
-
-eco-bonding: $(ECO)/src/design.json
-	scripts/bonding.sh $(ECO)/src/rtl $(BUILD_DIR)/bench/bonding_eco
-
-# The ECO route holds the clock nets; every clock net must keep the released wires. The bad case
-# takes the wire off one clock net of a copy and must fail.
-.PHONY: eco-clock-wires eco-clock-wires-bad
-eco-clock-wires: $(ECO)/final.odb
-	scripts/clock_wires.sh $(TOP)/final.odb $(ECO)/final.odb $(BUILD_DIR)/clock_wires
-
-eco-clock-wires-bad: $(ECO)/final.odb
-	scripts/clock_wires.sh --bad $(TOP)/final.odb $(ECO)/final.odb $(BUILD_DIR)/clock_wires_bad
+hold-table-bad: $(LANE)/reports/8_eco_hold_final_func.tsv
+	@rm -rf $(BUILD_DIR)/hold_table_bad
+	@for mode in func shift; do mkdir -p $(BUILD_DIR)/hold_table_bad/timing/$$mode/FF; done
+	@cp $(SIGNOFF_REPORTS)/rtmr_lane/timing/shift/FF/sta.tsv $(BUILD_DIR)/hold_table_bad/timing/shift/FF/
+	@awk -F'\t' -v OFS='\t' -v margin=$(call hold_margin,rtmr_lane) \
+	  '$$1 == "slack" && $$2 == "min" { $$5 = sprintf("%.6f", $$5 - (margin + 1) / 1000) } { print }' \
+	  $(SIGNOFF_REPORTS)/rtmr_lane/timing/func/FF/sta.tsv > $(BUILD_DIR)/hold_table_bad/timing/func/FF/sta.tsv
+	@if $(call hold_table,rtmr_lane) --signoff $(BUILD_DIR)/hold_table_bad \
+	    --report $(BUILD_DIR)/hold_table_bad/hold_table.rpt; then \
+	  echo "hold_table passed a sign-off read worse than the margin"; exit 1; fi
+	@echo "hold_table failed on a sign-off read worse than the margin, as it must"

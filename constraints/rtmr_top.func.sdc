@@ -29,6 +29,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 60 [get_clocks clk_half]
 set_clock_uncertainty -setup 120 [get_clocks clk_quarter]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_half clk_quarter}]
+# The SRAMs have no fast view, so their own hold check at FF is not known. Their inputs are held
+# 12 ps above it at every corner, an estimate: the kit's flops need up to 24% less hold at FF
+# than at TT, and we allow the macros' 50 ps check to move by as much either way.
+set_clock_uncertainty -hold [expr {10 + 12}] [get_pins *u_macro/clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -26,6 +26,10 @@ create_generated_clock -name scan_clk_quarter -source [get_ports scan_clk] -mast
 set scan_clocks [get_clocks {scan_clk scan_clk_core scan_clk_half scan_clk_quarter}]
 set_clock_uncertainty -setup 300 $scan_clocks
 set_clock_uncertainty -hold 10 $scan_clocks
+# The SRAMs have no fast view, so their own hold check at FF is not known. Their inputs are held
+# 12 ps above it at every corner, an estimate: the kit's flops need up to 24% less hold at FF
+# than at TT, and we allow the macros' 50 ps check to move by as much either way.
+set_clock_uncertainty -hold [expr {10 + 12}] [get_pins *u_macro/clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

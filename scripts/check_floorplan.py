@@ -35,6 +35,11 @@ PORT_BUFFER_REACH = 5.0               # um from a top port to the nearest cell o
 LANE_ORIENTATION = {"u_lane0": "R0", "u_lane1": "MX", "u_lane2": "R0", "u_lane3": "MX"}
 TOP_LAYER = {"rtmr_lane": 6, "rtmr_top": 7}
 SIDE_PIN_LAYER = "M4"                 # us_* and ds_* of the lane, and the top's PHY ports
+# Spare groups: the placement stage's tile pitch (um), and the fewest flops for which a tile must
+# hold a spare flop. The top places a group in every tile with a flop, but legalisation can move a
+# lone flop into a tile next to its group, so the check asks it of tiles with four or more.
+SPARE_GRID = {"rtmr_lane": (18.5, 14.2, 8), "rtmr_top": (30.0, 30.0, 4)}
+SPARE_REACH = 5.0                     # um a group may leave its tile when legalised
 TOP_NOTE = ("the band must hold an upright 84 um SRAM, and a lower band or narrower lanes "
             "would leave the 1.3 outline, so the top starts under 53%")
 
@@ -174,12 +179,85 @@ def check_layers(level, block):
 def check_scan(level, block):
     plain = [inst.getName() for inst in block.getInsts()
              if re.match(r"DFF[HL]Q", inst.getMaster().getName())]
-    scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+    scan = [inst for inst in block.getInsts()
+            if inst.getMaster().getName().startswith("SDF") and not inst.getName().startswith("spare_")]
     record(level, "scan swap", "%d plain flops, %d scan flops" % (len(plain), len(scan)),
            "no DFF left", not plain and scan)
     for name in plain[:5]:
         print("  plain flop: " + name)
     check_chains(level, block, scan)
+    check_spares(level, block, scan)
+
+
+def tied_low(net):
+    if net is None or net.getBTerms():
+        return False
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIELO") \
+        and drivers[0].getInst().getName().startswith("spare_")
+
+
+# Spare cells: every input on a spare tie-low cell, every output open, gates dont_touch; and every
+# tile of the placement stage's grid that holds enough of the level's flops has a spare flop.
+def check_spares(level, block, scan):
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    kinds = {"flop": 0, "tie": 0, "gate": 0}
+    faults = []
+    for inst in spares:
+        master = inst.getMaster().getName()
+        kind = "flop" if master.startswith("SDF") else "tie" if master.startswith("TIELO") else "gate"
+        kinds[kind] += 1
+        if kind == "gate" and not inst.isDoNotTouch():
+            faults.append("%s is not dont_touch" % inst.getName())
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            pin = "%s/%s" % (inst.getName(), iterm.getMTerm().getName())
+            if iterm.isInputSignal() and not tied_low(net):
+                faults.append("%s is not tied low" % pin)
+            elif iterm.isOutputSignal() and kind != "tie" and net is not None and \
+                    (net.getBTerms() or len(net.getITerms()) > 1):
+                faults.append("%s drives a load" % pin)
+    for fault in faults[:5]:
+        print("  spare: " + fault)
+    cells = sum(1 for inst in block.getInsts() if not inst.getMaster().isBlock()
+                and not re.match(r"(TAPCELL|FILLER|DECAP)", inst.getMaster().getName()))
+    used = kinds["flop"] + kinds["gate"]
+    record(level, "spare cells", "%d gates, %d flops, %d ties (%.2f%% of %d cells), %d faults"
+           % (kinds["gate"], kinds["flop"], kinds["tie"], 100.0 * used / max(cells, 1), cells, len(faults)),
+           "about 1%, tied, open", used > 0 and not faults)
+
+    pitch_x, pitch_y, fewest = SPARE_GRID[level]
+    units = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    columns = max(1, round((core.xMax() - core.xMin()) / (pitch_x * units)))
+    rows = max(1, round((core.yMax() - core.yMin()) / (pitch_y * units)))
+    tile_w = (core.xMax() - core.xMin()) / columns
+    tile_h = (core.yMax() - core.yMin()) / rows
+    counts = {}
+    for inst in scan:
+        x, y = inst.getLocation()
+        tile = (min(rows - 1, int((y - core.yMin()) // tile_h)), min(columns - 1, int((x - core.xMin()) // tile_w)))
+        counts[tile] = counts.get(tile, 0) + 1
+    spare_flops = [inst.getLocation() for inst in spares if inst.getMaster().getName().startswith("SDF")]
+    reach = SPARE_REACH * units
+    empty = []
+    for (row, column), count in sorted(counts.items()):
+        if count < fewest:
+            continue
+        x0 = core.xMin() + column * tile_w - reach
+        y0 = core.yMin() + row * tile_h - reach
+        if not any(x0 <= x <= x0 + tile_w + 2 * reach and y0 <= y <= y0 + tile_h + 2 * reach for x, y in spare_flops):
+            empty.append("tile %d,%d (%d flops)" % (row, column, count))
+    tiles = sum(1 for count in counts.values() if count >= fewest)
+    farthest = max((min(((x - sx) ** 2 + (y - sy) ** 2) ** 0.5 for sx, sy in spare_flops)
+                    for x, y in (inst.getLocation() for inst in scan)), default=float("inf")) / units \
+        if spare_flops else float("inf")
+    for line in empty[:5]:
+        print("  no spare flop: " + line)
+    record(level, "spare regions", "%d of %d tiles with %d+ flops hold one; farthest flop %.1f um away"
+           % (tiles - len(empty), tiles, fewest, farthest), "every such tile", tiles > 0 and not empty)
 
 
 # Clock tree of a flop or latch: its clock pin traced up through buffers and inverters to the
@@ -267,6 +345,8 @@ def check_chains(level, block, scan):
                 continue
             if previous_root is not None and root != previous_root and not previous_root.startswith("lockup:"):
                 faults.append("%s passes from %s to %s without a lockup" % (name, previous_root, root))
+            if item.getName().startswith("spare_"):
+                faults.append("%s takes the spare flop %s" % (name, item.getName()))
             on_chain.add(item.getName())
             length += 1
             last_flop = item

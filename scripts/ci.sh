@@ -39,18 +39,17 @@ signoff_step() {
 step top_function signoff_step signoff/rtmr_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 step lane_function signoff_step signoff/rtmr_lane.toml --only lock,design,bench,coverage --out build/ci/signoff_lane
 
-# Change 1 ECO: the patched copy's bench, and the proof of the saturating counts with its bad case
-step eco_function bash -c "make eco-sources && signoff run signoff/rtmr_top_eco.toml --only lock,design,bench -D frozen_table=signoff/rtmr_top_eco.ci.toml -j $cores --out build/ci/signoff_eco"
-step eco_proof make eco-proof
-step eco_proof_fault make eco-proof-bad
+# Proof of the sideband counts, and its bad case
+step proof make proof
+step proof_fault make proof-bad
 
 # Four-state simulation, and its check seen to fail without the half-domain reset
 step fourstate ./scripts/fourstate.sh
 step fourstate_fault ./scripts/fourstate.sh fault
 
 # Lane flow through placement, then the top through placement on the lane's views
-step lane_place make lane-place NUM_CORES="$cores"
-step top_place make top-place NUM_CORES="$cores"
+step lane_place make lane-place
+step top_place make top-place
 
 # Constraints and taps before routing
 step lane_early signoff_step signoff/rtmr_lane.toml --early build/rtmr_lane/5_place.odb --out build/ci/early_lane
@@ -61,7 +60,7 @@ step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-bad
 
 # Flow checks seen to stop on an unmatched name, an unconstrained endpoint, an illegal macro and an unconnected supply
-step flow_faults make flow-faults NUM_CORES="$cores"
+step flow_faults make flow-faults
 
 echo
 if [ -n "$failures" ]; then

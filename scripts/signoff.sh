@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${NUM_CORES:-8}
+
 passed=0
 failed=0
 failures=""
@@ -60,20 +60,18 @@ wait_step() {
 }
 
 # Layout of both levels
-# The lane is signed off while the top is built on the routed lane's views, and the top while its
-# ECO is built. Sign-off runs take four threads each beside a flow of CORES.
-step lane_layout make lane-final lane-views NUM_CORES="$cores"
+# The lane is signed off while the top is built on the routed lane's views. Sign-off runs take
+# four threads each beside the flow's pinned count.
+step lane_layout make lane-final lane-views
 start_step lane_signoff signoff run signoff/rtmr_lane.toml -j 4 --record
-step top_layout make top-final top-views NUM_CORES="$cores" LANE_VIEW_SOURCE=routed
+step top_layout make top-final top-views LANE_VIEW_SOURCE=routed
 start_step top_signoff signoff run signoff/rtmr_top.toml -j 4 --record
 
-# Change 1 after release 1.1: the ECO on the released top's final database, and its proof
-step eco_layout make eco-views NUM_CORES="$cores"
-step eco_proof make eco-proof
-step eco_proof_fault make eco-proof-bad
+# Proof of the sideband counts, and its bad case
+step proof make proof
+step proof_fault make proof-bad
 wait_step lane_signoff
 wait_step top_signoff
-start_step eco_signoff signoff run signoff/rtmr_top_eco.toml -j 6 --record
 
 # Hand-off read-back must reject damaged views
 step views_fault make views-bad
@@ -83,7 +81,7 @@ step lane_handoff_compare make lane-handoff-compare
 step top_handoff_compare make top-handoff-compare
 step handoff_compare_fault make handoff-compare-bad
 
-# Own checks on the final netlists and parasitics of release 1.1
+# Own checks on the final netlists and parasitics
 step flat_timing make flat-timing
 step flat_timing_fault make flat-timing-bad
 step clock_report make clock-report
@@ -102,21 +100,9 @@ step bonding_fault tests/cases/bonding_slow/run.sh
 step fourstate ./scripts/fourstate.sh
 step fourstate_fault ./scripts/fourstate.sh fault
 
-# Own checks on the ECO database, with the same targets and bad cases
-wait_step eco_signoff
-step eco_handoff_compare make eco-handoff-compare
-step eco_clock_wires make eco-clock-wires
-step eco_clock_wires_fault make eco-clock-wires-bad
-step eco_flat_timing make eco-flat-timing
-step eco_flat_timing_fault make eco-flat-timing-bad
-step eco_clock_report make eco-clock-report
-step eco_clock_report_fault make eco-clock-report-bad
-step eco_scan_shift make eco-scan-shift
-step eco_slvt_share make eco-check-vt
-step eco_floorplan make eco-check-floorplan
-step eco_bonding make eco-bonding
-step eco_fourstate make eco-fourstate
-step eco_fourstate_fault make eco-fourstate-bad
+# Hold at FF: the last flow session's slack beside sign-off's, and the margins above them
+step hold_table make hold-table
+step hold_table_fault make hold-table-bad
 
 echo
 if [ -n "$failures" ]; then

@@ -20,7 +20,8 @@ proc read_constraints {file} {
 
 # Unconstrained endpoints
 # Scan inputs that no net drives yet, and outputs that no path reaches (a lane's scan outputs
-# while its chains are unstitched), wait for the chains, as in the early sign-off. An endpoint
+# while its chains are unstitched), wait for the chains, as in the early sign-off. Spare flops
+# are left out. An endpoint
 # that only a set_max_delay times is constrained, although check_setup lists it.
 proc check_endpoints {} {
   set loose {}
@@ -28,6 +29,8 @@ proc check_endpoints {} {
     foreach name [lrange $finding 1 end] {
       set pin [sta::get_port_pin_error endpoint $name]
       if {[regexp {/(SI|SE)$} $name] && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} continue
+      # Spare flops have their clock and inputs tied low, so they time nothing until an ECO uses them.
+      if {[string match spare_* $name]} continue
       if {[llength [find_timing_paths -to $pin -path_delay max]]} continue
       if {[$pin is_top_level_port] && ![llength [find_timing_paths -to $pin -unconstrained]]} continue
       lappend loose $name

@@ -3,31 +3,13 @@
 
 source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/final.tcl
+source $::env(PROJECT_ROOT)/flow/common/liberty.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set handoff $build_dir/handoff
 file mkdir $handoff
-
-# The kit's clock gates carry their falling CLK-to-GCLK arc under a condition that, with the gate
-# held open in shift mode, disables the default arc too, so the shift clocks would start at the
-# gates. Sign-off reads a copy without that condition, and so does this session, since the
-# helper ranks the registers by their clock arrival.
-proc mended_liberty {file folder} {
-  if {![string match *_SEQ_* [file tail $file]]} { return $file }
-  set in [open $file]
-  set text [read $in]
-  close $in
-  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-  if {!$count} { return $file }
-  file mkdir $folder
-  set mended $folder/[file tail $file]
-  set out [open $mended w]
-  puts -nonewline $out $text
-  close $out
-  return $mended
-}
 
 # This corner alone, with the routed parasitics, as in sign-off's session of the corner
 foreach file [liberty_files $corner] { read_liberty [mended_liberty $file $build_dir/handoff_liberty] }

@@ -176,3 +176,21 @@ proc report_clock_tree {file end_pattern} {
   }
   close $out
 }
+
+# Worst hold endpoints of the session's one corner, one line each: endpoint pin and slack (ps).
+# Each path group is searched to COUNT endpoints, and the worst COUNT of them all are kept.
+proc report_hold_endpoints {file count} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} { dict set worst $pin $slack }
+  }
+  set ranked [lsort -real -stride 2 -index 1 [lsort -stride 2 -index 0 $worst]]
+  set out [open $file w]
+  puts $out "endpoint\tslack_ps"
+  foreach {pin slack} [lrange $ranked 0 [expr {2 * $count - 1}]] {
+    puts $out [format "%s\t%.3f" $pin $slack]
+  }
+  close $out
+}

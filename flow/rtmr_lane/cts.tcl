@@ -233,8 +233,9 @@ repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # Legalisation
+# The detailed placer's mirror pass (optimize_mirroring) is not run: in release 1.1 it mirrored
+# 13,340 or 13,339 cells of the lane from one input, so that a build did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

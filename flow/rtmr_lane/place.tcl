@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/reports.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+source $::env(PROJECT_ROOT)/flow/common/spares.tcl
 
 open_stage $build_dir/4_pdn.odb slow
 set_platform_rc
@@ -31,6 +32,11 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 # Eight chains, each clock's flops in 8 um columns from west to east. The lane's three clocks
 # share its whole area, so a chain changes clock only where one clock's flops run out.
 stitch_scan_chains {0 1 2 3 4 5 6 7} columns 8.0 $build_dir/reports/scan_chains.tsv
+
+# Spare cells, after the chains, so that no chain takes a spare flop
+# Tiles of 18.5 x 14.1 um (11 across, 3 up) give 33 groups, about 1% of the lane's cells, and put
+# every register within about 12 um of a group.
+insert_spares 18.5 14.2 8 $build_dir/reports/spares.rpt
 estimate_parasitics -placement
 
 # Repair
@@ -40,8 +46,9 @@ repair_timing -setup -repair_tns 100 -skip_last_gasp
 estimate_parasitics -placement
 
 # Legalisation
+# The detailed placer's mirror pass (optimize_mirroring) is not run: in release 1.1 it mirrored
+# 13,340 or 13,339 cells from one input, so that a build did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -545,8 +545,9 @@ set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
 repair_timing -setup -repair_tns 100
 
 # Legalisation
+# The detailed placer's mirror pass (optimize_mirroring) is not run: in release 1.1 it mirrored
+# 13,340 or 13,339 cells of the lane from one input, so that a build did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

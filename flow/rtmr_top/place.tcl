@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/reports.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+source $::env(PROJECT_ROOT)/flow/common/spares.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 
 # The kit's views go first, so that their units (ps, fF) are the session's.
@@ -196,6 +197,11 @@ dict for {pair count} $repeater_pairs {
 }
 utl::info FLW 28 "$repeater_count repeaters across the lanes."
 
+# Spare cells in the top's own area: the band and the channels
+# Every tile of about 30 um (7 across, 9 up) that holds one of the top's flops gets a group. The
+# channels' registers are sparse, and with 20 flops a tile some of them were 50 um from a spare.
+insert_spares 30.0 30.0 1 $build_dir/reports/spares.rpt
+
 # Repair
 # scan_mode reaches the clock mux and every tap gate, and each scan input runs from its port
 # buffer to its chain's first flop, up to 400 um away in the band. Repair passes over a net that
@@ -212,8 +218,9 @@ estimate_parasitics -placement
 # Repair aims 10% under the slew limit, because legalising lengthens some of the long
 # register-bus nets between the band and the lanes. Slew and capacitance are repaired once more
 # after it, 20% under, and the new buffers legalised.
+# The detailed placer's mirror pass (optimize_mirroring) is not run: in release 1.1 it mirrored
+# 13,340 or 13,339 cells of the lane from one input, so that a build did not repeat.
 detailed_placement
-optimize_mirroring
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_in*}]
 repair_design -slew_margin 20

@@ -1,4 +1,4 @@
-# rtmr_top floorplan with a seeded fault for each floorplan and scan check
+# rtmr_top floorplan with a seeded fault for each floorplan, scan and spare-cell check
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -8,7 +8,7 @@ DIEAREA ( 0 0 ) ( 250830 189000 ) ;
 ROW ROW_0 asap7sc7p5t 0 270 N DO 4645 BY 1 STEP 54 0 ;
 TRACKS Y 12 DO 3937 STEP 48 LAYER M4 ;
 TRACKS X 12 DO 5225 STEP 48 LAYER M5 ;
-COMPONENTS 10 ;
+COMPONENTS 32 ;
     - u_lane0 rtmr_lane + FIXED ( 2000 2160 ) N ;
     - u_lane1 rtmr_lane + FIXED ( 2000 54000 ) N ;
     - u_lane2 rtmr_lane + FIXED ( 2000 94000 ) FS ;
@@ -19,6 +19,28 @@ COMPONENTS 10 ;
     - u_reader BUFx4_ASAP7_75t_L + PLACED ( 230000 40000 ) N ;
     - u_stage SDFHx1_ASAP7_75t_L + PLACED ( 160000 1080 ) N ;
     - u_rx_sync/sync_first SDFHx1_ASAP7_75t_L + PLACED ( 170000 1080 ) N ;
+    - spare_0_tie_flops TIELOx1_ASAP7_75t_L + PLACED ( 100000 1080 ) N ;
+    - spare_0_flop0 SDFHx1_ASAP7_75t_L + PLACED ( 101000 1080 ) N ;
+    - u_bank_0 SDFHx1_ASAP7_75t_L + PLACED ( 20000 1080 ) N ;
+    - u_bank_1 SDFHx1_ASAP7_75t_L + PLACED ( 20800 1080 ) N ;
+    - u_bank_2 SDFHx1_ASAP7_75t_L + PLACED ( 21600 1080 ) N ;
+    - u_bank_3 SDFHx1_ASAP7_75t_L + PLACED ( 22400 1080 ) N ;
+    - u_bank_4 SDFHx1_ASAP7_75t_L + PLACED ( 23200 1080 ) N ;
+    - u_bank_5 SDFHx1_ASAP7_75t_L + PLACED ( 24000 1080 ) N ;
+    - u_bank_6 SDFHx1_ASAP7_75t_L + PLACED ( 24800 1080 ) N ;
+    - u_bank_7 SDFHx1_ASAP7_75t_L + PLACED ( 25600 1080 ) N ;
+    - u_bank_8 SDFHx1_ASAP7_75t_L + PLACED ( 26400 1080 ) N ;
+    - u_bank_9 SDFHx1_ASAP7_75t_L + PLACED ( 27200 1080 ) N ;
+    - u_bank_10 SDFHx1_ASAP7_75t_L + PLACED ( 28000 1080 ) N ;
+    - u_bank_11 SDFHx1_ASAP7_75t_L + PLACED ( 28800 1080 ) N ;
+    - u_bank_12 SDFHx1_ASAP7_75t_L + PLACED ( 29600 1080 ) N ;
+    - u_bank_13 SDFHx1_ASAP7_75t_L + PLACED ( 30400 1080 ) N ;
+    - u_bank_14 SDFHx1_ASAP7_75t_L + PLACED ( 31200 1080 ) N ;
+    - u_bank_15 SDFHx1_ASAP7_75t_L + PLACED ( 32000 1080 ) N ;
+    - u_bank_16 SDFHx1_ASAP7_75t_L + PLACED ( 32800 1080 ) N ;
+    - u_bank_17 SDFHx1_ASAP7_75t_L + PLACED ( 33600 1080 ) N ;
+    - u_bank_18 SDFHx1_ASAP7_75t_L + PLACED ( 34400 1080 ) N ;
+    - u_bank_19 SDFHx1_ASAP7_75t_L + PLACED ( 35200 1080 ) N ;
 END COMPONENTS
 PINS 7 ;
     - us0_rx_data[0] + NET us0_rx_data[0] + DIRECTION INPUT + USE SIGNAL
@@ -36,7 +58,7 @@ PINS 7 ;
     - clk_b + NET clk_b + DIRECTION INPUT + USE SIGNAL
       + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 156000 120 ) N ;
 END PINS
-NETS 10 ;
+NETS 11 ;
     - us0_rx_data[0] ( PIN us0_rx_data[0] ) ( u_lane0 us_rx_data[0] ) + USE SIGNAL ;
     - axi_rdata[0] ( PIN axi_rdata[0] ) ( u_reader Y ) + USE SIGNAL ;
     - history_write ( u_feed Y ) ( u_history0 wd_in[0] ) + USE SIGNAL ;
@@ -45,7 +67,8 @@ NETS 10 ;
     - scan_in[32] ( PIN scan_in[32] ) ( u_stage SI ) + USE SIGNAL ;
     - stage_q ( u_stage QN ) ( u_rx_sync/sync_first SI ) + USE SIGNAL ;
     - scan_out[32] ( PIN scan_out[32] ) ( u_rx_sync/sync_first QN ) + USE SIGNAL ;
-    - clk_a ( PIN clk_a ) ( u_stage CLK ) + USE SIGNAL ;
+    - clk_a ( PIN clk_a ) ( u_stage CLK ) ( spare_0_flop0 CLK ) + USE SIGNAL ;
+    - spare_0_lo_flops ( spare_0_tie_flops L ) ( spare_0_flop0 D ) ( spare_0_flop0 SI ) ( spare_0_flop0 SE ) + USE SIGNAL ;
     - clk_b ( PIN clk_b ) ( u_rx_sync/sync_first CLK ) + USE SIGNAL ;
 END NETS
 END DESIGN

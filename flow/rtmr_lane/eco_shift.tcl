@@ -1,0 +1,40 @@
+# rtmr_lane ECO, last round: shift-mode hold at FF, then detailed routing again
+
+source $::env(PROJECT_ROOT)/flow/common/platform.tcl
+source $::env(PROJECT_ROOT)/flow/common/liberty.tcl
+source $::env(PROJECT_ROOT)/flow/common/reports.tcl
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+
+# The fast corner alone, with the shift SDC and the kit's Liberty as sign-off reads them
+# Shift mode times the scan inputs against scan_clk's mean arrival, and in an earlier build two
+# SI pins next to the inputs missed hold at FF by up to 4 ps, which functional mode never times.
+foreach file [liberty_files fast] { read_liberty [mended_liberty $file $build_dir/eco_liberty] }
+read_db $build_dir/8_2_eco.odb
+set_dont_use $dont_use_cells
+set_platform_rc
+read_spef $build_dir/7_route.spef
+set_routing_layers -signal M2-M6 -clock M5-M6
+set ::clock_tree_built 1
+read_constraints $::env(PROJECT_ROOT)/constraints/$level.shift.sdc
+
+# Repair, with the margin of the functional round
+eco_begin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 8
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+eco_legalize 8_eco
+report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_shift.tsv 100000
+set markers [eco_reroute 8_eco]
+save_stage 8_eco
+
+# Final extraction
+# The database is saved ahead of this, since extraction drops the router's patches. Functional
+# mode is reported on it in a session of its own (hold_report.tcl).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_eco.spef
+read_spef $build_dir/8_eco.spef
+report_hold_endpoints $build_dir/reports/8_eco_hold_final_shift.tsv 100000
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/8_eco_electrical.rpt
+check_supplies

@@ -1,0 +1,52 @@
+# rtmr_top ECO, last round: shift-mode hold at FF, then detailed routing again
+
+source $::env(PROJECT_ROOT)/flow/common/platform.tcl
+source $::env(PROJECT_ROOT)/flow/common/liberty.tcl
+source $::env(PROJECT_ROOT)/flow/common/reports.tcl
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
+
+# The fast corner alone, with the shift SDC and the kit's Liberty as sign-off reads them
+# Shift mode times every functional input from scan_clk's mean arrival at the clk_core registers,
+# which at FF lies before clk_half's: sign-off once read 28 AXI inputs up to 9.1 ps short of hold
+# in shift mode while functional mode passed.
+define_corners fast
+foreach file [liberty_files fast] { read_liberty -corner fast [mended_liberty $file $build_dir/eco_liberty] }
+foreach file [macro_liberty_files fast] { read_liberty -corner fast $file }
+read_db $build_dir/8_2_eco.odb
+set_dont_use $dont_use_cells
+set_platform_rc
+read_spef -corner fast $build_dir/7_route.spef
+set ::clock_tree_built 1
+read_constraints $::env(PROJECT_ROOT)/constraints/$level.shift.sdc
+report_corner_slack $build_dir/reports/8_eco_before.rpt fast
+
+# Global routing layers as in the routing stage (eco_func.tcl)
+set_routing_layers -signal M2-M8 -clock $clock_layers
+set_global_routing_layer_adjustment M2-M6 0.10
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+
+# Repair, with the margin of the functional round
+eco_begin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 8
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+eco_legalize 8_eco
+report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_shift.tsv 100000
+set markers [eco_reroute 8_eco $signal_layers]
+save_stage 8_eco
+
+# Final extraction
+# The database is saved ahead of this, since extraction drops the router's patches. Functional
+# mode is reported on it in a session of its own (hold_report.tcl).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_eco.spef
+read_spef -corner fast $build_dir/8_eco.spef
+report_hold_endpoints $build_dir/reports/8_eco_hold_final_shift.tsv 100000
+report_corner_slack $build_dir/reports/8_eco_slack.rpt fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/8_eco_electrical.rpt
+report_cells $build_dir/reports/8_eco_cells.rpt
+check_supplies
