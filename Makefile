@@ -447,6 +447,14 @@ $(PICTURES)/%_place.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$< PICTURE_FILE=$@ \
 	  $(OPENROAD) -no_init -exit -log $(BUILD_DIR)/$*/logs/picture.log scripts/layout_picture.tcl > /dev/null
 
+# Final databases with the spare cells highlighted
+.PHONY: picture-spares
+picture-spares: $(PICTURES)/rtmr_top_spares.png $(PICTURES)/rtmr_lane_spares.png
+
+$(PICTURES)/%_spares.png: $(BUILD)/%/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DATABASE=$< PICTURE_FILE=$@ PICTURE_MARK='spare_*' \
+	  $(OPENROAD) -gui -no_init -log $(BUILD_DIR)/$*/logs/picture_spares.log scripts/layout_picture.tcl > /dev/null
+
 # Continuous integration: function, flows through placement, early sign-off and the own checks
 .PHONY: ci fourstate signoff
 ci:

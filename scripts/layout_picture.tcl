@@ -6,7 +6,14 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { or
 
 # gui::set_display_controls only works with the GUI shown, so the supply nets are hidden through
 # save_image's own options.
+# Instances whose names match PICTURE_MARK (spare cells, for example) are highlighted. Selection
+# needs the GUI, so such a picture is taken with -gui on an offscreen display.
+if {[info exists ::env(PICTURE_MARK)]} {
+  select -type Inst -name $::env(PICTURE_MARK) -highlight 0
+}
+
 file mkdir [file dirname $::env(PICTURE_FILE)]
 save_image -area $area -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Misc/Detailed view} true} \
   $::env(PICTURE_FILE)
+exit

@@ -104,6 +104,9 @@ step fourstate_fault ./scripts/fourstate.sh fault
 step hold_table make hold-table
 step hold_table_fault make hold-table-bad
 
+# Pictures of both final levels with the spare cells highlighted
+step pictures make picture-spares
+
 echo
 if [ -n "$failures" ]; then
   echo "failed:$failures"
