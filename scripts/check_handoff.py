@@ -272,7 +272,7 @@ step liberty {{ foreach lib [list {tcl_list(libs)}] {{ read_liberty $lib }} }}
 step netlist {{ read_verilog {{{handoff / f"{level}.v"}}}; link_design {level} }}
 step spef {{ read_spef {{{handoff / f"{level}_{corner}.spef"}}} }}
 step sdc {{ read_sdc {{{handoff / sdc_name(level, mode, corner)}}} }}
-step annotation {{ report_parasitic_annotation }}
+step annotation {{ report_parasitic_annotation -report_unannotated }}
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 step setup {{ report_checks -path_delay max -format full -digits 1; report_worst_slack -max -digits 3 }}
@@ -287,9 +287,17 @@ step hold {{ report_checks -path_delay min -format full -digits 1; report_worst_
                 found = warnings(section(output, step))
                 if found:
                     problems.append(f"{step}: {len(found)} warnings, first: {found[0][:160]}")
-            unannotated = re.search(r"Found (\d+) unannotated drivers", section(output, "annotation"))
-            if unannotated and int(unannotated.group(1)):
-                problems.append(f"{unannotated.group(1)} drivers without parasitics")
+            # Spare cells' outputs are open, so they are drivers without a net, and count apart.
+            annotation = section(output, "annotation") or ""
+            unannotated = re.search(r"Found (\d+) unannotated drivers", annotation)
+            listed = re.findall(r"^ (\S+)$", annotation, re.M)
+            spare = sum(1 for pin in listed if pin.startswith("spare_"))
+            if unannotated is None or not unannotated.group(1).isdigit():
+                problems.append("no parasitic annotation report")
+            elif len(listed) != int(unannotated.group(1)):
+                problems.append(f"the annotation report lists {len(listed)} of {unannotated.group(1)} drivers without parasitics")
+            elif len(listed) > spare:
+                problems.append(f"{len(listed) - spare} drivers without parasitics")
             slacks = {}
             for check_type, side in (("setup", "max"), ("hold", "min")):
                 report = section(output, check_type)

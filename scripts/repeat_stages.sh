@@ -4,7 +4,8 @@
 #   scripts/repeat_stages.sh SAVED_BUILD COMMIT WORK_DIR [RUN ...]
 # SAVED_BUILD is a finished build folder of COMMIT. Each RUN (default 1 2 3 4 5) gets a clone under
 # WORK_DIR whose name is longer by seven characters a run, a copy of the saved build without the
-# synthesis work folders, and then, each from the saved input, the stages' targets again.
+# synthesis work folders, and then, each from the saved input, the stages' targets again. STAGES
+# picks some of the targets (lane-place lane-cts top-place top-cts).
 set -uo pipefail
 [ $# -ge 3 ] || { echo "usage: $0 SAVED_BUILD COMMIT WORK_DIR [RUN ...]" >&2; exit 2; }
 saved=$(cd "$1" && pwd) || exit 2
@@ -29,10 +30,11 @@ for run in $runs; do
   git clone -q "$repository" "$clone" && git -C "$clone" checkout -q "$commit" || exit 2
   for stage in "${stages[@]}"; do
     read -r target removed databases <<< "$stage"
+    if [ -n "${STAGES:-}" ] && [[ " $STAGES " != *" $target "* ]]; then continue; fi
     rm -rf "$clone/build"
     mkdir -p "$clone/build"
     for level in rtmr_lane rtmr_top; do
-      rsync -a --exclude orfs "$saved/$level" "$clone/build/"
+      [ -d "$saved/$level" ] && rsync -a --exclude orfs --exclude handoff "$saved/$level" "$clone/build/"
     done
     for file in ${removed//,/ }; do rm -f "$clone/build/$file"; done
     if ! make -C "$clone" "$target" > "$clone/$target.log" 2>&1; then
