@@ -140,13 +140,15 @@ lane-eco: $(LANE)/8_eco.odb
 # Hold at FF in both modes, each in a session of its own on the routed parasitics: functional
 # hold, then shift-mode hold with detailed routing again and the final extraction.
 $(BUILD)/%/eco_func.digest: $(BUILD)/%/8_1_eco.odb FORCE
-	$(call digest,$< $(BUILD)/$*/7_route.spef $(call stage_inputs,$*,eco_func) constraints/$*.func.sdc)
+	$(call digest,$< $(BUILD)/$*/7_route.spef $(call stage_inputs,$*,eco_func) flow/common/spef_without.py \
+	  constraints/$*.func.sdc)
 
 $(BUILD)/%/8_2_eco.odb: $(BUILD)/%/eco_func.digest
 	$(call run_stage,$*,eco_func)
 
 $(BUILD)/%/eco_shift.digest: $(BUILD)/%/8_2_eco.odb FORCE
-	$(call digest,$< $(BUILD)/$*/7_route.spef $(call stage_inputs,$*,eco_shift) constraints/$*.shift.sdc)
+	$(call digest,$< $(BUILD)/$*/7_route.spef $(call stage_inputs,$*,eco_shift) flow/common/spef_without.py \
+	  constraints/$*.shift.sdc)
 
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/eco_shift.digest
 	$(call run_stage,$*,eco_shift)

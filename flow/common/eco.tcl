@@ -41,7 +41,34 @@ proc eco_legalize {stage} {
       [[$inst getMaster] getName] [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}]]
   }
   utl::info FLW 86 "$stage: the ECO changed [llength $changed] cells."
+
+  # The nets on changed cells, whose extracted parasitics no longer fit them
+  global build_dir
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] 1 }
+    }
+  }
+  set file [open $build_dir/reports/${stage}_nets.txt w]
+  foreach name [lsort [dict keys $nets]] { puts $file $name }
+  close $file
   return $changed
+}
+
+# Parasitics for a round after another: estimates from the placement for every net, then the
+# routed extraction for each net that no earlier round changed (the lists of eco_legalize). An
+# earlier round that buffers a long net leaves its driver with a short one, and the extraction of
+# the long one made that driver's other loads 22 ps slower than the rerouted layout at FF.
+proc eco_parasitics {corner spef rounds} {
+  global build_dir
+  estimate_parasitics -placement
+  set lists [lmap round $rounds { set round $build_dir/reports/${round}_nets.txt }]
+  set kept $build_dir/eco_parasitics.spef
+  utl::info FLW 89 [exec python3 $::env(PROJECT_ROOT)/flow/common/spef_without.py $spef $kept {*}$lists]
+  if {$corner eq ""} { read_spef $kept } else { read_spef -corner $corner $kept }
+  file delete $kept
 }
 
 # Every signal net loses its wires and keeps its guide, and detailed routing starts again: the

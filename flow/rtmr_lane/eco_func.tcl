@@ -8,7 +8,7 @@ source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 # The fast corner alone, with the functional SDC as sign-off reads it
 open_stage $build_dir/8_1_eco.odb fast
 set_platform_rc
-read_spef $build_dir/7_route.spef
+eco_parasitics "" $build_dir/7_route.spef 8_1_eco
 set_routing_layers -signal M2-M6 -clock M5-M6
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc

@@ -13,7 +13,7 @@ foreach file [liberty_files fast] { read_liberty [mended_liberty $file $build_di
 read_db $build_dir/8_2_eco.odb
 set_dont_use $dont_use_cells
 set_platform_rc
-read_spef $build_dir/7_route.spef
+eco_parasitics "" $build_dir/7_route.spef {8_1_eco 8_2_eco}
 set_routing_layers -signal M2-M6 -clock M5-M6
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/$level.shift.sdc

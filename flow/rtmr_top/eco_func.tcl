@@ -17,7 +17,7 @@ foreach file [concat [liberty_files fast] [macro_liberty_files fast]] { read_lib
 read_db $build_dir/8_1_eco.odb
 set_dont_use $dont_use_cells
 set_platform_rc
-read_spef -corner fast $build_dir/7_route.spef
+eco_parasitics fast $build_dir/7_route.spef 8_1_eco
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 report_corner_slack $build_dir/reports/8_2_eco_before.rpt fast

@@ -17,7 +17,7 @@ foreach file [macro_liberty_files fast] { read_liberty -corner fast $file }
 read_db $build_dir/8_2_eco.odb
 set_dont_use $dont_use_cells
 set_platform_rc
-read_spef -corner fast $build_dir/7_route.spef
+eco_parasitics fast $build_dir/7_route.spef {8_1_eco 8_2_eco}
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/$level.shift.sdc
 report_corner_slack $build_dir/reports/8_eco_before.rpt fast
