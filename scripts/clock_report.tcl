@@ -55,8 +55,14 @@ proc group_of {name} {
 # count each sink once.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
 if {[llength $sram_cells] != 6} { error "expected six SRAMs, found [llength $sram_cells]" }
+# Spare flops, in the top and in each lane, have their clock tied low and are counted apart.
 set sink_pins {}
+set spare_sinks 0
 foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $sram_cells -filter "is_clock"]] {
+  if {[regexp {(^|/)spare_[0-9]+_flop[0-9]+/CLK$} [get_full_name $pin]]} {
+    incr spare_sinks
+    continue
+  }
   dict set sink_pins [get_full_name $pin] $pin
 }
 
@@ -88,7 +94,7 @@ set report [open $out_dir/clock_report.txt w]
 puts $report "Clock report, flat rtmr_top, corner $corner\n"
 if {$development} { puts $report "DEVELOPMENT RUN: placed top without parasitics, not a sign-off result\n" }
 puts $report "Insertion delay from the clk_core port (ps). Nominal is the midpoint of early and late; the limit applies to late."
-puts $report "Margin is the limit minus the figure it applies to.\n"
+puts $report "Margin is the limit minus the figure it applies to. Spare flops left out: $spare_sinks.\n"
 puts $report [format "%-12s %-8s %6s %8s %8s %8s %8s %6s %7s  %s" clock group sinks min mean max late limit margin result]
 
 # Insertion per clock and group

@@ -146,8 +146,13 @@ def check_coverage(level, netlist, chains, problems):
             elif cell_family(master) != cell_family(row["master"]):
                 problems.append(f"{level}: chain {chain} lists {name} as {row['master']}, netlist has {master}")
 
-    flops = [name for name, master in netlist["instances"].items() if is_scan_flop(master)]
+    # Spare flops have their scan pins tied low until an ECO takes one into use.
+    flops = [name for name, master in netlist["instances"].items()
+             if is_scan_flop(master) and not name.startswith("spare_")]
     missing = [name for name in flops if name not in seen]
+    for name in seen:
+        if name.startswith("spare_"):
+            problems.append(f"{level}: the spare flop {name} is on chain {seen[name]}")
     if missing:
         problems.append(f"{level}: {len(missing)} of {len(flops)} scan flops are on no chain "
                         f"(first: {', '.join(missing[:3])})")
