@@ -19,7 +19,15 @@ set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/$level.shift.sdc
 
 # Repair, with the margin of the functional round
+# Slew is repaired here too, since this round's and the last round's delay cells are routed only
+# after it. The kit's buffers and delay cells have 2.2 to 2.4 times the output transition at SS
+# that they have at FF, so a limit of 133 ps here stands for sign-off's 320 ps at SS.
 eco_begin
+set_max_transition 133 [current_design]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 8
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_design -slew_margin 20
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]

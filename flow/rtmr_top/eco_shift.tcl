@@ -29,7 +29,18 @@ set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
 # Repair, with the margin of the functional round
+# Slew is repaired here too, since this round's and the last round's delay cells are routed only
+# after it. The kit's buffers and delay cells have 2.2 to 2.4 times the output transition at SS
+# that they have at FF, so a limit of 133 ps here stands for sign-off's 320 ps at SS. scan_mode
+# is freed for slew repair alone, as in the first round.
 eco_begin
+set_max_transition 133 [current_design]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 8
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20
+set_case_analysis 1 [get_ports scan_mode]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
