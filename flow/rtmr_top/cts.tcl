@@ -98,8 +98,15 @@ proc place_clock_buffer {name cell loads {location {}}} {
 # Branch plan
 # The sinks are cut in halves across the longer side of their box, again and again, with a buffer
 # at the centre of its loads at the listed depths, as in the lane. A leaf whose box spans more than
-# 36 um (width plus height) is split further, since the top's channel registers lie far apart.
+# 36 um (width plus height) is split further, since the top's channel registers lie far apart,
+# and so is one whose box overlaps a lane or an SRAM: a 34 um leaf with registers on both sides of
+# the buffer SRAMs took 17 fF of wire round them, and 62.5 ps of slew at TT against the 60 ps limit.
 set leaf_span [dbu 36]
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
 
 proc box_size {items} {
   set xs [lmap item $items { lindex $item 0 }]
@@ -115,8 +122,21 @@ proc bisect {items} {
   return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
 }
 
+proc over_macro {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]] x0 y0 x1 y1
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} { return 1 }
+  }
+  return 0
+}
+
 proc leaf_groups {items} {
-  if {[llength $items] < 2 || [tcl::mathop::+ {*}[box_size $items]] <= $::leaf_span} {
+  if {[llength $items] < 2 ||
+      ([tcl::mathop::+ {*}[box_size $items]] <= $::leaf_span && ![over_macro $items])} {
     return [list $items]
   }
   return [concat {*}[lmap half [bisect $items] { leaf_groups $half }]]
