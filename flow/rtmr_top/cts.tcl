@@ -102,11 +102,6 @@ proc place_clock_buffer {name cell loads {location {}}} {
 # and so is one whose box overlaps a lane or an SRAM: a 34 um leaf with registers on both sides of
 # the buffer SRAMs took 17 fF of wire round them, and 62.5 ps of slew at TT against the 60 ps limit.
 set leaf_span [dbu 36]
-set macro_boxes [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
 
 proc box_size {items} {
   set xs [lmap item $items { lindex $item 0 }]
@@ -128,8 +123,7 @@ proc over_macro {items} {
   lassign [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
     [tcl::mathfunc::max {*}$ys]] x0 y0 x1 y1
   foreach box $::macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} { return 1 }
+    if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} { return 1 }
   }
   return 0
 }
