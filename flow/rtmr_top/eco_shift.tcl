@@ -29,17 +29,17 @@ set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
 # Repair, with the margin of the functional round
-# Slew is repaired here too, since this round's and the last round's delay cells are routed only
-# after it. The kit's buffers and delay cells have 2.2 to 2.4 times the output transition at SS
-# that they have at FF, so a limit of 133 ps here stands for sign-off's 320 ps at SS. scan_mode
-# is freed for slew repair alone, as in the first round.
+# Slew is repaired first, at 133 ps: the kit's buffers and delay cells have 2.2 to 2.4 times the
+# output transition at SS that they have at FF, so 133 ps here stands for sign-off's 320 ps at SS.
+# It reaches the delay cells of the earlier rounds, which are routed only after this one (a trial
+# top's HB4xp67 on ten SE pins read 352 ps at sign-off), and hold repair then keeps to the limit.
+# The limit takes no further margin: the first round repaired the routed nets with 20%, and with
+# 20% here too a trial top took 265 buffers on nets that sign-off passes.
+# scan_mode is freed for slew repair alone, as in the first round.
 eco_begin
 set_max_transition 133 [current_design]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 20
+repair_design
 set_case_analysis 1 [get_ports scan_mode]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8

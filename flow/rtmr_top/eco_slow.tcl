@@ -33,18 +33,19 @@ set_global_routing_layer_adjustment M2-M6 0.10
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
-# Hold goes first, so that slew repair sees the delay cells' nets: one HB4xp67 that hold repair
-# put on ten SE pins read 352 ps at sign-off. scan_mode is freed for slew repair alone, as in the
-# routing stage: it selects the clock mux. A margin of 25% once stopped the incremental global
-# route with GRT-0232, when its 36 new repeaters could only reach the band through the channels
-# and the edge margins, M7 being closed.
+# scan_mode is freed for slew repair alone, as in the routing stage: it selects the clock mux.
+# A margin of 25% once stopped the incremental global route with GRT-0232, when its 36 new
+# repeaters could only reach the band through the channels and the edge margins, M7 being closed.
+# Hold repair comes after it, since slew repair after hold repair in one incremental session
+# stopped with RSZ-0074 (no tree from the global routes of a net that hold repair had split). The
+# shift-mode round repairs the slew of this round's delay cells.
 eco_begin
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 6
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_mode]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 6
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 eco_legalize 8_1_eco
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_1_eco_congestion.rpt
 global_connect
