@@ -131,11 +131,11 @@ $(LANE)/eco_slow.digest: $(LANE)/7_route.odb FORCE
 $(LANE)/8_1_eco.odb: $(LANE)/eco_slow.digest
 	$(call run_stage,rtmr_lane,eco_slow)
 
-$(LANE)/final.digest: $(LANE)/8_eco.odb FORCE
+$(LANE)/final.digest: $(LANE)/9_eco.odb FORCE
 	$(call digest,$< $(call stage_inputs,rtmr_lane,final))
 
 .PHONY: lane-eco
-lane-eco: $(LANE)/8_eco.odb
+lane-eco: $(LANE)/9_eco.odb
 
 # Hold at FF in both modes, each in a session of its own on the routed parasitics: functional
 # hold, then shift-mode hold with detailed routing again and the final extraction.
@@ -153,11 +153,21 @@ $(BUILD)/%/eco_shift.digest: $(BUILD)/%/8_2_eco.odb FORCE
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/eco_shift.digest
 	$(call run_stage,$*,eco_shift)
 
-# Functional hold at FF on the final extraction, for the hold table
-$(BUILD)/%/reports/8_eco_hold_final_func.tsv: $(BUILD)/%/8_eco.odb flow/common/hold_report.tcl
-	cd $(BUILD_DIR)/$* && LEVEL=$* PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=func \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log logs/hold_report_func.log \
-	  $(CURDIR)/flow/common/hold_report.tcl > logs/hold_report_func.out
+# Slew left over at SS after the last reroute, by threshold swaps on the routed database
+$(BUILD)/%/eco_vt.digest: $(BUILD)/%/8_eco.odb FORCE
+	$(call digest,$< $(BUILD)/$*/8_eco.spef $(call stage_inputs,$*,eco_vt) constraints/$*.func.sdc constraints/$*.shift.sdc)
+
+$(BUILD)/%/9_eco.odb: $(BUILD)/%/eco_vt.digest
+	$(call run_stage,$*,eco_vt)
+
+# Hold at FF of each mode on the final database and extraction, for the hold table
+$(BUILD)/%/reports/8_eco_hold_final_func.tsv $(BUILD)/%/reports/8_eco_hold_final_shift.tsv &: $(BUILD)/%/9_eco.odb \
+    flow/common/hold_report.tcl
+	for mode in func shift; do \
+	  cd $(BUILD_DIR)/$* && LEVEL=$* PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) MODE=$$mode \
+	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log logs/hold_report_$$mode.log \
+	    $(CURDIR)/flow/common/hold_report.tcl > logs/hold_report_$$mode.out || exit 1; \
+	done
 
 # Final stage: fill, database, netlist, DEF and GDS. The top's GDS takes each lane copy from
 # the lane's GDS.
@@ -355,11 +365,11 @@ $(TOP)/8_1_eco.odb: $(TOP)/eco_slow.digest
 	$(call run_stage,rtmr_top,eco_slow)
 
 .PHONY: top-eco
-top-eco: $(TOP)/8_eco.odb
+top-eco: $(TOP)/9_eco.odb
 
 # The top's GDS takes each lane copy from the lane's GDS.
-$(TOP)/final.digest: $(TOP)/8_eco.odb $(LANE)/final.gds FORCE
-	$(call digest,$(TOP)/8_eco.odb $(LANE)/final.gds $(call stage_inputs,rtmr_top,final))
+$(TOP)/final.digest: $(TOP)/9_eco.odb $(LANE)/final.gds FORCE
+	$(call digest,$(TOP)/9_eco.odb $(LANE)/final.gds $(call stage_inputs,rtmr_top,final))
 
 # Lane views for the top, each timing view written in a session with that corner alone. A full
 # build copies the routed lane's views (LANE_VIEW_SOURCE = routed). CI stops at placement, so it
@@ -568,11 +578,12 @@ hold_margin = $(shell sed -n 's/^repair_timing -hold -hold_margin \([0-9.]*\)$$/
 hold_table = $(PYTHON_EXE) scripts/hold_table.py $(1) --flow $(BUILD)/$(1)/reports --margin $(call hold_margin,$(1))
 
 .PHONY: hold-table hold-table-bad
-hold-table: $(LANE)/reports/8_eco_hold_final_func.tsv $(TOP)/reports/8_eco_hold_final_func.tsv
+hold-table: $(LANE)/reports/8_eco_hold_final_func.tsv $(TOP)/reports/8_eco_hold_final_func.tsv \
+  $(LANE)/reports/8_eco_hold_final_shift.tsv $(TOP)/reports/8_eco_hold_final_shift.tsv
 	$(call hold_table,rtmr_lane) --signoff $(SIGNOFF_REPORTS)/rtmr_lane --report $(LANE)/reports/hold_table.rpt
 	$(call hold_table,rtmr_top) --signoff $(SIGNOFF_REPORTS)/rtmr_top --report $(TOP)/reports/hold_table.rpt
 
-hold-table-bad: $(LANE)/reports/8_eco_hold_final_func.tsv
+hold-table-bad: $(LANE)/reports/8_eco_hold_final_func.tsv $(LANE)/reports/8_eco_hold_final_shift.tsv
 	@rm -rf $(BUILD_DIR)/hold_table_bad
 	@for mode in func shift; do mkdir -p $(BUILD_DIR)/hold_table_bad/timing/$$mode/FF; done
 	@cp $(SIGNOFF_REPORTS)/rtmr_lane/timing/shift/FF/sta.tsv $(BUILD_DIR)/hold_table_bad/timing/shift/FF/

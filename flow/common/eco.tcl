@@ -97,3 +97,55 @@ proc eco_reroute {stage {detail_layers {}}} {
   utl::info FLW 87 "$stage: detailed routing left $markers DRC markers."
   return $markers
 }
+
+# Last slew misses on the routed database, at SS: each driver whose loads see more than LIMIT ps
+# takes the next lower threshold flavour of its cell (R to L, L to SL), which has the same
+# footprint and pins, so no wire changes. Up to three passes; returns the swaps made.
+proc eco_vt_swap {limit report} {
+  set db [ord::get_db]
+  set swaps {}
+  set left {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst > $limit && $driver ne ""} { lappend drivers [list [$driver getInst] [$net getName] $worst] }
+    }
+    if {![llength $drivers]} break
+    set left {}
+    foreach entry $drivers {
+      lassign $entry inst net worst
+      set name [[$inst getMaster] getName]
+      set twin ""
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+        set twin [$db findMaster $stem[dict get {R L L SL} $flavour]]
+      }
+      if {$twin eq "" || $twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+        lappend left [format "%s (%s) on %s: %.1f ps" [$inst getName] $name $net $worst]
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swaps [format "%s %s -> %s on %s: %.1f ps" [$inst getName] $name [$twin getName] $net $worst]
+    }
+    if {[llength $left] == [llength $drivers]} break
+  }
+  set file [open $report w]
+  puts $file "# Threshold swaps for slew over $limit ps at SS"
+  foreach line $swaps { puts $file "swapped $line" }
+  foreach line $left { puts $file "left $line" }
+  close $file
+  foreach line $left { utl::warn FLW 94 "No lower threshold flavour for $line." }
+  utl::info FLW 93 "[llength $swaps] drivers took a lower threshold flavour for slew; [llength $left] left."
+  return $swaps
+}

@@ -8,7 +8,7 @@ if {[file exists $::env(PROJECT_ROOT)/flow/$level/plan.tcl]} { source $::env(PRO
 set mode $::env(MODE)
 foreach file [liberty_files fast] { read_liberty [mended_liberty $file $build_dir/eco_liberty] }
 if {[info procs read_macro_libs] ne ""} { read_macro_libs fast }
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_eco.odb
 read_spef $build_dir/8_eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.$mode.sdc

@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 source $::env(PROJECT_ROOT)/flow/common/final.tcl
 
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_eco.odb
 write_final
 
 lassign [platform_cell_views] lefs gds_files

@@ -50,13 +50,12 @@ set markers [eco_reroute 8_eco $signal_layers]
 save_stage 8_eco
 
 # Final extraction
-# The database is saved ahead of this, since extraction drops the router's patches. Functional
-# mode is reported on it in a session of its own (hold_report.tcl).
+# The database is saved ahead of this, since extraction drops the router's patches. Hold in each
+# mode is reported on it in sessions of their own (hold_report.tcl), after the threshold swaps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_eco.spef
 read_spef -corner fast $build_dir/8_eco.spef
-report_hold_endpoints $build_dir/reports/8_eco_hold_final_shift.tsv 100000
 report_corner_slack $build_dir/reports/8_eco_slack.rpt fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/8_eco_electrical.rpt
 report_cells $build_dir/reports/8_eco_cells.rpt

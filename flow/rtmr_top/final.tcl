@@ -5,7 +5,7 @@ source $::env(PROJECT_ROOT)/flow/common/checks.tcl
 source $::env(PROJECT_ROOT)/flow/common/final.tcl
 source $::env(PROJECT_ROOT)/flow/$level/plan.tcl
 
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_eco.odb
 write_final
 
 # Macros
