@@ -33,8 +33,10 @@ for run in $runs; do
     if [ -n "${STAGES:-}" ] && [[ " $STAGES " != *" $target "* ]]; then continue; fi
     rm -rf "$clone/build"
     mkdir -p "$clone/build"
-    for level in rtmr_lane rtmr_top; do
-      [ -d "$saved/$level" ] && rsync -a --exclude orfs --exclude handoff "$saved/$level" "$clone/build/"
+    levels="rtmr_lane rtmr_top"
+    [ "${target%%-*}" = lane ] && levels=rtmr_lane
+    for level in $levels; do
+      rsync -a --exclude orfs --exclude handoff "$saved/$level" "$clone/build/"
     done
     for file in ${removed//,/ }; do rm -f "$clone/build/$file"; done
     if ! make -C "$clone" "$target" > "$clone/$target.log" 2>&1; then
