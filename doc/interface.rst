@@ -460,7 +460,7 @@ that follows it are in neither value. Software that needs every event must
 accept this loss or leave the counts uncleared.
 
 Saturation and the clear of ``SB_COUNT`` were introduced in release 1.2, with no
-change at the ports. In release 1.1 and earlier both counts wrap and are
+change at the ports, and are part of the RTL from release 2.0. In release 1.1 and earlier both counts wrap and are
 read-only, and only ``rst_quarter_n`` clears them, which also stops the four
 sideband engines and the PHY interface of every lane. Firmware that takes
 differences of the counts modulo 65536 must not rely on wrap-around from release

@@ -508,6 +508,61 @@ clock generator, the reset registers and scan. The derivation of these sizes
 is given in the integration notes (Floorplan), and the clock and IR budgets in
 the same notes (Clocks, Power).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes. They are placed right
+after global placement, in groups, one group to each tile of a grid over the
+level's standard-cell area that holds enough of the level's own flops. A group
+is anchored at the flop nearest the centre of its tile's flops, so groups sit
+where the registers are and never on a lane or an SRAM, and detailed placement
+puts its cells on the nearest free sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - tiles
+     - a group where a tile holds
+     - groups
+     - spare gates and flops
+   * - rtmr_lane
+     - 11 x 3, 18.6 x 14.0 um
+     - 8 flops or more
+     - 33
+     - 330, about 1% of the lane's cells
+   * - rtmr_top
+     - 7 x 9, 29.7 x 30.5 um
+     - one flop or more
+     - 33
+     - 330, in the band and the channels, about 2% of the top's own cells
+
+The top's registers are spread over the band and three channels, some of them
+alone, so every tile with one of them gets a group. That takes more spares than
+1% of the top's cells, and keeps every register of the top within about 28 um
+of a spare flop (12 um in the lane).
+
+A group holds one gate of each of the eight functions that the level's netlist
+uses most, in the cell that it uses most for each (in the lane INV, NAND2,
+OA21, AO21, BUF, XNOR2, AND2 and OR3), two SDFHx1 scan flops and two TIELOx1
+cells. One tie cell holds every gate input low, the other every flop input
+(D, SI, SE and CLK), and every output is open. Gates, tie cells and their
+nets are dont_touch, so that repair leaves them alone. The flops are not,
+because the tree builder stops on a dont_touch flop. With its clock tied low a
+spare flop is on no clock tree, and with SI and SE tied low on no chain. The
+floorplan and scan check counts spares apart from the design's flops, checks
+that every spare input is on a spare tie cell and every output open, and that
+each tile that holds a group's worth of flops has a spare flop.
+
+Spare cells are named ``spare_<group>_<function>``, ``spare_<group>_flop0``
+and ``flop1``, and ``spare_<group>_tie_gates`` and ``_tie_flops``, so a
+metal-only ECO finds them by name and location. To take one into use, the ECO
+cuts its inputs from the tie net and joins them to the new logic on the metal
+layers. A spare flop that is taken into use also joins the nearest chain: its
+SI takes the QN of a neighbouring flop on that chain, whose old successor
+moves to the spare's QN, and its SE goes to ``scan_en``. Its CLK goes to the
+leaf clock net of that neighbour.
+
 Known limitations
 -----------------
 
@@ -530,13 +585,18 @@ further change, and neither did the lane's layout. From here, an RTL change
 needs a reason from a report, a review finding or a failing test, and each one
 is listed below with that reason and its commit.
 
-No change has been made under this rule. An earlier lane sign-off run found
-registers whose next state differed from the RTL's, among them 21 that
-synthesis removes because they hold a constant after reset or equal another
-register. The cause was the mapping of register arrays, not those registers.
-With arrays mapped one word to a register ahead of synthesis, the rtl check
-passes on the lane of the closing ``make signoff`` (README, Release 1.0), so
-the RTL stays as it was.
+One change has been made under this rule, change 1 below. Its reason is
+release 1.2 itself, which made it as an ECO on the released top. Release 2.0
+takes it into the RTL (commit 1a0bc33), the model, the testbench and this
+specification, so that a base built from RTL behaves at its ports and
+registers as release 1.2 does. The RTL has no other change.
+
+An earlier lane sign-off run found registers whose next state differed from
+the RTL's, among them 21 that synthesis removes because they hold a constant
+after reset or equal another register. The cause was the mapping of register
+arrays, not those registers. With arrays mapped one word to a register ahead
+of synthesis, the rtl check passes on the lane of the closing ``make signoff``
+(README, Release 1.0), so the RTL stayed as it was.
 
 Change 1 after release 1.1
 --------------------------
@@ -556,72 +616,12 @@ register file already answers it with OKAY. So the change adds no port, clock,
 crossing or register outside the four ``rtmr_sb_engine`` instances, and only
 the next-state logic of their 128 count registers changes.
 
-The change is made as an ECO on the released top, whose sources stay as they
-are, so that make still rebuilds release 1.1. The RTL and testbench changes are
-a patch (``eco/``) that make applies to a copy of the sources in the build
-folder. The copy is synthesized with the top's own script, and that netlist is
-the ECO's reference for equivalence. The ECO's place stage then works on the
-released top's final database:
+Release 1.2 made the change as an ECO on the released top's final database:
+the count registers' new fan-in cones were copied in from a netlist of the
+patched RTL, 363 cells of the old cones were swept, and the changed nets were
+routed again (the run record of release 1.2 gives the figures). From release
+2.0 the change is in the RTL and the top is built from it like the rest.
 
-#. Each count register's fan-in cone is traced in the new netlist back to
-   register outputs, and its cells are created in the database. The count
-   registers keep their cells and names, and their D pins move to the new
-   cones.
-#. Cells that now drive nothing are swept, one level after another.
-#. The new cells are placed beside their loads with every other cell locked,
-   and the changed nets are routed globally.
-#. On global-route parasitics at SS, each new cell whose loads see over 65% of
-   the slew limit takes the next drive strength of its kind, and where a
-   released register drives a net over 85%, a buffer beside it takes over the
-   new loads. Placement parasitics are no guide here: in the first build they
-   gave the worst new net 172 ps, global routing 316 ps, and sign-off 333.6 ps
-   against 320 ps, since the band's wires detour. After routing, the flow's own
-   extraction, which read 326 ps where sign-off read 325.6 ps, catches what is
-   left: a new cell whose loads see over 288 ps takes a stronger drive, and its
-   net is routed again.
-
-The route stage runs the detailed router on every guided net. It gives most of
-them the wires they had, but a clock branch of the band can move (two in the
-first build, one in the closing one, none in two others), which
-the frozen clock tree check does not see (it keeps the tree's cells and sinks,
-not its wires). Three ways of holding them were tried and dropped: holding
-every routed net as fixed wiring left 15 markers where new pins had no way past
-it, and holding the clock nets alone either stopped the router or left corner
-spacing violations against the held wires. So the per-clock report and flat
-timing on the ECO database judge the moved branches, and a comparison of each
-clock net's wires with the released database lists them. Fill, the GDS and
-every hand-off view are then written from the ECO's database.
-
-The cones are larger than a first estimate that counted only new gates. Each
-count has a 16-bit incrementer, the saturation test, the clear and the reset
-gating, and the cone of a bit repeats the logic that it shares with the other
-bits of its count. The first build gave these figures, from which the ECO's
-targets follow.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - from the cones
-     - target
-   * - cells added
-     - 626 cone cells, about 78 for each count, and the buffers of the slew
-       repair (one to three in the builds so far)
-     - at most 650
-   * - cells removed
-     - 363 swept cells of the released cones, their repair buffers included
-     - 300 to 420
-   * - cells moved
-     - none, every released cell is locked
-     - 0
-   * - nets routed again
-     - 626 new nets and the 222 released nets that gain loads, and the
-       neighbours that the router moves (453 in the first build)
-     - at most 1,500
-
-The sign-off configuration of the ECO includes the top's limits and keeps the
-released top's ports, pins, pin order, outline, clock tree and the place of
-every cell. Its exceptions are the swept cells, which the place stage lists.
 Saturation takes about 10.5 million clk_quarter cycles of framing errors to
 reach, far beyond a bench run, so it is proved on ``rtmr_sb_engine`` alone
 (SymbiYosys, k-induction with z3): each count holds at 0xFFFF, a clear gives 0

@@ -13,7 +13,11 @@ if {[info exists ::env(PICTURE_MARK)]} {
 }
 
 file mkdir [file dirname $::env(PICTURE_FILE)]
-save_image -area $area -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Misc/Detailed view} true} \
-  $::env(PICTURE_FILE)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true}]
+# With cells marked, the signal and clock wires are hidden too, so that the marks show.
+if {[info exists ::env(PICTURE_MARK)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -area $area -width 700 {*}$options $::env(PICTURE_FILE)
 exit
