@@ -70,12 +70,19 @@ if {$mode eq "shift"} {
 # top parasitics the count is only printed.
 report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
 set file [open $out_dir/annotation.rpt]
+# Spare cells' outputs are open, in the top and in each lane, so they are drivers without a net and
+# count apart.
+set spare_outputs 0
 set unannotated [lmap line [split [read $file] \n] {
   if {![regexp {^ (\S+)$} $line -> driver]} continue
+  if {[regexp {(^|/)spare_[0-9]+_[A-Za-z0-9]+/[A-Z]+$} $driver]} {
+    incr spare_outputs
+    continue
+  }
   set driver
 }]
 close $file
-puts "drivers with missing parasitics: [llength $unannotated]"
+puts "drivers with missing parasitics: [llength $unannotated], spare cells' open outputs apart: $spare_outputs"
 if {$development} {
   puts "DEVELOPMENT: annotation not checked"
 } elseif {[llength $unannotated] > $unannotated_limit} {
