@@ -346,3 +346,64 @@ before it was built. The review of release 1.1 itself gave the rows F1 to F3.
      - ``make lane-handoff-compare``, ``top-handoff-compare``,
        ``eco-handoff-compare`` and ``handoff-compare-bad`` in make signoff of
        314fc6e (runs/release-1.2.rst)
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (a base built from RTL with change 1 in it, a build
+that repeats, derived hold margins and spare cells) was reviewed before it was
+built, and gave the rows G1 to G4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The mirror pass gave 13,340 or 13,339 mirrored cells from one input, so
+       two builds that agree show little: they agree by chance about half the
+       time.
+     - serious
+     - The mirror pass leaves the placement and tree stages of both levels,
+       with its cost recorded. Every stage runs at the thread count that the
+       Makefile pins. The placement and tree stages of both levels run five
+       times each from one saved input through make, in clones at paths of
+       different lengths, and two full builds of one commit are compared
+       stage by stage.
+     - make signoff of 8f69372 with a second build of it (runs/compare-2.0.txt, 35 of 35 the same) and scripts/repeat_stages.sh (runs/repeat-2.0.txt, 25 of 25), runs/release-2.0.rst
+   * - G2
+     - No flow session timed functional hold at FF on the final extraction, so
+       a margin derived from a correlation table would go to repairs that
+       never see that case, and a derate of the SRAMs' typical view would
+       hide the missing FF view.
+     - serious
+     - Each level ends with one FF session a mode, functional then shift,
+       that repairs hold with the SDCs that sign-off reads before the last
+       reroute, and hold in both modes is reported on the final extraction.
+       The margin stands above the worst amount by which the flow's slack
+       after repair exceeded sign-off's over the worst 200 endpoints. SRAM
+       inputs take 12 ps more in both SDCs, an estimate with its basis in the
+       specification.
+     - ``make hold-table`` and ``hold-table-bad`` in make signoff of 8f69372 (runs/release-2.0.rst); the flat hold miss of 1.2 ps found there is open
+   * - G3
+     - A plain spare flop fails the scan check's "no DFF left", an unchained
+       SDFH fails "every flop on a chain", and a plain flop taken into use can
+       never be scanned.
+     - serious
+     - Spare flops are SDFH with clock, scan enable and scan input tied low.
+       The floorplan and scan check counts ``spare_*`` cells apart and holds
+       them tied and open, and a used spare joins the nearest chain by metal.
+     - ``make check-floorplan FLOORPLAN_STAGE=final`` and ``check-floorplan-bad`` in make signoff of 8f69372, and ``scan-shift``
+   * - G4
+     - The tags v1.1 and v1.2 each build one of two layouts, and v1.2 still
+       holds pending rows written for the other one, so neither layout passes
+       at that tag.
+     - moderate
+     - The README says how to rebuild releases 1.1 and 1.2 from their tags,
+       how to tell the two layouts apart from the lane's tree stage log, and
+       which commit holds release 1.2's signed-off records.
+     - the README's section Earlier releases

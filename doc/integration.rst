@@ -429,12 +429,14 @@ clk_quarter skew                       100 ps  38.3 ps    27.6 ps
 core to divided skew at crossings      60 ps   50.3 ps    36.1 ps
 =====================================  ======  =========  =========
 
-Release 1.2's top (the ECO's database, ``make eco-clock-report`` in ``make
-signoff`` of 314fc6e) keeps every clock wire, but the signal wires rerouted
-beside them add capacitance to the north band's clock nets. Its clk_half
-insertion is 590.1 ps at SS and 365.4 ps at FF, clk_half skew 82.6 and 64.5
-ps, clk_quarter insertion 533.4 and 326.1 ps and clk_quarter skew 35.8 and
-27.6 ps; the other rows are unchanged.
+Release 2.0's top (``make signoff`` of 8f69372, the report run again on that
+run's sign-off outputs at abcfc96, which counts spare flops apart) has
+clk_core insertion 549.7 ps late at SS and 333.5 ps at FF, clk_half 580.6 and
+354.3 ps, clk_quarter 558.6 and 340.7 ps, and skew 46.7, 62.0 and 41.4 ps at
+SS. Its core to divided skew reaches 66.4 ps at SS in lanes 0 and 1 (41.8 ps
+at FF), over the 60 ps limit at 185 crossings, because tap01's clk_quarter
+reaches those lanes later than in release 1.2. That row is open in release
+2.0; the rows below it describe release 1.1.
 
 Every figure passes at both corners. The worst crossing is inside lane 2, from
 its clk_half registers to its clk_core registers. clk_half's skew is set by one
@@ -601,10 +603,11 @@ database, and then load every view in a fresh session, as below, before they
 write ``build/LEVEL/reports/handoff.rpt``. The top is read with the lane's
 views.
 
-Release 1.2 hands off the top from the ECO's database. ``make eco-views``
-writes the same views, named ``rtmr_top``, into ``build/rtmr_top_eco/handoff``
-and reads them back in the same way, and ``make eco-handoff-compare`` holds
-them to the ECO's sign-off. The lane's views are the same in both releases.
+Release 2.0 hands off both levels from their own final databases again, as
+release 1.1 did; release 1.2 handed off the top from its ECO's database. Each
+level now holds spare cells, whose outputs are open, so a reader of the views
+finds 330 drivers without parasitics in each and should count them apart
+(the specification, Spare cells).
 
 ==============================  ===================================================================
 view                            content

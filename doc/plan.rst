@@ -563,6 +563,68 @@ SI takes the QN of a neighbouring flop on that chain, whose old successor
 moves to the spare's QN, and its SE goes to ``scan_en``. Its CLK goes to the
 leaf clock net of that neighbour.
 
+Hold margins
+------------
+
+Each level ends its flow with three routed-database rounds, each a session of
+one corner: slew (and in the top hold) at SS, then functional hold at FF, then
+shift-mode hold and slew at FF, after which every signal net is routed again
+and the level is extracted. A last SS session fixes any slew left over by
+swapping a driver to its lower threshold twin, which changes no wire. The FF rounds read the SDCs that sign-off reads, so
+their slacks can be set beside sign-off's endpoint by endpoint. Nets that an
+earlier round changed take placement estimates there, and the rest the routed
+extraction. The shift round also repairs slew against 133 ps, since the kit's
+buffers and delay cells have 2.2 to 2.4 times the output transition at SS that
+they have at FF, so 133 ps at FF stands for sign-off's 320 ps at SS.
+
+The margin of both FF rounds covers the most by which their slack, after
+repair and before the reroute, stood above sign-off's on the final layout. The
+table takes the worst 200 hold endpoints of each level at FF by sign-off's
+slack, each in the mode where it is worst (``make hold-table``, in the closing
+run of release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst sign-off hold at FF
+     - flow above sign-off after repair, most
+     - flow above sign-off on the final extraction, most
+     - margin
+   * - rtmr_lane
+     - +6.82 ps
+     - 5.55 ps
+     - 0.00 ps
+     - 8 ps
+   * - rtmr_top
+     - +5.15 ps
+     - 3.54 ps
+     - 0.00 ps
+     - 8 ps
+
+On the final extraction the flow and sign-off time the same layout with the
+same timer and SDC, and agree. The difference after repair comes from the
+reroute of every net and the estimates of changed nets. It was at most 5.55 ps
+in the closing run and 6.8 ps in the trial builds before it, and 8 ps stands
+above both.
+
+The SRAMs have a typical view only, so their own hold check at FF is not
+known. Both SDCs of the top hold every SRAM input 12 ps above the macro's
+check, as clock uncertainty on the SRAMs' clock pins (22 ps in place of 10),
+in the flow and in sign-off alike. The figure is an estimate: the kit's flops
+need up to 24% less hold at FF than at TT (29.8 ps against 22.7 ps for
+DFFHQNx1 in LVT), and we allow the macros' 50 ps check to move by as much in
+either direction. Every SRAM figure in the slack reports is an estimate for the
+same reason.
+
+The rounds cost 10 hold buffers and 108 slew buffers in the lane, and 54 hold
+buffers, 165 slew buffers and four threshold swaps in the top (release 1.2's
+rounds: 6 cells in the lane, 72 in the top). Most of the slew buffers come from
+the 133 ps limit, which is set by the cells' SS to FF ratio and is strict for
+wire-dominated nets. The SRAM margin and the rest of the top's changes took the
+hold stage from 1,534 to 1,812 hold buffers. Together these added 78.6 um2 of
+cell area in the lane (the spares included) and 28.6 um2 in the top.
+
 Known limitations
 -----------------
 

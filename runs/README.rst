@@ -49,6 +49,8 @@ rtmr_top    47f444d    signoff    +10.4     0         +0.7      0         0    3
 rtmr_lane   314fc6e    signoff    +23.5     0         +5.6      0         0    5,109 um2   31,877  release-1.2.rst, closing run, PASS
 rtmr_top    314fc6e    signoff    +55.0     0         +5.9      0         0    3,495 um2   17,649  release-1.2.rst, 1.1 rebuilt, PASS*
 rtmr_top    314fc6e    signoff    +47.4     0         +6.2      0         0    3,516 um2   17,900  release-1.2.rst, ECO, PASS
+rtmr_lane   8f69372    signoff    +14.5     0         +6.8      0         0    5,187 um2   36,390  release-2.0.rst, make signoff, spares
+rtmr_top    8f69372    signoff    +68.5     0         +5.1      0         0    3,545 um2   25,154  release-2.0.rst, make signoff, spares
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 ``make signoff`` at commit 314fc6e from a fresh clone with an empty build
@@ -117,3 +119,8 @@ coverage step took 12 minutes.
 minutes at six threads and ended ``ci: 11 passed, 0 failed``. The mutant step
 reads SIGNOFF PARTIAL with the mutant check open (25 of 30 caught, listed in
 signoff/pending); the mutant draw alone took about 10 minutes.
+
+``.ci/run`` from a fresh clone of commit abcfc96, with an empty HOME and
+``NUM_CORES=4`` (flow stages at the six threads that the Makefile pins), ended
+``ci: 13 passed, 0 failed`` in 22 minutes. The ECO's bench step of release 1.2
+is gone and the proof runs on the RTL.

@@ -1,5 +1,5 @@
-# guereza-rtmr top level (rtmr_top): what the released top and its ECO builds share in sign-off,
-# included by signoff/rtmr_top.toml and signoff/rtmr_top_eco.toml
+# guereza-rtmr top level (rtmr_top): sign-off settings below the locked limits, included by
+# signoff/rtmr_top.toml
 
 [vars]
 # Where the lane's views for the top are written (-D lane_views=... for another build)

@@ -11,7 +11,7 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top of release 2.0 routed with its four lanes, spare cells highlighted, from make signoff of 8f69372](runs/rtmr_top_spares.png)
+![rtmr_top of release 2.0 with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of 8f69372](runs/rtmr_top_spares.png)
 
 ## Release 2.0
 
@@ -22,15 +22,21 @@ comparison with sign-off, and spare cells in both levels (runs/release-2.0.rst).
 At its ports and registers it behaves as release 1.2 does.
 
 The closing run is `make signoff` of 8f69372 from a fresh clone with an empty
-build folder, untouched while it ran (from 23:13 UTC on 2026-12-25). Both
-levels passed sign-off in it with the locked limits unchanged and an empty
-pending list. When this was written its own checks were still running; their
-results go into runs/release-2.0.rst and this section when the run ends.
+build folder, untouched while it ran (23:13 to 01:44 UTC, 2026-12-25/26). It
+ended `signoff: 26 passed, 4 failed`. Both levels passed sign-off with the
+locked limits unchanged and an empty pending list. The four failures are flat
+timing and the per-clock report with their bad cases, which stopped on the
+spare cells' open outputs. With that fixed (abcfc96) and run again on the same
+sign-off outputs, both bad cases pass, and both checks fail on the design: a
+1.2 ps shift-mode hold miss at FF on the lanes' PHY inputs in flat timing, and
+lanes 0 and 1's gearbox crossings at 66.4 ps against 60 in the crossing table
+(Open, below; runs/release-2.0.rst). `signoff run --release` on the same build
+at 9f37136: SIGNOFF PASS at the lane (28 passed) and the top (30 passed).
 
 | level | verdict | passed | setup, worst | hold, worst | open |
 |---|---|---|---|---|---|
 | rtmr_lane | SIGNOFF PASS | 27 | +14.5 ps (SS, functional) | +6.8 ps (FF) | none |
-| rtmr_top | SIGNOFF PASS | 29 | +68.5 ps (SS, functional) | +5.1 ps (FF) | none |
+| rtmr_top | SIGNOFF PASS | 29 | +68.5 ps (SS, functional) | +5.1 ps (FF) | none in sign-off; flat timing and the crossing table (own checks) |
 
 - A build that repeats. The mirror pass left the placement and tree stages of
   both levels, and the Makefile pins six threads for every stage. A second
@@ -43,10 +49,10 @@ results go into runs/release-2.0.rst and this section when the run ends.
 - Hold margins. Each level ends with one FF session a mode, functional then
   shift-mode, that repairs hold with the SDCs that sign-off reads before the
   last reroute, and hold in both modes is reported on the final extraction.
-  In trial builds the flow read at most 6.8 ps more than sign-off after its
-  repair over the worst 200 endpoints of each level, and none on the final
-  extraction, so the repair margin is 8 ps; the closing run's table is in
-  runs/release-2.0.rst. SRAM inputs take 12 ps more in both SDCs, an
+  Over the worst 200 endpoints of each level the flow read at most 5.55 ps
+  (lane) and 3.54 ps (top) more than sign-off after its repair, 6.8 ps in the
+  trial builds, and none on the final extraction, so the repair margin is
+  8 ps. SRAM inputs take 12 ps more in both SDCs, an
   estimate (the specification, Hold margins).
 - Spare cells: 33 groups in the lane (264 gates, 66 SDFH flops, 66 tie cells)
   on tiles of 18.6 x 14.0 um, and 33 in the top's band and channels on tiles of
@@ -55,6 +61,23 @@ results go into runs/release-2.0.rst and this section when the run ends.
   check counts them apart (the specification, Spare cells).
 - The bench drives every port of `rtmr_top` from module-level variables, and
   a scan-mode check observes the clock mux and the clock gates' test enable.
+
+Against release 1.2 (its closing run: the lane, and the top as the ECO's
+database), from the sign-off runs of both closing runs:
+
+| figure | lane 1.2 | lane 2.0 | top 1.2 | top 2.0 |
+|---|---|---|---|---|
+| setup, worst (SS) | +23.5 ps | +14.5 ps | +47.4 ps | +68.5 ps |
+| hold, worst (FF) | +5.6 ps | +6.8 ps | +6.2 ps | +5.1 ps |
+| cells, buffers and ties aside | 31,877 | 31,877 | 17,900 | 17,900 |
+| placed cells | 35,938 | 36,390 | 25,029 | 25,154 |
+| spare gates and flops | none | 330 | none | 330 |
+| cell area | 5,108.6 um2 | 5,187.2 um2 | 3,516.0 um2 | 3,544.6 um2 |
+| power (bench workload) | 14.86 mW | 14.89 mW | 87.89 mW | 88.06 mW |
+| static IR drop, VDD / VSS | 0.31% / 0.30% | 0.28% / 0.31% | 0.88% / 1.10% | 1.00% / 1.10% |
+| clock skew (sign-off) | 32.5 ps | 34.7 ps | 84.8 ps | 83.5 ps |
+| clk_core insertion, late at SS (clock report) | | | 545.1 ps | 549.7 ps |
+| core to divided skew at crossings, SS (clock report) | | | 50.3 ps | 66.4 ps (over 60) |
 
 
 ## Targets and results
@@ -71,6 +94,13 @@ signoff` of 8f69372). Release 1.2's are in runs/release-1.2.rst.
 | slew, capacitance | no miss at any corner in either mode | none; worst slew lane 286.7 ps, top 303.2 ps, both at SS (limit 320) |
 | static IR drop | 1% lane, 2% top | lane 0.28% VDD, 0.31% VSS; top 1.00% VDD, 1.10% VSS |
 | outline | lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 |
+| clk_core insertion delay | at most 595 ps | 549.7 ps latest at SS (333.5 at FF), project's clock report |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 580.6 and 558.6 ps latest at SS |
+| skew within a domain | at most 100 ps | clk_core 46.7, clk_half 62.0, clk_quarter 41.4 ps at SS |
+| core to divided skew at crossings | at most 60 ps | 66.4 ps at SS in lanes 0 and 1, 185 crossings over (open); 41.8 ps at FF |
+| bonding round trip | at most 6 clk_core cycles | 1 to 3 (`scripts/bonding.sh`) |
+| SLVT share | at most 25% of cells | lane 0.0%, top 3.1%, all 0.5% |
+| lane utilization at start | 57% | 57.3% (60.7% routed, sign-off's figure) |
 | lane size | about 24,000 cells | 31,877 cells, buffers and ties aside (sign-off's size figure); 5,830 registers |
 | top size | about 13,000 cells | 17,900 cells, buffers and ties aside, lanes not counted; 3,632 registers |
 
@@ -81,14 +111,29 @@ interface, with its proof on the RTL; the flow of both levels without the
 mirror pass, at six pinned threads, with spare cells after global placement,
 the FF sessions of both modes and the hold table, and the last slew swaps; the
 repeat evidence (two builds of one commit, and five runs of each placement and
-tree stage); SIGNOFF PASS at both levels in `make signoff` of 8f69372.
+tree stage); SIGNOFF PASS at both levels in `make signoff` of 8f69372; every
+other own check with its bad case in the same run (hand-off read-back and
+comparison with sign-off, hold table, scan shift, SLVT share, floorplan, scan
+and spares, bump sources, bonding, four-state, proof).
 Releases 1.0 to 1.2 are closed as their records say (Earlier releases, below).
 
 Open:
 
-- the closing run's own checks, the hold table, the per-clock report and
-  `signoff run --release` at both levels were still running when this was
-  written.
+- flat timing of release 2.0 misses hold by up to 1.2 ps in shift mode at FF,
+  at 19 of the lanes' PHY word registers behind the top's `us*_rx_data` and
+  `ds*_rx_data` inputs. Sign-off of the top, which reads them through the
+  lane's timing view, passes. Release 1.2's flow gave those inputs 20 ps of
+  extra hold in its FF session, which this release's shift-mode session with
+  the real SDC replaced, so nothing now covers the 4 to 6 ps by which hold in a
+  lane reads worse flat. Fix: a hold margin on the lanes' input pins in the
+  top's FF rounds, and a new closing run;
+- the per-clock report's crossing table fails lanes 0 and 1 at SS: 185
+  gearbox crossings over 60 ps, worst 66.4 ps, because tap01's clk_quarter
+  reaches their clock pins 49 ps after its clk_core at the tree stage (24 ps in
+  release 1.2). The cause is not traced; the spare groups in ch01 beside the
+  tap are the first suspect. Every insertion and skew row passes;
+- both fixes need a new `make signoff`, so v2.0 marks a release that is
+  signed off by `signoff` at both levels with these two own checks open.
 
 Known limitations and weaknesses that stay:
 
@@ -276,6 +321,7 @@ Python 3.
 | constraints/ | SDC of each level and mode |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
 | signoff/ | sign-off configurations, locked limits and open items |
-| scripts/ | CI driver and the project's own checks |
+| proof/ | proof of the sideband counts on `rtmr_sb_engine` |
+| scripts/ | CI driver, the project's own checks, and the repeat and comparison scripts |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, records and report excerpts |
