@@ -50,8 +50,11 @@ the design:
   crossings at SS exceed 60 ps, worst 66.4 ps. At the tree stage, tap01's
   clk_quarter reached the lanes' clock pins 49 ps after its clk_core (412.5
   against 363.2 ps at SS), where release 1.2 had 24 ps (384.0 against 360.2);
-  tap23 is unchanged. The cause was not traced in this run. The spare groups
-  in ch01, beside the tap's gates and lane drivers, are the first suspect.
+  tap23 is unchanged. The tree stage padded tap01's clk_quarter gate with two
+  buffers (BUFx4 and BUFx6f) where release 1.2 had one, and a spare group
+  stands at x 99 to 101 um in ch01, beside the tap gates at 102 to 104 um.
+  Which of the two, or the lane's new views, moved the padding was not
+  traced.
 
 Both stay open in the README. The sign-off check ``clocks`` does not judge
 the crossing table, and ``slack`` reads the lanes through their views, so

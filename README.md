@@ -130,8 +130,11 @@ Open:
 - the per-clock report's crossing table fails lanes 0 and 1 at SS: 185
   gearbox crossings over 60 ps, worst 66.4 ps, because tap01's clk_quarter
   reaches their clock pins 49 ps after its clk_core at the tree stage (24 ps in
-  release 1.2). The cause is not traced; the spare groups in ch01 beside the
-  tap are the first suspect. Every insertion and skew row passes;
+  release 1.2). The tree stage padded tap01's clk_quarter gate with two
+  buffers (BUFx4 and BUFx6f) where release 1.2 had one, and a spare group
+  stands at x 99 to 101 um beside the tap gates at 102 to 104 um; which of
+  the two, or the lane's new views, moved the padding was not traced. Every
+  insertion and skew row passes;
 - both fixes need a new `make signoff`, so v2.0 marks a release that is
   signed off by `signoff` at both levels with these two own checks open.
 
