@@ -131,6 +131,16 @@ Payload bit *n* is sent as its value XOR k_n, with two exceptions: content bits
 still use up their keystream bits, and the whole content of an SLOS is sent in
 the clear.
 
+An SLOS's content past the type byte is chosen by the sender, with two rules
+that the Gen2 search relies on (Block alignment). Every SLOS of a run, that
+is of SLOS sent back to back, carries the same content. And the SLOS marker,
+a 0,1 header followed by 0xA5 with a 1,0 header 66 bits after the 0,1 header,
+appears in the two blocks of the SLOS only at their start. The blocks are read
+as a ring here, wrapping from the last bit of block two to the header of block
+one, since that is how they repeat in a run. A random content breaks the
+second rule about 3% of the time (some 130 other positions, each matching the
+12 marker bits once in 4,096).
+
 From lock until the first SLOS after it, the descrambler runs from the seed,
 which need not match the sender's keystream, so only the clear bits can be
 read. Until then the direction acts on no ordered set but an SLOS: the others
@@ -206,10 +216,33 @@ after a reset, retrain or mode change is bits 0 and 1 of the first slice
 processed. Normally the next header checked is 66 bits further on. An invalid
 header during search slips the candidate by one bit, so the next header checked
 is the next block's, 67 bits further on, and the same header is not checked
-again at the shifted position. The 16th valid header in a row locks the
+again at the shifted position. The 32nd valid header in a row locks the
 aligner, and its block is the first locked block. While locked, the 4th
 invalid header in a row unlocks the aligner. That block is not locked, and the
 candidate slips by one bit as in search.
+
+Bits sent in the clear repeat from one ordered set to the next, so at a false
+position they can pass as a header in every block. Two rules keep them from
+holding the search there. First, the count of 32 is twice what scrambled bits
+alone would need. In a run of TS1, TS2 or other sets the type byte can pass at
+a false position in every block one, and then the 16 block twos still have to
+pass on scrambled bits, about once in 65,000 tries, as for 16 headers of data.
+
+Second, a run of SLOS of one content (Ordered sets) repeats every 132 bits and
+is wholly in the clear, so the header check alone cannot reject a false
+position inside it. We call a checked header repeated when its two bits and
+the 158 bits before them each equal the bit 132 places earlier. Scrambled bits
+never repeat like that, so a repeated header lies inside such a run, where
+only an SLOS can stand at the block boundary. A repeated header is therefore
+valid only as part of an SLOS marker: a 1,0 header that comes 66 bits after a
+0,1 header followed by the type byte 0xA5, or a 0,1 header that comes 66 bits
+after such a 1,0 header. The comparison starts with the first slice processed
+after a reset, retrain or mode change, and a bit whose partner 132 places
+earlier came before that slice is not equal. The rule holds in search and in
+lock. At a false position every repeated header is then invalid, so the search
+passes each false position in a single block and reaches the boundary of such
+a run within 66 + 32 blocks, once 292 bits of it have arrived. A direction
+that is locked elsewhere when such a run starts loses lock there.
 
 In Gen3 the aligner looks for the frame marker and confirms it with the RS
 code, because four bits sent in the clear (type bits, an ordered set's type
@@ -670,12 +703,6 @@ Known limitations
   4-bit marker appears often, so each false candidate costs a frame before it
   misses, and one that repeats in every frame costs four. Lock can take about
   100 frames.
-* The Gen2 search has no code to confirm a candidate. In a long run of ordered
-  sets, two differing bits sent in the clear (a type byte, or an SLOS) pass as
-  a header in every block one, and scrambled bits in the block twos pass half
-  the time or more, so the search can lock at such a position and stay there
-  until the run ends. With TS1 or TS2 it does so about once in 256 times that
-  it tries the position.
 
 RTL freeze
 ----------

@@ -70,6 +70,11 @@ module rtmr_block_aligner
   // ---------------------------------------------------------------------------------------
   // Stage 1: header and marker flags
 
+  logic        mode;
+  logic        restart;
+
+  assign restart = realign | (gen3 != mode);
+
   logic [2:0]  tail;
   logic [34:0] window;
   logic [31:0] marker_flag;
@@ -77,11 +82,57 @@ module rtmr_block_aligner
 
   assign window = {in_data, tail};
 
+  // Repeating stretch. A run of SLOS of one content repeats every 132 bits and is sent in the
+  // clear, so at a false position it would show a valid header in every block. Where the stream
+  // repeats, a header counts only as part of an SLOS marker.
+  logic [159:0] past;
+  logic [191:0] stream;
+  logic [2:0]   seen;
+  logic [2:0]   seen_now;
+  logic [7:0]   run;
+  logic [7:0]   run_now;
+  logic [31:0]  same;
+  logic [31:0]  same_low;
+  logic [31:0]  stretch;
+  logic [31:0]  slos_two;
+  logic [31:0]  slos_one;
+  logic [5:0]   same_top;
+
+  assign stream = {in_data, past};
+
+  // Stream bit r of the slice (r from -160 to 31) is stream[160 + r]. An SLOS marker whose 1,0
+  // header ends at bit e has its 0,1 header at e-67 and e-66 and its type byte from e-65.
+  function automatic logic marker_at(logic [191:0] bits, int e);
+    logic [7:0] type_byte;
+    for (int i = 0; i < 8; i++)
+      type_byte[i] = bits[e - 65 + i];
+    return !bits[e - 67] && bits[e - 66] && type_byte == OS_SLOS && bits[e - 1] && !bits[e];
+  endfunction
+
+  always_comb begin
+    logic all_low;
+    seen_now = restart ? 3'd0 : seen;
+    run_now = (seen_now == 3'd0) ? 8'd0 : run;
+    all_low = 1'b1;
+    for (int j = 0; j < 32; j++) begin
+      same[j] = (stream[160 + j] == stream[28 + j]) & ((seen_now >= 3'd5) | ((seen_now == 3'd4) & (j >= 4)));
+      all_low = all_low & same[j];
+      same_low[j] = all_low;
+      stretch[j] = same_low[j] & ({1'b0, run_now} + 9'(j) >= 9'd159);
+      slos_two[j] = marker_at(stream, 160 + j);
+      slos_one[j] = marker_at(stream, 94 + j);
+    end
+    same_top = 6'd32;
+    for (int j = 0; j < 32; j++)
+      if (!same[j])
+        same_top = 6'(31 - j);
+  end
+
   // Flag j: a marker ends at bit j, or a valid header has its second bit at j
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       marker_flag[j] = window[j +: 4] == FRAME_MARKER;
-      header_flag[j] = window[j+2] ^ window[j+3];
+      header_flag[j] = (window[j+2] ^ window[j+3]) & (!stretch[j] | (window[j+3] ? slos_one[j] : slos_two[j]));
     end
   end
 
@@ -91,8 +142,10 @@ module rtmr_block_aligner
   logic [31:0] s1_header;
 
   always_ff @(posedge clk) begin
-    if (in_valid)
+    if (in_valid) begin
       tail <= in_data[31:29];
+      past <= stream[191:32];
+    end
     s1_data <= in_data;
     s1_marker <= marker_flag;
     s1_header <= header_flag;
@@ -102,18 +155,30 @@ module rtmr_block_aligner
       s1_valid <= in_valid;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen <= 3'd0;
+      run <= 8'd0;
+    end else if (in_valid) begin
+      seen <= (seen_now == 3'd5) ? 3'd5 : seen_now + 3'd1;
+      if (same_top == 6'd32)
+        run <= (run_now >= 8'd128) ? 8'd160 : run_now + 8'd32;
+      else
+        run <= {2'b00, same_top};
+    end else begin
+      seen <= seen_now;
+      run <= run_now;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------
   // Stage 2: search and lock
 
-  logic        mode;
   logic [1:0]  state;
   logic [10:0] pos;
-  logic [3:0]  good;
+  logic [4:0]  good;
   logic [1:0]  bad;
-  logic        restart;
   logic        confirmed;
-
-  assign restart = realign | (gen3 != mode);
 
   // Gen2 header at the candidate
   logic [6:0]  q;
@@ -164,7 +229,7 @@ module rtmr_block_aligner
 
   logic [1:0]  next_state;
   logic [10:0] next_pos;
-  logic [3:0]  next_good;
+  logic [4:0]  next_good;
   logic [1:0]  next_bad;
   logic        check;
   logic        check_ok;
@@ -192,7 +257,7 @@ module rtmr_block_aligner
               next_bad = 2'd0;
             end else if (bad == 2'd3) begin
               next_state = SEARCH;
-              next_good = 4'd0;
+              next_good = 5'd0;
               next_bad = 2'd0;
               slip = 1'b1;
               lost = 1'b1;
@@ -201,14 +266,14 @@ module rtmr_block_aligner
             end
           end else begin
             if (!head_ok) begin
-              next_good = 4'd0;
+              next_good = 5'd0;
               slip = 1'b1;
-            end else if (good == 4'd15) begin
+            end else if (good == 5'd31) begin
               next_state = LOCK;
-              next_good = 4'd0;
+              next_good = 5'd0;
               next_bad = 2'd0;
             end else begin
-              next_good = good + 4'd1;
+              next_good = good + 5'd1;
             end
           end
         end
@@ -220,15 +285,15 @@ module rtmr_block_aligner
         if (state == SEARCH) begin
           if (first_any[5]) begin
             next_state = CANDIDATE;
-            next_good = 4'd1;
+            next_good = 5'd1;
             next_pos = {5'd0, ~first_any[4], first_any[4], ~first_any[3:0]};
           end
         end else if (mark_here) begin
           if (mark_hit) begin
             next_bad = 2'd0;
             if (state == CANDIDATE) begin
-              if (good != 4'd3)
-                next_good = good + 4'd1;
+              if (good != 5'd3)
+                next_good = good + 5'd1;
               else if (confirmed)
                 next_state = LOCK;
               else
@@ -248,7 +313,7 @@ module rtmr_block_aligner
           next_bad = 2'd0;
           if (first_later[5]) begin
             next_state = CANDIDATE;
-            next_good = 4'd1;
+            next_good = 5'd1;
             next_pos = {5'd0, ~first_later[4], first_later[4], ~first_later[3:0]};
           end else begin
             next_state = SEARCH;
@@ -259,7 +324,7 @@ module rtmr_block_aligner
     if (restart) begin
       next_state = SEARCH;
       next_pos = 11'd0;
-      next_good = 4'd0;
+      next_good = 5'd0;
       next_bad = 2'd0;
     end
   end
@@ -269,7 +334,7 @@ module rtmr_block_aligner
       mode <= 1'b0;
       state <= SEARCH;
       pos <= 11'd0;
-      good <= 4'd0;
+      good <= 5'd0;
       bad <= 2'd0;
       head_skip <= 1'b0;
       lock_lost <= 1'b0;
