@@ -1271,12 +1271,49 @@
     wait_sent(ALL_DIRS);
   endtask
 
+  localparam int GEN2_LOCK_HEADERS = 32;
+  localparam int SEARCH_FIRST_BIT = 3;     // search_bits holds three bits from before the first slice
+
+  // A 0,1 header followed by the SLOS type byte
+  function automatic bit slos_start_at(int d, int position);
+    if (search_bits[d][position] || !search_bits[d][position + 1])
+      return 1'b0;
+    for (int i = 0; i < 8; i++)
+      if (search_bits[d][position + 2 + i] != TYPE_BYTE_SLOS[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The header and the 158 bits before it each equal the bit 132 places earlier. A partner from
+  // before the first slice never counts as equal.
+  function automatic bit header_repeated(int d, int position);
+    if (position - 158 - 132 < SEARCH_FIRST_BIT)
+      return 1'b0;
+    for (int i = position - 158; i <= position + 1; i++)
+      if (search_bits[d][i] != search_bits[d][i - 132])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A repeated header passes only as part of an SLOS marker
+  function automatic bit gen2_header_valid(int d, int position);
+    if (search_bits[d][position] == search_bits[d][position + 1])
+      return 1'b0;
+    if (!header_repeated(d, position))
+      return 1'b1;
+    if (search_bits[d][position])
+      return slos_start_at(d, position - 66);
+    return search_bits[d][position - 66] && !search_bits[d][position - 65] && slos_start_at(d, position - 132);
+  endfunction
+
   // Search from a known first slice. The bench runs the search and lock rules on the bits it sent and
   // predicts exactly which ordered sets (Gen2) or frames (Gen3) are reported once the direction locks.
   // In Gen2 an SLOS synchronises the direction after lock, and only then are other sets reported. An
   // SLOS whose first block came before lock, or whose pair is broken, may or may not count as the
-  // first SLOS after lock, so the replay gives a range.
-  function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked);
+  // first SLOS after lock, so the replay gives a range. lock_at is the header of the block that
+  // locked last, or -1.
+  function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked,
+                                                output int lock_at);
     int total;
     int position;
     int good;
@@ -1291,22 +1328,20 @@
     bit open_locked;
     bit open_slos;
     total = search_bits[d].size();
-    position = 3;
+    position = SEARCH_FIRST_BIT;
     good = 0;
     bad = 0;
     reports = '{0, 0};
     synced = '{1'b0, 1'b0};
     locked = 1'b0;
+    lock_at = -1;
     open = 1'b0;
     open_locked = 1'b0;
     open_slos = 1'b0;
     while (position + 66 <= total) begin
-      valid = search_bits[d][position] != search_bits[d][position + 1];
+      valid = gen2_header_valid(d, position);
       ordered = valid && !search_bits[d][position];
-      slos = 1'b1;
-      for (int i = 0; i < 8; i++)
-        if (search_bits[d][position + 2 + i] != TYPE_BYTE_SLOS[i])
-          slos = 1'b0;
+      slos = slos_start_at(d, position);
       slip = 1'b0;
       if (locked) begin
         if (valid) begin
@@ -1322,8 +1357,9 @@
       end else if (!valid) begin
         good = 0;
         slip = 1'b1;
-      end else if (good == 15) begin
+      end else if (good == GEN2_LOCK_HEADERS - 1) begin
         locked = 1'b1;
+        lock_at = position;
         bad = 0;
       end else begin
         good++;
@@ -1456,6 +1492,7 @@
     int least;
     int most;
     bit locked;
+    int lock_at;
     longint assert_cycle;
     longint release_cycle;
 
@@ -1486,7 +1523,7 @@
     for (int d = 0; d < 8; d++) begin
       search_record[d] = 1'b0;
       streams[d].slos_period = 0;
-      gen2_expected_reports(d, least, most, locked);
+      gen2_expected_reports(d, least, most, locked, lock_at);
       if (!locked || least == 0)
         fail($sformatf("%s: Gen2 search of the sent bits ends unlocked or with no ordered set", direction_name(d)));
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
