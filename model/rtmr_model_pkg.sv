@@ -129,6 +129,27 @@ package rtmr_model_pkg;
     return keys;
   endfunction
 
+  // Both Gen2 blocks of an SLOS, as a run of one content repeats them every 132 bits
+  function automatic logic [131:0] slos_blocks(logic [127:0] content);
+    return {content[127:64], HEADER_DATA, content[63:0], HEADER_ORDERED};
+  endfunction
+
+  // The SLOS marker (0,1 and 0xA5, with 1,0 66 bits on) nowhere but at bit 0 of the blocks' ring
+  function automatic bit slos_marker_only_at_start(logic [127:0] content);
+    logic [131:0] ring;
+    bit found;
+    ring = slos_blocks(content);
+    for (int q = 1; q < 132; q++) begin
+      found = !ring[q] && ring[(q + 1) % 132] && ring[(q + 66) % 132] && !ring[(q + 67) % 132];
+      for (int i = 0; i < 8; i++)
+        if (ring[(q + 2 + i) % 132] != TYPE_BYTE_SLOS[i])
+          found = 1'b0;
+      if (found)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Sent bits of an ordered set: type byte in the clear, SLOS wholly in the clear and not counted
   function automatic logic [127:0] scramble_os(logic [127:0] content, inout logic [22:0] state);
     logic [127:0] keys;
@@ -154,6 +175,7 @@ package rtmr_model_pkg;
     int           seen;           // -1 takes the stream's setting
     bit           quiet;          // Gen3 data whose sent bits hold no frame marker
     int           slip_bits;      // SYM_SLIP: random bits outside any block or frame, 1 to 127
+    bit           slip_given;     // SYM_SLIP: the low slip_bits bits of content in place of random ones
   } symbol_t;
 
   // An ordered set as the lane's parser sees it
@@ -187,6 +209,7 @@ package rtmr_model_pkg;
     s.seen = -1;
     s.quiet = 1'b0;
     s.slip_bits = 0;
+    s.slip_given = 1'b0;
     return s;
   endfunction
 
@@ -218,6 +241,7 @@ package rtmr_model_pkg;
     int mix_other;
     int slos_period;    // FILL_OTHER: every slos_period-th set an SLOS, never with 0
     int fill_sets;
+    logic [127:0] slos_content;   // every SLOS of the stream, until a test draws another
     logic [127:0] trig_value [MAX_TRIGGERS];
     logic [127:0] trig_mask [MAX_TRIGGERS];
     bit trig_enable [MAX_TRIGGERS];
@@ -278,6 +302,7 @@ package rtmr_model_pkg;
         trig_enable[t] = 1'b0;
       end
       key = KEY_SEED;
+      draw_slos();
       quiet_history = '0;
       rx_acc = '0;
       exp_acc = '0;
@@ -341,10 +366,29 @@ package rtmr_model_pkg;
     endfunction
 
     function logic [127:0] slos_os();
-      logic [127:0] content;
-      content = random128();
+      return slos_content;
+    endfunction
+
+    // An SLOS content with the bits under keep taken from content. The other bits past the type byte
+    // are drawn again until the marker stands only at the start.
+    function logic [127:0] slos_fit(logic [127:0] content, logic [127:0] keep);
+      int tries;
       content[7:0] = TYPE_BYTE_SLOS;
+      keep[7:0] = 8'hFF;
+      tries = 0;
+      while (!slos_marker_only_at_start(content)) begin
+        if (tries == 1000) begin
+          model_errors++;
+          break;
+        end
+        content = (content & keep) | (random128() & ~keep);
+        tries++;
+      end
       return content;
+    endfunction
+
+    function void draw_slos();
+      slos_content = slos_fit(random128(), '0);
     endfunction
 
     function void push(symbol_t s);
@@ -418,11 +462,11 @@ package rtmr_model_pkg;
     endfunction
 
     // Bits that move the block or frame grid, forwarded unchanged and never scrambled
-    function void append_slip(int width);
+    function void append_slip(symbol_t s);
       logic [1583:0] bits;
       bits = '0;
-      bits[127:0] = random128();
-      append(bits, bits, '1, width);
+      bits[127:0] = s.slip_given ? s.content : random128();
+      append(bits, bits, '1, s.slip_bits);
     endfunction
 
     // The lane's view of one ordered set, logged until its last bit is sent
@@ -483,7 +527,7 @@ package rtmr_model_pkg;
       block_exp = '0;
       block_care = '1;
       case (s.kind)
-        SYM_SLIP: append_slip(s.slip_bits);
+        SYM_SLIP: append_slip(s);
         SYM_DATA: begin
           keys = key_bits(key, 64);
           block_rx[65:0] = {s.content[63:0] ^ keys[63:0] ^ s.error[63:0], HEADER_DATA ^ s.header_error};
@@ -550,7 +594,7 @@ package rtmr_model_pkg;
       logic [1583:0] delta;
       bit any_difference;
       if (queue.size() > 0 && queue[0].kind == SYM_SLIP) begin
-        append_slip(queue.pop_front().slip_bits);
+        append_slip(queue.pop_front());
         return;
       end
       for (int i = 0; i < 12; i++)

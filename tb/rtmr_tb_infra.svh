@@ -846,6 +846,9 @@
       symbols[i] = make_symbol(SYM_DATA, streams[d].random128());
   endfunction
 
+  // Bits that with_lane_field sets, kept when an SLOS is fitted to the marker rule around them
+  localparam logic [127:0] LANE_FIELDS = {32'hFFFF_FFFF, 64'h0, 32'hFF00_0000};
+
   // Ordered sets that triggers 3 and 4 pick out
   function automatic logic [127:0] with_lane_field(logic [127:0] content, bit marked, bit labelled, int direction);
     if (marked)

@@ -426,6 +426,8 @@
             default: content = streams[d].other_os();
           endcase
           content = with_lane_field(content, i % 4 == 3 || i == 4, i % 5 == 1, d % 2);
+          if (content[7:0] == TYPE_BYTE_SLOS)
+            content = streams[d].slos_fit(content, LANE_FIELDS);
           streams[d].push_os(content);
           streams[d].push_data(10);
         end
@@ -2483,9 +2485,16 @@
   bit relock_feed = 1'b0;
   bit relock_kinds [8][$];      // the labelled sets in order, 1 for an SLOS
 
+  function automatic logic [127:0] relock_label(int d, logic [127:0] content);
+    content[127:96] = RELOCK_LABEL;
+    if (content[7:0] == TYPE_BYTE_SLOS)
+      content = streams[d].slos_fit(content, LANE_FIELDS);
+    return content;
+  endfunction
+
   function automatic void relock_push(int d, logic [127:0] content);
     if (relock_labelled) begin
-      content[127:96] = RELOCK_LABEL;
+      content = relock_label(d, content);
       relock_kinds[d].push_back(content[7:0] == TYPE_BYTE_SLOS);
     end
     streams[d].push_os(content);
@@ -2581,7 +2590,7 @@
         relock_labelled = 1'b1;
         for (int d = 0; d < 8; d++)
           foreach (streams[d].queue[i]) begin
-            streams[d].queue[i].content[127:96] = RELOCK_LABEL;
+            streams[d].queue[i].content = relock_label(d, streams[d].queue[i].content);
             relock_kinds[d].push_back(streams[d].queue[i].content[7:0] == TYPE_BYTE_SLOS);
           end
         wait_locked(4'hF);
