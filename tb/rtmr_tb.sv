@@ -159,6 +159,10 @@ module rtmr_tb;
     if (test_name == "registers" || test_name == "sideband" || test_name == "scan")
       for (int d = 0; d < 8; d++)
         phy_on[d] = 1'b0;
+    // test=lock's first SLOS run starts at port 1's first word after power-up
+    if (test_name == "lock")
+      for (int d = 4; d < 8; d++)
+        pause[d] = 1'b1;
     sequences.start_up();
     // +scan: the scan mode check first, then a full reset and the test as it stands alone
     if ($test$plusargs("scan") && test_name != "scan") begin

@@ -1151,6 +1151,7 @@
     logic [31:0] data;
     symbol_t s;
     watchdog_cycles = 250000;
+    slos_run_rounds();
     bring_up(BOTH_PORTS, 1'b0);
     bond_lower_check();
     set_fill(ALL_DIRS, FILL_MIX);
@@ -1456,8 +1457,10 @@
     end
   endfunction
 
-  task automatic start_search_record();
+  task automatic start_search_record(bit [7:0] dirs = ALL_DIRS);
     for (int d = 0; d < 8; d++) begin
+      if (!dirs[d])
+        continue;
       search_bits[d].delete();
       for (int i = 125; i < 128; i++)
         search_bits[d].push_back(last_valid_word[d][i]);
@@ -1584,6 +1587,101 @@
     check_gen3_frames("grid slips");
     for (int d = 0; d < 8; d++)
       search_record[d] = 1'b0;
+  endtask
+
+  // Port 1 searches inside runs of SLOS of one content, from its first word after power-up and then
+  // after rst_core_n alone at the start of each new run. Every partner sends 128 SLOS of a content of
+  // its own, 64 TS1, 64 TS2 and data, and its run starts at a random bit of an SLOS. The PHYs of the
+  // port stay paused across the reset, so that the replay knows the first slice of the search.
+  localparam int SLOS_RUN_ATTEMPTS = 4;
+  localparam int SLOS_RUN_SETS = 128;
+  localparam int SLOS_RUN_TRAINING = 64;
+  localparam int SLOS_RUN_DATA = 24;
+  localparam bit [7:0] PORT1_DIRS = 8'hF0;
+
+  // Index in search_bits of the first whole SLOS
+  int slos_run_begin [8];
+
+  function automatic void queue_slos_run(int d);
+    symbol_t lead;
+    int width;
+    streams[d].draw_slos();
+    width = streams[d].below(128);
+    slos_run_begin[d] = SEARCH_FIRST_BIT + int'(streams[d].built_bits - streams[d].sent_bits) + width;
+    if (width > 0) begin
+      lead = make_symbol(SYM_SLIP, 128'(slos_blocks(streams[d].slos_os()) >> (132 - width)));
+      lead.slip_bits = width;
+      lead.slip_given = 1'b1;
+      streams[d].push(lead);
+    end
+    for (int i = 0; i < SLOS_RUN_SETS; i++)
+      streams[d].push_os(streams[d].slos_os());
+    for (int i = 0; i < 2 * SLOS_RUN_TRAINING; i++)
+      streams[d].push_os(streams[d].training_os(i < SLOS_RUN_TRAINING ? TYPE_BYTE_TS1 : TYPE_BYTE_TS2,
+                                                4'(streams[d].random64()), 1'b0, 1'b0));
+    streams[d].push_data(SLOS_RUN_DATA);
+  endfunction
+
+  task automatic slos_run_attempt(int attempt);
+    logic [31:0] data;
+    int least;
+    int most;
+    bit locked;
+    int lock_at;
+    int run_end;
+    longint assert_cycle;
+    longint release_cycle;
+    if (attempt > 0) begin
+      wait_sent(PORT1_DIRS);
+      set_pause(PORT1_DIRS, 1'b1);
+    end
+    clear_counters(4'hC);
+    for (int d = 4; d < 8; d++) begin
+      streams[d].fill = FILL_DATA;
+      streams[d].rewrite = ctrl_value[d / 2][1];
+      streams[d].seen = 1'b1;
+      streams[d].synced = 1'b0;
+      streams[d].ready = 1'b0;
+      queue_slos_run(d);
+    end
+    start_search_record(PORT1_DIRS);
+    if (attempt > 0) begin
+      pulse_with_checks(1'b1, 1'b0, 1'b0, 64, assert_cycle, release_cycle);
+      // Past the words that the reset may drop, so that the first word after the pause is the first slice
+      wait_cycles(48);
+    end
+    set_pause(PORT1_DIRS, 1'b0);
+    wait_sent(PORT1_DIRS);
+    set_pause(PORT1_DIRS, 1'b1);
+
+    // Trigger 0 counts every ordered set reported
+    for (int d = 4; d < 8; d++) begin
+      search_record[d] = 1'b0;
+      gen2_expected_reports(d, least, most, locked, lock_at);
+      run_end = slos_run_begin[d] + SLOS_RUN_SETS * 132;
+      if (!locked || lock_at < slos_run_begin[d] || lock_at >= run_end || (lock_at - slos_run_begin[d]) % 66 != 0)
+        fail($sformatf("%s: replay of SLOS run %0d locks at bit %0d, not on a block boundary of the run at %0d to %0d",
+                       direction_name(d), attempt, lock_at, slos_run_begin[d], run_end));
+      reg_read(addr_trig_count(d / 2, d % 2, 0), data);
+      if (data < least || data > most)
+        fail($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data,
+                       attempt, least, most));
+      note($sformatf("%s: SLOS run %0d locked at bit %0d (run from %0d), %0d ordered sets reported, want %0d to %0d",
+                     direction_name(d), attempt, lock_at, slos_run_begin[d], data, least, most));
+    end
+    read_expect(ADDR_BOND, 32'h30, $sformatf("BOND after SLOS run %0d", attempt), 32'hF0);
+    for (int k = 2; k < 4; k++)
+      read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after SLOS run %0d", k, attempt), 32'h1F);
+    set_pause(PORT1_DIRS, 1'b0);
+  endtask
+
+  task automatic slos_run_rounds();
+    for (int d = 4; d < 8; d++)
+      set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
+    for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
+      slos_run_attempt(attempt);
+    for (int k = 0; k < 4; k++)
+      read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the SLOS runs", k));
   endtask
 
   // FEC_FRAMES against the frames that the recorded bits give, paused
