@@ -1313,10 +1313,10 @@
   // predicts exactly which ordered sets (Gen2) or frames (Gen3) are reported once the direction locks.
   // In Gen2 an SLOS synchronises the direction after lock, and only then are other sets reported. An
   // SLOS whose first block came before lock, or whose pair is broken, may or may not count as the
-  // first SLOS after lock, so the replay gives a range. lock_at is the header of the block that
-  // locked last, or -1.
+  // first SLOS after lock, so the replay gives a range. locks and losses hold the header of each
+  // block that locked and of each one that lost lock.
   function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked,
-                                                output int lock_at);
+                                                output int locks [$], output int losses [$]);
     int total;
     int position;
     int good;
@@ -1337,7 +1337,8 @@
     reports = '{0, 0};
     synced = '{1'b0, 1'b0};
     locked = 1'b0;
-    lock_at = -1;
+    locks.delete();
+    losses.delete();
     open = 1'b0;
     open_locked = 1'b0;
     open_slos = 1'b0;
@@ -1351,6 +1352,7 @@
           bad = 0;
         end else if (bad == 3) begin
           locked = 1'b0;
+          losses.push_back(position);
           good = 0;
           bad = 0;
           slip = 1'b1;
@@ -1362,7 +1364,7 @@
         slip = 1'b1;
       end else if (good == GEN2_LOCK_HEADERS - 1) begin
         locked = 1'b1;
-        lock_at = position;
+        locks.push_back(position);
         bad = 0;
       end else begin
         good++;
@@ -1497,7 +1499,8 @@
     int least;
     int most;
     bit locked;
-    int lock_at;
+    int locks [$];
+    int losses [$];
     longint assert_cycle;
     longint release_cycle;
 
@@ -1528,7 +1531,7 @@
     for (int d = 0; d < 8; d++) begin
       search_record[d] = 1'b0;
       streams[d].slos_period = 0;
-      gen2_expected_reports(d, least, most, locked, lock_at);
+      gen2_expected_reports(d, least, most, locked, locks, losses);
       if (!locked || least == 0)
         fail($sformatf("%s: Gen2 search of the sent bits ends unlocked or with no ordered set", direction_name(d)));
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
@@ -1593,29 +1596,75 @@
   // after rst_core_n alone at the start of each new run. Every partner sends 128 SLOS of a content of
   // its own, 64 TS1, 64 TS2 and data, and its run starts at a random bit of an SLOS. The PHYs of the
   // port stay paused across the reset, so that the replay knows the first slice of the search.
+  //
+  // Between the first run and the training sets comes a second run of 128 SLOS, shifted off the
+  // grid that the direction has locked on. Its content shows a data header at both blocks of the
+  // old grid, so only the repeated-header rule applied in lock makes the direction lose lock there
+  // and find the new boundary inside the run. An aligner that applies the rule in search alone
+  // stays on the old grid until the training sets, and then locks with no SLOS left to synchronise.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int SLOS_RUN_SETS = 128;
   localparam int SLOS_RUN_TRAINING = 64;
   localparam int SLOS_RUN_DATA = 24;
   localparam bit [7:0] PORT1_DIRS = 8'hF0;
 
-  // Index in search_bits of the first whole SLOS
+  // Index in search_bits of the first whole SLOS of each run
   int slos_run_begin [8];
+  int slos_shift_begin [8];
+
+  // The last width bits of the stream's SLOS blocks, so that the run after them seems to start inside
+  // an SLOS
+  function automatic void push_slos_tail(int d, int width);
+    symbol_t lead;
+    lead = make_symbol(SYM_SLIP, 128'(slos_blocks(streams[d].slos_os()) >> (132 - width)));
+    lead.slip_bits = width;
+    lead.slip_given = 1'b1;
+    streams[d].push(lead);
+  endfunction
+
+  // A legal SLOS content with a data header at the two bits of its blocks where a grid shift bits
+  // behind them reads its headers. A shift of 2 to 56 or 68 to 122 puts both headers on content bits
+  // past the type byte.
+  function automatic logic [127:0] shifted_slos(int d, int shift);
+    logic [127:0] content;
+    logic [127:0] keep;
+    int position;
+    content = streams[d].random128();
+    keep = '0;
+    for (int w = 0; w < 2; w++) begin
+      position = (132 - shift + 66 * w) % 132;
+      position -= position < 66 ? 2 : 4;
+      content[position +: 2] = HEADER_DATA;
+      keep[position +: 2] = 2'b11;
+    end
+    return streams[d].slos_fit(content, keep);
+  endfunction
+
+  function automatic bit on_run_block(int position, int first, int last);
+    return position >= first && position < last && (position - first) % 66 == 0;
+  endfunction
 
   function automatic void queue_slos_run(int d);
-    symbol_t lead;
     int width;
+    int shift;
     streams[d].draw_slos();
     width = streams[d].below(128);
     slos_run_begin[d] = SEARCH_FIRST_BIT + int'(streams[d].built_bits - streams[d].sent_bits) + width;
-    if (width > 0) begin
-      lead = make_symbol(SYM_SLIP, 128'(slos_blocks(streams[d].slos_os()) >> (132 - width)));
-      lead.slip_bits = width;
-      lead.slip_given = 1'b1;
-      streams[d].push(lead);
-    end
+    if (width > 0)
+      push_slos_tail(d, width);
     for (int i = 0; i < SLOS_RUN_SETS; i++)
       streams[d].push_os(streams[d].slos_os());
+
+    // Second run, off the grid of the first
+    shift = 2 + streams[d].below(110);
+    if (shift > 56)
+      shift += 11;
+    streams[d].slos_content = shifted_slos(d, shift);
+    push_slos_tail(d, shift);
+    slos_shift_begin[d] = slos_run_begin[d] + SLOS_RUN_SETS * 132 + shift;
+    for (int i = 0; i < SLOS_RUN_SETS; i++)
+      streams[d].push_os(streams[d].slos_os());
+
     for (int i = 0; i < 2 * SLOS_RUN_TRAINING; i++)
       streams[d].push_os(streams[d].training_os(i < SLOS_RUN_TRAINING ? TYPE_BYTE_TS1 : TYPE_BYTE_TS2,
                                                 4'(streams[d].random64()), 1'b0, 1'b0));
@@ -1627,8 +1676,10 @@
     int least;
     int most;
     bit locked;
-    int lock_at;
+    int locks [$];
+    int losses [$];
     int run_end;
+    int shift_end;
     longint assert_cycle;
     longint release_cycle;
     if (attempt > 0) begin
@@ -1657,21 +1708,42 @@
     // Trigger 0 counts every ordered set reported
     for (int d = 4; d < 8; d++) begin
       search_record[d] = 1'b0;
-      gen2_expected_reports(d, least, most, locked, lock_at);
+      gen2_expected_reports(d, least, most, locked, locks, losses);
       run_end = slos_run_begin[d] + SLOS_RUN_SETS * 132;
-      if (!locked || lock_at < slos_run_begin[d] || lock_at >= run_end || (lock_at - slos_run_begin[d]) % 66 != 0)
-        fail($sformatf("%s: replay of SLOS run %0d locks at bit %0d, not on a block boundary of the run at %0d to %0d",
-                       direction_name(d), attempt, lock_at, slos_run_begin[d], run_end));
+      shift_end = slos_shift_begin[d] + SLOS_RUN_SETS * 132;
+      if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], run_end)) begin
+        fail($sformatf("%s: replay of SLOS run %0d locks first at bit %0d, not on a block boundary of the run at %0d to %0d",
+                       direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d], run_end));
+      end else begin
+        // The old grid passes the plain header check up to the end of the shifted run
+        for (int position = locks[0]; position < shift_end; position += 66)
+          if (search_bits[d][position] == search_bits[d][position + 1]) begin
+            fail($sformatf("%s: SLOS run %0d has an invalid header at bit %0d of the first run's grid", direction_name(d),
+                           attempt, position));
+            break;
+          end
+      end
+      if (losses.size() != 1 || losses[0] < run_end || losses[0] >= shift_end)
+        fail($sformatf("%s: replay of SLOS run %0d loses lock %0d times, first at bit %0d, want once at %0d to %0d",
+                       direction_name(d), attempt, losses.size(), losses.size() > 0 ? losses[0] : -1, run_end, shift_end));
+      if (!locked || locks.size() != 2 || !on_run_block(locks[1], slos_shift_begin[d], shift_end))
+        fail($sformatf("%s: replay of SLOS run %0d relocks at bit %0d, not on a block boundary of the shifted run at %0d to %0d",
+                       direction_name(d), attempt, locks.size() > 1 ? locks[$] : -1, slos_shift_begin[d], shift_end));
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
       if (data < least || data > most)
         fail($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data,
                        attempt, least, most));
-      note($sformatf("%s: SLOS run %0d locked at bit %0d (run from %0d), %0d ordered sets reported, want %0d to %0d",
-                     direction_name(d), attempt, lock_at, slos_run_begin[d], data, least, most));
+      note($sformatf("%s: SLOS run %0d locked at bit %0d (run from %0d), lost at %0d, relocked at %0d (run from %0d)",
+                     direction_name(d), attempt, locks[0], slos_run_begin[d], losses[0], locks[$], slos_shift_begin[d]));
+      note($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data, attempt,
+                     least, most));
     end
     read_expect(ADDR_BOND, 32'h30, $sformatf("BOND after SLOS run %0d", attempt), 32'hF0);
-    for (int k = 2; k < 4; k++)
+    for (int k = 2; k < 4; k++) begin
       read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after SLOS run %0d", k, attempt), 32'h1F);
+      read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
+      reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
+    end
     set_pause(PORT1_DIRS, 1'b0);
   endtask
 
