@@ -57,6 +57,7 @@ rtmr_top    43b4062    signoff    +32.6     0         +3.1      0         0     
 rtmr_lane   8331d8c    signoff    +10.2     0         +4.4      0         0    5,250 um2   36,796  release-2.1.rst, make signoff, FAIL outline
 rtmr_lane   9a611ed    signoff    +14.1     0         +6.6      0         0    5,251 um2   36,825  release-2.1.rst, make signoff, PASS
 rtmr_top    9a611ed    signoff    +35.5     0         +2.9      0         0    3,633 um2   26,034  release-2.1.rst, make signoff, PASS
+rtmr_top    e2b76fa    signoff    +53.5     0         +2.6      0         0                          top-clock-routing.rst, timing only
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 ``make signoff`` at commit 314fc6e from a fresh clone with an empty build
