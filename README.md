@@ -156,9 +156,6 @@ Known limitations and weaknesses that stay:
   another register than sign-off, one corner at a time, by up to about 12 ps.
   The lane's last SS round corrects output ports short of setup by their port
   buffer's threshold flavour, and nothing corrects inputs;
-- the Gen2 search has no code to confirm a candidate, so a long run of ordered
-  sets can hold it at a false position (specification, Known limitations), and
-  no test covers it;
 - the lane's clock insertion tables count from an ideal edge at its clock pins,
   so a parent that drives them slowly lands later than the tables say;
 - the kit's clock-gate Liberty blocks the clock through a gate held open in
@@ -232,7 +229,7 @@ frame vectors from an independent generator (tests/cases/gen_vectors.py).
 | `test=workload` | all eight directions at one word per clk_quarter cycle, bit for bit; prints the throughput and latency figures |
 | `test=gaps` | Gen2 and Gen3 with valid gaps splitting blocks at every slice position, latency 24 on every word |
 | `test=fec` | errored FEC frames with and without a rewritten field, bit for bit, and the FEC counters |
-| `test=lock` | lock loss after exactly four bad headers or markers, and relock, also after retrains with a false frame marker in the TS1 or TS2 of every frame |
+| `test=lock` | Gen2 searches on port 1 inside runs of SLOS of one content, from power-up and after `rst_core_n` alone, four times, each run followed by a second one shifted off the locked grid; lock loss after exactly four bad headers or markers, and relock, also after retrains with a false frame marker in the TS1 or TS2 of every frame |
 | `test=capture` | triggers on every TS1 in both directions while AXI reads; stored plus dropped against offered, read latency, fill, stop and release; TS1 after a Gen2 relock and before any SLOS pass unchanged and unreported |
 | `test=sideband` | transactions on all four pairs, buffer access from AXI, and `SB_COUNT` for every strobe half and with reads while counting |
 | `test=bonding` | training and the Gen2/Gen3 switch, both lanes of a port moving together; Gen3 frames cut by a retrain or the switch leave with their syndromes; a Gen3 retrain whose SLOS come before relock keeps the port in Gen3 and trains again on the next round |
@@ -289,6 +286,12 @@ Known weaknesses of the bench, listed here until they are fixed:
   `test=lock`, the relock in `test=triggers`), it still accepts the
   ordered-set count with or without that SLOS, so it would pass a lane that
   waits for the next one.
+- The SLOS runs in `test=lock` hold port 1's PHYs invalid across
+  `rst_core_n`, so words lost under a reset in mid-run are not exercised. The
+  shifted run checks the repeated-header rule in lock only through what
+  follows the loss of lock (the rewritten TS1 fields, the trigger count and
+  BOND), only at false positions that read data headers, and only while the
+  port is not active. Searches in the other runs meet no repeated header.
 - The scan check keeps scan_en low, so it covers the clock mux and the clock
   gates' test enable but not shifting. The chains exist only in the netlists,
   where the scan shift simulation exercises them.
