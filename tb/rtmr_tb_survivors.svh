@@ -25,7 +25,7 @@
 //
 // Lane level (mutants inside dut.u_lane0):
 //
-// - rtl/rtmr_os_parser.sv:161, '6'(n) < p1_split' stuck at 0 for n = 29 in u_up.u_parse.packed_bits
+// - rtl/rtmr_os_parser.sv:170, '6'(n) < p1_split' stuck at 0 for n = 29 in u_up.u_parse.packed_bits
 //   (the mutant's $lt compares 5'h1d in the sign-off netlist). The two arms differ only when the
 //   slice has Gen2 header bits below the unit start (head_before 1 or 2) and the split is above 29.
 //   The aligner puts a header below a unit start only for q = 0 (start 2, split 0), q = 1 (start 1,
@@ -42,6 +42,12 @@
 //   writes 0 in that same cycle. So 128 only ever meets Gen2, where it reaches out_frame_pos and
 //   parity_pos alone: the syndrome unit reads frame_pos[4:0], and frame_pos >= 1552 only under
 //   Gen3, and parity_pos is 16 - pos in 5 bits, so every reader sees the same as with 0.
+// - rtl/rtmr_block_aligner.sv:118, 'seen_now == 3'd4' inverted, and bit 2 of its 3'd4 inverted, in
+//   u_up.u_align.same. Both start the 132-bit comparison at bit 160 after a restart instead of 132,
+//   so only a header whose first bit lies at 290 to 317 after the restart is judged differently.
+//   The first header checked is at bit 0 and each later one 66 or 67 bits on, so the k-th lies at
+//   66k to 67k: 264 to 268 for k = 4 and 330 or more for k = 5. No checked header falls in the gap,
+//   and from bit 160 on both versions compare the same bits, so no stream tells them apart.
 
   // An SLOS is sent wholly in the clear (specification, Scrambler), and a trigger compares the
   // ordered set as received and descrambled (specification, Triggers). A trigger whose value is an
@@ -93,4 +99,33 @@
                                 direction_name(2 * k + direction), t, copies));
     check_trigger_counts(4'hF);
     set_pause(ALL_DIRS, 1'b0);
+  endtask
+
+  // Gen3 frames at grid phase 12 start their parity at slice bits 12 and 28, so the first parity
+  // slice of every second frame is split at bit 12 and its rewrite parity spans two slices.
+  // Survivor: rtl/rtmr_reencoder.sv:134, e1_pos[0] stuck at 1 in '5'(n) < e1_pos' for n = 12 in
+  // u_lane0.u_dn.u_encode.parity_low, which moves parity bit 12 from the first parity slice to the
+  // second when the split is at 12.
+  localparam int PARITY_SPLIT_FRAMES = 24;
+
+  task automatic survivor_parity_split_12();
+    int target [8];
+    symbol_t frame [12];
+    for (int d = 0; d < 8; d++)
+      target[d] = 12;
+    move_grid(target);
+    train(BOTH_PORTS, 1'b1, 1'b1);
+    set_fill(ALL_DIRS, FILL_DATA);
+    wait_sent(ALL_DIRS);
+
+    // Two TS2 of random counts in each frame, so that the rewrite parity takes many values
+    for (int d = 0; d < 8; d++)
+      for (int f = 0; f < PARITY_SPLIT_FRAMES; f++) begin
+        data_frame(d, frame);
+        frame[f % 6] = make_symbol(SYM_OS, streams[d].training_os(TYPE_BYTE_TS2, 4'(streams[d].random64()), 1'b1, 1'b1));
+        frame[6 + f % 6] = make_symbol(SYM_OS, streams[d].training_os(TYPE_BYTE_TS2, 4'(streams[d].random64()), 1'b1, 1'b1));
+        push_frame(d, frame);
+      end
+    wait_sent(ALL_DIRS);
+    wait_cycles(200);
   endtask

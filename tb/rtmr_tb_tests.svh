@@ -244,6 +244,7 @@
 
     // Gen3 capture records
     capture_gen3_records();
+    survivor_parity_split_12();
   endtask
 
   task automatic capture_gen3_records();
