@@ -262,8 +262,13 @@ With this bench the mutants of the RTL give 28 of 30 and 19 of 20 (bars 26 and
 14), with two more proved equivalent. The survivors are bit 29 of a 32-bit
 capture count, the test pin of a clk_core gate, whose enable is 1 from the
 first clock edge, and a buffer read enable whose change reaches no port; the
-reasons are in tb/rtmr_tb_survivors.svh. The runs cover 99.5% of the top's RTL
-lines and 98.9% of its branches, and all of the lane's.
+reasons are in tb/rtmr_tb_survivors.svh. The lane's sign-off, which mutates
+u_lane0 under the same bench, gives 26 of 30 and 19 of 20. Its survivors (a
+parser bit that no aligned stream reaches, the lane's own `cfg_rdata` outside an
+answer, and two changes to the start of the aligner's repeated-header
+comparison that no checked header meets) are explained in the same file. The
+runs cover 99.5% of the top's RTL lines and 98.9% of its branches, and all of
+the lane's.
 
 Known weaknesses of the bench, listed here until they are fixed:
 
