@@ -467,7 +467,8 @@ def check_lane(path, lefs):
     start = floorplan_beside(path)
     start_block = open_database(start, lefs).getChip().getBlock() if start else block
     utilization = 100 * cell_area(start_block, ()) / area(start_block, start_block.getCoreArea())
-    record(level, "start utilization", "%.1f%%" % utilization, "57%", LANE_UTILIZATION[0] <= utilization <= LANE_UTILIZATION[1])
+    record(level, "start utilization", "%.1f%%" % utilization, "57%", LANE_UTILIZATION[0] <= utilization <= LANE_UTILIZATION[1],
+           key="floorplan_lane_utilization")
     die_area = area(block, die)
     record(level, "die area", "%.1f um2" % die_area, "at most %.0f um2" % OUTLINE_AREA[level], die_area <= OUTLINE_AREA[level])
     placed = 100 * cell_area(block, ()) / area(block, core)
