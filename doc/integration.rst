@@ -75,6 +75,13 @@ rtmr_lane die, release run          204.012 x 42.66                             
 rtmr_top die, release run           208.008 x 274.59                                 57,117 um2
 ==================================  ===============================================  ==================
 
+The lane's outline was set from its first synthesis. The repaired Gen2 search
+of release 2.2 adds 2,425 cells (4,808 against 4,530 um2 in synthesis), and
+the outline goal holds the lane at 156 rows, so the lane starts at 61.5%
+instead of the specification's 57%. The floorplan check holds 55 to 59% and
+lists the lane's figure as open. The lane still routes with no DRC marker at
+this density (runs/release-2.2.rst).
+
 The top starts near 45% instead of the specification's 53%, and the floorplan
 check, which holds 53%, fails on it. Reaching 53% at this width would need
 the band lower, which an upright 84 um SRAM does not allow, and narrower lanes
@@ -222,8 +229,8 @@ the lanes: 52.9 fF on 322 um of route, 140 um of it northward over the lanes to
 the band). The top's slew limit is 320 ps at SS, and its repair aims 10 to 20%
 under it.
 
-The tables give the worst bit of each group in release 2.1 (flat timing in
-``make signoff`` of 9a611ed, on sign-off's netlists and extractions,
+The tables give the worst bit of each group in release 2.2 (flat timing in
+``make signoff`` of 50287ff, on sign-off's netlists and extractions,
 functional mode, SS).
 
 .. list-table:: Loads on lane outputs (fF beyond the pin, wire and pins, worst bit of the group)
@@ -237,23 +244,23 @@ functional mode, SS).
      - lane 3
      - lane SDC and derivation
    * - ``cap_data``
-     - 28.7
-     - 27.8
-     - 31.3
-     - 35.1
+     - 27.6
+     - 25.6
+     - 31.4
+     - 31.0
      - 40 fF. Up to 200 um from the pin to the first top cell, repeaters
        included: 200 x 0.19 = 38 fF of wire and the cell's input.
    * - ``cap_valid``
-     - 18.7
-     - 18.6
-     - 2.2
-     - 22.5
+     - 18.2
+     - 19.0
+     - 2.4
+     - 21.4
      - 40 fF, as ``cap_data``, since it runs the same way
    * - ``cfg_rdata``, ``cfg_ack``, ``lane_irq``, ``bond_status``
      - 12.1
      - 11.7
      - 9.3
-     - 9.6
+     - 9.7
      - 10 fF. The top buffers them at the pin, or the coordinator stands in
        the lane's own channel. Over on ``lane_irq`` of lanes 0 and 1.
    * - ``us_tx_*``, ``ds_tx_*``
@@ -263,10 +270,10 @@ functional mode, SS).
      - 0.9
      - 10 fF. The top's port buffer stands in the edge margin beside the pin.
    * - ``scan_out``
-     - 11.2
-     - 16.0
-     - 25.8
-     - 19.4
+     - 11.9
+     - 14.3
+     - 25.5
+     - 19.2
      - 10 fF. Not yet derived, and over on every lane: the chains run to the
        south strip over the lanes below them.
 
@@ -281,10 +288,10 @@ functional mode, SS).
      - lane 3
      - lane SDC and derivation
    * - ``cfg_we``
-     - 28.5
-     - 28.4
-     - 129.1
-     - 129.0
+     - 29.6
+     - 29.5
+     - 130.4
+     - 130.3
      - 280 ps for the whole group. The register bus is broadcast from the
        band to all four lanes, and ``cap_room`` of lanes 0 and 1 runs down
        from the band over the lanes. The top must bring them under its 320 ps
@@ -292,86 +299,86 @@ functional mode, SS).
    * - ``cfg_wdata``
      - 43.5
      - 43.4
-     - 216.3
-     - 216.2
+     - 231.0
+     - 230.8
      - 280 ps, as above
    * - ``cfg_addr``
-     - 64.4
-     - 64.2
-     - 75.3
-     - 75.6
+     - 65.6
+     - 65.4
+     - 77.6
+     - 77.8
      - 280 ps, as above
    * - ``cfg_req``
      - 30.8
-     - 19.5
-     - 35.2
-     - 34.2
+     - 19.9
+     - 36.2
+     - 33.1
      - 280 ps, as above (one request line a lane, driven near the pin)
    * - ``cap_room``
-     - 37.8
-     - 41.1
-     - 47.8
-     - 181.3
+     - 85.2
+     - 35.6
+     - 49.5
+     - 156.5
      - 280 ps, as above
    * - ``bond_cmd``
-     - 110.8
-     - 110.8
-     - 127.9
-     - 127.9
+     - 110.1
+     - 110.1
+     - 127.8
+     - 127.8
      - 150 ps. From the coordinator in the pair's channel to both lanes.
    * - ``clk_phase``
-     - 24.9
-     - 23.7
-     - 24.3
-     - 25.0
+     - 24.2
+     - 23.0
+     - 23.4
+     - 24.5
      - 150 ps. From the lane's own phase register in the channel.
    * - ``lane_index``
-     - 123.3
-     - 122.3
-     - 85.4
-     - 86.1
+     - 113.4
+     - 112.3
+     - 51.9
+     - 47.9
      - 150 ps. Tie cells, shared with other constant inputs.
    * - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``
-     - 24.9
-     - 23.4
-     - 27.3
-     - 25.1
+     - 28.5
+     - 26.4
+     - 29.1
+     - 26.3
      - 60 ps. Each from the last register of its pipeline, beside the lane.
    * - ``us_rx_*``, ``ds_rx_*``
-     - 16.6
-     - 17.2
      - 17.1
-     - 17.4
+     - 17.1
+     - 17.2
+     - 17.3
      - BUFx4 driver, 15.1 to 17.4 ps at the lane's own load. The port buffer
        stands beside the pin. A few bits are over, by up to 0.8 ps.
    * - ``scan_en``
-     - 98.5
-     - 110.9
-     - 25.5
-     - 25.5
+     - 80.9
+     - 92.9
+     - 25.8
+     - 25.8
      - BUFx4 driver, 15.1 ps. Not yet derived.
    * - ``scan_in``
-     - 95.4
-     - 133.1
-     - 83.9
+     - 96.9
+     - 132.1
+     - 83.8
      - 40.3
      - BUFx4 driver, 14.8 to 15.2 ps. Not yet derived: the inputs run from
        their port buffers in the south strip over the lanes below.
    * - ``clk_core``, ``clk_half``, ``clk_quarter``
-     - 26.6, 15.6, 57.2
-     - 26.5, 15.5, 56.8
-     - 27.1, 16.0, 57.7
-     - 27.5, 16.0, 58.5
+     - 25.1, 13.7, 43.8
+     - 25.0, 13.7, 43.6
+     - 25.6, 14.1, 44.3
+     - 25.6, 13.8, 44.0
      - BUFx4 driver, 37.3, 21.4 and 59.3 ps at the lane's heavy clock pins.
        Each comes from its tap's ICGx2 gate, which also drives the other
        lane of the pair and the top's branch.
 
-In release 2.1 flat timing finds 59 lane pins over the lane SDC at SS and 116
+In release 2.2 flat timing finds 59 lane pins over the lane SDC at SS and 99
 at FF, the same in both modes: ``scan_en`` and ``scan_in`` of every lane (up
-to 133 ps against the 15 ps of the BUFx4 rule), 20 of the 32 ``scan_out`` pins
-(up to 26.0 fF), ``lane_irq`` of lanes 0 and 1 (12.3 fF), and PHY input bits
-(1 at SS and 55 at FF, by at most 0.8 ps). At FF ``cfg_ack`` of lanes 0, 2 and
-3 joins them (10.7 to 11.0 fF). It finds no slew, capacitance or fanout
+to 132 ps against the 15 ps of the BUFx4 rule), 20 of the 32 ``scan_out`` pins
+(up to 25.7 fF), ``lane_irq`` of lanes 0 and 1 (12.3 fF), and PHY input bits
+(1 at SS and 38 at FF, by at most 0.9 ps). At FF ``cfg_ack`` of lanes 0, 2 and
+3 joins them (10.7 to 11.1 fF). It finds no slew, capacitance or fanout
 violation anywhere in the flat design.
 
 Clocks

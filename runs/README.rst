@@ -58,6 +58,13 @@ rtmr_lane   8331d8c    signoff    +10.2     0         +4.4      0         0    5
 rtmr_lane   9a611ed    signoff    +14.1     0         +6.6      0         0    5,251 um2   36,825  release-2.1.rst, make signoff, PASS
 rtmr_top    9a611ed    signoff    +35.5     0         +2.9      0         0    3,633 um2   26,034  release-2.1.rst, make signoff, PASS
 rtmr_top    e2b76fa    signoff    +53.5     0         +2.6      0         0                          top-clock-routing.rst, timing only
+rtmr_lane   7af421b    signoff    +11.8     0         +7.8      0         0                          release-2.2.rst, Gen2 repair, timing only
+rtmr_top    7af421b    signoff    +77.3     0         +6.5      0         0                          release-2.2.rst, 2.1's routing, timing only
+rtmr_top    0dcbb42    signoff    +86.6     0         +6.4      0         0                          release-2.2.rst, clock routing, timing only
+rtmr_lane   50287ff    signoff    +11.8     0         +7.8      0         0    5,508 um2   38,779  release-2.2.rst, make signoff, FAIL mutants
+rtmr_top    50287ff    signoff    +86.6     0         +6.4      0         0    3,543 um2   25,172  release-2.2.rst, make signoff, FAIL levels
+rtmr_lane   bfbc22e    signoff    +11.8     0         +7.8      0         0    5,508 um2   38,779  release-2.2.rst, 50287ff's layout, PASS
+rtmr_top    bfbc22e    signoff    +86.6     0         +6.4      0         0    3,543 um2   25,172  release-2.2.rst, 50287ff's layout, PASS
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 ``make signoff`` at commit 314fc6e from a fresh clone with an empty build

@@ -1,37 +1,37 @@
 name,figure,value
-rtmr_lane,bench_cycles,8758
+rtmr_lane,bench_cycles,8934
 rtmr_lane,bench_direction_gbps,32
 rtmr_lane,bench_forward_latency_cycles,24
 rtmr_lane,bench_forward_latency_spread_cycles,0
-rtmr_lane,cell_area_um2,5251.26
+rtmr_lane,cell_area_um2,5507.89
 rtmr_lane,core_area_um2,8592.99
 rtmr_lane,die_area_um2,8703.15
 rtmr_lane,excepted_endpoints,0
 rtmr_lane,exceptions,2
-rtmr_lane,hold_slack_ns,0.006593
+rtmr_lane,hold_slack_ns,0.007839
 rtmr_lane,period_ns,1
-rtmr_lane,power_mw,15.0709
-rtmr_lane,setup_slack_ns,0.01413
-rtmr_lane,synth_cells,34973
-rtmr_lane,timed_endpoints,30342
-rtmr_lane,wire_length_um,199369
-rtmr_top,bench_cycles,8758
+rtmr_lane,power_mw,16.1833
+rtmr_lane,setup_slack_ns,0.011751
+rtmr_lane,synth_cells,37398
+rtmr_lane,timed_endpoints,31762
+rtmr_lane,wire_length_um,207932
+rtmr_top,bench_cycles,8934
 rtmr_top,bench_direction_gbps,32
 rtmr_top,bench_forward_latency_cycles,24
 rtmr_top,bench_forward_latency_spread_cycles,0
-rtmr_top,cell_area_um2,3633.26
+rtmr_top,cell_area_um2,3542.63
 rtmr_top,core_area_um2,57004.6
 rtmr_top,die_area_um2,57116.9
 rtmr_top,excepted_endpoints,32
 rtmr_top,exceptions,18
-rtmr_top,hold_slack_ns,0.002882
+rtmr_top,hold_slack_ns,0.006438
 rtmr_top,max_delays_ns,4
 rtmr_top,period_ns,1
-rtmr_top,power_mw,88.8411
-rtmr_top,setup_slack_ns,0.03553
+rtmr_top,power_mw,93.2319
+rtmr_top,setup_slack_ns,0.086649
 rtmr_top,synth_cells,19424
 rtmr_top,timed_endpoints,24306
-rtmr_top,wire_length_um,285305
+rtmr_top,wire_length_um,283111
 rtmr_top_eco,bench_cycles,8758
 rtmr_top_eco,bench_direction_gbps,32
 rtmr_top_eco,bench_forward_latency_cycles,24

@@ -11,133 +11,100 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top of release 2.1 with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of 9a611ed](runs/rtmr_top_spares.png)
+![rtmr_top of release 2.2 with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of 50287ff](runs/rtmr_top_spares.png)
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 repairs five faults in which legal input made a lane change bits
-that it must forward unchanged, write wrong retimer fields, break the RS code
-of a clean frame, or leave a port out of Gen3 until a reset. The specification
-now states four new rules, and the RTL, model and bench follow them:
+Release 2.2 mends two faults of release 2.1. The Gen2 search could lock off
+the block boundary inside a run of SLOS that repeats one content, since an SLOS
+is sent wholly in the clear, so the port never trained. And the top's layout
+missed two clock targets, because the router detoured the north clock gates'
+nets round an SRAM stack after the tree had been balanced.
 
-| fault | rule (specification section) | test that fails on release 2.0's RTL |
+| fault | rule or change | test |
 |---|---|---|
-| 1, 2: the Gen3 search locked on a TS2 type byte or on type bits that repeat the marker | four markers lock only after a candidate's second frame has zero syndromes (Block alignment) | `test=lock`, retrains with TS2 in symbol 3 and with TS1 in symbols 0 to 10 |
-| 3: Gen2 pairing one block off after a restart in a run of ordered sets | block two of a set carries the data header, so each block is told from its own header and the one before it (Gen2 blocks) | `test=triggers`, `rst_core_n` inside a run of TS1 |
-| 4: fields rewritten and the Gen3 request taken from a descrambler that was not yet in step | a direction acts on no ordered set but an SLOS until an SLOS restarts the keystream (Scrambler) | `test=capture` (Gen2, no SLOS) and `test=bonding` (Gen3 retrain) |
-| 5: a retrain or mode change that cut a frame left its parity stale | the aligner follows a cut frame to its last parity bit and updates its parity (Rewrite by difference) | `test=bonding`, cuts by a retrain and by the Gen2/Gen3 switch |
+| Gen2 search held at a false position by SLOS of one content | a header that repeats the stream 132 bits earlier, with the 158 bits before it, is valid only as part of an SLOS marker; an SLOS run carries one content with the marker only at its start; lock takes 32 valid headers (specification, Scrambler and Block alignment) | `test=lock`: four Gen2 searches of port 1 inside such runs, from power-up and after `rst_core_n` alone, then a run shifted off the locked grid; fails on release 2.1's RTL |
+| clk_half skew 103.1 ps and crossings of 80.1 and 66.9 ps at SS | the top's routing stage routes the upper clock nets alone first, and a net that the full route detours takes its own route (runs/top-clock-routing.rst) | the per-clock report of the closing run |
 
-The layout is a new run from RTL. The top's tree aims each tap's divided-clock
-gates at the clk_core gate's landing, the top's shift-mode FF round repairs the
-lanes' PHY inputs as if 20 ps early, and the lane's last SS round gives an
-output port short of setup a lower threshold port buffer. Flat timing now
-also fails on any electrical violation and on any lane pin whose input slew or
-output load exceeds what the lane SDC assumes, the floorplan check holds the
-top to the specification's 53%, and a failing own check stands open when
-signoff/pending lists it (runs/release-2.1.rst).
-
-The closing run is `make signoff` of 9a611ed from a fresh clone with an empty
-build folder (17:40 to 20:20 UTC, 2026-12-26). It ended `signoff: 27 passed, 1 open, 2 failed`.
-Both levels passed sign-off, with the pending list holding only own checks. The locked limits are unchanged.
+The closing run is `make signoff` of 50287ff from a fresh clone with an empty
+build folder (00:25 to 03:49 UTC, 2026-12-27). It ended `signoff: 26 passed, 1 open, 3 failed`. The top
+signed off in it apart from its hierarchy check, which failed because the lane
+had not: the lane's mutants caught 25 of 30 against a bar of 26, since the new
+comparison changed the lane's draw. A new check in `test=fec` (bfbc22e)
+catches one more, and the two levels were then signed off again at bfbc22e on
+the same layout, which only the bench changes (runs/release-2.2.rst). The
+locked limits are unchanged.
 
 | level | verdict | passed | setup, worst | hold, worst (sign-off / flat) | open |
 |---|---|---|---|---|---|
-| rtmr_lane | SIGNOFF PASS | 27 | +14.1 ps (SS, functional) | +6.6 ps (FF) | none |
-| rtmr_top | SIGNOFF PASS | 29 | +35.5 ps (SS, functional) | +2.9 ps (FF) / +2.9 ps flat (FF, both modes) | none in sign-off; flat timing, the per-clock report, the hold table and the start utilization (own checks) |
+| rtmr_lane | SIGNOFF PASS at bfbc22e (FAIL at 50287ff: mutants 25 of 30) | 27 | +11.8 ps (SS, functional) | +7.8 ps (FF) | start utilization 61.5% (own check) |
+| rtmr_top | SIGNOFF PASS at bfbc22e (FAIL at 50287ff: its hierarchy check, on the lane) | 29 | +86.6 ps (SS, functional) | +6.4 ps (FF) / +5.8 ps flat (FF, both modes) | flat timing's lane pins and the start utilization (own checks) |
 
-The two failed steps are the per-clock report and the hold table, and flat
-timing stands open. Each now has its row in signoff/pending: flat timing, which meets setup and hold flat but finds 59
-lane pins at SS and 116 at FF over what the lane SDC assumes (scan pins, two
-output loads, PHY input bits by up to 0.8 ps); the per-clock report, whose
-clk_half skew is 103.1 ps at SS against 100 and whose top crossings through
-two scan lockups read 80.1 and 66.9 ps against 60, while the lanes' gearbox
-crossings now pass at 41.0 ps; the hold table, where the top's flow read one
-endpoint 14.34 ps above sign-off after its repair against an 8 ps margin
-(sign-off +9.78 ps there); and the top's start utilization, 45.1% against
-53%. The run record is runs/release-2.1.rst.
+Against release 2.1 (both closing runs' sign-off runs and own checks):
 
-Against release 2.0 (both closing runs' sign-off runs and own checks):
-
-| figure | lane 2.0 | lane 2.1 | top 2.0 | top 2.1 |
+| figure | lane 2.1 | lane 2.2 | top 2.1 | top 2.2 |
 |---|---|---|---|---|
-| setup, worst (SS) | +14.5 ps | +14.1 ps | +68.5 ps | +35.5 ps |
-| hold, worst (FF) | +6.8 ps | +6.6 ps | +5.1 ps | +2.9 ps |
-| hold, flat (FF, shift mode) | | | -1.2 ps | +2.9 ps |
-| cells, buffers and ties aside | 31,877 | 32,305 | 17,900 | 17,900 |
-| cell area | 5,187.2 um2 | 5,251.3 um2 | 3,544.6 um2 | 3,633.3 um2 |
-| lane outline, start utilization | 8,703.2 um2, 57.3% | 8,703.2 um2, 57.7% | | |
-| power (bench workload) | 14.89 mW | 15.07 mW | 88.06 mW | 88.84 mW |
-| core to divided skew at crossings, SS | | | 66.4 ps | 80.1 ps (top lockups; lanes 41.0 ps) |
-| clk_half skew, SS | | | 62.0 ps | 103.1 ps |
+| setup, worst (SS) | +14.1 ps | +11.8 ps | +35.5 ps | +86.6 ps |
+| hold, worst (FF) | +6.6 ps | +7.8 ps | +2.9 ps | +6.4 ps |
+| cells, buffers and ties aside | 32,305 | 34,521 | 17,900 | 17,900 |
+| cell area | 5,251.3 um2 | 5,507.9 um2 | 3,633.3 um2 | 3,542.6 um2 |
+| lane start utilization | 57.7% | 61.5% | | |
+| power (bench workload) | 15.07 mW | 16.18 mW | 88.84 mW | 93.23 mW |
+| clk_half skew, SS | | | 103.1 ps | 50.8 ps |
+| core to divided skew at crossings, SS | | | 80.1 ps | 56.2 ps |
 
 ## Targets and results
 
-Figures are release 2.1's, from the sign-off runs and own checks of its
-closing run (`make signoff` of 9a611ed). Release 2.0's are in
-runs/release-2.0.rst.
+Figures are release 2.2's, from the sign-off runs and own checks of its
+closing run (`make signoff` of 50287ff, with the lane's and top's sign-off
+again at bfbc22e on its layout). Release 2.1's are in runs/release-2.1.rst.
 
 | target | specification | measured |
 |---|---|---|
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 (bench `test=workload`) |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight |
-| setup | met in both modes at SS, TT and FF | lane +14.1 ps, top +35.5 ps (worst, both at SS, functional mode); flat +23.0 ps |
-| hold | met in both modes at SS, TT and FF | lane +6.6 ps, top +2.9 ps (worst, both at FF); flat +2.9 ps at FF in both modes |
+| setup | met in both modes at SS, TT and FF | lane +11.8 ps, top +86.6 ps (worst, both at SS, functional mode); flat +71.5 ps |
+| hold | met in both modes at SS, TT and FF | lane +7.8 ps, top +6.4 ps (worst, both at FF); flat +5.8 ps at FF in both modes |
 | slew, capacitance | no miss at any corner in either mode | none at either level in sign-off, none in the flat design; lane pins against the lane SDC below |
-| lane pins in the top against the lane SDC | no miss | 59 pins over at SS, 116 at FF (open: scan pins, `lane_irq`, `cfg_ack`, PHY input bits by up to 0.8 ps) |
-| static IR drop | 1% lane, 2% top | lane 0.34% VDD, 0.27% VSS; top 1.00% VDD, 1.11% VSS |
+| lane pins in the top against the lane SDC | no miss | 59 pins over at SS, 99 at FF (open: scan pins, `lane_irq`, `cfg_ack`, PHY input bits) |
+| static IR drop | 1% lane, 2% top | lane 0.33% VDD, 0.35% VSS; top 1.01% VDD, 1.19% VSS |
 | outline | lane at most 8,760 um2, top at most 57,350 um2 | 208.0 x 274.6 um, 1.32; lane 8,703.2 um2, top 57,117 um2 |
-| clk_core insertion delay | at most 595 ps | 540.4 ps latest at SS, project's clock report |
-| clk_half, clk_quarter insertion delay | at most 714 ps | 575.9 and 520.3 ps latest at SS |
-| skew within a domain | at most 100 ps | clk_core 74.6, clk_half 103.1 (open), clk_quarter 43.5 ps at SS |
-| core to divided skew at crossings | at most 60 ps | lanes' gearbox 41.0 ps; the top's through two scan lockups 80.1 and 66.9 ps (open) |
+| clk_core insertion delay | at most 595 ps | 505.8 ps latest at SS, project's clock report |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 521.2 and 508.6 ps latest at SS |
+| skew within a domain | at most 100 ps | clk_core 46.4, clk_half 50.8, clk_quarter 36.1 ps at SS |
+| core to divided skew at crossings | at most 60 ps | 56.2 ps at SS, `u_reset.quarter_far` to `u_reset.quarter_north` (top); lanes 53.9 ps (lane 0's TX gearbox) |
 | bonding round trip | at most 6 clk_core cycles | 1 to 3 (`scripts/bonding.sh`) |
-| SLVT share | at most 25% of cells | lane 0.0%, top 3.0%, all 0.5% |
-| lane utilization at start | 57% | 57.7% (the outline caps the rows) |
+| SLVT share | at most 25% of cells | lane 0.0%, top 3.1%, all 0.5% |
+| lane utilization at start | 57% | 61.5% (open: the Gen2 repair's cells in the outline that caps the rows) |
 | top utilization at start | 53% | 45.1% of its free area (open: the SRAM band's height and the 1.3 outline) |
-| lane size | about 24,000 cells | 32,305 cells, buffers and ties aside (sign-off's size figure) |
+| lane size | about 24,000 cells | 34,521 cells, buffers and ties aside (sign-off's size figure) |
 | top size | about 13,000 cells | 17,900 cells, buffers and ties aside, lanes not counted |
 
 ## What is closed and what is open
 
-Closed, in release 2.1: the five line faults, each with its rule in the
-specification, its repair in the RTL and model, and a test that fails on
-release 2.0's RTL; the specification's and interface's gaps (training marks,
-the marker across the first slice, the slice a retrain takes effect, invalid
-words, the SLOS checked before lock, sideband framing, DECERR, read latency,
-`SB_TX_LEN` of 0, functional-only timing views); flat timing with electrical
-and lane-pin checks; the floorplan check's 53% and outline goals; the lanes'
-PHY inputs in flat shift-mode hold; lanes 0 and 1's gearbox crossings;
-SIGNOFF PASS at both levels in `make signoff` of 9a611ed, with every other
-own check of that run passing with its bad case (hand-off read-back and
-comparison with sign-off, scan shift, SLVT share, floorplan, scan and
-spares, bump sources, bonding, four-state, proof, and the bad cases of flat
-timing, the clock report and the hold table) but the four below.
-Releases 1.0 to 2.0 are closed as their records say (Earlier releases, below).
+Closed, in release 2.2: the Gen2 search inside a run of SLOS of one content,
+with its rules in the specification, its repair in the RTL, model and bench,
+and a test that fails on release 2.1's RTL; the Gen2 limitation of the
+specification; the per-clock report (skew and crossings) and the hold table,
+both passing in the closing run; SIGNOFF PASS at both levels on the closing
+run's layout, with every other own check passing with its bad case (hand-off read-back and comparison with sign-off, the per-clock report, the hold table, scan shift, SLVT share, floorplan, scan and spares, bump sources, bonding, four-state, proof, and the bad cases of flat timing, the clock report, the clock table and the hold table)
+but the three below. Releases 1.0 to 2.1 are closed as their records say
+(Earlier releases, below).
 
 Open:
 
-- flat timing meets setup and hold flat (+23.0 ps and +2.9 ps), finds no
+- flat timing meets setup and hold flat (+71.5 ps and +5.8 ps), finds no
   slew, capacitance or fanout violation, and fails on 59 lane pins at SS and
-  116 at FF whose input slew or output load is over the lane SDC: `scan_en`
-  and `scan_in` of every lane (up to 133 ps against the 15 ps of a BUFx4),
-  20 of 32 `scan_out` loads (up to 26.0 fF against 10), `lane_irq` of lanes 0
-  and 1 (12.3 fF), `cfg_ack` at FF (11.0 fF) and PHY input bits by up to
-  0.8 ps (integration notes, Partition budgets). The scan pins have no
-  derived budget yet. Listed as `flat_timing` in signoff/pending;
-- the per-clock report fails on clk_half skew, 103.1 ps at SS against 100,
-  and on two of the top's crossings through scan lockups, 80.1 and 66.9 ps
-  against 60. At the tree stage the top's north clk_half tree was where
-  release 2.0's was, and after routing it lands about 40 ps later: the north
-  gate's routed load is 29 fF against 18 fF, and on a development build of
-  the repaired RTL a trunk net ran 21 um off its M7 track. The lanes'
-  gearbox crossings pass at 41.0 ps (66.4 ps in release 2.0). Listed as
-  `clock_report`; the next step is to route the clock trunks and gate nets
-  ahead of the signals, or to balance again after routing;
-- the hold table fails on the top: after the functional FF round the flow
-  read `gen_history[2].u_history.in_data[73]` 14.34 ps above sign-off, over
-  the 8 ps repair margin, and the shift round's reroute then took it to
-  sign-off's +9.78 ps. The final extraction matches sign-off everywhere. Listed
-  as `hold_table`;
+  99 at FF whose input slew or output load is over the lane SDC (`scan_en`
+  and `scan_in` of every lane up to 132 ps against the 15 ps of a BUFx4, 20
+  of 32 `scan_out` loads up to 25.7 fF against 10, `lane_irq` of lanes 0 and 1
+  at 12.3 fF, `cfg_ack` at FF at 11.1 fF, and PHY input bits by up to 0.9 ps;
+  integration notes, Partition budgets). The scan pins have no derived budget
+  yet. Listed as `flat_timing` in signoff/pending;
+- the lane starts at 61.5% against the specification's 57%: the Gen2 repair
+  adds 2,425 cells, and the outline goal holds the lane at 156 rows. The make
+  signoff of 50287ff failed its floorplan step on it, and it is listed as
+  `floorplan_lane_utilization` since. The lane routes with no DRC marker;
 - the top starts at 45.1% of its free area against the specification's 53%,
   since an upright 84 um SRAM sets the band's height and narrower lanes would
   leave the 1.3 outline (integration notes, Floorplan). Listed as
@@ -177,6 +144,16 @@ Known limitations and weaknesses that stay:
   the copies keep the views' dates; the content is the same.
 
 ## Earlier releases
+
+Release 2.1 repaired five line faults (two in the Gen3 search, Gen2 pairing
+after a restart, ordered sets used before the descrambler was in step, and a
+cut frame's stale parity), each with its rule in the specification and a test
+that fails on release 2.0's RTL. Its closing run, `make signoff` of 9a611ed,
+gave SIGNOFF PASS at the lane (setup +14.1 ps, hold +6.6 ps) and the top
+(+35.5 ps, +2.9 ps) and ended `signoff: 27 passed, 1 open, 2 failed`: flat
+timing open on lane pins, and the per-clock report (clk_half skew 103.1 ps,
+top crossings 80.1 and 66.9 ps) and the hold table (14.34 ps against 8) failed.
+Its record is runs/release-2.1.rst.
 
 Release 2.0 (tag v2.0, 8f69372) was the first base built wholly from RTL by
 the project's flow, with change 1 in the RTL, a build that repeats stage by
@@ -267,7 +244,7 @@ u_lane0 under the same bench, gives 26 of 30 and 19 of 20. Its survivors (a
 parser bit that no aligned stream reaches, the lane's own `cfg_rdata` outside an
 answer, and two changes to the start of the aligner's repeated-header
 comparison that no checked header meets) are explained in the same file. The
-runs cover 99.5% of the top's RTL lines and 98.9% of its branches, and all of
+runs cover 99.5% of the top's RTL lines and 99.0% of its branches, and all of
 the lane's.
 
 Known weaknesses of the bench, listed here until they are fixed:
