@@ -96,6 +96,7 @@ module rtmr_block_aligner
   logic [31:0]  stretch;
   logic [31:0]  slos_two;
   logic [31:0]  slos_one;
+  logic [31:0]  slos_mark;
   logic [5:0]   same_top;
 
   assign stream = {in_data, past};
@@ -121,6 +122,7 @@ module rtmr_block_aligner
       stretch[j] = same_low[j] & ({1'b0, run_now} + 9'(j) >= 9'd159);
       slos_two[j] = marker_at(stream, 160 + j);
       slos_one[j] = marker_at(stream, 94 + j);
+      slos_mark[j] = slos_two[j] & stream[27 + j] & !stream[28 + j] & ((seen_now >= 3'd5) | ((seen_now == 3'd4) & (j >= 5)));
     end
     same_top = 6'd32;
     for (int j = 0; j < 32; j++)
@@ -140,6 +142,7 @@ module rtmr_block_aligner
   logic        s1_valid;
   logic [31:0] s1_marker;
   logic [31:0] s1_header;
+  logic [31:0] s1_slos;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -149,6 +152,7 @@ module rtmr_block_aligner
     s1_data <= in_data;
     s1_marker <= marker_flag;
     s1_header <= header_flag;
+    s1_slos <= slos_mark;
     if (!rst_n)
       s1_valid <= 1'b0;
     else
@@ -208,6 +212,21 @@ module rtmr_block_aligner
     q_slip = (q >= 7'd35) ? q - 7'd35 : q + 7'd31;
   end
 
+  // SLOS markers away from the candidate. The keystream restarts after every SLOS, so a run of
+  // SLOS with any fixed units between them repeats, and a false position can pass every header
+  // in it. In search the candidate moves to the first marker found elsewhere in the slice, until
+  // it has checked a marker's 1,0 header of its own.
+  logic        anchored;
+  logic        own_mark;
+  logic [31:0] jump_flags;
+  logic [5:0]  jump_first;
+
+  always_comb begin
+    own_mark = head_here & s1_slos[head_bit];
+    jump_flags = s1_slos & ~(head_here ? 32'd1 << head_bit : 32'd0);
+    jump_first = first_set(jump_flags);
+  end
+
   // Gen3 marker at the candidate, and the next candidate when it is missed
   logic        mark_here;
   logic [4:0]  mark_bit;
@@ -235,6 +254,7 @@ module rtmr_block_aligner
   logic        check_ok;
   logic        lost;
   logic        slip;
+  logic        jump;
   logic        research;
 
   always_comb begin
@@ -246,6 +266,7 @@ module rtmr_block_aligner
     check_ok = 1'b0;
     lost = 1'b0;
     slip = 1'b0;
+    jump = 1'b0;
     research = 1'b0;
     if (s1_valid) begin
       if (!mode) begin
@@ -278,6 +299,13 @@ module rtmr_block_aligner
           end
         end
         next_pos = {4'd0, slip ? q_slip : q_keep};
+        // The next header checked is the one after the marker's 1,0 header
+        jump = (state == SEARCH) & (next_state == SEARCH) & !anchored & !own_mark & jump_first[5];
+        if (jump) begin
+          next_good = 5'd0;
+          slip = 1'b0;
+          next_pos = {4'd0, 7'd33 - {2'd0, jump_first[4:0]}};
+        end
       end else begin
         check = mark_here & (state != SEARCH);
         check_ok = mark_hit;
@@ -337,8 +365,15 @@ module rtmr_block_aligner
       good <= 5'd0;
       bad <= 2'd0;
       head_skip <= 1'b0;
+      anchored <= 1'b0;
       lock_lost <= 1'b0;
     end else begin
+      if (restart)
+        anchored <= 1'b0;
+      else if (jump || (s1_valid && !mode && own_mark))
+        anchored <= 1'b1;
+      else if (slip)
+        anchored <= 1'b0;
       if (s1_valid || restart)
         head_skip <= slip & (q == 7'd36) & !restart;
       mode <= gen3;
