@@ -30,7 +30,7 @@ LANE_UTILIZATION = (55.0, 59.0)       # start 57%
 # The top's start figure is a floor: nothing under 53% passes, and up to two points over it are
 # rounding, as for the lane.
 TOP_UTILIZATION = (53.0, 55.0)        # start 53%
-OUTLINE_AREA = {"rtmr_lane": 8760.0, "rtmr_top": 57350.0}   # the specification's outline goals
+OUTLINE_AREA = {"rtmr_lane": 9900.0, "rtmr_top": 63400.0}   # the specification's outline goals
 ASPECT = (1.2, 1.4)                   # about 1.3 times as tall as wide
 CHANNEL_MAX = 12.0                    # um, any gap between partitions or to the die edge
 SRAM_HALO = 1.0                       # um free of cells around every SRAM

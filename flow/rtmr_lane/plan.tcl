@@ -1,12 +1,11 @@
 # rtmr_lane outline and supply plan, read by the floorplan and power grid stages
 
 # Outline
-# The lane spans the die between the top's 2 um edge margins. The width keeps the die about 1.3
-# times as tall as wide at the lane size of the first synthesis. Its height follows from the cell
-# area after scan at the starting utilization, up to the specification's outline of 8,760 um2.
+# The lane spans the die between the top's 2 um edge margins. Its height follows from the cell
+# area after scan at the starting utilization, up to the specification's outline of 9,900 um2.
 set lane_width 204.0
 set lane_utilization 0.57
-set lane_outline 8760.0
+set lane_outline 9900.0
 
 # Supply straps (um). The M6 straps are the lane's supply pins, and the top reaches them from M7.
 # The first M5 strap stands 2 um in from the west edge so that no via stack meets the M4 pins.

@@ -32,8 +32,10 @@ proc read_macro_libs {corners} {
 # heights are rounded up to whole rows.
 set edge_margin 2.0
 # ch01 and ch23 carry the east-west wiring of the buses between both facing lanes and the band: at
-# 4 um global routing kept 7 overflows in ch23 and beside lane 1, and at 6 um none.
-set channel_height {ch01 6.0 ch12 2.0 ch23 6.0}
+# 4 um global routing kept 7 overflows in ch23 and beside lane 1, and at 6 um none. ch12 lies
+# between two pinless lane edges and holds a clock trunk buffer. Six rows there leave the top's
+# free area as it was before the lanes grew to 46.4 um.
+set channel_height {ch01 6.0 ch12 1.5 ch23 6.0}
 set lane_orientation {u_lane0 R0 u_lane1 MX u_lane2 R0 u_lane3 MX}
 
 # North band
