@@ -221,28 +221,60 @@ aligner, and its block is the first locked block. While locked, the 4th
 invalid header in a row unlocks the aligner. That block is not locked, and the
 candidate slips by one bit as in search.
 
-Bits sent in the clear repeat from one ordered set to the next, so at a false
-position they can pass as a header in every block. Two rules keep them from
-holding the search there. First, the count of 32 is twice what scrambled bits
-alone would need. In a run of TS1, TS2 or other sets the type byte can pass at
-a false position in every block one, and then the 16 block twos still have to
-pass on scrambled bits, about once in 65,000 tries, as for 16 headers of data.
+Bits that repeat from block to block can pass as a header at a false position
+in every block. Bits sent in the clear repeat from one ordered set to the
+next, and the keystream restarts after every SLOS, so SLOS with the same units
+between them repeat as a whole. SLOS sent back to back repeat every 132 bits,
+and an SLOS followed by one idle data block every 198. Three rules keep such
+streams from holding the search at a false position.
 
-Second, a run of SLOS of one content (Ordered sets) repeats every 132 bits and
-is wholly in the clear, so the header check alone cannot reject a false
-position inside it. We call a checked header repeated when its two bits and
-the 158 bits before them each equal the bit 132 places earlier. Scrambled bits
-never repeat like that, so a repeated header lies inside such a run, where
-only an SLOS can stand at the block boundary. A repeated header is therefore
-valid only as part of an SLOS marker: a 1,0 header that comes 66 bits after a
-0,1 header followed by the type byte 0xA5, or a 0,1 header that comes 66 bits
-after such a 1,0 header. The comparison starts with the first slice processed
-after a reset, retrain or mode change, and a bit whose partner 132 places
-earlier came before that slice is not equal. The rule holds in search and in
-lock. At a false position every repeated header is then invalid, so the search
-passes each false position in a single block and reaches the boundary of such
-a run within 66 + 32 blocks, once 292 bits of it have arrived. A direction
-that is locked elsewhere when such a run starts loses lock there.
+First, the count of 32 is twice what scrambled bits alone would need. In a
+run of TS1, TS2 or other sets the type byte can pass at a false position in
+every block one, and then the 16 block twos still have to pass on scrambled
+bits, about once in 65,000 tries, as for 16 headers of data.
+
+Second, a run of SLOS sent back to back is wholly in the clear, so no header
+at a false position inside it ever changes. We call a checked header repeated
+when its two bits and the 158 bits before them each equal the bit 132 places
+earlier. Apart from data chosen to do so, only such a run repeats at 132 bits
+for that long, and inside it only an SLOS can stand at the block boundary. A
+repeated header is therefore valid only as part of an SLOS marker: a 1,0
+header that comes 66 bits after a 0,1 header followed by the type byte 0xA5,
+or a 0,1 header that comes 66 bits after such a 1,0 header. The comparison
+starts with the first slice processed after a reset, retrain or mode change,
+and a bit whose partner 132 places earlier came before that slice is not
+equal. The rule holds in search and in lock, so a direction that is locked
+elsewhere when such a run starts loses lock there.
+
+Third, the SLOS marker shows the block boundary wherever SLOS repeat, at any
+period. In search the aligner looks in every slice for a marker together with
+the data header of the block before it: a 1,0 header, a 0,1 header with 0xA5
+66 bits before it, and a 1,0 header 66 bits before that, 14 bits in all. The
+block before an SLOS always carries the data header, because every unit ends
+with one. When such a marker's 1,0 header ends in the slice anywhere but at
+the candidate's header, the candidate moves to the first of them. The next
+header checked is then the one 66 bits after the marker's 1,0 header, and the
+count of valid headers starts again. A slip in that slice is void, while a
+check in it that locks the aligner stands. Once the candidate has moved to a
+marker, or has checked a marker's 1,0 header of its own, it is not moved again
+until it next slips, so two markers in one period cannot pull it to and fro.
+A marker counts only when all 14 of its bits came in from the first slice
+after a reset, retrain or mode change on. Nothing moves in lock.
+
+Where SLOS come at most 31 blocks apart, the search therefore meets a marker
+before a false position can collect 32 valid headers, and it locks on the
+block boundary 32 blocks after the first marker that it meets. Where they come
+further apart, a false position can lock only on 32 blocks that hold no SLOS,
+and the first rule bounds that as in any other stream. The marker also turns
+up by chance in scrambled bits, about once in 16,000 bits. In search such a
+marker moves the candidate to a false position, which it leaves at its first
+invalid header, so a search in data takes a little longer than the header
+check alone would need. A repeating run whose units happen to show the marker
+at a second position, with a valid header in every block there, can still
+hold the search at that position if the search meets that marker first. A
+model of these rules found neither case in 8,000 searches inside runs of
+random SLOS contents with one or two idle blocks after each SLOS (the run
+record of release 2.3 gives the figures).
 
 In Gen3 the aligner looks for the frame marker and confirms it with the RS
 code, because four bits sent in the clear (type bits, an ordered set's type
@@ -720,11 +752,23 @@ base built from RTL behaves at its ports and registers as release 1.2 does.
 
 Release 2.1 changes the line format and the lane RTL for five faults that the
 testbench shows with legal input, each with a test that fails on release
-2.0's RTL. The repairs are the Gen3 search confirmed by the RS code (Block alignment),
-block two of a Gen2 ordered set sent with the data header (Gen2 blocks),
-ordered sets acted on only once an SLOS has restarted the keystream
-(Scrambler), and the parity of a cut frame (Rewrite by difference). The RTL has
-no other change.
+2.0's RTL. The repairs are the Gen3 search confirmed by the RS code and the
+parity of a cut frame (commit f8fc3fe, Block alignment and Rewrite by
+difference), block two of a Gen2 ordered set sent with the data header
+(commit 6560a7d, Gen2 blocks), and ordered sets acted on only once an SLOS has
+restarted the keystream (commit eefa491, Scrambler).
+
+Release 2.2 changes the Gen2 search (commit 7af421b), because a run of SLOS of
+one content held it at a false position, and the port then never trained. A
+repeated header is valid only as part of an SLOS marker, and lock takes 32
+valid headers (Block alignment). The test is the SLOS runs of ``test=lock``.
+
+Release 2.3 changes the Gen2 search again (commit 10663e0), because SLOS that
+alternate with idle data blocks repeat at other periods and held it at a false
+position in the same way. In search the candidate moves to an SLOS marker
+found elsewhere (Block alignment). The test is ``test=period``.
+
+The RTL has no other change.
 
 An earlier lane sign-off run found registers whose next state differed from
 the RTL's, among them 21 that synthesis removes because they hold a constant
