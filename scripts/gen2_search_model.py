@@ -6,8 +6,9 @@ specification's Block alignment rules (header check, count of 32, the move to an
 
 The 132-bit repeated-header rule is left out, since no stream here repeats at 132 bits. Prints
 how many searches locked off the block boundary, and the mean lock bit in data. It exits 1 when a
-search in a run locks off the boundary, so that --no-move shows the fault that the move repairs.
-"""
+search in a run of idle blocks locks off the boundary, so that --no-move shows the fault that the
+move repairs. Runs of data blocks, with one random payload per block that repeats in every period,
+show what chance leaves."""
 
 import argparse
 import random
@@ -49,13 +50,15 @@ def draw_content(rng):
             return content
 
 
-def idle_run(rng, idle_blocks, sets):
+# Data blocks after each SLOS, each with a payload that is the same in every period of the run
+def idle_run(rng, idle_blocks, sets, random_payload=False):
     content = draw_content(rng)
+    payloads = [[rng.getrandbits(1) if random_payload else 0 for _ in range(64)] for _ in range(idle_blocks)]
     bits = []
     for _ in range(sets):
         bits += slos_blocks(content)
         for block in range(idle_blocks):
-            bits += [1, 0] + KEYSTREAM[64 * block:64 * block + 64]
+            bits += [1, 0] + [p ^ k for p, k in zip(payloads[block], KEYSTREAM[64 * block:64 * block + 64])]
     return bits
 
 
@@ -125,18 +128,20 @@ def main():
     move = not args.no_move
     failed = False
 
-    for idle_blocks in (1, 2):
-        period = 66 * (2 + idle_blocks)
-        off = 0
-        for _ in range(args.searches):
-            offset = rng.randrange(period)
-            bits = idle_run(rng, idle_blocks, 128)[offset:]
-            lock = search(bits, move)
-            if lock is None or (lock + offset) % period % 66 != 0:
-                off += 1
-        failed |= off > 0
-        print("SLOS and %d idle block%s: %d of %d searches locked off the block boundary"
-              % (idle_blocks, "" if idle_blocks == 1 else "s", off, args.searches))
+    for random_payload in (False, True):
+        for idle_blocks in (1, 2):
+            period = 66 * (2 + idle_blocks)
+            off = 0
+            for _ in range(args.searches):
+                offset = rng.randrange(period)
+                bits = idle_run(rng, idle_blocks, 128, random_payload)[offset:]
+                lock = search(bits, move)
+                if lock is None or (lock + offset) % period % 66 != 0:
+                    off += 1
+            failed |= off > 0 and not random_payload
+            print("SLOS and %d %s block%s: %d of %d searches locked off the block boundary"
+                  % (idle_blocks, "data" if random_payload else "idle", "" if idle_blocks == 1 else "s", off,
+                     args.searches))
 
     locks = []
     for _ in range(args.searches // 2):
