@@ -268,13 +268,16 @@ further apart, a false position can lock only on 32 blocks that hold no SLOS,
 and the first rule bounds that as in any other stream. The marker also turns
 up by chance in scrambled bits, about once in 16,000 bits. In search such a
 marker moves the candidate to a false position, which it leaves at its first
-invalid header, so a search in data takes about 15% longer on average than
-the header check alone would need. A repeating run whose units happen to show the marker
-at a second position, with a valid header in every block there, can still
-hold the search at that position if the search meets that marker first. A
-model of these rules locked on the block boundary in each of 8,000 searches
-inside runs of random SLOS contents with one or two idle blocks after each
-SLOS, where the header check alone locked off it in 6,102 (runs/gen2-search-model.txt).
+invalid header, so a search in data takes about 15% longer on average than the
+header check alone would need. A repeating run whose units happen to show the
+marker at a second position, with a valid header in every block there, can
+still hold the search at that position if the search meets that marker first.
+The SLOS content rules keep the marker out of an SLOS's own two blocks, so
+such a marker needs bits of the data blocks between the SLOS. A model of these
+rules (runs/gen2-search-model.txt) locked on the block boundary in every one
+of 8,000 searches in runs with one or two idle blocks after each SLOS, and off
+it in about 1 search in 200 where those blocks carried one random payload
+each, repeated in every period.
 
 In Gen3 the aligner looks for the frame marker and confirms it with the RS
 code, because four bits sent in the clear (type bits, an ordered set's type
