@@ -268,7 +268,7 @@ further apart, a false position can lock only on 32 blocks that hold no SLOS,
 and the first rule bounds that as in any other stream. The marker also turns
 up by chance in scrambled bits, about once in 16,000 bits. In search such a
 marker moves the candidate to a false position, which it leaves at its first
-invalid header, so a search in data takes about 15% longer on average than the
+invalid header, so a search in data takes about 12% longer on average than the
 header check alone would need. A repeating run whose units happen to show the
 marker at a second position, with a valid header in every block there, can
 still hold the search at that position if the search meets that marker first.
