@@ -214,8 +214,8 @@ module rtmr_block_aligner
 
   // SLOS markers away from the candidate. The keystream restarts after every SLOS, so a run of
   // SLOS with any fixed units between them repeats, and a false position can pass every header
-  // in it. In search the candidate moves to the first marker found elsewhere in the slice, until
-  // it has checked a marker's 1,0 header of its own.
+  // in it. In search the candidate moves to the first marker found elsewhere in the slice. Once
+  // it has moved to one, or checked a marker's 1,0 header of its own, it stays until it slips.
   logic        anchored;
   logic        own_mark;
   logic [31:0] jump_flags;
