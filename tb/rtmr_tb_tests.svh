@@ -1310,20 +1310,37 @@
     return search_bits[d][position - 66] && !search_bits[d][position - 65] && slos_start_at(d, position - 132);
   endfunction
 
+  // SLOS marker whose 1,0 header ends at the given bit, with the 1,0 header of the block before it.
+  // Every bit of it must come from the first slice on.
+  function automatic bit slos_marker_end(int d, int position);
+    if (position - 133 < SEARCH_FIRST_BIT)
+      return 1'b0;
+    return search_bits[d][position - 1] && !search_bits[d][position] && slos_start_at(d, position - 67)
+           && search_bits[d][position - 133] && !search_bits[d][position - 132];
+  endfunction
+
   // Search from a known first slice. The bench runs the search and lock rules on the bits it sent and
   // predicts exactly which ordered sets (Gen2) or frames (Gen3) are reported once the direction locks.
   // In Gen2 an SLOS synchronises the direction after lock, and only then are other sets reported. An
   // SLOS whose first block came before lock, or whose pair is broken, may or may not count as the
   // first SLOS after lock, so the replay gives a range. locks and losses hold the header of each
   // block that locked and of each one that lost lock.
+  //
+  // The Gen2 search goes slice by slice, because a candidate that is not anchored moves to the first
+  // SLOS marker of its slice after its own header check there.
   function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked,
                                                 output int locks [$], output int losses [$]);
     int total;
+    int slice;
     int position;
     int good;
     int bad;
     int reports [2];
     bit synced [2];
+    bit searching;
+    bit checked;
+    bit own;
+    bit anchored;
     bit valid;
     bit ordered;
     bit slos;
@@ -1338,58 +1355,82 @@
     reports = '{0, 0};
     synced = '{1'b0, 1'b0};
     locked = 1'b0;
+    anchored = 1'b0;
     locks.delete();
     losses.delete();
     open = 1'b0;
     open_locked = 1'b0;
     open_slos = 1'b0;
-    while (position + 66 <= total) begin
-      valid = gen2_header_valid(d, position);
-      ordered = valid && !search_bits[d][position];
-      slos = slos_start_at(d, position);
+    for (slice = SEARCH_FIRST_BIT; slice + 32 <= total; slice += 32) begin
+      searching = !locked;
+      checked = position + 1 < slice + 32;
+      own = 1'b0;
       slip = 1'b0;
-      if (locked) begin
-        if (valid) begin
-          bad = 0;
-        end else if (bad == 3) begin
-          locked = 1'b0;
-          losses.push_back(position);
+      if (checked) begin
+        if (position + 66 > total)
+          break;
+        valid = gen2_header_valid(d, position);
+        ordered = valid && !search_bits[d][position];
+        slos = slos_start_at(d, position);
+        own = slos_marker_end(d, position + 1);
+        if (locked) begin
+          if (valid) begin
+            bad = 0;
+          end else if (bad == 3) begin
+            locked = 1'b0;
+            losses.push_back(position);
+            good = 0;
+            bad = 0;
+            slip = 1'b1;
+          end else begin
+            bad++;
+          end
+        end else if (!valid) begin
           good = 0;
-          bad = 0;
           slip = 1'b1;
+        end else if (good == GEN2_LOCK_HEADERS - 1) begin
+          locked = 1'b1;
+          locks.push_back(position);
+          bad = 0;
         end else begin
-          bad++;
+          good++;
         end
-      end else if (!valid) begin
-        good = 0;
-        slip = 1'b1;
-      end else if (good == GEN2_LOCK_HEADERS - 1) begin
-        locked = 1'b1;
-        locks.push_back(position);
-        bad = 0;
-      end else begin
-        good++;
-      end
-      if (!locked)
-        synced = '{1'b0, 1'b0};
+        if (!locked)
+          synced = '{1'b0, 1'b0};
 
-      // Pairing: block one has the ordered-set header, block two the data header right after it
-      if (open && valid && !ordered) begin
-        if (open_locked && locked && (open_slos || synced[0]))
-          reports[0]++;
-        if (open_locked && locked && (open_slos || synced[1]))
-          reports[1]++;
-        if (open_slos && locked)
+        // Pairing: block one has the ordered-set header, block two the data header right after it
+        if (open && valid && !ordered) begin
+          if (open_locked && locked && (open_slos || synced[0]))
+            reports[0]++;
+          if (open_locked && locked && (open_slos || synced[1]))
+            reports[1]++;
+          if (open_slos && locked)
+            synced[1] = 1'b1;
+          if (open_slos && open_locked && locked)
+            synced[0] = 1'b1;
+        end else if (open && open_slos && open_locked && locked) begin
           synced[1] = 1'b1;
-        if (open_slos && open_locked && locked)
-          synced[0] = 1'b1;
-      end else if (open && open_slos && open_locked && locked) begin
-        synced[1] = 1'b1;
+        end
+        open = ordered;
+        open_locked = locked;
+        open_slos = slos;
+        position += slip ? 67 : 66;
       end
-      open = ordered;
-      open_locked = locked;
-      open_slos = slos;
-      position += slip ? 67 : 66;
+
+      // Move to the first marker of the slice, whose next block's header is checked next
+      if (searching && !locked && !anchored && !own)
+        for (int e = slice; e < slice + 32; e++)
+          if (slos_marker_end(d, e)) begin
+            good = 0;
+            slip = 1'b0;
+            position = e + 65;
+            anchored = 1'b1;
+            break;
+          end
+      if (own)
+        anchored = 1'b1;
+      else if (slip)
+        anchored = 1'b0;
     end
     least = reports[0] < reports[1] ? reports[0] : reports[1];
     most = reports[0] < reports[1] ? reports[1] : reports[0];
