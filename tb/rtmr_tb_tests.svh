@@ -1644,24 +1644,48 @@
   // old grid, so only the repeated-header rule applied in lock makes the direction lose lock there
   // and find the new boundary inside the run. An aligner that applies the rule in search alone
   // stays on the old grid until the training sets, and then locks with no SLOS left to synchronise.
+  //
+  // test=period sends one or two idle data blocks after every SLOS of the run instead, and no
+  // second run. The keystream restarts after each SLOS, so the idle blocks repeat too and the run
+  // repeats every 198 or 264 bits, where the repeated-header rule does not apply.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int SLOS_RUN_SETS = 128;
   localparam int SLOS_RUN_TRAINING = 64;
   localparam int SLOS_RUN_DATA = 24;
   localparam bit [7:0] PORT1_DIRS = 8'hF0;
 
-  // Index in search_bits of the first whole SLOS of each run
+  // Index in search_bits of the first whole SLOS of each run, and of the bit after the run
   int slos_run_begin [8];
+  int slos_run_end [8];
   int slos_shift_begin [8];
 
-  // The last width bits of the stream's SLOS blocks, so that the run after them seems to start inside
-  // an SLOS
-  function automatic void push_slos_tail(int d, int width);
+  // One unit of a run: the stream's SLOS and the idle blocks after it, with payload zero sent as
+  // keystream bits 0 on
+  function automatic logic [263:0] run_unit(int d, int idle);
+    logic [22:0] state;
+    logic [127:0] keys;
+    logic [263:0] unit;
+    state = KEY_SEED;
+    keys = key_bits(state, 128);
+    unit = 264'(slos_blocks(streams[d].slos_os()));
+    for (int i = 0; i < idle; i++)
+      unit[132 + 66 * i +: 66] = {keys[64 * i +: 64], HEADER_DATA};
+    return unit;
+  endfunction
+
+  // The last width bits of a unit, so that the run after them seems to start inside one
+  function automatic void push_run_tail(int d, int width, int idle);
+    logic [263:0] tail;
     symbol_t lead;
-    lead = make_symbol(SYM_SLIP, 128'(slos_blocks(streams[d].slos_os()) >> (132 - width)));
-    lead.slip_bits = width;
-    lead.slip_given = 1'b1;
-    streams[d].push(lead);
+    tail = run_unit(d, idle) >> (132 + 66 * idle - width);
+    while (width > 0) begin
+      lead = make_symbol(SYM_SLIP, tail[127:0]);
+      lead.slip_bits = width < 127 ? width : 127;
+      lead.slip_given = 1'b1;
+      streams[d].push(lead);
+      tail >>= lead.slip_bits;
+      width -= lead.slip_bits;
+    end
   endfunction
 
   // A legal SLOS content with a data header at the two bits of its blocks where a grid shift bits
@@ -1686,26 +1710,33 @@
     return position >= first && position < last && (position - first) % 66 == 0;
   endfunction
 
-  function automatic void queue_slos_run(int d);
+  function automatic void queue_slos_run(int d, int idle);
     int width;
     int shift;
+    int unit;
+    unit = 132 + 66 * idle;
     streams[d].draw_slos();
-    width = streams[d].below(128);
+    width = streams[d].below(idle > 0 ? unit : 128);
     slos_run_begin[d] = SEARCH_FIRST_BIT + int'(streams[d].built_bits - streams[d].sent_bits) + width;
-    if (width > 0)
-      push_slos_tail(d, width);
-    for (int i = 0; i < SLOS_RUN_SETS; i++)
+    slos_run_end[d] = slos_run_begin[d] + SLOS_RUN_SETS * unit;
+    push_run_tail(d, width, idle);
+    for (int i = 0; i < SLOS_RUN_SETS; i++) begin
       streams[d].push_os(streams[d].slos_os());
+      repeat (idle)
+        streams[d].push(make_symbol(SYM_DATA, '0));
+    end
 
     // Second run, off the grid of the first
-    shift = 2 + streams[d].below(110);
-    if (shift > 56)
-      shift += 11;
-    streams[d].slos_content = shifted_slos(d, shift);
-    push_slos_tail(d, shift);
-    slos_shift_begin[d] = slos_run_begin[d] + SLOS_RUN_SETS * 132 + shift;
-    for (int i = 0; i < SLOS_RUN_SETS; i++)
-      streams[d].push_os(streams[d].slos_os());
+    if (idle == 0) begin
+      shift = 2 + streams[d].below(110);
+      if (shift > 56)
+        shift += 11;
+      streams[d].slos_content = shifted_slos(d, shift);
+      push_run_tail(d, shift, 0);
+      slos_shift_begin[d] = slos_run_end[d] + shift;
+      for (int i = 0; i < SLOS_RUN_SETS; i++)
+        streams[d].push_os(streams[d].slos_os());
+    end
 
     for (int i = 0; i < 2 * SLOS_RUN_TRAINING; i++)
       streams[d].push_os(streams[d].training_os(i < SLOS_RUN_TRAINING ? TYPE_BYTE_TS1 : TYPE_BYTE_TS2,
@@ -1713,15 +1744,39 @@
     streams[d].push_data(SLOS_RUN_DATA);
   endfunction
 
-  task automatic slos_run_attempt(int attempt);
+  // Replay of the shifted run: lock on the first run, one loss inside the shifted run and a relock
+  // on its block boundary
+  function automatic void check_shifted_run(int d, int attempt, bit locked, int locks [$], int losses [$]);
+    int shift_end;
+    shift_end = slos_shift_begin[d] + SLOS_RUN_SETS * 132;
+    if (locks.size() > 0 && on_run_block(locks[0], slos_run_begin[d], slos_run_end[d])) begin
+      // The old grid passes the plain header check up to the end of the shifted run
+      for (int position = locks[0]; position < shift_end; position += 66)
+        if (search_bits[d][position] == search_bits[d][position + 1]) begin
+          fail($sformatf("%s: SLOS run %0d has an invalid header at bit %0d of the first run's grid", direction_name(d),
+                         attempt, position));
+          break;
+        end
+    end
+    if (losses.size() != 1 || losses[0] < slos_run_end[d] || losses[0] >= shift_end)
+      fail($sformatf("%s: replay of SLOS run %0d loses lock %0d times, first at bit %0d, want once at %0d to %0d",
+                     direction_name(d), attempt, losses.size(), losses.size() > 0 ? losses[0] : -1, slos_run_end[d],
+                     shift_end));
+    if (!locked || locks.size() != 2 || !on_run_block(locks[1], slos_shift_begin[d], shift_end))
+      fail($sformatf("%s: replay of SLOS run %0d relocks at bit %0d, not on a block boundary of the shifted run at %0d to %0d",
+                     direction_name(d), attempt, locks.size() > 1 ? locks[$] : -1, slos_shift_begin[d], shift_end));
+    note($sformatf("%s: SLOS run %0d locked at bit %0d (run from %0d), lost at %0d, relocked at %0d (run from %0d)",
+                   direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
+                   losses.size() > 0 ? losses[0] : -1, locks.size() > 0 ? locks[$] : -1, slos_shift_begin[d]));
+  endfunction
+
+  task automatic slos_run_attempt(int attempt, int idle);
     logic [31:0] data;
     int least;
     int most;
     bit locked;
     int locks [$];
     int losses [$];
-    int run_end;
-    int shift_end;
     longint assert_cycle;
     longint release_cycle;
     if (attempt > 0) begin
@@ -1735,7 +1790,7 @@
       streams[d].seen = 1'b1;
       streams[d].synced = 1'b0;
       streams[d].ready = 1'b0;
-      queue_slos_run(d);
+      queue_slos_run(d, idle);
     end
     start_search_record(PORT1_DIRS);
     if (attempt > 0) begin
@@ -1751,40 +1806,35 @@
     for (int d = 4; d < 8; d++) begin
       search_record[d] = 1'b0;
       gen2_expected_reports(d, least, most, locked, locks, losses);
-      run_end = slos_run_begin[d] + SLOS_RUN_SETS * 132;
-      shift_end = slos_shift_begin[d] + SLOS_RUN_SETS * 132;
-      if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], run_end)) begin
+      if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], slos_run_end[d]))
         fail($sformatf("%s: replay of SLOS run %0d locks first at bit %0d, not on a block boundary of the run at %0d to %0d",
-                       direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d], run_end));
+                       direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
+                       slos_run_end[d]));
+      if (idle == 0) begin
+        check_shifted_run(d, attempt, locked, locks, losses);
       end else begin
-        // The old grid passes the plain header check up to the end of the shifted run
-        for (int position = locks[0]; position < shift_end; position += 66)
-          if (search_bits[d][position] == search_bits[d][position + 1]) begin
-            fail($sformatf("%s: SLOS run %0d has an invalid header at bit %0d of the first run's grid", direction_name(d),
-                           attempt, position));
-            break;
-          end
+        if (!locked || locks.size() != 1 || losses.size() != 0)
+          fail($sformatf("%s: replay of SLOS run %0d locks %0d times and loses lock %0d times, want one lock",
+                         direction_name(d), attempt, locks.size(), losses.size()));
+        note($sformatf("%s: SLOS run %0d with %0d idle blocks locked at bit %0d (run from %0d)", direction_name(d),
+                       attempt, idle, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d]));
       end
-      if (losses.size() != 1 || losses[0] < run_end || losses[0] >= shift_end)
-        fail($sformatf("%s: replay of SLOS run %0d loses lock %0d times, first at bit %0d, want once at %0d to %0d",
-                       direction_name(d), attempt, losses.size(), losses.size() > 0 ? losses[0] : -1, run_end, shift_end));
-      if (!locked || locks.size() != 2 || !on_run_block(locks[1], slos_shift_begin[d], shift_end))
-        fail($sformatf("%s: replay of SLOS run %0d relocks at bit %0d, not on a block boundary of the shifted run at %0d to %0d",
-                       direction_name(d), attempt, locks.size() > 1 ? locks[$] : -1, slos_shift_begin[d], shift_end));
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
       if (data < least || data > most)
         fail($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data,
                        attempt, least, most));
-      note($sformatf("%s: SLOS run %0d locked at bit %0d (run from %0d), lost at %0d, relocked at %0d (run from %0d)",
-                     direction_name(d), attempt, locks[0], slos_run_begin[d], losses[0], locks[$], slos_shift_begin[d]));
       note($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data, attempt,
                      least, most));
     end
     read_expect(ADDR_BOND, 32'h30, $sformatf("BOND after SLOS run %0d", attempt), 32'hF0);
     for (int k = 2; k < 4; k++) begin
       read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after SLOS run %0d", k, attempt), 32'h1F);
-      read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
-      reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
+      if (idle == 0) begin
+        read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
+        reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
+      end else begin
+        read_expect(addr_lane(k, LANE_EVENTS), 32'h0, $sformatf("lane %0d EVENTS after SLOS run %0d", k, attempt));
+      end
     end
     set_pause(PORT1_DIRS, 1'b0);
   endtask
@@ -1793,7 +1843,17 @@
     for (int d = 4; d < 8; d++)
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
     for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
-      slos_run_attempt(attempt);
+      slos_run_attempt(attempt, 0);
+    for (int k = 0; k < 4; k++)
+      read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the SLOS runs", k));
+  endtask
+
+  // Four attempts with one idle block after every SLOS, then four with two
+  task automatic test_period();
+    for (int d = 4; d < 8; d++)
+      set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
+    for (int attempt = 0; attempt < 2 * SLOS_RUN_ATTEMPTS; attempt++)
+      slos_run_attempt(attempt, attempt < SLOS_RUN_ATTEMPTS ? 1 : 2);
     for (int k = 0; k < 4; k++)
       read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the SLOS runs", k));
   endtask
