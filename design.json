@@ -80,6 +80,7 @@
       "+test=gaps",
       "+test=fec",
       "+test=lock",
+      "+test=period",
       "+test=capture",
       "+test=sideband",
       "+test=bonding",
