@@ -80,7 +80,6 @@
       "+test=gaps",
       "+test=fec",
       "+test=lock",
-      "+test=period",
       "+test=capture",
       "+test=sideband",
       "+test=bonding",

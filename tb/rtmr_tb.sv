@@ -159,8 +159,8 @@ module rtmr_tb;
     if (test_name == "registers" || test_name == "sideband" || test_name == "scan")
       for (int d = 0; d < 8; d++)
         phy_on[d] = 1'b0;
-    // The first SLOS run of test=lock and test=period starts at port 1's first word after power-up
-    if (test_name == "lock" || test_name == "period")
+    // test=lock's first SLOS run starts at port 1's first word after power-up
+    if (test_name == "lock")
       for (int d = 4; d < 8; d++)
         pause[d] = 1'b1;
     sequences.start_up();
@@ -174,7 +174,6 @@ module rtmr_tb;
       "gaps":      sequences.test_gaps();
       "fec":       sequences.test_fec();
       "lock":      sequences.test_lock();
-      "period":    sequences.test_period();
       "capture":   sequences.test_capture();
       "sideband":  sequences.test_sideband();
       "bonding":   sequences.test_bonding();

@@ -246,6 +246,53 @@
     wait_cycles(30);
   endtask
 
+  // Power-up again within a run. The bench's models return to their state at power-up, and
+  // start_up then asserts all three resets together and releases them. Port 1's PHYs stay paused,
+  // as at the start of test=lock.
+  task automatic power_up_again();
+    int model_errors;
+    @(negedge clk_core);
+    phy_run = 1'b0;
+    drive_rx_valid_off();
+
+    // The port checks go off first, because a cleared tx_last would trip the phase check
+    phase_check_on = 1'b0;
+    axi_check_on = 1'b0;
+    sb_check_on = 1'b0;
+    phy_power_up();
+    for (int d = 4; d < 8; d++)
+      pause[d] = 1'b1;
+
+    // The streams start over from the run's seed. Their model errors are the run's tally, so they
+    // carry over.
+    for (int d = 0; d < 8; d++) begin
+      model_errors = streams[d].model_errors;
+      streams[d] = new(d, seed);
+      streams[d].model_errors = model_errors;
+    end
+
+    // Register shadows, records and sideband receivers
+    for (int k = 0; k < 4; k++) begin
+      ctrl_value[k] = 32'h2;
+      offered[k].delete();
+      offered_checked[k] = 0;
+      stored_seen[k] = 0;
+      dropped_seen[k] = 0;
+    end
+    for (int e = 0; e < 4; e++) begin
+      sb_state[e] = 0;
+      sb_parse_state[e] = 0;
+      sb_frames[e].delete();
+      sb_error_from[e].delete();
+      sb_error_by[e].delete();
+    end
+    for (int d = 0; d < 8; d++)
+      watched[d].delete();
+    watch_dirs = '0;
+    pattern_quiet = 1'b0;
+    start_up();
+  endtask
+
   task automatic write_ctrl(int k, logic [31:0] value);
     reg_write(addr_lane(k, LANE_CTRL), value);
     ctrl_value[k] = value;

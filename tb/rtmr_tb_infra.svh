@@ -184,7 +184,9 @@
     end
   endfunction
 
-  initial begin
+  // PHY model and expected state at power-up
+  function automatic void phy_power_up();
+    bench_random_state = 64'h0123456789ABCDEF;
     for (int d = 0; d < 8; d++) begin
       phy_on[d] = 1'b1;
       pause[d] = 1'b0;
@@ -198,18 +200,26 @@
       tx_last[d] = '0;
       tx_valid_last[d] = 1'b0;
       valid_last[d] = 1'b0;
+      flights[d].delete();
       search_record[d] = 1'b0;
+      search_bits[d].delete();
       last_valid_word[d] = '0;
     end
+    gap_cover_on = 1'b0;
     for (int i = 0; i < 1584; i++)
       gap_cover[i] = 1'b0;
+    idle_strict = 1'b1;
     for (int k = 0; k < 4; k++) begin
       time_low_bound[k] = 0;
       hist_expected_fill[k] = 0;
       hist_expected_read[k] = 0;
     end
+    measure = 1'b0;
     measure_reset();
-  end
+  endfunction
+
+  initial
+    phy_power_up();
 
   // One PHY word towards the lane, captured at the clk_quarter edge four cycles on
   function automatic void drive_word(int d);

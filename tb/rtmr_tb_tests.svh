@@ -1273,6 +1273,10 @@
     false_marker_rounds(PATTERN_TS2_IN_3, 4);
     set_fill(ALL_DIRS, FILL_DATA);
     wait_sent(ALL_DIRS);
+
+    // SLOS runs with idle blocks, from a second power-up
+    power_up_again();
+    period_rounds();
   endtask
 
   localparam int GEN2_LOCK_HEADERS = 32;
@@ -1645,9 +1649,11 @@
   // and find the new boundary inside the run. An aligner that applies the rule in search alone
   // stays on the old grid until the training sets, and then locks with no SLOS left to synchronise.
   //
-  // test=period sends one or two idle data blocks after every SLOS of the run instead, and no
-  // second run. The keystream restarts after each SLOS, so the idle blocks repeat too and the run
-  // repeats every 198 or 264 bits, where the repeated-header rule does not apply.
+  // After its last check, test=lock powers up again with all three resets and the bench's models as
+  // at the start of a run, and port 1 searches the same way in eight more attempts. Their runs have
+  // one idle data block after every SLOS in the first four attempts and two in the last four, and
+  // no second run. The keystream restarts after each SLOS, so the idle blocks repeat too and the
+  // run repeats every 198 or 264 bits, where the repeated-header rule does not apply.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int SLOS_RUN_SETS = 128;
   localparam int SLOS_RUN_TRAINING = 64;
@@ -1849,7 +1855,7 @@
   endtask
 
   // Four attempts with one idle block after every SLOS, then four with two
-  task automatic test_period();
+  task automatic period_rounds();
     for (int d = 4; d < 8; d++)
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
     for (int attempt = 0; attempt < 2 * SLOS_RUN_ATTEMPTS; attempt++)
