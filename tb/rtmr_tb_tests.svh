@@ -1273,6 +1273,10 @@
     false_marker_rounds(PATTERN_TS2_IN_3, 4);
     set_fill(ALL_DIRS, FILL_DATA);
     wait_sent(ALL_DIRS);
+
+    // SLOS runs with idle blocks, from a second power-up
+    power_up_again();
+    period_rounds();
   endtask
 
   localparam int GEN2_LOCK_HEADERS = 32;
@@ -1310,20 +1314,37 @@
     return search_bits[d][position - 66] && !search_bits[d][position - 65] && slos_start_at(d, position - 132);
   endfunction
 
+  // SLOS marker whose 1,0 header ends at the given bit, with the 1,0 header of the block before it.
+  // Every bit of it must come from the first slice on.
+  function automatic bit slos_marker_end(int d, int position);
+    if (position - 133 < SEARCH_FIRST_BIT)
+      return 1'b0;
+    return search_bits[d][position - 1] && !search_bits[d][position] && slos_start_at(d, position - 67)
+           && search_bits[d][position - 133] && !search_bits[d][position - 132];
+  endfunction
+
   // Search from a known first slice. The bench runs the search and lock rules on the bits it sent and
   // predicts exactly which ordered sets (Gen2) or frames (Gen3) are reported once the direction locks.
   // In Gen2 an SLOS synchronises the direction after lock, and only then are other sets reported. An
   // SLOS whose first block came before lock, or whose pair is broken, may or may not count as the
   // first SLOS after lock, so the replay gives a range. locks and losses hold the header of each
   // block that locked and of each one that lost lock.
+  //
+  // The Gen2 search goes slice by slice, because a candidate that is not anchored moves to the first
+  // SLOS marker of its slice after its own header check there.
   function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked,
                                                 output int locks [$], output int losses [$]);
     int total;
+    int slice;
     int position;
     int good;
     int bad;
     int reports [2];
     bit synced [2];
+    bit searching;
+    bit checked;
+    bit own;
+    bit anchored;
     bit valid;
     bit ordered;
     bit slos;
@@ -1338,58 +1359,82 @@
     reports = '{0, 0};
     synced = '{1'b0, 1'b0};
     locked = 1'b0;
+    anchored = 1'b0;
     locks.delete();
     losses.delete();
     open = 1'b0;
     open_locked = 1'b0;
     open_slos = 1'b0;
-    while (position + 66 <= total) begin
-      valid = gen2_header_valid(d, position);
-      ordered = valid && !search_bits[d][position];
-      slos = slos_start_at(d, position);
+    for (slice = SEARCH_FIRST_BIT; slice + 32 <= total; slice += 32) begin
+      searching = !locked;
+      checked = position + 1 < slice + 32;
+      own = 1'b0;
       slip = 1'b0;
-      if (locked) begin
-        if (valid) begin
-          bad = 0;
-        end else if (bad == 3) begin
-          locked = 1'b0;
-          losses.push_back(position);
+      if (checked) begin
+        if (position + 66 > total)
+          break;
+        valid = gen2_header_valid(d, position);
+        ordered = valid && !search_bits[d][position];
+        slos = slos_start_at(d, position);
+        own = slos_marker_end(d, position + 1);
+        if (locked) begin
+          if (valid) begin
+            bad = 0;
+          end else if (bad == 3) begin
+            locked = 1'b0;
+            losses.push_back(position);
+            good = 0;
+            bad = 0;
+            slip = 1'b1;
+          end else begin
+            bad++;
+          end
+        end else if (!valid) begin
           good = 0;
-          bad = 0;
           slip = 1'b1;
+        end else if (good == GEN2_LOCK_HEADERS - 1) begin
+          locked = 1'b1;
+          locks.push_back(position);
+          bad = 0;
         end else begin
-          bad++;
+          good++;
         end
-      end else if (!valid) begin
-        good = 0;
-        slip = 1'b1;
-      end else if (good == GEN2_LOCK_HEADERS - 1) begin
-        locked = 1'b1;
-        locks.push_back(position);
-        bad = 0;
-      end else begin
-        good++;
-      end
-      if (!locked)
-        synced = '{1'b0, 1'b0};
+        if (!locked)
+          synced = '{1'b0, 1'b0};
 
-      // Pairing: block one has the ordered-set header, block two the data header right after it
-      if (open && valid && !ordered) begin
-        if (open_locked && locked && (open_slos || synced[0]))
-          reports[0]++;
-        if (open_locked && locked && (open_slos || synced[1]))
-          reports[1]++;
-        if (open_slos && locked)
+        // Pairing: block one has the ordered-set header, block two the data header right after it
+        if (open && valid && !ordered) begin
+          if (open_locked && locked && (open_slos || synced[0]))
+            reports[0]++;
+          if (open_locked && locked && (open_slos || synced[1]))
+            reports[1]++;
+          if (open_slos && locked)
+            synced[1] = 1'b1;
+          if (open_slos && open_locked && locked)
+            synced[0] = 1'b1;
+        end else if (open && open_slos && open_locked && locked) begin
           synced[1] = 1'b1;
-        if (open_slos && open_locked && locked)
-          synced[0] = 1'b1;
-      end else if (open && open_slos && open_locked && locked) begin
-        synced[1] = 1'b1;
+        end
+        open = ordered;
+        open_locked = locked;
+        open_slos = slos;
+        position += slip ? 67 : 66;
       end
-      open = ordered;
-      open_locked = locked;
-      open_slos = slos;
-      position += slip ? 67 : 66;
+
+      // Move to the first marker of the slice, whose next block's header is checked next
+      if (searching && !locked && !anchored && !own)
+        for (int e = slice; e < slice + 32; e++)
+          if (slos_marker_end(d, e)) begin
+            good = 0;
+            slip = 1'b0;
+            position = e + 65;
+            anchored = 1'b1;
+            break;
+          end
+      if (own)
+        anchored = 1'b1;
+      else if (slip)
+        anchored = 1'b0;
     end
     least = reports[0] < reports[1] ? reports[0] : reports[1];
     most = reports[0] < reports[1] ? reports[1] : reports[0];
@@ -1603,24 +1648,50 @@
   // old grid, so only the repeated-header rule applied in lock makes the direction lose lock there
   // and find the new boundary inside the run. An aligner that applies the rule in search alone
   // stays on the old grid until the training sets, and then locks with no SLOS left to synchronise.
+  //
+  // After its last check, test=lock powers up again with all three resets and the bench's models as
+  // at the start of a run, and port 1 searches the same way in eight more attempts. Their runs have
+  // one idle data block after every SLOS in the first four attempts and two in the last four, and
+  // no second run. The keystream restarts after each SLOS, so the idle blocks repeat too and the
+  // run repeats every 198 or 264 bits, where the repeated-header rule does not apply.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int SLOS_RUN_SETS = 128;
   localparam int SLOS_RUN_TRAINING = 64;
   localparam int SLOS_RUN_DATA = 24;
   localparam bit [7:0] PORT1_DIRS = 8'hF0;
 
-  // Index in search_bits of the first whole SLOS of each run
+  // Index in search_bits of the first whole SLOS of each run, and of the bit after the run
   int slos_run_begin [8];
+  int slos_run_end [8];
   int slos_shift_begin [8];
 
-  // The last width bits of the stream's SLOS blocks, so that the run after them seems to start inside
-  // an SLOS
-  function automatic void push_slos_tail(int d, int width);
+  // One unit of a run: the stream's SLOS and the idle blocks after it, with payload zero sent as
+  // keystream bits 0 on
+  function automatic logic [263:0] run_unit(int d, int idle);
+    logic [22:0] state;
+    logic [127:0] keys;
+    logic [263:0] unit;
+    state = KEY_SEED;
+    keys = key_bits(state, 128);
+    unit = 264'(slos_blocks(streams[d].slos_os()));
+    for (int i = 0; i < idle; i++)
+      unit[132 + 66 * i +: 66] = {keys[64 * i +: 64], HEADER_DATA};
+    return unit;
+  endfunction
+
+  // The last width bits of a unit, so that the run after them seems to start inside one
+  function automatic void push_run_tail(int d, int width, int idle);
+    logic [263:0] tail;
     symbol_t lead;
-    lead = make_symbol(SYM_SLIP, 128'(slos_blocks(streams[d].slos_os()) >> (132 - width)));
-    lead.slip_bits = width;
-    lead.slip_given = 1'b1;
-    streams[d].push(lead);
+    tail = run_unit(d, idle) >> (132 + 66 * idle - width);
+    while (width > 0) begin
+      lead = make_symbol(SYM_SLIP, tail[127:0]);
+      lead.slip_bits = width < 127 ? width : 127;
+      lead.slip_given = 1'b1;
+      streams[d].push(lead);
+      tail >>= lead.slip_bits;
+      width -= lead.slip_bits;
+    end
   endfunction
 
   // A legal SLOS content with a data header at the two bits of its blocks where a grid shift bits
@@ -1645,26 +1716,33 @@
     return position >= first && position < last && (position - first) % 66 == 0;
   endfunction
 
-  function automatic void queue_slos_run(int d);
+  function automatic void queue_slos_run(int d, int idle);
     int width;
     int shift;
+    int unit;
+    unit = 132 + 66 * idle;
     streams[d].draw_slos();
-    width = streams[d].below(128);
+    width = streams[d].below(idle > 0 ? unit : 128);
     slos_run_begin[d] = SEARCH_FIRST_BIT + int'(streams[d].built_bits - streams[d].sent_bits) + width;
-    if (width > 0)
-      push_slos_tail(d, width);
-    for (int i = 0; i < SLOS_RUN_SETS; i++)
+    slos_run_end[d] = slos_run_begin[d] + SLOS_RUN_SETS * unit;
+    push_run_tail(d, width, idle);
+    for (int i = 0; i < SLOS_RUN_SETS; i++) begin
       streams[d].push_os(streams[d].slos_os());
+      repeat (idle)
+        streams[d].push(make_symbol(SYM_DATA, '0));
+    end
 
     // Second run, off the grid of the first
-    shift = 2 + streams[d].below(110);
-    if (shift > 56)
-      shift += 11;
-    streams[d].slos_content = shifted_slos(d, shift);
-    push_slos_tail(d, shift);
-    slos_shift_begin[d] = slos_run_begin[d] + SLOS_RUN_SETS * 132 + shift;
-    for (int i = 0; i < SLOS_RUN_SETS; i++)
-      streams[d].push_os(streams[d].slos_os());
+    if (idle == 0) begin
+      shift = 2 + streams[d].below(110);
+      if (shift > 56)
+        shift += 11;
+      streams[d].slos_content = shifted_slos(d, shift);
+      push_run_tail(d, shift, 0);
+      slos_shift_begin[d] = slos_run_end[d] + shift;
+      for (int i = 0; i < SLOS_RUN_SETS; i++)
+        streams[d].push_os(streams[d].slos_os());
+    end
 
     for (int i = 0; i < 2 * SLOS_RUN_TRAINING; i++)
       streams[d].push_os(streams[d].training_os(i < SLOS_RUN_TRAINING ? TYPE_BYTE_TS1 : TYPE_BYTE_TS2,
@@ -1672,15 +1750,39 @@
     streams[d].push_data(SLOS_RUN_DATA);
   endfunction
 
-  task automatic slos_run_attempt(int attempt);
+  // Replay of the shifted run: lock on the first run, one loss inside the shifted run and a relock
+  // on its block boundary
+  function automatic void check_shifted_run(int d, int attempt, bit locked, int locks [$], int losses [$]);
+    int shift_end;
+    shift_end = slos_shift_begin[d] + SLOS_RUN_SETS * 132;
+    if (locks.size() > 0 && on_run_block(locks[0], slos_run_begin[d], slos_run_end[d])) begin
+      // The old grid passes the plain header check up to the end of the shifted run
+      for (int position = locks[0]; position < shift_end; position += 66)
+        if (search_bits[d][position] == search_bits[d][position + 1]) begin
+          fail($sformatf("%s: SLOS run %0d has an invalid header at bit %0d of the first run's grid", direction_name(d),
+                         attempt, position));
+          break;
+        end
+    end
+    if (losses.size() != 1 || losses[0] < slos_run_end[d] || losses[0] >= shift_end)
+      fail($sformatf("%s: replay of SLOS run %0d loses lock %0d times, first at bit %0d, want once at %0d to %0d",
+                     direction_name(d), attempt, losses.size(), losses.size() > 0 ? losses[0] : -1, slos_run_end[d],
+                     shift_end));
+    if (!locked || locks.size() != 2 || !on_run_block(locks[1], slos_shift_begin[d], shift_end))
+      fail($sformatf("%s: replay of SLOS run %0d relocks at bit %0d, not on a block boundary of the shifted run at %0d to %0d",
+                     direction_name(d), attempt, locks.size() > 1 ? locks[$] : -1, slos_shift_begin[d], shift_end));
+    note($sformatf("%s: SLOS run %0d locked at bit %0d (run from %0d), lost at %0d, relocked at %0d (run from %0d)",
+                   direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
+                   losses.size() > 0 ? losses[0] : -1, locks.size() > 0 ? locks[$] : -1, slos_shift_begin[d]));
+  endfunction
+
+  task automatic slos_run_attempt(int attempt, int idle);
     logic [31:0] data;
     int least;
     int most;
     bit locked;
     int locks [$];
     int losses [$];
-    int run_end;
-    int shift_end;
     longint assert_cycle;
     longint release_cycle;
     if (attempt > 0) begin
@@ -1694,7 +1796,7 @@
       streams[d].seen = 1'b1;
       streams[d].synced = 1'b0;
       streams[d].ready = 1'b0;
-      queue_slos_run(d);
+      queue_slos_run(d, idle);
     end
     start_search_record(PORT1_DIRS);
     if (attempt > 0) begin
@@ -1710,40 +1812,35 @@
     for (int d = 4; d < 8; d++) begin
       search_record[d] = 1'b0;
       gen2_expected_reports(d, least, most, locked, locks, losses);
-      run_end = slos_run_begin[d] + SLOS_RUN_SETS * 132;
-      shift_end = slos_shift_begin[d] + SLOS_RUN_SETS * 132;
-      if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], run_end)) begin
+      if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], slos_run_end[d]))
         fail($sformatf("%s: replay of SLOS run %0d locks first at bit %0d, not on a block boundary of the run at %0d to %0d",
-                       direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d], run_end));
+                       direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
+                       slos_run_end[d]));
+      if (idle == 0) begin
+        check_shifted_run(d, attempt, locked, locks, losses);
       end else begin
-        // The old grid passes the plain header check up to the end of the shifted run
-        for (int position = locks[0]; position < shift_end; position += 66)
-          if (search_bits[d][position] == search_bits[d][position + 1]) begin
-            fail($sformatf("%s: SLOS run %0d has an invalid header at bit %0d of the first run's grid", direction_name(d),
-                           attempt, position));
-            break;
-          end
+        if (!locked || locks.size() != 1 || losses.size() != 0)
+          fail($sformatf("%s: replay of SLOS run %0d locks %0d times and loses lock %0d times, want one lock",
+                         direction_name(d), attempt, locks.size(), losses.size()));
+        note($sformatf("%s: SLOS run %0d with %0d idle blocks locked at bit %0d (run from %0d)", direction_name(d),
+                       attempt, idle, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d]));
       end
-      if (losses.size() != 1 || losses[0] < run_end || losses[0] >= shift_end)
-        fail($sformatf("%s: replay of SLOS run %0d loses lock %0d times, first at bit %0d, want once at %0d to %0d",
-                       direction_name(d), attempt, losses.size(), losses.size() > 0 ? losses[0] : -1, run_end, shift_end));
-      if (!locked || locks.size() != 2 || !on_run_block(locks[1], slos_shift_begin[d], shift_end))
-        fail($sformatf("%s: replay of SLOS run %0d relocks at bit %0d, not on a block boundary of the shifted run at %0d to %0d",
-                       direction_name(d), attempt, locks.size() > 1 ? locks[$] : -1, slos_shift_begin[d], shift_end));
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
       if (data < least || data > most)
         fail($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data,
                        attempt, least, most));
-      note($sformatf("%s: SLOS run %0d locked at bit %0d (run from %0d), lost at %0d, relocked at %0d (run from %0d)",
-                     direction_name(d), attempt, locks[0], slos_run_begin[d], losses[0], locks[$], slos_shift_begin[d]));
       note($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data, attempt,
                      least, most));
     end
     read_expect(ADDR_BOND, 32'h30, $sformatf("BOND after SLOS run %0d", attempt), 32'hF0);
     for (int k = 2; k < 4; k++) begin
       read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after SLOS run %0d", k, attempt), 32'h1F);
-      read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
-      reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
+      if (idle == 0) begin
+        read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
+        reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
+      end else begin
+        read_expect(addr_lane(k, LANE_EVENTS), 32'h0, $sformatf("lane %0d EVENTS after SLOS run %0d", k, attempt));
+      end
     end
     set_pause(PORT1_DIRS, 1'b0);
   endtask
@@ -1752,7 +1849,17 @@
     for (int d = 4; d < 8; d++)
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
     for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
-      slos_run_attempt(attempt);
+      slos_run_attempt(attempt, 0);
+    for (int k = 0; k < 4; k++)
+      read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the SLOS runs", k));
+  endtask
+
+  // Four attempts with one idle block after every SLOS, then four with two
+  task automatic period_rounds();
+    for (int d = 4; d < 8; d++)
+      set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
+    for (int attempt = 0; attempt < 2 * SLOS_RUN_ATTEMPTS; attempt++)
+      slos_run_attempt(attempt, attempt < SLOS_RUN_ATTEMPTS ? 1 : 2);
     for (int k = 0; k < 4; k++)
       read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the SLOS runs", k));
   endtask
