@@ -247,7 +247,7 @@
   endtask
 
   // Power-up again within a run. The bench's models return to their state at power-up, and
-  // start_up then asserts all three resets together and releases them. Port 1's PHYs stay paused,
+  // start_up then asserts all three resets together and releases them. Every PHY stays paused,
   // as at the start of test=lock.
   task automatic power_up_again();
     int model_errors;
@@ -260,7 +260,7 @@
     axi_check_on = 1'b0;
     sb_check_on = 1'b0;
     phy_power_up();
-    for (int d = 4; d < 8; d++)
+    for (int d = 0; d < 8; d++)
       pause[d] = 1'b1;
 
     // The streams start over from the run's seed. Their model errors are the run's tally, so they

@@ -1151,7 +1151,7 @@
   task automatic test_lock();
     logic [31:0] data;
     symbol_t s;
-    watchdog_cycles = 250000;
+    watchdog_cycles = 350000;
     slos_run_rounds();
     bring_up(BOTH_PORTS, 1'b0);
     bond_lower_check();
@@ -1328,12 +1328,13 @@
   // In Gen2 an SLOS synchronises the direction after lock, and only then are other sets reported. An
   // SLOS whose first block came before lock, or whose pair is broken, may or may not count as the
   // first SLOS after lock, so the replay gives a range. locks and losses hold the header of each
-  // block that locked and of each one that lost lock.
+  // block that locked and of each one that lost lock, and first_move the slice bit where the first
+  // marker moved to ends (-1 without a move).
   //
   // The Gen2 search goes slice by slice, because a candidate that is not anchored moves to the first
   // SLOS marker of its slice after its own header check there.
   function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked,
-                                                output int locks [$], output int losses [$]);
+                                                output int locks [$], output int losses [$], output int first_move);
     int total;
     int slice;
     int position;
@@ -1362,6 +1363,7 @@
     anchored = 1'b0;
     locks.delete();
     losses.delete();
+    first_move = -1;
     open = 1'b0;
     open_locked = 1'b0;
     open_slos = 1'b0;
@@ -1425,6 +1427,8 @@
       if (searching && !locked && !anchored && !own)
         for (int e = slice; e < slice + 32; e++)
           if (slos_marker_end(d, e)) begin
+            if (first_move < 0)
+              first_move = e - slice;
             good = 0;
             slip = 1'b0;
             position = e + 65;
@@ -1537,6 +1541,49 @@
   endtask
 
   localparam int SLIP_ROUNDS = 40;
+  localparam int SLICE_BITS = 32;
+  localparam int CLEAN_FRAMES = 4;
+
+  // Frame with no marker pattern but its own: frame bit 21 (bit 5 of the first symbol) set and
+  // every other payload bit clear. Its parity then holds no false marker either, which it does
+  // with an all-zero payload.
+  function automatic logic [127:0] clean_symbol(int index, inout logic [22:0] key);
+    logic [127:0] sent;
+    sent = index == 0 ? 128'h20 : '0;
+    return sent ^ key_bits(key, 128);
+  endfunction
+
+  // A slip of zeros after the last frame built, then clean frames. The lane misses the old grid's
+  // marker in the slip and in each of the first three clean frames, and the fourth miss sends the
+  // search on from the slice bit where that marker would end. A slip of 32 to 63 bits leaves no
+  // marker from there up to the fourth clean frame's, which then ends at marker_end of a later
+  // slice.
+  function automatic int push_clean_slip(int d, int marker_end);
+    symbol_t slip;
+    logic [22:0] key;
+    int missed_end;
+    missed_end = int'((streams[d].built_bits + 15 + 3 * FRAME_BITS) % SLICE_BITS);
+    slip = make_symbol(SYM_SLIP, '0);
+    slip.slip_bits = SLICE_BITS + (marker_end - missed_end + SLICE_BITS) % SLICE_BITS;
+    slip.slip_given = 1'b1;
+    streams[d].push(slip);
+    key = streams[d].key;
+    for (int i = 0; i < 12 * CLEAN_FRAMES; i++)
+      streams[d].push(make_symbol(SYM_DATA, clean_symbol(i % 12, key)));
+    return slip.slip_bits;
+  endfunction
+
+  // Slips of zeros, width bits in all
+  function automatic void push_zero_slips(int d, int width);
+    symbol_t slip;
+    while (width > 0) begin
+      slip = make_symbol(SYM_SLIP, '0);
+      slip.slip_bits = width < 127 ? width : 127;
+      slip.slip_given = 1'b1;
+      streams[d].push(slip);
+      width -= slip.slip_bits;
+    end
+  endfunction
 
   // Both searches start while no word is valid, Gen2 after rst_quarter_n and Gen3 after the
   // coordinator's mode change
@@ -1547,6 +1594,8 @@
     bit locked;
     int locks [$];
     int losses [$];
+    int moved;
+    int clean_shift [8];
     longint assert_cycle;
     longint release_cycle;
 
@@ -1577,7 +1626,7 @@
     for (int d = 0; d < 8; d++) begin
       search_record[d] = 1'b0;
       streams[d].slos_period = 0;
-      gen2_expected_reports(d, least, most, locked, locks, losses);
+      gen2_expected_reports(d, least, most, locked, locks, losses, moved);
       if (!locked || least == 0)
         fail($sformatf("%s: Gen2 search of the sent bits ends unlocked or with no ordered set", direction_name(d)));
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
@@ -1611,17 +1660,30 @@
     wait_cycles(800);
     check_gen3_frames("a Gen3 search");
 
-    // Then grid slips on one lane of each port at a time, so that each search starts from a
-    // marker at a random bit of a slice. The other lane keeps its TS1 marks and so proposes TS1,
-    // because a random TS2 seen on the old grid could otherwise clear Gen3 in the coordinator.
+    // Then grid slips on one lane of each port at a time. The other lane keeps its TS1 marks and
+    // so proposes TS1, because a random TS2 seen on the old grid could otherwise clear Gen3 in the
+    // coordinator. The first slips lead into clean frames, after which the search finds the new
+    // marker first in its slice, at every slice bit in turn in every direction. Slips of zeros
+    // then take each grid back to its phase from before them. The rest are random, so that each
+    // search starts from a marker at a random bit of a slice.
+    //
+    // The grid phases that the random slips leave matter to false_marker_rounds. A lock loss there
+    // retrains port 0 only while the port is active, and the TS2 in every frame take it out of the
+    // active state for a cycle or two per direction and frame.
     set_fill(ALL_DIRS, FILL_QUIET);
     push_training(ALL_DIRS, TYPE_BYTE_TS1, 1, 1'b0, 1'b0);
     wait_sent(ALL_DIRS);
-    for (int round = 0; round < 2 * SLIP_ROUNDS; round++) begin
+    for (int d = 0; d < 8; d++)
+      clean_shift[d] = 0;
+    for (int round = 0; round < 2 * (SLICE_BITS + 1 + SLIP_ROUNDS); round++) begin
       bit [7:0] dirs;
       dirs = round % 2 ? 8'h33 : 8'hCC;
       for (int d = 0; d < 8; d++)
-        if (dirs[d]) begin
+        if (dirs[d] && round < 2 * SLICE_BITS) begin
+          clean_shift[d] += push_clean_slip(d, (round / 2 + 5 * d) % SLICE_BITS);
+        end else if (dirs[d] && round < 2 * SLICE_BITS + 2) begin
+          push_zero_slips(d, (FRAME_BITS - clean_shift[d] % FRAME_BITS) % FRAME_BITS);
+        end else if (dirs[d]) begin
           symbol_t slip;
           slip = make_symbol(SYM_SLIP, '0);
           slip.slip_bits = 1 + bench_below(127);
@@ -1650,20 +1712,26 @@
   // stays on the old grid until the training sets, and then locks with no SLOS left to synchronise.
   //
   // After its last check, test=lock powers up again with all three resets and the bench's models as
-  // at the start of a run, and port 1 searches the same way in eight more attempts. Their runs have
-  // one idle data block after every SLOS in the first four attempts and two in the last four, and
-  // no second run. The keystream restarts after each SLOS, so the idle blocks repeat too and the
-  // run repeats every 198 or 264 bits, where the repeated-header rule does not apply.
+  // at the start of a run, and both ports search the same way in 32 more attempts. Their runs have
+  // one idle data block after every SLOS in the first sixteen attempts and two in the last sixteen,
+  // and no second run. The keystream restarts after each SLOS, so the idle blocks repeat too and
+  // the run repeats every 198 or 264 bits, where the repeated-header rule does not apply. Each run
+  // starts where the first SLOS marker, to which the search moves, ends at a chosen slice bit, so
+  // that every direction meets its first marker once at each slice bit.
   localparam int SLOS_RUN_ATTEMPTS = 4;
+  localparam int PERIOD_ATTEMPTS = 32;
+  localparam bit [7:0] PORT1_DIRS = 8'hF0;
   localparam int SLOS_RUN_SETS = 128;
   localparam int SLOS_RUN_TRAINING = 64;
   localparam int SLOS_RUN_DATA = 24;
-  localparam bit [7:0] PORT1_DIRS = 8'hF0;
 
   // Index in search_bits of the first whole SLOS of each run, and of the bit after the run
   int slos_run_begin [8];
   int slos_run_end [8];
   int slos_shift_begin [8];
+
+  // Slice bits at which the first move of a run's search was met
+  bit [31:0] first_moves [8];
 
   // One unit of a run: the stream's SLOS and the idle blocks after it, with payload zero sent as
   // keystream bits 0 on
@@ -1716,14 +1784,69 @@
     return position >= first && position < last && (position - first) % 66 == 0;
   endfunction
 
-  function automatic void queue_slos_run(int d, int idle);
+  // First move of the search on the bits that a run queued now would give: the last three bits
+  // sent, the bits built but not sent, a part unit of width bits and whole units
+  function automatic int first_move_at(int d, int idle, int lead, int width);
+    logic [263:0] unit;
+    int unit_bits;
+    int least;
+    int most;
+    bit locked;
+    int locks [$];
+    int losses [$];
+    int moved;
+    unit = run_unit(d, idle);
+    unit_bits = 132 + 66 * idle;
+    search_bits[d].delete();
+    for (int i = 125; i < 128; i++)
+      search_bits[d].push_back(last_valid_word[d][i]);
+    for (int i = 0; i < lead; i++)
+      search_bits[d].push_back(streams[d].rx_acc[i]);
+    for (int i = unit_bits - width; i < unit_bits; i++)
+      search_bits[d].push_back(unit[i]);
+    while (search_bits[d].size() < 5 * 132)
+      for (int i = 0; i < unit_bits; i++)
+        search_bits[d].push_back(unit[i]);
+    gen2_expected_reports(d, least, most, locked, locks, losses, moved);
+    search_bits[d].delete();
+    return moved;
+  endfunction
+
+  // The run starts at a random bit of a unit, or where its first marker ends at slice bit
+  // marker_end. The part unit before the first whole SLOS is width bits long. With 66 or more it
+  // holds the previous unit's last block header, so that the first whole SLOS is the first that the
+  // search can move to, and its marker ends 67 bits after the SLOS starts. It stays short of the
+  // previous SLOS's second header, and of 128 bits without idle blocks. The search may meet the
+  // run's grid by itself before that marker and then not move, so the widths that fit are tried in
+  // turn until the replay moves there.
+  function automatic void queue_slos_run(int d, int idle, int marker_end = -1);
     int width;
     int shift;
     int unit;
+    int lead;
+    int base;
+    int widths;
+    int first;
+    int trial;
     unit = 132 + 66 * idle;
     streams[d].draw_slos();
-    width = streams[d].below(idle > 0 ? unit : 128);
-    slos_run_begin[d] = SEARCH_FIRST_BIT + int'(streams[d].built_bits - streams[d].sent_bits) + width;
+    lead = int'(streams[d].built_bits - streams[d].sent_bits);
+    if (marker_end < 0) begin
+      width = streams[d].below(idle > 0 ? unit : 128);
+    end else begin
+      base = 66 + ((marker_end - 133 - lead) % SLICE_BITS + SLICE_BITS) % SLICE_BITS;
+      widths = ((idle > 0 ? unit - 66 : 128) - base + SLICE_BITS - 1) / SLICE_BITS;
+      first = streams[d].below(widths);
+      width = base + SLICE_BITS * first;
+      for (int k = 0; k < widths; k++) begin
+        trial = base + SLICE_BITS * ((first + k) % widths);
+        if (first_move_at(d, idle, lead, trial) == marker_end) begin
+          width = trial;
+          break;
+        end
+      end
+    end
+    slos_run_begin[d] = SEARCH_FIRST_BIT + lead + width;
     slos_run_end[d] = slos_run_begin[d] + SLOS_RUN_SETS * unit;
     push_run_tail(d, width, idle);
     for (int i = 0; i < SLOS_RUN_SETS; i++) begin
@@ -1776,42 +1899,53 @@
                    losses.size() > 0 ? losses[0] : -1, locks.size() > 0 ? locks[$] : -1, slos_shift_begin[d]));
   endfunction
 
-  task automatic slos_run_attempt(int attempt, int idle);
+  // With order 0 or more, the first SLOS marker of direction d's run ends at slice bit
+  // (order + 5d) mod 32
+  task automatic slos_run_attempt(int attempt, int idle, bit [7:0] dirs, int order = -1);
     logic [31:0] data;
     int least;
     int most;
     bit locked;
     int locks [$];
     int losses [$];
+    int moved;
+    bit [3:0] lanes;
     longint assert_cycle;
     longint release_cycle;
+    lanes = {|dirs[7:6], |dirs[5:4], |dirs[3:2], |dirs[1:0]};
     if (attempt > 0) begin
-      wait_sent(PORT1_DIRS);
-      set_pause(PORT1_DIRS, 1'b1);
+      wait_sent(dirs);
+      set_pause(dirs, 1'b1);
     end
-    clear_counters(4'hC);
-    for (int d = 4; d < 8; d++) begin
+    clear_counters(lanes);
+    for (int d = 0; d < 8; d++) begin
+      if (!dirs[d])
+        continue;
       streams[d].fill = FILL_DATA;
       streams[d].rewrite = ctrl_value[d / 2][1];
       streams[d].seen = 1'b1;
       streams[d].synced = 1'b0;
       streams[d].ready = 1'b0;
-      queue_slos_run(d, idle);
+      queue_slos_run(d, idle, order < 0 ? -1 : (order + 5 * d) % SLICE_BITS);
     end
-    start_search_record(PORT1_DIRS);
+    start_search_record(dirs);
     if (attempt > 0) begin
       pulse_with_checks(1'b1, 1'b0, 1'b0, 64, assert_cycle, release_cycle);
       // Past the words that the reset may drop, so that the first word after the pause is the first slice
       wait_cycles(48);
     end
-    set_pause(PORT1_DIRS, 1'b0);
-    wait_sent(PORT1_DIRS);
-    set_pause(PORT1_DIRS, 1'b1);
+    set_pause(dirs, 1'b0);
+    wait_sent(dirs);
+    set_pause(dirs, 1'b1);
 
     // Trigger 0 counts every ordered set reported
-    for (int d = 4; d < 8; d++) begin
+    for (int d = 0; d < 8; d++) begin
+      if (!dirs[d])
+        continue;
       search_record[d] = 1'b0;
-      gen2_expected_reports(d, least, most, locked, locks, losses);
+      gen2_expected_reports(d, least, most, locked, locks, losses, moved);
+      if (moved >= 0)
+        first_moves[d][moved] = 1'b1;
       if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], slos_run_end[d]))
         fail($sformatf("%s: replay of SLOS run %0d locks first at bit %0d, not on a block boundary of the run at %0d to %0d",
                        direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
@@ -1822,8 +1956,8 @@
         if (!locked || locks.size() != 1 || losses.size() != 0)
           fail($sformatf("%s: replay of SLOS run %0d locks %0d times and loses lock %0d times, want one lock",
                          direction_name(d), attempt, locks.size(), losses.size()));
-        note($sformatf("%s: SLOS run %0d with %0d idle blocks locked at bit %0d (run from %0d)", direction_name(d),
-                       attempt, idle, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d]));
+        note($sformatf("%s: SLOS run %0d with %0d idle blocks moved at slice bit %0d and locked at bit %0d (run from %0d)",
+                       direction_name(d), attempt, idle, moved, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d]));
       end
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
       if (data < least || data > most)
@@ -1832,8 +1966,10 @@
       note($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data, attempt,
                      least, most));
     end
-    read_expect(ADDR_BOND, 32'h30, $sformatf("BOND after SLOS run %0d", attempt), 32'hF0);
-    for (int k = 2; k < 4; k++) begin
+    read_expect(ADDR_BOND, dirs[0] ? 32'h33 : 32'h30, $sformatf("BOND after SLOS run %0d", attempt), dirs[0] ? 32'hFF : 32'hF0);
+    for (int k = 0; k < 4; k++) begin
+      if (!lanes[k])
+        continue;
       read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after SLOS run %0d", k, attempt), 32'h1F);
       if (idle == 0) begin
         read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
@@ -1842,26 +1978,32 @@
         read_expect(addr_lane(k, LANE_EVENTS), 32'h0, $sformatf("lane %0d EVENTS after SLOS run %0d", k, attempt));
       end
     end
-    set_pause(PORT1_DIRS, 1'b0);
+    set_pause(dirs, 1'b0);
   endtask
 
   task automatic slos_run_rounds();
     for (int d = 4; d < 8; d++)
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
     for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
-      slos_run_attempt(attempt, 0);
+      slos_run_attempt(attempt, 0, PORT1_DIRS);
     for (int k = 0; k < 4; k++)
       read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the SLOS runs", k));
   endtask
 
-  // Four attempts with one idle block after every SLOS, then four with two
+  // Sixteen attempts with one idle block after every SLOS, then sixteen with two, on both ports
   task automatic period_rounds();
-    for (int d = 4; d < 8; d++)
+    for (int d = 0; d < 8; d++) begin
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
-    for (int attempt = 0; attempt < 2 * SLOS_RUN_ATTEMPTS; attempt++)
-      slos_run_attempt(attempt, attempt < SLOS_RUN_ATTEMPTS ? 1 : 2);
+      first_moves[d] = '0;
+    end
+    for (int attempt = 0; attempt < PERIOD_ATTEMPTS; attempt++)
+      slos_run_attempt(attempt, attempt < PERIOD_ATTEMPTS / 2 ? 1 : 2, ALL_DIRS, attempt);
     for (int k = 0; k < 4; k++)
       read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the SLOS runs", k));
+    for (int d = 0; d < 8; d++)
+      if (first_moves[d] != '1)
+        fail($sformatf("%s: first moves of the SLOS runs at slice bits %b, want every bit", direction_name(d),
+                       first_moves[d]));
   endtask
 
   // FEC_FRAMES against the frames that the recorded bits give, paused
