@@ -36,13 +36,13 @@
 //   lane's cfg_ack (rtmr_regfile.sv, lane_rdata_seen), and cfg_ack is only ever the registered
 //   request_q, so the difference never reaches a top port. It is visible only on the lane's own
 //   cfg_rdata pin, which this bench, instantiating rtmr_top, cannot sample.
-// - rtl/rtmr_block_aligner.sv:261 (control), bit 7 of the reset value of u_dn.u_align.pos (128
+// - rtl/rtmr_block_aligner.sv:361 (control), bit 7 of the reset value of u_dn.u_align.pos (128
 //   instead of 0). The reset also sets mode to Gen2, where only pos[6:0] is used; a valid Gen2
 //   slice writes pos from 7-bit values, and mode can only become Gen3 through a restart, which
 //   writes 0 in that same cycle. So 128 only ever meets Gen2, where it reaches out_frame_pos and
 //   parity_pos alone: the syndrome unit reads frame_pos[4:0], and frame_pos >= 1552 only under
 //   Gen3, and parity_pos is 16 - pos in 5 bits, so every reader sees the same as with 0.
-// - rtl/rtmr_block_aligner.sv:118, 'seen_now == 3'd4' inverted, and bit 2 of its 3'd4 inverted, in
+// - rtl/rtmr_block_aligner.sv:119, 'seen_now == 3'd4' inverted, and bit 2 of its 3'd4 inverted, in
 //   u_up.u_align.same. Both start the 132-bit comparison at bit 160 after a restart instead of 132,
 //   so only a header whose first bit lies at 290 to 317 after the restart is judged differently.
 //   The first header checked is at bit 0 and each later one 66 or 67 bits on, so the k-th lies at
@@ -57,7 +57,7 @@
   // and 6, so the SLOS's content bits 126 and 127 share a slice with the start of the next symbol
   // (or of the parity), at bits 20 and 21. Trigger 1 compares only the type byte and the last
   // content word.
-  // Survivor: rtl/rtmr_block_aligner.sv:62, bit 1 of the constant 21 inverted in '6'(n) < limit' in
+  // Survivor: rtl/rtmr_block_aligner.sv:66, bit 1 of the constant 21 inverted in '6'(n) < limit' in
   // u_lane0.u_dn.u_align.clear (the in_slos term below(start_pos)), which descrambles slice bit 21
   // of an SLOS's last slice when the next unit starts at bit 22 or 23.
   task automatic survivor_slos_tail_triggers();
