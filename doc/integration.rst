@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-guereza-rtmr is delivered as one hard block, ``rtmr_top``, 208.0 x 274.6 um in
+guereza-rtmr is delivered as one hard block, ``rtmr_top``, 208.0 x 289.2 um in
 ASAP7, with four copies of the hardened lane ``rtmr_lane`` and six SRAMs inside.
 It takes one functional clock (``clk_core``, 1.0 GHz) and makes clk_half and
 clk_quarter itself. What the ports and registers do is described in the
@@ -13,15 +13,15 @@ Floorplan
 .. code-block:: text
 
     north edge: axi_*, irq, clk_phase_north, sbtx, sbrx
-   +------------------------------------------------------------+  y = 274.6
+   +------------------------------------------------------------+  y = 289.2
    | north band, 87 um: 4 x 256x128 (pairs facing), 2 x 256x64  |
    | stacked, AXI slave, register file, sideband engines,       |
    | history buffers, timestamp and the band's clock tap        |
-   +------------------------------------------------------------+  y = 187.4
+   +------------------------------------------------------------+  y = 202.0
    | u_lane3 (MX), inner edge down                              |
    +---- ch23, 6 um: u_bond1, tap23 gates ----------------------+
    | u_lane2 (R0), inner edge up                                |
-   +---- ch12, 2 um: repeaters and clock buffers ---------------+
+   +---- ch12, 1.5 um: repeaters and clock buffers -------------+
    | u_lane1 (MX), inner edge down                              |
    +---- ch01, 6 um: u_bond0, tap01 gates ----------------------+
    | u_lane0 (R0), inner edge up                                |
@@ -47,41 +47,43 @@ Sizes
 The plan sized the outline from 0.165 um2 a cell after scan and 24,000 cells a
 lane. The first synthesis gave 34,300 cells a lane with two triggers per
 direction (the least the specification allows), at 4,878 um2 after scan, so
-the outline was redone from that. At the first plan's 185 um width the lanes would
-have made the die about 288 um tall, 1.52 times as tall as wide, so we widened
-them until the die came back to about 1.3.
+the outline was redone from that. At the first plan's 185 um width the lanes
+would have made the die about 288 um tall, 1.52 times as tall as wide, so we
+widened them to 204 um, which brought the die to 1.32.
 
-The outline goals allow one row (0.27 um) per lane for rounding, and sign-off
-checks the die area against them. The last two rows are the die areas of the
-release runs, ``make signoff`` of c9d83bc and of 870d538, which are the same.
+The lane's height follows from its cell area after scan at 57%, up to the
+specification's outline goal. The Gen2 search of release 2.3 starts the lane at
+5,325 um2 of cells, 170 rows, so the lane is now 46.44 um tall and the die 1.39
+times as tall as wide. We kept the 204 um width. Each micron of lane width
+adds about 104 um2 to the top's free area, because the band, the channels and
+the south strip span the die, and a die of 1.3 would have taken the top's start
+utilization from 45% to about 43%. ch12 lies between two pinless lane edges and
+holds a clock trunk buffer, and it went from 8 rows to 6 so that the top's free
+area stayed where it was.
 
 ==================================  ===============================================  ==================
 quantity                            derivation                                       value
 ==================================  ===============================================  ==================
-lane cell area after scan           first synthesis, 34,300 cells                    4,878 um2
-lane core at 57%                    4,878 / 0.57                                     8,558 um2
-lane width                          die about 1.3 times as tall as wide              204.0 um
-lane height                         8,558 / 204 um, rounded to 156 rows of 0.27      42.66 um
+lane cell area after scan           release 2.3 synthesis                            5,325 um2
+lane core at 57%                    5,325 / 0.57                                     9,343 um2
+lane width                          kept from release 2.2                            204.0 um
+lane height                         9,343 / 204 um in an even 170 rows of 0.27,      46.44 um
+                                    and a row at each edge
 north band                          two 42 um SRAMs 1 um apart, 1 um halo each side  87.2 um
-die height                          2 + 4 x 42.66 + 6 + 2 + 6 + 87.2, whole rows     274.6 um
+die height                          2 + 4 x 46.44 + 6 + 1.5 + 6 + 87.2, whole rows   289.2 um
 die width                           204 um lane plus 2 um margin each side           208.0 um
-aspect ratio                        274.6 / 208.0                                    1.32
-top free area                       57,100 - 4 x 8,703                               22,300 um2
+aspect ratio                        289.2 / 208.0                                    1.39
+top free area                       60,150 - 4 x 9,474                               22,250 um2
 top cells and SRAMs at floorplan    3,000 + 4 x 1,404 + 2 x 702                      about 10,000 um2
-top utilization over its free area  measured by the floorplan check                  45.0%
-rtmr_lane outline goal              204.0 x (42.66 + 0.27)                           at most 8,760 um2
-rtmr_top outline goal               208.0 x (274.6 + 4 x 0.27)                       at most 57,350 um2
-rtmr_lane die, release run          204.012 x 42.66                                  8,703.2 um2
-rtmr_top die, release run           208.008 x 274.59                                 57,117 um2
+top utilization over its free area  measured by the floorplan check                  45.2%
+rtmr_lane outline goal              specification                                    at most 9,900 um2
+rtmr_top outline goal               specification                                    at most 63,400 um2
+rtmr_lane die                       204.012 x 46.44                                  9,474.3 um2
+rtmr_top die                        208.008 x 289.17                                 60,149.7 um2
 ==================================  ===============================================  ==================
 
-The lane's outline was set from its first synthesis. The repaired Gen2 search
-of release 2.2 adds 2,425 cells (4,808 against 4,530 um2 in synthesis), and
-the outline goal holds the lane at 156 rows, so the lane starts at 61.5%
-instead of the specification's 57%. The floorplan check holds 55 to 59% and
-lists the lane's figure as open. The lane still routes with no DRC marker at
-this density (runs/release-2.2.rst).
-
+The last two rows are the die areas of ``make signoff`` of aa6ae6e. The lane
+starts at 57.2% by the floorplan check, which counts the tap cells.
 The top starts near 45% instead of the specification's 53%, and the floorplan
 check, which holds 53%, fails on it. Reaching 53% at this width would need
 the band lower, which an upright 84 um SRAM does not allow, and narrower lanes
@@ -100,8 +102,8 @@ pins are spread by the pin placer inside the regions that the floorplan script
 gives them: the phase outputs at the middle of the west and east edges, the
 register port and sideband over the band's middle (but not over an SRAM), and
 clocks, resets and scan at the west end of the south edge. Positions below are
-pin centres in the final layout of ``make signoff`` of 4124fcd, measured from
-the die's lower left corner.
+pin centres in the layout of ``make signoff`` of aa6ae6e, measured from the
+die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +116,8 @@ the die's lower left corner.
      - clock and phase
    * - ``us{k}_rx_*``, ``us{k}_tx_*``
      - west, M4
-     - lane 0 y = 2.75 to 44.22, lane 1 51.61 to 93.08, lane 2 96.44 to 137.92,
-       lane 3 145.31 to 186.78. Bit *i* of RX and TX stand side by side, 0.32 um
+     - lane 0 y = 2.75 to 48.01, lane 1 55.40 to 100.67, lane 2 103.45 to 148.72,
+       lane 3 156.11 to 201.37. Bit *i* of RX and TX stand side by side, 0.32 um
        a bit, with bit 0 at the lane's outer edge and the two valids at its
        inner edge.
      - in 1.6 ns, out 1.8 ns
@@ -127,12 +129,12 @@ the die's lower left corner.
      - clk_quarter, phase 0 of ``clk_phase_east``
    * - ``clk_phase_west``, ``clk_phase_east``
      - west, east, M4
-     - y = 137.05 and 137.53, among lane 2's PHY pins
+     - y = 144.34 and 144.59, among lane 2's PHY pins
      - out 0.5 ns
      - clk_core
    * - ``axi_*``
      - north, M5
-     - x = 113.5 to 143.3 (``axi_araddr[15]`` at 143.29, the rest up to 140.41)
+     - x = 113.5 to 143.3 (``axi_araddr[0]`` at 143.29, the rest up to 140.41)
      - in 1.0 ns, out 1.0 ns
      - clk_half, phases 0 and 2 of ``clk_phase_north``
    * - ``clk_phase_north``
@@ -208,12 +210,12 @@ times a pin that has both a transition and a driving cell by the driving cell,
 so the lane's own sign-off sees about 15 ps on the register bus rather than
 280 ps. The check holds the 280 ps that the SDC states.
 
-The lane is 204 x 42.66 um and all of its control, capture and clock pins are
+The lane is 204 x 46.44 um and all of its control, capture and clock pins are
 on its inner edge on M5: scan at x = 2.5 to 16.8 um, the register bus at 17.7 to
 84.2, ``lane_irq``, bonding, phase, lane index and resets at 85.1 to 98.6, the
 three clocks at 101.0 to 103.0 and the capture port at 105.4 to 201.6. Lanes 1
 and 3 are mirrored, so the pins of lanes 0 and 1 face ch01 and those of lanes 2
-and 3 face ch23 (6 um each, ch12 between lanes 1 and 2 is 2 um). The band
+and 3 face ch23 (6 um each, ch12 between lanes 1 and 2 is 1.5 um). The band
 with the SRAMs and the history logic is north of lane 3. A lane's capture
 port therefore runs north to the band's ends, over lanes 1, 2 and 3 from lanes 0
 and 1, and over lane 3 from lanes 2 and 3. Since the top
@@ -229,8 +231,8 @@ the lanes: 52.9 fF on 322 um of route, 140 um of it northward over the lanes to
 the band). The top's slew limit is 320 ps at SS, and its repair aims 10 to 20%
 under it.
 
-The tables give the worst bit of each group in release 2.2 (flat timing in
-``make signoff`` of 50287ff, on sign-off's netlists and extractions,
+The tables give the worst bit of each group in release 2.3 (flat timing in
+``make signoff`` of aa6ae6e, on sign-off's netlists and extractions,
 functional mode, SS).
 
 .. list-table:: Loads on lane outputs (fF beyond the pin, wire and pins, worst bit of the group)
@@ -244,23 +246,23 @@ functional mode, SS).
      - lane 3
      - lane SDC and derivation
    * - ``cap_data``
-     - 27.6
-     - 25.6
-     - 31.4
-     - 31.0
+     - 28.5
+     - 27.7
+     - 31.1
+     - 30.6
      - 40 fF. Up to 200 um from the pin to the first top cell, repeaters
        included: 200 x 0.19 = 38 fF of wire and the cell's input.
    * - ``cap_valid``
-     - 18.2
-     - 19.0
-     - 2.4
-     - 21.4
+     - 2.1
+     - 18.3
+     - 2.6
+     - 26.7
      - 40 fF, as ``cap_data``, since it runs the same way
    * - ``cfg_rdata``, ``cfg_ack``, ``lane_irq``, ``bond_status``
-     - 12.1
-     - 11.7
+     - 19.0
+     - 16.0
      - 9.3
-     - 9.7
+     - 9.9
      - 10 fF. The top buffers them at the pin, or the coordinator stands in
        the lane's own channel. Over on ``lane_irq`` of lanes 0 and 1.
    * - ``us_tx_*``, ``ds_tx_*``
@@ -270,10 +272,10 @@ functional mode, SS).
      - 0.9
      - 10 fF. The top's port buffer stands in the edge margin beside the pin.
    * - ``scan_out``
-     - 11.9
-     - 14.3
-     - 25.5
-     - 19.2
+     - 15.7
+     - 17.8
+     - 19.9
+     - 20.3
      - 10 fF. Not yet derived, and over on every lane: the chains run to the
        south strip over the lanes below them.
 
@@ -288,98 +290,98 @@ functional mode, SS).
      - lane 3
      - lane SDC and derivation
    * - ``cfg_we``
-     - 29.6
-     - 29.5
-     - 130.4
-     - 130.3
+     - 31.8
+     - 31.7
+     - 147.1
+     - 147.1
      - 280 ps for the whole group. The register bus is broadcast from the
        band to all four lanes, and ``cap_room`` of lanes 0 and 1 runs down
        from the band over the lanes. The top must bring them under its 320 ps
        limit with repeaters and repairs 10 to 20% under it (256 to 288 ps).
    * - ``cfg_wdata``
-     - 43.5
-     - 43.4
-     - 231.0
-     - 230.8
+     - 64.9
+     - 64.5
+     - 223.4
+     - 223.4
      - 280 ps, as above
    * - ``cfg_addr``
-     - 65.6
-     - 65.4
-     - 77.6
-     - 77.8
+     - 62.6
+     - 62.2
+     - 68.5
+     - 68.6
      - 280 ps, as above
    * - ``cfg_req``
-     - 30.8
-     - 19.9
+     - 36.8
+     - 17.7
      - 36.2
-     - 33.1
+     - 35.3
      - 280 ps, as above (one request line a lane, driven near the pin)
    * - ``cap_room``
-     - 85.2
-     - 35.6
-     - 49.5
-     - 156.5
+     - 92.6
+     - 59.8
+     - 80.3
+     - 73.4
      - 280 ps, as above
    * - ``bond_cmd``
-     - 110.1
-     - 110.1
-     - 127.8
-     - 127.8
+     - 105.1
+     - 105.1
+     - 130.8
+     - 130.8
      - 150 ps. From the coordinator in the pair's channel to both lanes.
    * - ``clk_phase``
      - 24.2
-     - 23.0
-     - 23.4
-     - 24.5
+     - 22.0
+     - 21.9
+     - 21.9
      - 150 ps. From the lane's own phase register in the channel.
    * - ``lane_index``
-     - 113.4
-     - 112.3
-     - 51.9
-     - 47.9
+     - 90.0
+     - 88.9
+     - 77.6
+     - 78.4
      - 150 ps. Tie cells, shared with other constant inputs.
    * - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``
-     - 28.5
-     - 26.4
-     - 29.1
-     - 26.3
+     - 25.2
+     - 22.0
+     - 30.2
+     - 26.8
      - 60 ps. Each from the last register of its pipeline, beside the lane.
    * - ``us_rx_*``, ``ds_rx_*``
-     - 17.1
-     - 17.1
-     - 17.2
-     - 17.3
-     - BUFx4 driver, 15.1 to 17.4 ps at the lane's own load. The port buffer
-       stands beside the pin. A few bits are over, by up to 0.8 ps.
+     - 16.5
+     - 16.2
+     - 16.2
+     - 16.3
+     - BUFx4 driver, 15.1 to 17.1 ps at the lane's own load. The port buffer
+       stands beside the pin. A few bits are over at FF, by up to 0.6 ps.
    * - ``scan_en``
-     - 80.9
-     - 92.9
-     - 25.8
-     - 25.8
-     - BUFx4 driver, 15.1 ps. Not yet derived.
+     - 48.8
+     - 49.9
+     - 120.1
+     - 120.4
+     - BUFx4 driver, 16.3 ps. Not yet derived.
    * - ``scan_in``
-     - 96.9
-     - 132.1
-     - 83.8
-     - 40.3
+     - 87.3
+     - 146.0
+     - 87.5
+     - 91.1
      - BUFx4 driver, 14.8 to 15.2 ps. Not yet derived: the inputs run from
        their port buffers in the south strip over the lanes below.
    * - ``clk_core``, ``clk_half``, ``clk_quarter``
-     - 25.1, 13.7, 43.8
-     - 25.0, 13.7, 43.6
-     - 25.6, 14.1, 44.3
-     - 25.6, 13.8, 44.0
-     - BUFx4 driver, 37.3, 21.4 and 59.3 ps at the lane's heavy clock pins.
+     - 29.1, 15.6, 59.5
+     - 29.4, 15.5, 58.7
+     - 29.0, 15.9, 59.8
+     - 29.0, 15.9, 59.4
+     - BUFx4 driver, 45.3, 24.3 and 88.8 ps at the lane's heavy clock pins.
        Each comes from its tap's ICGx2 gate, which also drives the other
        lane of the pair and the top's branch.
 
-In release 2.2 flat timing finds 59 lane pins over the lane SDC at SS and 99
+In release 2.3 flat timing finds 60 lane pins over the lane SDC at SS and 106
 at FF, the same in both modes: ``scan_en`` and ``scan_in`` of every lane (up
-to 132 ps against the 15 ps of the BUFx4 rule), 20 of the 32 ``scan_out`` pins
-(up to 25.7 fF), ``lane_irq`` of lanes 0 and 1 (12.3 fF), and PHY input bits
-(1 at SS and 38 at FF, by at most 0.9 ps). At FF ``cfg_ack`` of lanes 0, 2 and
-3 joins them (10.7 to 11.1 fF). It finds no slew, capacitance or fanout
-violation anywhere in the flat design.
+to 146 ps against the 15 ps of the BUFx4 rule), 22 of the 32 ``scan_out`` pins
+(up to 20.5 fF), ``lane_irq`` of lanes 0 and 1 (19.1 fF), and PHY input bits
+by at most 0.6 ps. At FF ``cfg_ack`` of lanes 0, 2 and 3 joins them (10.7 to
+11.3 fF). It finds no slew, capacitance or fanout violation anywhere in the
+flat design.
 
 Clocks
 ------
@@ -573,9 +575,9 @@ global placement at each level. Chain *k* runs from ``scan_in[k]`` to
 ===========  =======================  ===============================================
 chains       flops                    clocks, in chain order, and lockup latches
 ===========  =======================  ===============================================
-lane 0 to 6  729 each                 one clock each, except lane chain 5: clk_core,
+lane 0 to 6  781 each                 one clock each, except lane chain 5: clk_core,
                                       clk_quarter, clk_half, with two lockups
-lane 7       727                      one clock
+lane 7       779                      one clock
 top 32       908                      the clk_core, clk_quarter and clk_half flops of
                                       tap01, the ungated root, tap23 and the band's
                                       clk_core and clk_half, with eight lockups
@@ -584,7 +586,7 @@ top 34       908                      the band's clk_half, then clk_quarter, one
 top 35       908                      one clock
 ===========  =======================  ===============================================
 
-Figures are from the chain tables of ``make signoff`` of 4124fcd. Each clock's
+Figures are from the chain tables of ``make signoff`` of aa6ae6e. Each clock's
 flops are taken in strips, and a chain changes clock only where one clock's
 flops run out, through a DLLx1 lockup latch on the launching clock. SDFH has
 only an inverted output, so a chain inverts once per flop. No chain ends on a

@@ -65,7 +65,20 @@ rtmr_lane   50287ff    signoff    +11.8     0         +7.8      0         0    5
 rtmr_top    50287ff    signoff    +86.6     0         +6.4      0         0    3,543 um2   25,172  release-2.2.rst, make signoff, FAIL levels
 rtmr_lane   bfbc22e    signoff    +11.8     0         +7.8      0         0    5,508 um2   38,779  release-2.2.rst, 50287ff's layout, PASS
 rtmr_top    bfbc22e    signoff    +86.6     0         +6.4      0         0    3,543 um2   25,172  release-2.2.rst, 50287ff's layout, PASS
+rtmr_lane   a639acc    signoff    +10.0     0         +7.4      0         0    5,593 um2   39,429  release-2.3.rst, make signoff, PASS
+rtmr_top    a639acc    signoff    +47.8     0         +4.2      0         0    3,596 um2   25,601  release-2.3.rst, make signoff, PASS
+rtmr_lane   aa6ae6e    signoff    +10.0     0         +7.4      0         0    5,593 um2   39,429  release-2.3.rst, closing run, PASS
+rtmr_top    aa6ae6e    signoff    +47.8     0         +4.2      0         0    3,596 um2   25,601  release-2.3.rst, closing run, PASS
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
+
+``make signoff`` at commit aa6ae6e from a fresh clone with an empty build
+folder is release 2.3 (release-2.3.rst): SIGNOFF PASS at both levels, the
+per-clock report passed, flat timing stood open on its listed lane pins and the
+hold table failed on one figure of the top's flow, listed since. The run of
+a639acc, which differs from it in the bench alone, built the same layout.
+``.ci/run`` from a fresh clone of aa6ae6e, with an empty HOME and
+``NUM_CORES=4`` beside the sign-off runs, ended ``ci: 13 passed, 0 open, 0
+failed`` in about 30 minutes.
 
 ``make signoff`` at commit 314fc6e from a fresh clone with an empty build
 folder is release 1.2 (release-1.2.rst): the lane and the ECO SIGNOFF PASS and
