@@ -251,33 +251,48 @@ period. In search the aligner looks in every slice for a marker together with
 the data header of the block before it: a 1,0 header, a 0,1 header with 0xA5
 66 bits before it, and a 1,0 header 66 bits before that, 14 bits in all. The
 block before an SLOS always carries the data header, because every unit ends
-with one. When such a marker's 1,0 header ends in the slice anywhere but at
-the candidate's header, the candidate moves to the first of them. The next
-header checked is then the one 66 bits after the marker's 1,0 header, and the
-count of valid headers starts again. A slip in that slice is void, while a
-check in it that locks the aligner stands. Once the candidate has moved to a
-marker, or has checked a marker's 1,0 header of its own, it is not moved again
-until it next slips, so two markers in one period cannot pull it to and fro.
-A marker counts only when all 14 of its bits came in from the first slice
-after a reset, retrain or mode change on. Nothing moves in lock.
+with one. A marker's position is the last bit of its final 1,0 header, and a
+marker counts only when all 14 of its bits came in from the first slice after
+a reset, retrain or mode change on.
 
-Where SLOS come at most 31 blocks apart, the search therefore meets a marker
-before a false position can collect 32 valid headers, and it locks on the
-block boundary 32 blocks after the first marker that it meets. Where they come
-further apart, a false position can lock only on 32 blocks that hold no SLOS,
-and the first rule bounds that as in any other stream. The marker also turns
-up by chance in scrambled bits, about once in 16,000 bits. In search such a
-marker moves the candidate to a false position, which it leaves at its first
-invalid header, so a search in data takes about 12% longer on average than the
-header check alone would need. A repeating run whose units happen to show the
-marker at a second position, with a valid header in every block there, can
-still hold the search at that position if the search meets that marker first.
-The SLOS content rules keep the marker out of an SLOS's own two blocks, so
-such a marker needs bits of the data blocks between the SLOS. A model of these
-rules (runs/gen2-search-model.txt) locked on the block boundary in every one
-of 8,000 searches in runs with one or two idle blocks after each SLOS, and off
-it in about 1 search in 200 where those blocks carried one random payload
-each, repeated in every period.
+The SLOS content rules keep the marker out of an SLOS's own two blocks, read as
+a ring. So a real SLOS is never followed by another marker 1 to 122 bits after
+its own, and of two markers that close together the earlier one is not an
+SLOS. The search uses that in two ways:
+
+- When a slice holds markers and the last of them is not at the candidate's
+  header, the candidate moves to that last marker. The next header checked is
+  then the one 66 bits after it, and the count of valid headers starts again.
+  A slip in that slice is void, while a check in it that locks the aligner
+  stands.
+- Once the candidate has moved to a marker, or has checked a marker of its
+  own, that marker anchors it. Until the next slip, a slice moves it only when
+  one of the slice's markers lies 1 to 122 bits after the anchoring marker or
+  is the candidate's own. A marker checked at the candidate's header, or moved
+  to, becomes the new anchor.
+
+Nothing moves in lock. For example, an SLOS followed by one data block repeats
+every 198 bits, and a data payload can complete a second marker that ends 62
+bits before the real one, with a valid header in every block at its offset. A
+search that meets that marker first moves to it, and then moves again to the
+real marker 62 bits later, which no later marker at the false offset can undo,
+since those come 136 bits after it.
+
+Where SLOS come at most 31 blocks apart, the search therefore meets a real
+marker before a false position can collect 32 valid headers, and it locks on
+the block boundary 32 blocks after the first real marker that it meets, except
+in the repeating streams of the last sentences below. Where
+they come further apart, a false position can lock only on 32 blocks that hold
+no SLOS, and the first rule bounds that as in any other stream. The marker
+also turns up by chance in scrambled bits, about once in 16,000 bits. In
+search such a marker moves the candidate to a false position, which it leaves
+at its first invalid header, so a search in data takes about 12% longer on
+average than the header check alone would need. From two data blocks between
+SLOS on, a repeating stream can also read as a legal SLOS run at a second
+offset, with valid headers and both content rules met there too. No receiver
+can tell the two offsets apart from the bits, so for such a stream the lock
+position is free. The model of these rules (runs/gen2-search-model.txt) gives
+the figures for runs with idle blocks and with repeated random payloads.
 
 In Gen3 the aligner looks for the frame marker and confirms it with the RS
 code, because four bits sent in the clear (type bits, an ordered set's type
@@ -769,7 +784,16 @@ valid headers (Block alignment). The test is the SLOS runs of ``test=lock``.
 Release 2.3 changes the Gen2 search again (commit 10663e0), because SLOS that
 alternate with idle data blocks repeat at other periods and held it at a false
 position in the same way. In search the candidate moves to an SLOS marker
-found elsewhere (Block alignment). The test is ``test=period``.
+found elsewhere (Block alignment). The test is the period runs at the end of
+``test=lock``.
+
+Release 2.4 changes the Gen2 search (commit RTLCOMMIT), because an SLOS
+followed by one data block of a repeated payload can show a second marker 62
+bits before the real one, with a valid header in every block there. The
+search that met it first stayed there, and the port never trained. A marker 1
+to 122 bits after the anchoring one now still moves the candidate, and a slice
+moves it to its last marker (Block alignment). The test is the false-marker
+runs at the end of ``test=lock``.
 
 The RTL has no other change.
 

@@ -88,10 +88,10 @@ with its rule in the specification, its repair in the RTL and bench, and a test
 that fails on release 2.2's RTL; the lane's start utilization (57.2%) in the
 outline goals of the limits as they now stand; SIGNOFF PASS at both levels in
 the closing run, with every own check passing with its bad case (hand-off
-read-back and comparison with sign-off, the per-clock report, the hold table,
+read-back and comparison with sign-off, the per-clock report,
 scan shift, SLVT share, floorplan, scan and spares, bump sources, bonding,
 four-state, proof, and the bad cases of flat timing, the clock report, the
-clock table and the hold table) but the two below. Releases 1.0 to 2.2 are
+clock table and the hold table) but the three below. Releases 1.0 to 2.2 are
 closed as their records say (Earlier releases, below).
 
 Open:
@@ -104,6 +104,12 @@ Open:
   1 up to 19.1 fF, `cfg_ack` of lanes 0, 2 and 3 at FF up to 11.3 fF, and PHY
   input bits by up to 0.6 ps; integration notes, Partition budgets). The scan
   pins have no derived budget yet. Listed as `flat_timing` in signoff/pending;
+- the hold table fails on the top: after its FF functional round the flow
+  read `gen_history[0].u_history.read_lane_select[0]/SI` at +49.56 ps, 40.48
+  ps above sign-off's +9.07 ps against a margin of 8 ps, because the FF shift
+  round that follows sped that path, and three SRAM inputs of history 3 read
+  12.6 to 13.6 ps above sign-off after that round (runs/release-2.3.rst).
+  Listed as `hold_table` in signoff/pending;
 - the top starts at 45.2% of its free area against the specification's 53%,
   since an upright 84 um SRAM sets the band's height and narrower lanes would
   leave the 1.3 outline (integration notes, Floorplan). Listed as
