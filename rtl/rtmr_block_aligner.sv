@@ -60,6 +60,23 @@ module rtmr_block_aligner
     return {found[0], index[0]};
   endfunction
 
+  // Highest set bit, the same tree with the upper half first
+  function automatic logic [5:0] last_set(logic [31:0] vector);
+    logic [31:0]      found;
+    logic [31:0][4:0] index;
+    for (int n = 0; n < 32; n++) begin
+      found[n] = vector[n];
+      index[n] = 5'(n);
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 0; n < (16 >> level); n++) begin
+        index[n] = found[2*n+1] ? index[2*n+1] : index[2*n];
+        found[n] = found[2*n] | found[2*n+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
   function automatic logic [31:0] below(logic [5:0] limit);
     logic [31:0] mask;
     for (int n = 0; n < 32; n++)
@@ -214,17 +231,27 @@ module rtmr_block_aligner
 
   // SLOS markers away from the candidate. The keystream restarts after every SLOS, so a run of
   // SLOS with any fixed units between them repeats, and a false position can pass every header
-  // in it. In search the candidate moves to the first marker found elsewhere in the slice. Once
-  // it has moved to one, or checked a marker's 1,0 header of its own, it stays until it slips.
+  // in it. In search the candidate moves to the last marker of a slice, unless that marker is its
+  // own. The marker moved to, or one checked at the candidate, anchors it until it slips. A
+  // repeated payload can complete a false marker up to 122 bits ahead of the real one, and no
+  // marker follows a real SLOS that closely, so a marker 1 to 122 bits after the anchor still
+  // moves the candidate.
   logic        anchored;
+  logic [6:0]  anchor_reach;
   logic        own_mark;
-  logic [31:0] jump_flags;
-  logic [5:0]  jump_first;
+  logic [31:0] near_anchor;
+  logic [5:0]  jump_last;
+  logic        jump_ok;
+  logic        anchor_set;
 
+  // Slice bits below anchor_reach lie 1 to 122 bits after the anchoring marker, which is always
+  // in an earlier slice
   always_comb begin
     own_mark = head_here & s1_slos[head_bit];
-    jump_flags = s1_slos & ~(head_here ? 32'd1 << head_bit : 32'd0);
-    jump_first = first_set(jump_flags);
+    near_anchor = below(anchor_reach[5:0]) | {32{anchor_reach[6]}};
+    jump_last = last_set(s1_slos);
+    jump_ok = jump_last[5] & !(head_here & (jump_last[4:0] == head_bit))
+            & (!anchored | own_mark | (|(s1_slos & near_anchor)));
   end
 
   // Gen3 marker at the candidate, and the next candidate when it is missed
@@ -300,11 +327,11 @@ module rtmr_block_aligner
         end
         next_pos = {4'd0, slip ? q_slip : q_keep};
         // The next header checked is the one after the marker's 1,0 header
-        jump = (state == SEARCH) & (next_state == SEARCH) & !anchored & !own_mark & jump_first[5];
+        jump = (state == SEARCH) & (next_state == SEARCH) & jump_ok;
         if (jump) begin
           next_good = 5'd0;
           slip = 1'b0;
-          next_pos = {4'd0, 7'd33 - {2'd0, jump_first[4:0]}};
+          next_pos = {4'd0, 7'd33 - {2'd0, jump_last[4:0]}};
         end
       end else begin
         check = mark_here & (state != SEARCH);
@@ -357,6 +384,8 @@ module rtmr_block_aligner
     end
   end
 
+  assign anchor_set = jump | (s1_valid & !mode & own_mark);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= 1'b0;
@@ -366,14 +395,20 @@ module rtmr_block_aligner
       bad <= 2'd0;
       head_skip <= 1'b0;
       anchored <= 1'b0;
+      anchor_reach <= 7'd0;
       lock_lost <= 1'b0;
     end else begin
       if (restart)
         anchored <= 1'b0;
-      else if (jump || (s1_valid && !mode && own_mark))
+      else if (anchor_set)
         anchored <= 1'b1;
       else if (slip)
         anchored <= 1'b0;
+      // A marker at bit b leaves bits up to b + 90 of the next slice in the window
+      if (anchor_set)
+        anchor_reach <= 7'd91 + 7'(jump ? jump_last[4:0] : head_bit);
+      else if (s1_valid)
+        anchor_reach <= (anchor_reach > 7'd32) ? anchor_reach - 7'd32 : 7'd0;
       if (s1_valid || restart)
         head_skip <= slip & (q == 7'd36) & !restart;
       mode <= gen3;
