@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
-"""Gen2 search in runs of SLOS with idle blocks between them, and in data: a model of the
-specification's Block alignment rules (header check, count of 32, the move to an SLOS marker).
+"""Gen2 search in runs of SLOS with data blocks between them, and in data: a model of the
+specification's Block alignment rules (header check, count of 32, the moves to SLOS markers).
 
-  python3 scripts/gen2_search_model.py [--searches N] [--seed S] [--no-move]
+  python3 scripts/gen2_search_model.py [--searches N] [--seed S] [--rule 2.2|2.3|2.4]
 
-The 132-bit repeated-header rule is left out, since no stream here repeats at 132 bits. Prints
-how many searches locked off the block boundary, and the mean lock bit in data. It exits 1 when a
-search in a run of idle blocks locks off the boundary, so that --no-move shows the fault that the
-move repairs. Runs of data blocks, with one random payload per block that repeats in every period,
-show what chance leaves."""
+The 132-bit repeated-header rule is left out, since no stream here repeats at 132 bits. --rule
+picks the search of a release: 2.2 has no move, 2.3 moves only a candidate without an anchor, to
+the first marker of a slice, and 2.4 (the default) is the current rule. Payloads of data blocks are
+zero (idle) or random, and each block's payload is the same in every period of the run. The runs
+"with a second marker" keep only payloads that complete a marker besides the real one, and the
+fixed stream is the specification's example of a marker 62 bits before the real one, searched
+from every start offset. Prints how many searches locked off the block boundary, and the mean lock
+bit in data. It exits 1 when a search in idle runs, in runs with one data block or in the fixed
+stream locks off the boundary, so that the older rules show their faults."""
 
 import argparse
 import random
@@ -17,6 +21,11 @@ import sys
 SLOS_TYPE = [(0xA5 >> i) & 1 for i in range(8)]
 LOCK_HEADERS = 32
 SLICE = 32
+WINDOW = 122
+
+# Specification's example: SLOS content (type byte in bits 7:0) and the line bits of its data block
+EXAMPLE_CONTENT = 0x55A324F4EA09D694_B84C0E67613BF0A5
+EXAMPLE_LINE = 0x6A17A271967AAA59
 
 
 def keystream(length):
@@ -50,15 +59,14 @@ def draw_content(rng):
             return content
 
 
-# Data blocks after each SLOS, each with a payload that is the same in every period of the run
-def idle_run(rng, idle_blocks, sets, random_payload=False):
-    content = draw_content(rng)
-    payloads = [[rng.getrandbits(1) if random_payload else 0 for _ in range(64)] for _ in range(idle_blocks)]
-    bits = []
-    for _ in range(sets):
-        bits += slos_blocks(content)
-        for block in range(idle_blocks):
-            bits += [1, 0] + [p ^ k for p, k in zip(payloads[block], KEYSTREAM[64 * block:64 * block + 64])]
+def draw_payloads(rng, blocks, random_payload):
+    return [[rng.getrandbits(1) if random_payload else 0 for _ in range(64)] for _ in range(blocks)]
+
+
+def period_bits(content, payloads):
+    bits = slos_blocks(content)
+    for block, payload in enumerate(payloads):
+        bits += [1, 0] + [p ^ k for p, k in zip(payload, KEYSTREAM[64 * block:64 * block + 64])]
     return bits
 
 
@@ -70,31 +78,55 @@ def data_stream(rng, blocks):
     return bits
 
 
-# Second bits of the 1,0 headers that end a 14-bit marker (with the 1,0 header of the block before)
-def marker_ends(bits):
-    ends = [False] * len(bits)
-    for e in range(133, len(bits)):
-        b = e - 67
-        if (bits[e - 133] == 1 and bits[e - 132] == 0 and bits[b] == 0 and bits[b + 1] == 1
-                and bits[e - 1] == 1 and bits[e] == 0
-                and all(bits[b + 2 + i] == SLOS_TYPE[i] for i in range(8))):
-            ends[e] = True
+DIGITS = bytes.maketrans(b"\x00\x01", b"01")
+
+
+def to_int(bits):
+    return int(bytes(bits[::-1]).translate(DIGITS), 2)
+
+
+# Marker ends as an integer, bit e set when a 14-bit marker (with the 1,0 header of the block
+# before) has the second bit of its final 1,0 header at e
+def marker_ends(value, length):
+    ones = (1 << length) - 1
+    wanted = [(133, 1), (132, 0), (67, 0), (66, 1)] + [(65 - i, SLOS_TYPE[i]) for i in range(8)] + [(1, 1), (0, 0)]
+    ends = ones & ~((1 << 133) - 1)
+    for back, bit in wanted:
+        shifted = (value << back) & ones
+        ends &= shifted if bit else ~shifted
     return ends
 
 
+# A period with random payloads that complete a marker besides the real one. Some contents admit
+# none, so the content is drawn again after a thousand payloads.
+def second_marker_period(rng, blocks):
+    length = 66 * (2 + blocks)
+    while True:
+        content = draw_content(rng)
+        base = to_int(period_bits(content, draw_payloads(rng, blocks, False)))
+        for _ in range(1000):
+            payloads = [rng.getrandbits(64) for _ in range(blocks)]
+            value = base
+            for block, payload in enumerate(payloads):
+                value ^= payload << (134 + 66 * block)
+            ring = value | value << length | value << 2 * length
+            if bin(marker_ends(ring, 3 * length) >> 2 * length).count("1") > 1:
+                return [value >> i & 1 for i in range(length)]
+
+
 # First header bit of the block that locks, from bit 0 of the first slice
-def search(bits, move=True):
-    ends = marker_ends(bits)
+def search(bits, rule):
+    ends = marker_ends(to_int(bits), len(bits))
     position = 0
     good = 0
     anchored = False
+    anchor = 0
     for first in range(0, len(bits) - 200, SLICE):
-        last = first + SLICE
         next_position = position
         own = False
         slip = False
-        if first <= position + 1 < last:
-            own = ends[position + 1]
+        if first <= position + 1 < first + SLICE:
+            own = bool(ends >> (position + 1) & 1)
             if bits[position] == bits[position + 1]:
                 good = 0
                 slip = True
@@ -104,49 +136,73 @@ def search(bits, move=True):
             else:
                 good += 1
                 next_position = position + 66
-        others = [e for e in range(first, last) if ends[e] and e != position + 1]
-        if move and not anchored and not own and others:
-            position = others[0] + 65
+        word = ends >> first & (1 << SLICE) - 1
+        markers = [first + j for j in range(SLICE) if word >> j & 1]
+        target = None
+        if rule == "2.3":
+            others = [e for e in markers if e != position + 1]
+            if not anchored and not own and others:
+                target = others[0]
+        elif rule == "2.4" and markers and markers[-1] != position + 1:
+            near = any(1 <= e - anchor <= WINDOW for e in markers)
+            if not anchored or own or near:
+                target = markers[-1]
+        if target is not None:
+            position = target + 65
             good = 0
             anchored = True
+            anchor = target
             continue
         if own:
             anchored = True
+            anchor = position + 1
         elif slip:
             anchored = False
         position = next_position
     return None
 
 
+def off_boundary(period, offset, rule, sets=128):
+    lock = search((period * sets)[offset:], rule)
+    return lock is None or (lock + offset) % len(period) % 66 != 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--searches", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--no-move", action="store_true")
+    parser.add_argument("--rule", choices=("2.2", "2.3", "2.4"), default="2.4")
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    move = not args.no_move
     failed = False
 
-    for random_payload in (False, True):
-        for idle_blocks in (1, 2):
-            period = 66 * (2 + idle_blocks)
+    # Runs of SLOS with idle or random data blocks, and those with a second marker
+    for kind in ("idle", "data", "second"):
+        for blocks in (1, 2):
+            period_length = 66 * (2 + blocks)
             off = 0
             for _ in range(args.searches):
-                offset = rng.randrange(period)
-                bits = idle_run(rng, idle_blocks, 128, random_payload)[offset:]
-                lock = search(bits, move)
-                if lock is None or (lock + offset) % period % 66 != 0:
-                    off += 1
-            failed |= off > 0 and not random_payload
-            print("SLOS and %d %s block%s: %d of %d searches locked off the block boundary"
-                  % (idle_blocks, "data" if random_payload else "idle", "" if idle_blocks == 1 else "s", off,
-                     args.searches))
+                if kind == "second":
+                    period = second_marker_period(rng, blocks)
+                else:
+                    period = period_bits(draw_content(rng), draw_payloads(rng, blocks, kind == "data"))
+                off += off_boundary(period, rng.randrange(period_length), args.rule)
+            failed |= off > 0 and (kind == "idle" or blocks == 1)
+            print("SLOS and %d %s block%s%s: %d of %d searches locked off the block boundary"
+                  % (blocks, "idle" if kind == "idle" else "data", "" if blocks == 1 else "s",
+                     " with a second marker" if kind == "second" else "", off, args.searches))
+
+    content = [EXAMPLE_CONTENT >> i & 1 for i in range(8, 128)]
+    period = slos_blocks(content) + [1, 0] + [EXAMPLE_LINE >> i & 1 for i in range(64)]
+    off = sum(off_boundary(period, offset, args.rule) for offset in range(len(period)))
+    failed |= off > 0
+    print("SLOS and the example data block: %d of %d start offsets locked off the block boundary"
+          % (off, len(period)))
 
     locks = []
     for _ in range(args.searches // 2):
         offset = rng.randrange(66)
-        lock = search(data_stream(rng, 1200)[offset:], move)
+        lock = search(data_stream(rng, 1200)[offset:], args.rule)
         if lock is None:
             print("data: a search did not lock in 1,200 blocks")
             failed = True
