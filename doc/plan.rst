@@ -286,7 +286,7 @@ they come further apart, a false position can lock only on 32 blocks that hold
 no SLOS, and the first rule bounds that as in any other stream. The marker
 also turns up by chance in scrambled bits, about once in 16,000 bits. In
 search such a marker moves the candidate to a false position, which it leaves
-at its first invalid header, so a search in data takes about 12% longer on
+at its first invalid header, so a search in data takes about 15% longer on
 average than the header check alone would need. From two data blocks between
 SLOS on, a repeating stream can also read as a legal SLOS run at a second
 offset, with valid headers and both content rules met there too. No receiver
@@ -787,7 +787,7 @@ position in the same way. In search the candidate moves to an SLOS marker
 found elsewhere (Block alignment). The test is the period runs at the end of
 ``test=lock``.
 
-Release 2.4 changes the Gen2 search (commit RTLCOMMIT), because an SLOS
+Release 2.4 changes the Gen2 search (commit 8087365), because an SLOS
 followed by one data block of a repeated payload can show a second marker 62
 bits before the real one, with a valid header in every block there. The
 search that met it first stayed there, and the port never trained. A marker 1
