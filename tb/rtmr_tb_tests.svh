@@ -1328,13 +1328,16 @@
   // In Gen2 an SLOS synchronises the direction after lock, and only then are other sets reported. An
   // SLOS whose first block came before lock, or whose pair is broken, may or may not count as the
   // first SLOS after lock, so the replay gives a range. locks and losses hold the header of each
-  // block that locked and of each one that lost lock, and first_move the slice bit where the first
-  // marker moved to ends (-1 without a move).
+  // block that locked and of each one that lost lock, first_move the slice bit where the first
+  // marker moved to ends (-1 without a move), and meets the end of every marker that the search moved
+  // to or checked at its candidate, in order.
   //
-  // The Gen2 search goes slice by slice, because a candidate that is not anchored moves to the first
-  // SLOS marker of its slice after its own header check there.
+  // The Gen2 search goes slice by slice, because after its own header check there a candidate may
+  // move to the last SLOS marker of its slice. Once anchored it moves only for a marker 1 to 122 bits
+  // after its anchor, or when the slice also holds the candidate's own marker.
   function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked,
-                                                output int locks [$], output int losses [$], output int first_move);
+                                                output int locks [$], output int losses [$], output int first_move,
+                                                output int meets [$]);
     int total;
     int slice;
     int position;
@@ -1353,6 +1356,10 @@
     bit open;
     bit open_locked;
     bit open_slos;
+    int anchor;
+    int header_end;
+    int last_marker;
+    bit near;
     total = search_bits[d].size();
     position = SEARCH_FIRST_BIT;
     good = 0;
@@ -1361,8 +1368,10 @@
     synced = '{1'b0, 1'b0};
     locked = 1'b0;
     anchored = 1'b0;
+    anchor = 0;
     locks.delete();
     losses.delete();
+    meets.delete();
     first_move = -1;
     open = 1'b0;
     open_locked = 1'b0;
@@ -1372,13 +1381,14 @@
       checked = position + 1 < slice + 32;
       own = 1'b0;
       slip = 1'b0;
+      header_end = position + 1;
       if (checked) begin
         if (position + 66 > total)
           break;
         valid = gen2_header_valid(d, position);
         ordered = valid && !search_bits[d][position];
         slos = slos_start_at(d, position);
-        own = slos_marker_end(d, position + 1);
+        own = slos_marker_end(d, header_end);
         if (locked) begin
           if (valid) begin
             bad = 0;
@@ -1423,22 +1433,31 @@
         position += slip ? 67 : 66;
       end
 
-      // Move to the first marker of the slice, whose next block's header is checked next
-      if (searching && !locked && !anchored && !own)
-        for (int e = slice; e < slice + 32; e++)
-          if (slos_marker_end(d, e)) begin
-            if (first_move < 0)
-              first_move = e - slice;
-            good = 0;
-            slip = 1'b0;
-            position = e + 65;
-            anchored = 1'b1;
-            break;
-          end
-      if (own)
+      // Move to the last marker of the slice, whose next block's header is checked next
+      last_marker = -1;
+      near = own;
+      for (int e = slice; e < slice + 32; e++)
+        if (slos_marker_end(d, e)) begin
+          last_marker = e;
+          near |= e - anchor >= 1 && e - anchor <= 122;
+        end
+      if (searching && !locked && last_marker >= 0 && (!anchored || near) && !(own && last_marker == header_end)) begin
+        if (first_move < 0)
+          first_move = last_marker - slice;
+        meets.push_back(last_marker);
+        good = 0;
+        slip = 1'b0;
+        position = last_marker + 65;
+        anchor = last_marker;
         anchored = 1'b1;
-      else if (slip)
+      end else if (own) begin
+        if (searching)
+          meets.push_back(header_end);
+        anchor = header_end;
+        anchored = 1'b1;
+      end else if (slip) begin
         anchored = 1'b0;
+      end
     end
     least = reports[0] < reports[1] ? reports[0] : reports[1];
     most = reports[0] < reports[1] ? reports[1] : reports[0];
@@ -1595,6 +1614,7 @@
     int locks [$];
     int losses [$];
     int moved;
+    int meets [$];
     int clean_shift [8];
     longint assert_cycle;
     longint release_cycle;
@@ -1626,7 +1646,7 @@
     for (int d = 0; d < 8; d++) begin
       search_record[d] = 1'b0;
       streams[d].slos_period = 0;
-      gen2_expected_reports(d, least, most, locked, locks, losses, moved);
+      gen2_expected_reports(d, least, most, locked, locks, losses, moved, meets);
       if (!locked || least == 0)
         fail($sformatf("%s: Gen2 search of the sent bits ends unlocked or with no ordered set", direction_name(d)));
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
@@ -1795,6 +1815,7 @@
     int locks [$];
     int losses [$];
     int moved;
+    int meets [$];
     unit = run_unit(d, idle);
     unit_bits = 132 + 66 * idle;
     search_bits[d].delete();
@@ -1807,7 +1828,7 @@
     while (search_bits[d].size() < 5 * 132)
       for (int i = 0; i < unit_bits; i++)
         search_bits[d].push_back(unit[i]);
-    gen2_expected_reports(d, least, most, locked, locks, losses, moved);
+    gen2_expected_reports(d, least, most, locked, locks, losses, moved, meets);
     search_bits[d].delete();
     return moved;
   endfunction
@@ -1909,6 +1930,7 @@
     int locks [$];
     int losses [$];
     int moved;
+    int meets [$];
     bit [3:0] lanes;
     longint assert_cycle;
     longint release_cycle;
@@ -1943,7 +1965,7 @@
       if (!dirs[d])
         continue;
       search_record[d] = 1'b0;
-      gen2_expected_reports(d, least, most, locked, locks, losses, moved);
+      gen2_expected_reports(d, least, most, locked, locks, losses, moved, meets);
       if (moved >= 0)
         first_moves[d][moved] = 1'b1;
       if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], slos_run_end[d]))
