@@ -1277,6 +1277,10 @@
     // SLOS runs with idle blocks, from a second power-up
     power_up_again();
     period_rounds();
+
+    // Runs whose data blocks complete a false SLOS marker, from a third, on port 1 alone
+    power_up_again();
+    decoy_rounds();
   endtask
 
   localparam int GEN2_LOCK_HEADERS = 32;
@@ -1738,6 +1742,12 @@
   // the run repeats every 198 or 264 bits, where the repeated-header rule does not apply. Each run
   // starts where the first SLOS marker, to which the search moves, ends at a chosen slice bit, so
   // that every direction meets its first marker once at each slice bit.
+  //
+  // Then test=lock powers up a third time, and port 1 searches in four attempts of runs of the same
+  // kind with one data block after every SLOS. Its payload completes a second SLOS marker that ends
+  // 62 bits before the real one, at an offset where every header of the run is valid. The first
+  // slice starts between period bits 133 and 268, where the false marker is the first whole one,
+  // and the search must move on from it to the real marker.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int PERIOD_ATTEMPTS = 32;
   localparam bit [7:0] PORT1_DIRS = 8'hF0;
@@ -1753,7 +1763,10 @@
   // Slice bits at which the first move of a run's search was met
   bit [31:0] first_moves [8];
 
-  // One unit of a run: the stream's SLOS and the idle blocks after it, with payload zero sent as
+  // Payload of the first idle block of every unit, zero but in the false-marker runs
+  bit [63:0] idle_payload [8];
+
+  // One unit of a run: the stream's SLOS and the idle blocks after it, sent as their payloads XOR
   // keystream bits 0 on
   function automatic logic [263:0] run_unit(int d, int idle);
     logic [22:0] state;
@@ -1761,10 +1774,88 @@
     logic [263:0] unit;
     state = KEY_SEED;
     keys = key_bits(state, 128);
+    keys[63:0] ^= idle_payload[d];
     unit = 264'(slos_blocks(streams[d].slos_os()));
     for (int i = 0; i < idle; i++)
       unit[132 + 66 * i +: 66] = {keys[64 * i +: 64], HEADER_DATA};
     return unit;
+  endfunction
+
+  // False-marker units: an SLOS and one data block, 198 bits
+  localparam int DECOY_UNIT = 198;
+  localparam int DECOY_REAL_END = 67;
+  localparam int DECOY_FALSE_END = 5;
+  localparam int DECOY_FIRST_START = 133;
+  localparam int DECOY_LAST_START = DECOY_UNIT + 70;
+
+  // Ends of the SLOS markers in a unit read as a ring
+  function automatic void unit_marker_ends(logic [263:0] unit, int bits, output int ends [$]);
+    bit found;
+    ends.delete();
+    for (int e = 0; e < bits; e++) begin
+      found = unit[(e + bits - 133) % bits] && !unit[(e + bits - 132) % bits]
+              && !unit[(e + bits - 67) % bits] && unit[(e + bits - 66) % bits]
+              && unit[(e + bits - 1) % bits] && !unit[e];
+      for (int i = 0; i < 8; i++)
+        if (unit[(e + bits - 65 + i) % bits] != TYPE_BYTE_SLOS[i])
+          found = 1'b0;
+      if (found)
+        ends.push_back(e);
+    end
+  endfunction
+
+  // SLOS content and data payload whose unit shows exactly two markers, its own and one 62 bits
+  // before it. At that false offset the headers are content bits 2,3 (the type byte gives 1,0),
+  // content bits 66,67 and line bits 2,3 of the data block, and the data block's line bits 4 to 11
+  // carry 0xA5.
+  function automatic void draw_decoy(int d);
+    logic [127:0] content;
+    logic [127:0] keep;
+    logic [63:0] line;
+    logic [22:0] state;
+    logic [63:0] keys;
+    int ends [$];
+    int tries;
+    state = KEY_SEED;
+    keys = 64'(key_bits(state, 64));
+    keep = '0;
+    keep[67:66] = 2'b11;
+    tries = 0;
+    do begin
+      content = streams[d].random128();
+      content[67:66] = HEADER_DATA;
+      streams[d].slos_content = streams[d].slos_fit(content, keep);
+      line = streams[d].random64();
+      line[3:2] = HEADER_ORDERED;
+      line[11:4] = TYPE_BYTE_SLOS;
+      idle_payload[d] = line ^ keys;
+      unit_marker_ends(run_unit(d, 1), DECOY_UNIT, ends);
+      tries++;
+    end while (!(ends.size() == 2 && ends[0] == DECOY_FALSE_END && ends[1] == DECOY_REAL_END) && tries < 100);
+    if (tries == 100)
+      fail($sformatf("%s: no false-marker unit in 100 draws", direction_name(d)));
+  endfunction
+
+  function automatic int decoy_phase(int d, int position);
+    return ((position - slos_run_begin[d]) % DECOY_UNIT + DECOY_UNIT) % DECOY_UNIT;
+  endfunction
+
+  function automatic string phases_of(int d, int meets [$]);
+    string text;
+    text = "";
+    foreach (meets[i])
+      text = {text, i > 0 ? " " : "", $sformatf("%0d", decoy_phase(d, meets[i]))};
+    return text;
+  endfunction
+
+  // The search meets the false marker before any other, and a real marker after it
+  function automatic bit decoy_met_first(int d, int meets [$]);
+    if (meets.size() < 2 || decoy_phase(d, meets[0]) != DECOY_FALSE_END)
+      return 1'b0;
+    foreach (meets[i])
+      if (decoy_phase(d, meets[i]) == DECOY_REAL_END)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // The last width bits of a unit, so that the run after them seems to start inside one
@@ -1804,9 +1895,9 @@
     return position >= first && position < last && (position - first) % 66 == 0;
   endfunction
 
-  // First move of the search on the bits that a run queued now would give: the last three bits
-  // sent, the bits built but not sent, a part unit of width bits and whole units
-  function automatic int first_move_at(int d, int idle, int lead, int width);
+  // First move and markers met of the search on the bits that a run queued now would give: the last
+  // three bits sent, the bits built but not sent, a part unit of width bits and whole units
+  function automatic int first_move_at(int d, int idle, int lead, int width, output int meets [$]);
     logic [263:0] unit;
     int unit_bits;
     int least;
@@ -1815,7 +1906,6 @@
     int locks [$];
     int losses [$];
     int moved;
-    int meets [$];
     unit = run_unit(d, idle);
     unit_bits = 132 + 66 * idle;
     search_bits[d].delete();
@@ -1840,7 +1930,12 @@
   // previous SLOS's second header, and of 128 bits without idle blocks. The search may meet the
   // run's grid by itself before that marker and then not move, so the widths that fit are tried in
   // turn until the replay moves there.
-  function automatic void queue_slos_run(int d, int idle, int marker_end = -1);
+  //
+  // A false-marker run (decoy) starts its first slice at a period bit from 133 to 268 less the bits
+  // built but not sent, so that its first whole marker is the false one. The starts are spread over
+  // that range by attempt and direction, and from there tried in turn until the replay meets the
+  // false marker first.
+  function automatic void queue_slos_run(int d, int idle, int marker_end = -1, int attempt = 0, bit decoy = 1'b0);
     int width;
     int shift;
     int unit;
@@ -1849,10 +1944,34 @@
     int widths;
     int first;
     int trial;
+    int start;
+    int starts;
+    int meets [$];
     unit = 132 + 66 * idle;
-    streams[d].draw_slos();
     lead = int'(streams[d].built_bits - streams[d].sent_bits);
-    if (marker_end < 0) begin
+    if (!decoy)
+      streams[d].draw_slos();
+    if (decoy) begin
+      draw_decoy(d);
+      starts = DECOY_LAST_START - lead - DECOY_FIRST_START + 1;
+      first = (4 * attempt + d % 4) * (DECOY_LAST_START - DECOY_FIRST_START + 1) / 16 + streams[d].below(8);
+      start = -1;
+      width = 0;
+      for (int k = 0; k < starts; k++) begin
+        trial = DECOY_FIRST_START + (first + k) % starts;
+        width = (DECOY_UNIT - (trial + lead) % DECOY_UNIT) % DECOY_UNIT;
+        void'(first_move_at(d, idle, lead, width, meets));
+        slos_run_begin[d] = SEARCH_FIRST_BIT + lead + width;
+        if (decoy_met_first(d, meets)) begin
+          start = trial;
+          break;
+        end
+      end
+      if (start < 0)
+        fail($sformatf("%s: no start of false-marker run %0d meets the false marker first", direction_name(d), attempt));
+      note($sformatf("%s: false-marker run %0d starts its first slice at period bit %0d (%0d bits built ahead)",
+                     direction_name(d), attempt, start % DECOY_UNIT, lead));
+    end else if (marker_end < 0) begin
       width = streams[d].below(idle > 0 ? unit : 128);
     end else begin
       base = 66 + ((marker_end - 133 - lead) % SLICE_BITS + SLICE_BITS) % SLICE_BITS;
@@ -1861,7 +1980,7 @@
       width = base + SLICE_BITS * first;
       for (int k = 0; k < widths; k++) begin
         trial = base + SLICE_BITS * ((first + k) % widths);
-        if (first_move_at(d, idle, lead, trial) == marker_end) begin
+        if (first_move_at(d, idle, lead, trial, meets) == marker_end) begin
           width = trial;
           break;
         end
@@ -1872,8 +1991,8 @@
     push_run_tail(d, width, idle);
     for (int i = 0; i < SLOS_RUN_SETS; i++) begin
       streams[d].push_os(streams[d].slos_os());
-      repeat (idle)
-        streams[d].push(make_symbol(SYM_DATA, '0));
+      for (int j = 0; j < idle; j++)
+        streams[d].push(make_symbol(SYM_DATA, j == 0 ? 128'(idle_payload[d]) : '0));
     end
 
     // Second run, off the grid of the first
@@ -1921,8 +2040,8 @@
   endfunction
 
   // With order 0 or more, the first SLOS marker of direction d's run ends at slice bit
-  // (order + 5d) mod 32
-  task automatic slos_run_attempt(int attempt, int idle, bit [7:0] dirs, int order = -1);
+  // (order + 5d) mod 32. A decoy attempt sends false-marker runs, with one data block per SLOS.
+  task automatic slos_run_attempt(int attempt, int idle, bit [7:0] dirs, int order = -1, bit decoy = 1'b0);
     logic [31:0] data;
     int least;
     int most;
@@ -1931,10 +2050,12 @@
     int losses [$];
     int moved;
     int meets [$];
+    string run;
     bit [3:0] lanes;
     longint assert_cycle;
     longint release_cycle;
     lanes = {|dirs[7:6], |dirs[5:4], |dirs[3:2], |dirs[1:0]};
+    run = $sformatf("%s %0d", decoy ? "false-marker run" : "SLOS run", attempt);
     if (attempt > 0) begin
       wait_sent(dirs);
       set_pause(dirs, 1'b1);
@@ -1948,7 +2069,7 @@
       streams[d].seen = 1'b1;
       streams[d].synced = 1'b0;
       streams[d].ready = 1'b0;
-      queue_slos_run(d, idle, order < 0 ? -1 : (order + 5 * d) % SLICE_BITS);
+      queue_slos_run(d, idle, order < 0 ? -1 : (order + 5 * d) % SLICE_BITS, attempt, decoy);
     end
     start_search_record(dirs);
     if (attempt > 0) begin
@@ -1966,38 +2087,46 @@
         continue;
       search_record[d] = 1'b0;
       gen2_expected_reports(d, least, most, locked, locks, losses, moved, meets);
-      if (moved >= 0)
+      if (moved >= 0 && !decoy)
         first_moves[d][moved] = 1'b1;
+      if (decoy && !decoy_met_first(d, meets))
+        fail($sformatf("%s: replay of %s meets markers at period bits %s, want the false one (%0d) first and then the real one (%0d)",
+                       direction_name(d), run, phases_of(d, meets), DECOY_FALSE_END, DECOY_REAL_END));
       if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], slos_run_end[d]))
-        fail($sformatf("%s: replay of SLOS run %0d locks first at bit %0d, not on a block boundary of the run at %0d to %0d",
-                       direction_name(d), attempt, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
+        fail($sformatf("%s: replay of %s locks first at bit %0d, not on a block boundary of the run at %0d to %0d",
+                       direction_name(d), run, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
                        slos_run_end[d]));
       if (idle == 0) begin
         check_shifted_run(d, attempt, locked, locks, losses);
       end else begin
         if (!locked || locks.size() != 1 || losses.size() != 0)
-          fail($sformatf("%s: replay of SLOS run %0d locks %0d times and loses lock %0d times, want one lock",
-                         direction_name(d), attempt, locks.size(), losses.size()));
-        note($sformatf("%s: SLOS run %0d with %0d idle blocks moved at slice bit %0d and locked at bit %0d (run from %0d)",
-                       direction_name(d), attempt, idle, moved, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d]));
+          fail($sformatf("%s: replay of %s locks %0d times and loses lock %0d times, want one lock",
+                         direction_name(d), run, locks.size(), losses.size()));
+        if (decoy)
+          note($sformatf("%s: %s met markers at period bits %s and locked at bit %0d (run from %0d)",
+                         direction_name(d), run, phases_of(d, meets), locks.size() > 0 ? locks[0] : -1,
+                         slos_run_begin[d]));
+        else
+          note($sformatf("%s: SLOS run %0d with %0d idle blocks moved at slice bit %0d and locked at bit %0d (run from %0d)",
+                         direction_name(d), attempt, idle, moved, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d]));
       end
       reg_read(addr_trig_count(d / 2, d % 2, 0), data);
       if (data < least || data > most)
-        fail($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data,
-                       attempt, least, most));
-      note($sformatf("%s: %0d ordered sets reported after SLOS run %0d, want %0d to %0d", direction_name(d), data, attempt,
-                     least, most));
+        fail($sformatf("%s: %0d ordered sets reported after %s, want %0d to %0d", direction_name(d), data, run,
+                       least, most));
+      note($sformatf("%s: %0d ordered sets reported after %s, want %0d to %0d", direction_name(d), data, run, least,
+                     most));
     end
-    read_expect(ADDR_BOND, dirs[0] ? 32'h33 : 32'h30, $sformatf("BOND after SLOS run %0d", attempt), dirs[0] ? 32'hFF : 32'hF0);
+    read_expect(ADDR_BOND, dirs[0] ? 32'h33 : 32'h30, $sformatf("BOND after %s", run), dirs[0] ? 32'hFF : 32'hF0);
     for (int k = 0; k < 4; k++) begin
       if (!lanes[k])
         continue;
-      read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after SLOS run %0d", k, attempt), 32'h1F);
+      read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after %s", k, run), 32'h1F);
       if (idle == 0) begin
         read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
         reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
       end else begin
-        read_expect(addr_lane(k, LANE_EVENTS), 32'h0, $sformatf("lane %0d EVENTS after SLOS run %0d", k, attempt));
+        read_expect(addr_lane(k, LANE_EVENTS), 32'h0, $sformatf("lane %0d EVENTS after %s", k, run));
       end
     end
     set_pause(dirs, 1'b0);
@@ -2026,6 +2155,17 @@
       if (first_moves[d] != '1)
         fail($sformatf("%s: first moves of the SLOS runs at slice bits %b, want every bit", direction_name(d),
                        first_moves[d]));
+  endtask
+
+  task automatic decoy_rounds();
+    for (int d = 4; d < 8; d++)
+      set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
+    for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
+      slos_run_attempt(attempt, 1, PORT1_DIRS, -1, 1'b1);
+    for (int k = 2; k < 4; k++)
+      read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the false-marker runs", k));
+    for (int d = 4; d < 8; d++)
+      idle_payload[d] = '0;
   endtask
 
   // FEC_FRAMES against the frames that the recorded bits give, paused
