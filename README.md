@@ -122,11 +122,12 @@ top at about 43% of its free area (integration notes, Floorplan).
 
 Known limitations and weaknesses that stay:
 
-- the Gen2 search can still lock off the block boundary where a data payload
-  that repeats after every SLOS completes an SLOS marker at a second position
-  (about 1 search in 200 with random payloads in the model of the rules, none
-  with idle blocks), and a chance marker in data makes a search about 12%
-  longer on average (specification, Block alignment);
+- where two or more data blocks of a repeated payload follow every SLOS, the
+  stream can read as a legal SLOS run at a second offset, and the Gen2 lock
+  position is then free (3 of 4,000 searches with random payloads in the model
+  of the rules, 154 of 4,000 where the payloads complete a second marker). A
+  chance marker in data makes a search about 15% longer on average
+  (specification, Block alignment);
 - each tap's clk_core gate lands its lane pins up to 7 ps from their target,
   one BUFx4 pad being about 13 ps, and the divided gates follow its landing;
 - the lane SDC's input transitions (280 ps on the register bus and `cap_room`,
