@@ -29,20 +29,23 @@
 //   (the mutant's $lt compares 5'h1d in the sign-off netlist). The two arms differ only when the
 //   slice has Gen2 header bits below the unit start (head_before 1 or 2) and the split is above 29.
 //   The aligner puts a header below a unit start only for q = 0 (start 2, split 0), q = 1 (start 1,
-//   split 0) and q >= 37 (start 68 - q, split 66 - q, at most 29); Gen3 has no header bits. So the
-//   mutant changes no content bit that any stream can produce.
+//   split 0) and q >= 37 (start 68 - q, split 66 - q, at most 29); Gen3 has no header bits. This
+//   needs q <= 65 in Gen2, which holds because every Gen2 step keeps the candidate inside its
+//   66-bit block and a change of mode restarts it at 0. So the mutant changes no content bit that
+//   any stream can produce. tests/cases/parser_split/run.sh proves both bounds by induction on
+//   rtmr_direction, and fails them on an aligner whose step overshoots the block.
 // - rtl/rtmr_lane_regs.sv:295, bit 25 of the 0 arm of 'request_q ? read_data : 32'd0'. cfg_rdata then
 //   reads 0x02000000 outside an answer. The top takes a lane's cfg_rdata only in a cycle with that
 //   lane's cfg_ack (rtmr_regfile.sv, lane_rdata_seen), and cfg_ack is only ever the registered
 //   request_q, so the difference never reaches a top port. It is visible only on the lane's own
 //   cfg_rdata pin, which this bench, instantiating rtmr_top, cannot sample.
-// - rtl/rtmr_block_aligner.sv:361 (control), bit 7 of the reset value of u_dn.u_align.pos (128
+// - rtl/rtmr_block_aligner.sv:390 (control), bit 7 of the reset value of u_dn.u_align.pos (128
 //   instead of 0). The reset also sets mode to Gen2, where only pos[6:0] is used; a valid Gen2
 //   slice writes pos from 7-bit values, and mode can only become Gen3 through a restart, which
 //   writes 0 in that same cycle. So 128 only ever meets Gen2, where it reaches out_frame_pos and
 //   parity_pos alone: the syndrome unit reads frame_pos[4:0], and frame_pos >= 1552 only under
 //   Gen3, and parity_pos is 16 - pos in 5 bits, so every reader sees the same as with 0.
-// - rtl/rtmr_block_aligner.sv:119, 'seen_now == 3'd4' inverted, and bit 2 of its 3'd4 inverted, in
+// - rtl/rtmr_block_aligner.sv:136, 'seen_now == 3'd4' inverted, and bit 2 of its 3'd4 inverted, in
 //   u_up.u_align.same. Both start the 132-bit comparison at bit 160 after a restart instead of 132,
 //   so only a header whose first bit lies at 290 to 317 after the restart is judged differently.
 //   The first header checked is at bit 0 and each later one 66 or 67 bits on, so the k-th lies at
@@ -57,7 +60,7 @@
   // and 6, so the SLOS's content bits 126 and 127 share a slice with the start of the next symbol
   // (or of the parity), at bits 20 and 21. Trigger 1 compares only the type byte and the last
   // content word.
-  // Survivor: rtl/rtmr_block_aligner.sv:66, bit 1 of the constant 21 inverted in '6'(n) < limit' in
+  // Survivor: rtl/rtmr_block_aligner.sv:83, bit 1 of the constant 21 inverted in '6'(n) < limit' in
   // u_lane0.u_dn.u_align.clear (the in_slos term below(start_pos)), which descrambles slice bit 21
   // of an SLOS's last slice when the next unit starts at bit 22 or 23.
   task automatic survivor_slos_tail_triggers();
