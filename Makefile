@@ -569,6 +569,11 @@ proof:
 proof-bad:
 	proof/prove.sh --bad rtl $(BUILD_DIR)/proof/counts_bad
 
+# The parser's Gen2 split (lane mutant survivor 1), with its bad case in the same run
+.PHONY: proof-parser
+proof-parser:
+	tests/cases/parser_split/run.sh rtl $(BUILD_DIR)/proof/parser_split
+
 # ---------------------------------------------------------------------------------------------
 # Hold at FF: the flow's last session against sign-off
 # ---------------------------------------------------------------------------------------------

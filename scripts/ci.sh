@@ -70,6 +70,9 @@ step lane_function signoff_step signoff/rtmr_lane.toml --only lock,design,bench,
 step proof make proof
 step proof_fault make proof-bad
 
+# Proof of the parser's Gen2 split, with its bad case
+step parser_split make proof-parser
+
 # Four-state simulation, and its check seen to fail without the half-domain reset
 step fourstate ./scripts/fourstate.sh
 step fourstate_fault ./scripts/fourstate.sh fault

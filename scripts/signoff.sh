@@ -91,6 +91,9 @@ start_step top_signoff signoff run signoff/rtmr_top.toml -j 4 --record
 # Proof of the sideband counts, and its bad case
 step proof make proof
 step proof_fault make proof-bad
+
+# Proof of the parser's Gen2 split, with its bad case
+step parser_split make proof-parser
 wait_step lane_signoff
 wait_step top_signoff
 
