@@ -34,7 +34,16 @@ set_global_routing_layer_adjustment M8 1.0
 # The margin is the one in the specification's hold margins: above the most that this session's
 # slack, before the reroute, stood over sign-off's on the final layout. The SRAM inputs' extra
 # margin is in the SDC, so that sign-off holds them to it too.
+# Slew is repaired first, at the shift round's 133 ps (eco_shift.tcl), with the scan constants
+# lifted so that the scan nets are seen too. When only the shift round did this, its buffers came
+# after this round had read hold: a slew buffer there took the other loads off the driver of
+# gen_history[0].u_history.read_lane_select[0]/SI, which then stood 40 ps faster than this round
+# had read it (make signoff of aa6ae6e). Hold repair then keeps to the limit.
 eco_begin
+set_max_transition 133 [current_design]
+unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]

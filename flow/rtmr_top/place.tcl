@@ -100,6 +100,80 @@ foreach net [$block getNets] {
   $net rename $new_name
 }
 
+# Lane pin buffers
+# Flat timing holds each lane pin to the lane SDC: an input to the slew of a BUFx4 at the lane's
+# own load, an output to 10 fF. The scan pins run from the south strip and lane_irq and cfg_ack to
+# the band, so each such pin gets a buffer beside it on its channel side. An input takes two,
+# because a BUFx6f beats the BUFx4 rule only from a sharp input edge (at FF from under about 60 ps),
+# and the first one takes the slow wire. The nets between them and the pin are not buffered again.
+# The buffers themselves stay free, since repair stops on a load pin that it may not touch.
+set pin_inputs {scan_en scan_in*}
+set pin_outputs {scan_out* lane_irq cfg_ack}
+set pin_first [$db findMaster BUFx4f_ASAP7_75t_L]
+set pin_last [$db findMaster BUFx6f_ASAP7_75t_L]
+set pin_buffers 0
+set pin_held {}
+
+proc pin_matches {pin patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $pin]} { return 1 }
+  }
+  return 0
+}
+
+proc pin_buffer {master name x y side} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set y [expr {$side > 0 ? $y : $y - [$master getHeight]}]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc pin_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend ::pin_held $net
+  return $net
+}
+
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set inst [$block findInst $lane]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set input [pin_matches $pin $pin_inputs]
+    set output [pin_matches $pin $pin_outputs]
+    if {!$input && !$output} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set side [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? 1 : -1}]
+    set edge [expr {$side > 0 ? [$box yMax] : [$box yMin]}]
+    set name [string map {[ _ ] {}} ${lane}_$pin]
+    if {$input} {
+      set last [pin_buffer $pin_last ${name}_pin $x $edge $side]
+      set first [pin_buffer $pin_first ${name}_pre [expr {$x + [$pin_last getWidth]}] $edge $side]
+      set between [pin_net ${name}_pre_out]
+      set stub [pin_net ${name}_pin_out]
+      $iterm disconnect
+      [$first findITerm A] connect $net
+      [$first findITerm Y] connect $between
+      [$last findITerm A] connect $between
+      [$last findITerm Y] connect $stub
+      $iterm connect $stub
+      incr pin_buffers 2
+    } else {
+      set last [pin_buffer $pin_first ${name}_pin $x $edge $side]
+      set stub [pin_net ${name}_pin_in]
+      $iterm disconnect
+      $iterm connect $stub
+      [$last findITerm A] connect $stub
+      [$last findITerm Y] connect $net
+      incr pin_buffers
+    }
+  }
+}
+utl::info FLW 35 "$pin_buffers buffers at lane pins."
+
 # Repeaters across the lanes
 # The top places no cell over a lane, so repair can only buffer a net that crosses lanes at its
 # ends, and left 140 um of M7 across lanes 2 and 3 on one driver (710 ps of slew at SS). Each net
@@ -196,6 +270,9 @@ dict for {pair count} $repeater_pairs {
   utl::info FLW 27 "Repeaters from $pair: $count."
 }
 utl::info FLW 28 "$repeater_count repeaters across the lanes."
+
+# The nets at the lane pin buffers are held from here, after the repeaters have taken their loads.
+foreach net $pin_held { $net setDoNotTouch 1 }
 
 # Spare cells in the top's own area: the band and the channels
 # Every tile of about 30 um (7 across, 9 up) that holds one of the top's flops gets a group. The
