@@ -225,6 +225,13 @@ it passes (ch12 where it passes no other), found by query from the lanes'
 positions. A lane pin then sees the wire to its repeater, and a capture pin of
 lane 0 or 1 sees the wire up to ch23.
 
+The scan pins, ``lane_irq`` and ``cfg_ack`` have buffers of their own beside
+the pin, in the channel that the pin faces. An output drives a BUFx4f, so that
+the pin sees the buffer's input and a short stub. An input is driven by a
+BUFx4f and then a BUFx6f, because a BUFx6f beats the lane SDC's BUFx4 only from
+a sharp edge (at FF from under about 60 ps). The nets between those buffers and
+the pin are kept from later repair.
+
 Wire capacitance on the routed top is about 0.16 to 0.19 fF/um (lane 1's
 ``cap_data[20]`` in ``make signoff`` of 4124fcd, before the repeaters across
 the lanes: 52.9 fF on 322 um of route, 140 um of it northward over the lanes to

@@ -340,7 +340,8 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at the top and
 `--only lock,design,bench,coverage` on the lane, the proof of the sideband
-counts with its bad case, the four-state simulation and its fault case, the
+counts with its bad case, the proof of the parser's Gen2 split with its bad
+case, the four-state simulation and its fault case, the
 lane and top flows through placement (the top on lane views estimated from the
 placed lane), `signoff run --early` on both placed levels, the floorplan, scan
 and spare-cell check with its bad case, and the flow checks with their faults.
@@ -374,13 +375,14 @@ changes, not their dates.
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan, utilization, scan-chain and spare-cell targets (FLOORPLAN_STAGE=final for the final databases), and a bad floorplan that must fail every check |
 | `make check-bump-sources`, `make check-bump-sources-bad` | the top's IR sources in signoff/rtmr_top.common.toml against the bumps of its power grid stage, and a moved bump that must fail |
 | `make proof`, `make proof-bad` | the proof of the saturating, clearable counts on `rtmr_sb_engine` (SymbiYosys, smtbmc with z3), and a wrapping copy that must fail it |
+| `make proof-parser` | the proof that a Gen2 header never lies above bit 29 of a slice that the parser writes (lane mutant survivor 1; SymbiYosys, k-induction with yices), and an aligner whose step overshoots its block, which must fail it, in one run |
 | `make picture`, `make picture-spares` | layout pictures of both placed levels, and of both final levels with the spare cells highlighted |
 | `scripts/repeat_stages.sh` | the placement and tree stages of both levels again through make, from one saved build, in clones at paths of different lengths, with each database's checksum |
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Yosys
-with read_slang, SymbiYosys with z3, Verilator, Icarus Verilog, KLayout and
-Python 3.
+with read_slang, SymbiYosys with z3 and yices, Verilator, Icarus Verilog,
+KLayout and Python 3.
 
 ## Layout of the repository
 
