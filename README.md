@@ -13,6 +13,40 @@ buffers on six SRAMs, and four sideband engines.
 
 ![rtmr_top of release 2.3 with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of aa6ae6e](runs/rtmr_top_spares.png)
 
+## Release 2.4
+
+Release 2.4 mends a training fault of release 2.3 and two of its own checks.
+A Gen2 search could stay on a false SLOS marker that a repeated data block
+completes 62 bits before the real one, and the port then never trained. The
+closing run of release 2.3 failed the hold table on the top, and flat timing
+found more lane pins over the lane SDC than in release 2.2.
+
+| fault | rule or change | test or check |
+|---|---|---|
+| Gen2 search held at a false SLOS marker that a repeated data block completes | a slice moves the candidate to its last marker, and a candidate anchored on a marker still moves for a marker 1 to 122 bits after its anchor, since a real SLOS is never followed by another marker that close (specification, Block alignment; RTL 8087365) | `test=lock`: after all three resets together, four Gen2 searches of port 1 in 128 SLOS each followed by one data block whose line bits complete a false marker, started where the false marker comes first, then 64 TS1, 64 TS2 and data; fails on release 2.3's RTL |
+| lane pins over the lane SDC (60 at SS, 106 at FF) | the top's placement puts a buffer beside every lane's `scan_en`, `scan_in`, `scan_out`, `lane_irq` and `cfg_ack` pin (integration notes, Partition budgets) | flat timing |
+| hold table: a figure of the top's functional round changed by the shift round's slew buffers | the functional round repairs slew at 133 ps before it repairs hold | the hold table |
+
+The closing run is `make signoff` of f61a28e from a fresh clone with an
+empty build folder, started at 17:08 UTC on 2026-12-27. When this was written
+its lane had given SIGNOFF PASS (27 passed, setup +11.0 ps at SS, hold +5.2 ps
+at FF, mutants 26 of 30 and 19 of 20) and its top was still in its ECO rounds.
+The last finished layout is therefore release 2.3's, from `make signoff` of
+aa6ae6e, and the figures below are that run's. The function checks of the
+RTL and bench passed on their own (`signoff run --only
+lock,design,bench,mutants,coverage` at 407399a: top mutants 28 of 30 and 19 of
+20, lane 26 of 30 and 19 of 20), and `.ci/run` with an empty HOME on 19a157f
+ended `ci: 14 passed, 0 open, 0 failed`.
+
+A trial top on release 2.3's lanes with this flow (runs/release-2.4.rst) shows
+what to expect of the top. Flat timing found no lane pin over the lane SDC at
+SS and 38 at FF, all PHY input bits by up to 0.5 ps. The scan input of
+`read_lane_select[0]` read within 0.34 ps of the final extraction. But eight
+SRAM data inputs of `gen_history[3]` read 9.96 to 16.64 ps above the final
+extraction after the FF rounds, against the table's margin of 8 ps, because
+the hold repair's own figures after it runs are not those of the layout that
+it leaves. The hold table is listed again as `hold_table`.
+
 ## Release 2.3
 
 Release 2.3 mends two faults of release 2.2. The Gen2 search could still lock
@@ -104,12 +138,14 @@ Open:
   1 up to 19.1 fF, `cfg_ack` of lanes 0, 2 and 3 at FF up to 11.3 fF, and PHY
   input bits by up to 0.6 ps; integration notes, Partition budgets). The scan
   pins have no derived budget yet. Listed as `flat_timing` in signoff/pending;
-- the hold table fails on the top: after its FF functional round the flow
-  read `gen_history[0].u_history.read_lane_select[0]/SI` at +49.56 ps, 40.48
-  ps above sign-off's +9.07 ps against a margin of 8 ps, because the FF shift
-  round that follows sped that path, and three SRAM inputs of history 3 read
-  12.6 to 13.6 ps above sign-off after that round (runs/release-2.3.rst).
-  Listed as `hold_table` in signoff/pending;
+- the hold table fails on the top. In release 2.3's closing run the flow
+  read `gen_history[0].u_history.read_lane_select[0]/SI` 40.48 ps above
+  sign-off after its FF functional round, because the shift round's slew
+  buffers came after it; release 2.4 repairs slew in the functional round
+  first. The SRAM data inputs of `gen_history[3]` still read up to 16.64 ps
+  above the final extraction in a trial top, because the hold repair leaves
+  the nets that it tried and undid on placement estimates in its own session
+  (runs/release-2.4.rst). Listed as `hold_table` in signoff/pending;
 - the top starts at 45.2% of its free area against the specification's 53%,
   since an upright 84 um SRAM sets the band's height and narrower lanes would
   leave the 1.3 outline (integration notes, Floorplan). Listed as
