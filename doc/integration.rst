@@ -238,9 +238,9 @@ the lanes: 52.9 fF on 322 um of route, 140 um of it northward over the lanes to
 the band). The top's slew limit is 320 ps at SS, and its repair aims 10 to 20%
 under it.
 
-The tables give the worst bit of each group in release 2.3 (flat timing in
-``make signoff`` of aa6ae6e, on sign-off's netlists and extractions,
-functional mode, SS).
+The tables give the worst bit of each group in release 2.4 (flat timing of
+the final netlists and extraction of ``make signoff`` of f61a28e, functional
+mode, SS).
 
 .. list-table:: Loads on lane outputs (fF beyond the pin, wire and pins, worst bit of the group)
    :header-rows: 1
@@ -253,37 +253,38 @@ functional mode, SS).
      - lane 3
      - lane SDC and derivation
    * - ``cap_data``
+     - 28.4
+     - 27.8
+     - 28.0
      - 28.5
-     - 27.7
-     - 31.1
-     - 30.6
      - 40 fF. Up to 200 um from the pin to the first top cell, repeaters
        included: 200 x 0.19 = 38 fF of wire and the cell's input.
    * - ``cap_valid``
-     - 2.1
-     - 18.3
-     - 2.6
-     - 26.7
+     - 1.8
+     - 19.0
+     - 2.5
+     - 21.5
      - 40 fF, as ``cap_data``, since it runs the same way
    * - ``cfg_rdata``, ``cfg_ack``, ``lane_irq``, ``bond_status``
-     - 19.0
-     - 16.0
-     - 9.3
-     - 9.9
+     - 1.5
+     - 1.7
+     - 2.7
+     - 3.3
      - 10 fF. The top buffers them at the pin, or the coordinator stands in
-       the lane's own channel. Over on ``lane_irq`` of lanes 0 and 1.
+       the lane's own channel. ``cfg_ack`` and ``lane_irq`` drive a buffer
+       at the pin.
    * - ``us_tx_*``, ``ds_tx_*``
      - 0.9
      - 0.9
      - 0.9
-     - 0.9
+     - 1.0
      - 10 fF. The top's port buffer stands in the edge margin beside the pin.
    * - ``scan_out``
-     - 15.7
-     - 17.8
-     - 19.9
-     - 20.3
-     - 10 fF. Not yet derived, and over on every lane: the chains run to the
+     - 1.1
+     - 1.1
+     - 1.1
+     - 1.0
+     - 10 fF. Each pin drives a buffer beside it, since the chains run to the
        south strip over the lanes below them.
 
 .. list-table:: Input slews at lane pins (ps at SS, worst bit of the group)
@@ -297,98 +298,97 @@ functional mode, SS).
      - lane 3
      - lane SDC and derivation
    * - ``cfg_we``
-     - 31.8
-     - 31.7
-     - 147.1
-     - 147.1
+     - 32.0
+     - 31.9
+     - 152.4
+     - 152.4
      - 280 ps for the whole group. The register bus is broadcast from the
        band to all four lanes, and ``cap_room`` of lanes 0 and 1 runs down
        from the band over the lanes. The top must bring them under its 320 ps
        limit with repeaters and repairs 10 to 20% under it (256 to 288 ps).
    * - ``cfg_wdata``
-     - 64.9
-     - 64.5
-     - 223.4
-     - 223.4
+     - 63.1
+     - 62.6
+     - 222.8
+     - 222.7
      - 280 ps, as above
    * - ``cfg_addr``
-     - 62.6
-     - 62.2
-     - 68.5
-     - 68.6
+     - 55.1
+     - 54.8
+     - 91.7
+     - 91.5
      - 280 ps, as above
    * - ``cfg_req``
-     - 36.8
-     - 17.7
-     - 36.2
+     - 36.6
+     - 17.6
+     - 36.4
      - 35.3
      - 280 ps, as above (one request line a lane, driven near the pin)
    * - ``cap_room``
-     - 92.6
-     - 59.8
-     - 80.3
-     - 73.4
+     - 63.0
+     - 67.1
+     - 33.6
+     - 210.3
      - 280 ps, as above
    * - ``bond_cmd``
-     - 105.1
-     - 105.1
-     - 130.8
-     - 130.8
+     - 100.7
+     - 100.8
+     - 120.0
+     - 120.0
      - 150 ps. From the coordinator in the pair's channel to both lanes.
    * - ``clk_phase``
-     - 24.2
+     - 24.4
+     - 22.2
      - 22.0
-     - 21.9
-     - 21.9
+     - 22.0
      - 150 ps. From the lane's own phase register in the channel.
    * - ``lane_index``
-     - 90.0
-     - 88.9
-     - 77.6
-     - 78.4
+     - 115.8
+     - 114.7
+     - 74.2
+     - 75.0
      - 150 ps. Tie cells, shared with other constant inputs.
    * - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``
-     - 25.2
-     - 22.0
-     - 30.2
-     - 26.8
+     - 25.4
+     - 22.9
+     - 26.6
+     - 28.7
      - 60 ps. Each from the last register of its pipeline, beside the lane.
    * - ``us_rx_*``, ``ds_rx_*``
-     - 16.5
-     - 16.2
-     - 16.2
-     - 16.3
-     - BUFx4 driver, 15.1 to 17.1 ps at the lane's own load. The port buffer
-       stands beside the pin. A few bits are over at FF, by up to 0.6 ps.
+     - 17.7
+     - 18.1
+     - 17.5
+     - 18.0
+     - BUFx4 driver, 15.1 to 17.6 ps at the lane's own load. The port buffer
+       stands beside the pin. A few bits are over, by up to 0.5 ps at SS
+       and 1.0 ps at FF.
    * - ``scan_en``
-     - 48.8
-     - 49.9
-     - 120.1
-     - 120.4
-     - BUFx4 driver, 16.3 ps. Not yet derived.
+     - 11.7
+     - 11.7
+     - 11.9
+     - 11.8
+     - BUFx4 driver, 21.2 ps. Driven by a BUFx6f beside the pin.
    * - ``scan_in``
-     - 87.3
-     - 146.0
-     - 87.5
-     - 91.1
-     - BUFx4 driver, 14.8 to 15.2 ps. Not yet derived: the inputs run from
-       their port buffers in the south strip over the lanes below.
+     - 7.5
+     - 7.4
+     - 7.4
+     - 7.4
+     - BUFx4 driver, 14.8 to 15.2 ps. Driven by a BUFx6f beside the pin, since
+       the inputs run from their port buffers in the south strip over the lanes.
    * - ``clk_core``, ``clk_half``, ``clk_quarter``
-     - 29.1, 15.6, 59.5
-     - 29.4, 15.5, 58.7
-     - 29.0, 15.9, 59.8
-     - 29.0, 15.9, 59.4
+     - 25.5, 13.5, 36.3
+     - 25.8, 13.5, 36.4
+     - 25.6, 13.8, 36.6
+     - 25.7, 13.8, 36.2
      - BUFx4 driver, 45.3, 24.3 and 88.8 ps at the lane's heavy clock pins.
        Each comes from its tap's ICGx2 gate, which also drives the other
        lane of the pair and the top's branch.
 
-In release 2.3 flat timing finds 60 lane pins over the lane SDC at SS and 106
-at FF, the same in both modes: ``scan_en`` and ``scan_in`` of every lane (up
-to 146 ps against the 15 ps of the BUFx4 rule), 22 of the 32 ``scan_out`` pins
-(up to 20.5 fF), ``lane_irq`` of lanes 0 and 1 (19.1 fF), and PHY input bits
-by at most 0.6 ps. At FF ``cfg_ack`` of lanes 0, 2 and 3 joins them (10.7 to
-11.3 fF). It finds no slew, capacitance or fanout violation anywhere in the
-flat design.
+In release 2.4 flat timing finds 4 lane pins over the lane SDC at SS and 41
+at FF, the same in both modes, all of them PHY input bits, by at most 0.5 ps
+at SS and 1.0 ps at FF (release 2.3: 60 and 106, with every scan pin,
+``lane_irq`` and ``cfg_ack``). It finds no slew, capacitance or fanout
+violation anywhere in the flat design.
 
 Clocks
 ------

@@ -10,10 +10,7 @@ the model of the rules and the bench. The second and third change the top's
 flow. The layout is a new run from RTL.
 
 The closing run is ``make signoff`` of f61a28e in a fresh clone with an empty
-build folder, started at 17:08 UTC on 2026-12-27. The lane's layout took until
-19:14 beside the trial runs below, and the lane gave SIGNOFF PASS (27 passed,
-setup +11.0 ps at SS, hold +5.2 ps at FF). When this record was written the
-top was in its ECO rounds (Closing run, below).
+build folder, started at 17:08 UTC on 2026-12-27 (Closing run, below).
 
 The Gen2 search
 ---------------
@@ -172,9 +169,42 @@ since it needs another layout run.
 Closing run
 -----------
 
-When this record was written the closing run had finished its lane and was in
-the top's ECO rounds. Its figures are to follow in this section. The last
-finished layout is release 2.3's (runs/release-2.3.rst).
+The lane's layout took until 19:14, since it ran beside the trial top and a
+rebuild of release 2.3, and its route alone took 44 minutes. The lane gave
+SIGNOFF PASS with 27 passed: setup +11.0 ps at SS, hold +5.2 ps at FF in both
+modes, mutants 26 of 30 and 19 of 20 (survivors 1, 13, 20, 28 and 98 above),
+38,031 cells after synthesis and 5,595.1 um2 placed, 16.37 mW.
+
+The top's timing at sign-off (build/signoff/rtmr_top/timing of the run):
+
+.. code-block:: text
+
+    func SS setup 59.597 hold 24.451
+    func FF setup 226.061 hold 3.97
+    shift FF setup 3846.75 hold 3.97
+
+The top's functional FF round found 140 slew violations and inserted 128
+buffers before its hold repair, and the shift round found 14 and inserted
+none. Read on the final database and extraction beside the flow's figures
+after its FF rounds, the scan input of ``read_lane_select[0]`` no longer
+stands out, and the SRAM data inputs of ``gen_history[3]`` do:
+
+.. code-block:: text
+
+    excess   after FF round   final   endpoint
+    16.01    22.33            6.32    gen_history[3].u_history.u_sram.u_macro/wd_in[39]
+    15.56    23.24            7.69    gen_history[3].u_history.u_sram.u_macro/wd_in[35]
+    13.66    21.85            8.20    gen_history[3].u_history.u_sram.u_macro/wd_in[42]
+    13.36    21.88            8.52    gen_history[3].u_history.u_sram.u_macro/wd_in[52]
+     8.12    20.27           12.15    gen_history[3].u_history.u_sram.u_macro/wd_in[31]
+     7.10    12.72            5.62    gen_history[1].u_history.read_word[1]$_DFFE_PP_/SI
+
+Flat timing on the final netlists and extraction found 4 lane pins over the
+lane SDC at SS and 41 at FF, all PHY input bits (by up to 0.5 and 1.0 ps), flat
+setup +48.6 ps and hold +4.0 ps, and no electrical violation.
+
+When this record was written the top's sign-off run was in its mutants, and
+the own checks that follow it had not run.
 
 What was not run
 ----------------

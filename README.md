@@ -29,64 +29,29 @@ found more lane pins over the lane SDC than in release 2.2.
 
 The closing run is `make signoff` of f61a28e from a fresh clone with an
 empty build folder, started at 17:08 UTC on 2026-12-27. When this was written
-its lane had given SIGNOFF PASS (27 passed, setup +11.0 ps at SS, hold +5.2 ps
-at FF, mutants 26 of 30 and 19 of 20) and its top was still in its ECO rounds.
-The last finished layout is therefore release 2.3's, from `make signoff` of
-aa6ae6e, and the figures below are that run's. The function checks of the
-RTL and bench passed on their own (`signoff run --only
-lock,design,bench,mutants,coverage` at 407399a: top mutants 28 of 30 and 19 of
-20, lane 26 of 30 and 19 of 20), and `.ci/run` with an empty HOME on 19a157f
-ended `ci: 14 passed, 0 open, 0 failed`.
+it had built both levels, the lane had given SIGNOFF PASS (27 passed, setup
++11.0 ps at SS, hold +5.2 ps at FF, mutants 26 of 30 and 19 of 20), and the
+top's sign-off run had passed every check up to its mutants (setup +59.6 ps at
+SS, hold +4.0 ps at FF), with its mutants and the own checks after it still to
+come (runs/release-2.4.rst). The figures of the tables below are release 2.3's
+until that run has ended, and the last finished `make signoff` is release
+2.3's, of aa6ae6e.
 
-A trial top on release 2.3's lanes with this flow (runs/release-2.4.rst) shows
-what to expect of the top. Flat timing found no lane pin over the lane SDC at
-SS and 38 at FF, all PHY input bits by up to 0.5 ps. The scan input of
-`read_lane_select[0]` read within 0.34 ps of the final extraction. But eight
-SRAM data inputs of `gen_history[3]` read 9.96 to 16.64 ps above the final
-extraction after the FF rounds, against the table's margin of 8 ps, because
-the hold repair's own figures after it runs are not those of the layout that
-it leaves. The hold table is listed again as `hold_table`.
+Read on that run's own databases and extraction:
 
-## Release 2.3
-
-Release 2.3 mends two faults of release 2.2. The Gen2 search could still lock
-off the block boundary where each SLOS is followed by the same idle data
-blocks, because the keystream restarts after every SLOS and such a stream
-repeats at a period that the repeated-header rule does not compare, so the
-port never trained. And the repair of release 2.2 had left the lane starting at
-61.5% against the specification's 57%.
-
-| fault | rule or change | test |
-|---|---|---|
-| Gen2 search held at a false position where SLOS alternate with idle blocks | in search the candidate moves to an SLOS marker (0,1 with 0xA5, 1,0 66 bits on, and the data header of the block before) that ends elsewhere in the slice, and stays once it has moved to one or checked one of its own, until it slips (specification, Block alignment) | `test=lock`: after all three resets together, Gen2 searches on both ports inside runs of 128 SLOS each followed by one idle block of zero payload (sixteen attempts) or two (sixteen), from that reset and after `rst_core_n` alone, then 64 TS1, 64 TS2 and data; fails on release 2.2's RTL |
-| lane start utilization 61.5% against 57% | the outline goals of the limits as they now stand (lane 9,900 um2, top 63,400 um2); the lane starts at 57% of its cell area in 170 rows, and ch12 loses two rows so that the top's start stays where it was (integration notes, Floorplan) | the floorplan check of the closing run |
-
-The closing run is `make signoff` of aa6ae6e from a fresh clone with an empty
-build folder (06:51 to 10:01 UTC, 2026-12-27). Both levels gave SIGNOFF PASS in
-it, and it ended `signoff: 28 passed, 1 open, 1 failed`: flat timing stood open on its listed lane pins,
-and the hold table failed on the top, where a figure of the flow after its
-functional hold round was 40.48 ps above sign-off's at one scan input, because
-the shift round that follows sped that path (runs/release-2.3.rst). The hold
-table is listed since. The locked limits are those of the new outline goals.
-
-| level | verdict | passed | setup, worst | hold, worst (sign-off / flat) | open |
-|---|---|---|---|---|---|
-| rtmr_lane | SIGNOFF PASS | 27 | +10.0 ps (SS, functional) | +7.4 ps (FF) | none |
-| rtmr_top | SIGNOFF PASS | 29 | +47.8 ps (SS, functional) | +4.2 ps (FF) / +4.2 ps flat (FF, both modes) | flat timing's lane pins, the hold table and the start utilization (own checks) |
-
-Against release 2.2 (both closing runs' sign-off runs and own checks):
-
-| figure | lane 2.2 | lane 2.3 | top 2.2 | top 2.3 |
-|---|---|---|---|---|
-| setup, worst (SS) | +11.8 ps | +10.0 ps | +86.6 ps | +47.8 ps |
-| hold, worst (FF) | +7.8 ps | +7.4 ps | +6.4 ps | +4.2 ps |
-| cells, buffers and ties aside | 34,521 | 35,007 | 17,900 | 17,900 |
-| cell area | 5,507.9 um2 | 5,593.3 um2 | 3,542.6 um2 | 3,595.5 um2 |
-| die | 204.0 x 42.66 um | 204.0 x 46.44 um | 208.0 x 274.6 um | 208.0 x 289.2 um |
-| start utilization | 61.5% | 57.2% | 45.1% | 45.2% |
-| power (bench workload) | 16.18 mW | 16.36 mW | 93.23 mW | 94.04 mW |
-| clk_half skew, SS | | | 50.8 ps | 55.7 ps |
-| core to divided skew at crossings, SS | 53.9 ps | 47.6 ps | 56.2 ps | 45.0 ps |
+- flat timing finds 4 lane pins over the lane SDC at SS and 41 at FF, all PHY
+  input bits, by up to 0.5 and 1.0 ps (release 2.3: 60 and 106), with flat
+  setup +48.6 ps, hold +4.0 ps and no electrical violation;
+- the scan input of `read_lane_select[0]` no longer stands out in the hold
+  comparison, but five SRAM data inputs of `gen_history[3]` read 8.1 to 16.0
+  ps above the final extraction after the FF rounds, against the margin of 8
+  ps, so the hold table will fail. It is listed again as `hold_table`;
+- two figures are worse than in release 2.3: the lane's hold (+5.2 ps against
+  +7.4 ps) and the top's (+4.0 ps against +4.2 ps), both met. The function
+  checks (`signoff run --only lock,design,bench,mutants,coverage` at 407399a)
+  gave top mutants 28 of 30 and 19 of 20, lane 26 of 30 and 19 of 20, and
+  `.ci/run` with an empty HOME on 19a157f ended `ci: 14 passed, 0 open, 0
+  failed`.
 
 ## Targets and results
 
@@ -196,6 +161,15 @@ Known limitations and weaknesses that stay:
   the copies keep the views' dates; the content is the same.
 
 ## Earlier releases
+
+Release 2.3 moved the Gen2 search to an SLOS marker found elsewhere in search,
+where SLOS alternate with idle blocks, and took the outline goals of the
+limits as they now stand (lane 9,900 um2, top 63,400 um2). Its closing run,
+`make signoff` of aa6ae6e, gave SIGNOFF PASS at the lane (setup +10.0 ps, hold
++7.4 ps) and the top (+47.8 ps, +4.2 ps) and ended `signoff: 28 passed, 1
+open, 1 failed`: flat timing stood open on 60 lane pins at SS and 106 at FF,
+and the hold table failed (40.48 ps against 8). Its record is
+runs/release-2.3.rst.
 
 Release 2.2 repaired the Gen2 search inside a run of SLOS of one content (a
 header that repeats the stream 132 bits earlier is valid only as part of an
