@@ -203,8 +203,11 @@ Flat timing on the final netlists and extraction found 4 lane pins over the
 lane SDC at SS and 41 at FF, all PHY input bits (by up to 0.5 and 1.0 ps), flat
 setup +48.6 ps and hold +4.0 ps, and no electrical violation.
 
-When this record was written the top's sign-off run was in its mutants, and
-the own checks that follow it had not run.
+The top gave SIGNOFF PASS with 29 passed: setup +59.6 ps at SS, hold +4.0 ps
+at FF, mutants 28 of 30 and 19 of 20 (the survivors of release 2.3: 2, 8 and
+110), 17,900 cells, 3,620.0 um2, 94.08 mW, die 60,149.7 um2. Its sign-off
+ended at 22:22 UTC. When this record was written the own checks that follow
+the sign-off runs were still running.
 
 What was not run
 ----------------

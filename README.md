@@ -28,14 +28,18 @@ found more lane pins over the lane SDC than in release 2.2.
 | hold table: a figure of the top's functional round changed by the shift round's slew buffers | the functional round repairs slew at 133 ps before it repairs hold | the hold table |
 
 The closing run is `make signoff` of f61a28e from a fresh clone with an
-empty build folder, started at 17:08 UTC on 2026-12-27. When this was written
-it had built both levels, the lane had given SIGNOFF PASS (27 passed, setup
-+11.0 ps at SS, hold +5.2 ps at FF, mutants 26 of 30 and 19 of 20), and the
-top's sign-off run had passed every check up to its mutants (setup +59.6 ps at
-SS, hold +4.0 ps at FF), with its mutants and the own checks after it still to
-come (runs/release-2.4.rst). The figures of the tables below are release 2.3's
-until that run has ended, and the last finished `make signoff` is release
-2.3's, of aa6ae6e.
+empty build folder, started at 17:08 UTC on 2026-12-27. Both levels gave
+SIGNOFF PASS in it (runs/release-2.4.rst). When this was written the project's
+own checks after the sign-off runs were still running, so their verdicts are
+not here; the figures below that they give were read on the run's own
+databases and extraction.
+
+| level | verdict | passed | setup, worst | hold, worst (sign-off / flat) | mutants |
+|---|---|---|---|---|---|
+| rtmr_lane | SIGNOFF PASS | 27 | +11.0 ps (SS, functional) | +5.2 ps (FF) | 26 of 30, 19 of 20 |
+| rtmr_top | SIGNOFF PASS | 29 | +59.6 ps (SS, functional) | +4.0 ps (FF) / +4.0 ps flat (FF, both modes) | 28 of 30, 19 of 20 |
+
+The targets table below still gives release 2.3's figures.
 
 Read on that run's own databases and extraction:
 
