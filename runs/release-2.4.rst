@@ -207,7 +207,10 @@ The top gave SIGNOFF PASS with 29 passed: setup +59.6 ps at SS, hold +4.0 ps
 at FF, mutants 28 of 30 and 19 of 20 (the survivors of release 2.3: 2, 8 and
 110), 17,900 cells, 3,620.0 um2, 94.08 mW, die 60,149.7 um2. Its sign-off
 ended at 22:22 UTC. When this record was written the own checks that follow
-the sign-off runs were still running.
+the sign-off runs were still running: proof, proof_fault, parser_split,
+views_fault, lane_handoff_compare, top_handoff_compare and
+handoff_compare_fault had passed, and flat timing and the checks after it had
+not ended, so the run's last line is not in this record.
 
 What was not run
 ----------------

@@ -30,9 +30,10 @@ found more lane pins over the lane SDC than in release 2.2.
 The closing run is `make signoff` of f61a28e from a fresh clone with an
 empty build folder, started at 17:08 UTC on 2026-12-27. Both levels gave
 SIGNOFF PASS in it (runs/release-2.4.rst). When this was written the project's
-own checks after the sign-off runs were still running, so their verdicts are
-not here; the figures below that they give were read on the run's own
-databases and extraction.
+own checks were still running: the proofs (with their bad cases), the
+hand-off read-back faults and both levels' hand-off comparisons with sign-off
+had passed, and flat timing and the checks after it had not ended. The figures
+below that those give were read on the run's own databases and extraction.
 
 | level | verdict | passed | setup, worst | hold, worst (sign-off / flat) | mutants |
 |---|---|---|---|---|---|
