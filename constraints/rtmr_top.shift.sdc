@@ -29,7 +29,14 @@ set_clock_uncertainty -hold 10 $scan_clocks
 # The SRAMs have no fast view, so their own hold check at FF is not known. Their inputs are held
 # 12 ps above it at every corner, an estimate: the kit's flops need up to 24% less hold at FF
 # than at TT, and we allow the macros' 50 ps check to move by as much either way.
-set_clock_uncertainty -hold [expr {10 + 12}] [get_pins *u_macro/clk]
+# A pin's uncertainty replaces its clock's in OpenSTA, so these pins repeat the scan clocks'
+# setup uncertainty.
+set macro_clocks [get_pins *u_macro/clk]
+if {[llength $macro_clocks] != 6} {
+  error "expected six SRAMs"
+}
+set_clock_uncertainty -setup 300 $macro_clocks
+set_clock_uncertainty -hold [expr {10 + 12}] $macro_clocks
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
