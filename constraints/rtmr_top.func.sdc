@@ -32,17 +32,16 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_half clk_quarter}]
 # The SRAMs have no fast view, so their own hold check at FF is not known. Their inputs are held
 # 12 ps above it at every corner, an estimate: the kit's flops need up to 24% less hold at FF
 # than at TT, and we allow the macros' 50 ps check to move by as much either way.
-# A pin's uncertainty replaces its clock's in OpenSTA, so these pins repeat the setup uncertainty
-# of their clock: the history SRAMs run on clk_half and the buffer SRAMs on clk_quarter.
-set history_macros [get_pins *gen_history*u_macro/clk]
-set buffer_macros [get_pins *gen_buffer*u_macro/clk]
-if {[llength $history_macros] != 4 || [llength $buffer_macros] != 2
-    || [llength [get_pins *u_macro/clk]] != 6} {
-  error "expected four history and two buffer SRAMs"
+# A pin's uncertainty replaces its clock's in OpenSTA, so these pins carry a setup uncertainty too.
+# The history SRAMs run on clk_half (60 ps) and the buffer SRAMs on clk_quarter (120 ps); all six
+# take 120 ps, the largest of the functional clocks, so that no clock's setup uncertainty is
+# lower at an SRAM pin than its own.
+set macro_clocks [get_pins *u_macro/clk]
+if {[llength $macro_clocks] != 6} {
+  error "expected six SRAMs"
 }
-set_clock_uncertainty -setup 60 $history_macros
-set_clock_uncertainty -setup 120 $buffer_macros
-set_clock_uncertainty -hold [expr {10 + 12}] [get_pins *u_macro/clk]
+set_clock_uncertainty -setup 120 $macro_clocks
+set_clock_uncertainty -hold [expr {10 + 12}] $macro_clocks
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
