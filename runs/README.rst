@@ -71,6 +71,8 @@ rtmr_lane   aa6ae6e    signoff    +10.0     0         +7.4      0         0    5
 rtmr_top    aa6ae6e    signoff    +47.8     0         +4.2      0         0    3,596 um2   25,601  release-2.3.rst, closing run, PASS
 rtmr_lane   f61a28e    signoff    +11.0     0         +5.2      0         0    5,595 um2   39,484  release-2.4.rst, closing run, PASS
 rtmr_top    f61a28e    signoff    +59.6     0         +4.0      0         0    3,620 um2           release-2.4.rst, closing run, PASS
+rtmr_lane   2d5f742    signoff    +11.0     0         +5.2      0         0    5,595 um2   39,484  README.md, make signoff, PASS
+rtmr_top    2d5f742    signoff    +59.6     0         +4.0      0         0    3,620 um2           README.md, make signoff, FAIL sdc
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
 
 ``make signoff`` at commit f61a28e from a fresh clone with an empty build

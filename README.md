@@ -11,7 +11,7 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top of release 2.3 with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of aa6ae6e](runs/rtmr_top_spares.png)
+![rtmr_top with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of 2d5f742](runs/rtmr_top_spares.png)
 
 ## Release 2.4
 
@@ -41,6 +41,30 @@ below that those give were read on the run's own databases and extraction.
 | rtmr_top | SIGNOFF PASS | 29 | +59.6 ps (SS, functional) | +4.0 ps (FF) / +4.0 ps flat (FF, both modes) | 28 of 30, 19 of 20 |
 
 The targets table below still gives release 2.3's figures.
+
+SRAM clock pins. A clock pin's uncertainty takes the place of its clock's in
+OpenSTA, so both top SDCs give the six SRAM clock pins a setup uncertainty
+beside the 22 ps hold: 120 ps in functional mode (the largest of the
+functional clocks; the history SRAMs run on clk_half, the buffer SRAMs on
+clk_quarter) and 300 ps in shift mode (commit 95f4d59; specification, Hold
+margins). What was run on it:
+
+- `make signoff` of 2d5f742 (the SRAM pins at their own clock's 60 and 120 ps)
+  from a fresh clone with an empty build folder, started 07:32 UTC on
+  2026-12-28, built the same layout as f61a28e (the same cell counts, slack
+  and flat timing figures, and runs/signoff.csv unchanged by its --record)
+  and ended `signoff: 28 passed, 2 open, 1 failed`. The lane gave SIGNOFF PASS
+  (27 passed, +11.0 / +5.2 ps, mutants 26 of 30 and 19 of 20). The top gave
+  SIGNOFF FAIL with 28 passed: sign-off's sdc check read the history SRAMs'
+  60 ps against clk_quarter's limit (`uncertainty/func: clk_quarter setup:
+  0.06 ns (above 0 and at least 0.12)`). Open: flat_timing and hold_table,
+  both listed; every other own check passed;
+- `signoff run signoff/rtmr_top.toml --only sdc` with 95f4d59's functional SDC
+  on that run's top layout: `PASS sdc 23 of 23 items passed`;
+- the top's layout with 95f4d59's SDC was built to its hand-off (25,831
+  instances, its hand-off read-back 20 passed), and sign-off was not run on
+  it, so 95f4d59 has no SIGNOFF PASS of the top yet. The placed SRAM inputs
+  have about 1.5 ns of setup slack at clk_half.
 
 Read on that run's own databases and extraction:
 
@@ -108,7 +132,10 @@ Open:
   1 up to 19.1 fF, `cfg_ack` of lanes 0, 2 and 3 at FF up to 11.3 fF, and PHY
   input bits by up to 0.6 ps; integration notes, Partition budgets). The scan
   pins have no derived budget yet. Listed as `flat_timing` in signoff/pending;
-- the hold table fails on the top. In release 2.3's closing run the flow
+- the hold table fails on both levels: in `make signoff` of 2d5f742 the
+  lane's `u_dn/u_syndrome/syndrome[13]` scan input read 13.59 ps and the top's
+  `gen_history[3]` SRAM input `wd_in[39]` 16.01 ps above the final extraction
+  after the FF rounds, against the margin of 8 ps. In release 2.3's closing run the flow
   read `gen_history[0].u_history.read_lane_select[0]/SI` 40.48 ps above
   sign-off after its FF functional round, because the shift round's slew
   buffers came after it; release 2.4 repairs slew in the functional round
