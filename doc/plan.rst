@@ -737,9 +737,10 @@ need up to 24% less hold at FF than at TT (29.8 ps against 22.7 ps for
 DFFHQNx1 in LVT), and we allow the macros' 50 ps check to move by as much in
 either direction. Every SRAM figure in the slack reports is an estimate for the
 same reason. A clock pin's uncertainty takes the place of its clock's in the
-timer, so the same pins also carry their clock's setup uncertainty: 60 ps on the
-history SRAMs (clk_half) and 120 ps on the sideband buffer SRAMs (clk_quarter)
-in functional mode, and the scan clocks' 300 ps in shift mode.
+timer, so the same pins also carry a setup uncertainty: in functional mode
+120 ps on all six, the largest of the functional clocks and at least their own
+clock's (the history SRAMs run on clk_half, the sideband buffer SRAMs on
+clk_quarter), and the scan clocks' 300 ps in shift mode.
 
 The rounds cost 10 hold buffers and 108 slew buffers in the lane, and 54 hold
 buffers, 165 slew buffers and four threshold swaps in the top (release 1.2's
