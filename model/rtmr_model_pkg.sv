@@ -134,11 +134,9 @@ package rtmr_model_pkg;
     return {content[127:64], HEADER_DATA, content[63:0], HEADER_ORDERED};
   endfunction
 
-  // The SLOS marker (0,1 and 0xA5, with 1,0 66 bits on) nowhere but at bit 0 of the blocks' ring
-  function automatic bit slos_marker_only_at_start(logic [127:0] content);
-    logic [131:0] ring;
+  // The SLOS marker (0,1 and 0xA5, with 1,0 66 bits on) nowhere but at bit 0 of a ring of two blocks
+  function automatic bit ring_marker_only_at_start(logic [131:0] ring);
     bit found;
-    ring = slos_blocks(content);
     for (int q = 1; q < 132; q++) begin
       found = !ring[q] && ring[(q + 1) % 132] && ring[(q + 66) % 132] && !ring[(q + 67) % 132];
       for (int i = 0; i < 8; i++)
@@ -148,6 +146,10 @@ package rtmr_model_pkg;
         return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit slos_marker_only_at_start(logic [127:0] content);
+    return ring_marker_only_at_start(slos_blocks(content));
   endfunction
 
   // Sent bits of an ordered set: type byte in the clear, SLOS wholly in the clear and not counted

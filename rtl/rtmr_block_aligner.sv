@@ -244,6 +244,51 @@ module rtmr_block_aligner
   logic        jump_ok;
   logic        anchor_set;
 
+  // A false marker of a repeating stream anchors as firmly as a real one. Its SLOS gives it away:
+  // read as a ring, its 132 bits hold the 12 marker bits a second time, which a real SLOS never
+  // does. We check the anchoring marker's ring in the three slices after its own, one slice late
+  // from the history, and drop the anchor if the marker bits turn up anywhere else. At a distance
+  // d after the marker's end, a second marker shows as a whole one (d = 1 to 64), as one whose
+  // 1,0 header wrapped to the ring's start (d = 8 to 64), or, at d = 64 alone, as one whose type
+  // byte wrapped after its first six bits. No other wrapped position can match.
+  logic [1:0]  ring_phase;
+  logic [4:0]  ring_bit;
+  logic [31:0] ring_whole;
+  logic [31:0] ring_wrapped;
+  logic [31:0] ring_split;
+  logic [31:0] ring_first;
+  logic [31:0] ring_middle;
+  logic [31:0] ring_last;
+  logic        ring_bad;
+
+  // Bit j of the slice before s1's is stream[96 + j]. The 0,1 header with the type byte's first
+  // six bits, from stream bit 87 on, serves both wrapped forms.
+  logic [33:0] ring_type;
+
+  always_comb begin
+    for (int p = 0; p < 34; p++) begin
+      logic [7:0] early;
+      for (int i = 0; i < 8; i++)
+        early[i] = stream[87 + p + i];
+      ring_type[p] = early == {OS_SLOS[5:0], 2'b10};
+    end
+    for (int j = 0; j < 32; j++) begin
+      ring_whole[j] = marker_at(stream, 96 + j);
+      ring_wrapped[j] = ring_type[j] && !stream[95 + j] && stream[96 + j] && stream[21 + j] && !stream[22 + j];
+      ring_split[j] = ring_type[j + 2] && stream[23 + j] && !stream[24 + j];
+    end
+    ring_first = ~below(6'(ring_bit) + 6'd1) & ring_whole | ~below(6'(ring_bit) + 6'd8) & ring_wrapped;
+    ring_middle = ring_whole | ~below((ring_bit >= 5'd24) ? 6'(ring_bit) - 6'd24 : 6'd0) & ring_wrapped;
+    ring_last = below(6'(ring_bit) + 6'd1) & (ring_whole | ring_wrapped);
+    case (ring_phase)
+      2'd1:    ring_bad = |ring_first;
+      2'd2:    ring_bad = |ring_middle;
+      2'd3:    ring_bad = |ring_last | ring_split[ring_bit];
+      default: ring_bad = 1'b0;
+    endcase
+    ring_bad = ring_bad & s1_valid & anchored;
+  end
+
   // Slice bits below anchor_reach lie 1 to 122 bits after the anchoring marker, which is always
   // in an earlier slice
   always_comb begin
@@ -251,7 +296,7 @@ module rtmr_block_aligner
     near_anchor = below(anchor_reach[5:0]) | {32{anchor_reach[6]}};
     jump_last = last_set(s1_slos);
     jump_ok = jump_last[5] & !(head_here & (jump_last[4:0] == head_bit))
-            & (!anchored | own_mark | (|(s1_slos & near_anchor)));
+            & (!anchored | ring_bad | own_mark | (|(s1_slos & near_anchor)));
   end
 
   // Gen3 marker at the candidate, and the next candidate when it is missed
@@ -396,14 +441,24 @@ module rtmr_block_aligner
       head_skip <= 1'b0;
       anchored <= 1'b0;
       anchor_reach <= 7'd0;
+      ring_phase <= 2'd0;
+      ring_bit <= 5'd0;
       lock_lost <= 1'b0;
     end else begin
       if (restart)
         anchored <= 1'b0;
       else if (anchor_set)
         anchored <= 1'b1;
-      else if (slip)
+      else if (slip || ring_bad)
         anchored <= 1'b0;
+      if (restart)
+        ring_phase <= 2'd0;
+      else if (anchor_set)
+        ring_phase <= 2'd1;
+      else if (s1_valid && ring_phase != 2'd0)
+        ring_phase <= ring_phase + 2'd1;
+      if (anchor_set)
+        ring_bit <= jump ? jump_last[4:0] : head_bit;
       // A marker at bit b leaves bits up to b + 90 of the next slice in the window
       if (anchor_set)
         anchor_reach <= 7'd91 + 7'(jump ? jump_last[4:0] : head_bit);

@@ -1280,7 +1280,11 @@
 
     // Runs whose data blocks complete a false SLOS marker, from a third, on port 1 alone
     power_up_again();
-    decoy_rounds();
+    decoy_rounds(1);
+
+    // The same with two data blocks, where only the second content rule shows the false marker
+    power_up_again();
+    decoy_rounds(2);
   endtask
 
   localparam int GEN2_LOCK_HEADERS = 32;
@@ -1318,6 +1322,14 @@
     return search_bits[d][position - 66] && !search_bits[d][position - 65] && slos_start_at(d, position - 132);
   endfunction
 
+  // The two blocks from a marker's 0,1 header, read as a ring, hold the marker only at their start
+  function automatic bit marker_slos_clean(int d, int position);
+    logic [131:0] ring;
+    for (int i = 0; i < 132; i++)
+      ring[i] = search_bits[d][position - 67 + i];
+    return ring_marker_only_at_start(ring);
+  endfunction
+
   // SLOS marker whose 1,0 header ends at the given bit, with the 1,0 header of the block before it.
   // Every bit of it must come from the first slice on.
   function automatic bit slos_marker_end(int d, int position);
@@ -1338,7 +1350,9 @@
   //
   // The Gen2 search goes slice by slice, because after its own header check there a candidate may
   // move to the last SLOS marker of its slice. Once anchored it moves only for a marker 1 to 122 bits
-  // after its anchor, or when the slice also holds the candidate's own marker.
+  // after its anchor, or when the slice also holds the candidate's own marker. An anchor whose two
+  // blocks break the second content rule is no SLOS, and from the slice after its last bit the
+  // candidate is unanchored, with its position and count kept.
   function automatic void gen2_expected_reports(int d, output int least, output int most, output bit locked,
                                                 output int locks [$], output int losses [$], output int first_move,
                                                 output int meets [$]);
@@ -1353,6 +1367,7 @@
     bit checked;
     bit own;
     bit anchored;
+    bit judged;
     bit valid;
     bit ordered;
     bit slos;
@@ -1372,6 +1387,7 @@
     synced = '{1'b0, 1'b0};
     locked = 1'b0;
     anchored = 1'b0;
+    judged = 1'b0;
     anchor = 0;
     locks.delete();
     losses.delete();
@@ -1381,6 +1397,10 @@
     open_locked = 1'b0;
     open_slos = 1'b0;
     for (slice = SEARCH_FIRST_BIT; slice + 32 <= total; slice += 32) begin
+      if (anchored && !judged && anchor + 64 < slice) begin
+        judged = 1'b1;
+        anchored = marker_slos_clean(d, anchor);
+      end
       searching = !locked;
       checked = position + 1 < slice + 32;
       own = 1'b0;
@@ -1454,11 +1474,13 @@
         position = last_marker + 65;
         anchor = last_marker;
         anchored = 1'b1;
+        judged = 1'b0;
       end else if (own) begin
         if (searching)
           meets.push_back(header_end);
         anchor = header_end;
         anchored = 1'b1;
+        judged = 1'b0;
       end else if (slip) begin
         anchored = 1'b0;
       end
@@ -1748,6 +1770,12 @@
   // 62 bits before the real one, at an offset where every header of the run is valid. The first
   // slice starts between period bits 133 and 268, where the false marker is the first whole one,
   // and the search must move on from it to the real marker.
+  //
+  // Last, test=lock powers up a fourth time for four more such attempts on port 1, now with two data
+  // blocks after every SLOS. Their payloads complete a false marker 123 to 141 bits after the real
+  // one, so each marker lies more than 122 bits after the other. The false offset's two blocks,
+  // read as a ring, hold the marker's 12 bits a second time, and only that releases a search that
+  // met the false marker first.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int PERIOD_ATTEMPTS = 32;
   localparam bit [7:0] PORT1_DIRS = 8'hF0;
@@ -1763,8 +1791,8 @@
   // Slice bits at which the first move of a run's search was met
   bit [31:0] first_moves [8];
 
-  // Payload of the first idle block of every unit, zero but in the false-marker runs
-  bit [63:0] idle_payload [8];
+  // Payloads of the idle blocks of every unit, zero but in the false-marker runs
+  bit [63:0] idle_payload [8][2];
 
   // One unit of a run: the stream's SLOS and the idle blocks after it, sent as their payloads XOR
   // keystream bits 0 on
@@ -1774,19 +1802,24 @@
     logic [263:0] unit;
     state = KEY_SEED;
     keys = key_bits(state, 128);
-    keys[63:0] ^= idle_payload[d];
+    keys ^= {idle_payload[d][1], idle_payload[d][0]};
     unit = 264'(slos_blocks(streams[d].slos_os()));
     for (int i = 0; i < idle; i++)
       unit[132 + 66 * i +: 66] = {keys[64 * i +: 64], HEADER_DATA};
     return unit;
   endfunction
 
-  // False-marker units: an SLOS and one data block, 198 bits
+  // False-marker units: an SLOS and one data block (198 bits) or two (264 bits)
   localparam int DECOY_UNIT = 198;
   localparam int DECOY_REAL_END = 67;
   localparam int DECOY_FALSE_END = 5;
-  localparam int DECOY_FIRST_START = 133;
-  localparam int DECOY_LAST_START = DECOY_UNIT + 70;
+  localparam int PAIR_UNIT = 264;
+  localparam int PAIR_NEAREST = 123;
+  localparam int PAIR_FARTHEST = 141;
+
+  // Unit length and false marker end of each direction's current false-marker run
+  int decoy_unit [8];
+  int decoy_false_end [8];
 
   // Ends of the SLOS markers in a unit read as a ring
   function automatic void unit_marker_ends(logic [263:0] unit, int bits, output int ends [$]);
@@ -1828,16 +1861,115 @@
       line = streams[d].random64();
       line[3:2] = HEADER_ORDERED;
       line[11:4] = TYPE_BYTE_SLOS;
-      idle_payload[d] = line ^ keys;
+      idle_payload[d] = '{line ^ keys, '0};
       unit_marker_ends(run_unit(d, 1), DECOY_UNIT, ends);
       tries++;
     end while (!(ends.size() == 2 && ends[0] == DECOY_FALSE_END && ends[1] == DECOY_REAL_END) && tries < 100);
     if (tries == 100)
       fail($sformatf("%s: no false-marker unit in 100 draws", direction_name(d)));
+    decoy_unit[d] = DECOY_UNIT;
+    decoy_false_end[d] = DECOY_FALSE_END;
+  endfunction
+
+  function automatic void place_bit(inout logic [263:0] want, inout logic [263:0] keep, inout bit clash,
+                                    input int position, input bit value);
+    position %= PAIR_UNIT;
+    clash |= keep[position] && want[position] != value;
+    want[position] = value;
+    keep[position] = 1'b1;
+  endfunction
+
+  // The marker's 12 bits at bit at of the ring of two blocks that starts at unit bit start
+  function automatic void place_marker(inout logic [263:0] want, inout logic [263:0] keep, inout bit clash,
+                                       input int start, input int at);
+    logic [9:0] opening;
+    opening = {TYPE_BYTE_SLOS, HEADER_ORDERED};
+    for (int i = 0; i < 10; i++)
+      place_bit(want, keep, clash, start + (at + i) % 132, opening[i]);
+    for (int i = 0; i < 2; i++)
+      place_bit(want, keep, clash, start + (at + 66 + i) % 132, HEADER_DATA[i]);
+  endfunction
+
+  // The two-block unit of direction d shows exactly two markers, its own and a false one 123 to 141
+  // bits after it, and every header at the false offset is valid. The SLOS content meets both
+  // content rules, and the false offset's two blocks, read as a ring, break the second.
+  function automatic bit decoy_pair_fits(int d, output int false_end);
+    logic [263:0] unit;
+    logic [131:0] ring;
+    int ends [$];
+    int header;
+    false_end = -1;
+    unit = run_unit(d, 2);
+    unit_marker_ends(unit, PAIR_UNIT, ends);
+    if (ends.size() != 2 || ends[0] != DECOY_REAL_END || ends[1] - DECOY_REAL_END < PAIR_NEAREST
+        || ends[1] - DECOY_REAL_END > PAIR_FARTHEST)
+      return 1'b0;
+    false_end = ends[1];
+    for (int i = 0; i < 4; i++) begin
+      header = (false_end - 1 + 66 * i) % PAIR_UNIT;
+      if (unit[header] == unit[(header + 1) % PAIR_UNIT])
+        return 1'b0;
+    end
+    for (int i = 0; i < 132; i++)
+      ring[i] = unit[(false_end - 67 + i) % PAIR_UNIT];
+    return slos_marker_only_at_start(streams[d].slos_content) && !ring_marker_only_at_start(ring);
+  endfunction
+
+  // Content and payloads of a two-block false-marker unit. The real and false markers, a valid header
+  // on the block after the false SLOS and the marker's 12 bits at a random bit of the false SLOS's
+  // ring are placed first, and the other bits are drawn. Direction 4's first attempt takes a unit on
+  // which a search that anchors on any marker stays at the false one.
+  function automatic void draw_decoy_pair(int d, int attempt);
+    logic [263:0] want;
+    logic [263:0] keep;
+    logic [263:0] unit;
+    logic [127:0] keys;
+    logic [22:0] state;
+    int false_end;
+    int tries;
+    bit clash;
+    bit fits;
+    bit header;
+    if (d == 4 && attempt == 0) begin
+      streams[d].slos_content = 128'he232937c6e4b1cc5_1448d2801984cfa5;
+      idle_payload[d] = '{64'ha929d6da3f2c652a, 64'h6496814d7b3404cd};
+      fits = decoy_pair_fits(d, false_end);
+    end else begin
+      state = KEY_SEED;
+      keys = key_bits(state, 128);
+      tries = 0;
+      do begin
+        want = '0;
+        keep = '0;
+        clash = 1'b0;
+        false_end = DECOY_REAL_END + PAIR_NEAREST + streams[d].below(PAIR_FARTHEST - PAIR_NEAREST + 1);
+        place_marker(want, keep, clash, 0, 0);
+        for (int i = 0; i < 2; i++) begin
+          place_bit(want, keep, clash, 132 + i, HEADER_DATA[i]);
+          place_bit(want, keep, clash, 198 + i, HEADER_DATA[i]);
+          place_bit(want, keep, clash, false_end - 133 + i, HEADER_DATA[i]);
+        end
+        place_marker(want, keep, clash, false_end - 67, 0);
+        header = 1'(streams[d].random64());
+        place_bit(want, keep, clash, false_end + 65, header);
+        place_bit(want, keep, clash, false_end + 66, !header);
+        place_marker(want, keep, clash, false_end - 67, 1 + streams[d].below(131));
+        unit = 264'({streams[d].random128(), streams[d].random128(), streams[d].random128()});
+        unit = (want & keep) | (unit & ~keep);
+        streams[d].slos_content = {unit[131:68], unit[65:2]};
+        idle_payload[d] = '{unit[197:134] ^ keys[63:0], unit[263:200] ^ keys[127:64]};
+        fits = !clash && decoy_pair_fits(d, false_end);
+        tries++;
+      end while (!fits && tries < 1000);
+    end
+    if (!fits)
+      fail($sformatf("%s: no two-block false-marker unit for attempt %0d", direction_name(d), attempt));
+    decoy_unit[d] = PAIR_UNIT;
+    decoy_false_end[d] = false_end;
   endfunction
 
   function automatic int decoy_phase(int d, int position);
-    return ((position - slos_run_begin[d]) % DECOY_UNIT + DECOY_UNIT) % DECOY_UNIT;
+    return ((position - slos_run_begin[d]) % decoy_unit[d] + decoy_unit[d]) % decoy_unit[d];
   endfunction
 
   function automatic string phases_of(int d, int meets [$]);
@@ -1850,7 +1982,7 @@
 
   // The search meets the false marker before any other, and a real marker after it
   function automatic bit decoy_met_first(int d, int meets [$]);
-    if (meets.size() < 2 || decoy_phase(d, meets[0]) != DECOY_FALSE_END)
+    if (meets.size() < 2 || decoy_phase(d, meets[0]) != decoy_false_end[d])
       return 1'b0;
     foreach (meets[i])
       if (decoy_phase(d, meets[i]) == DECOY_REAL_END)
@@ -1931,10 +2063,11 @@
   // run's grid by itself before that marker and then not move, so the widths that fit are tried in
   // turn until the replay moves there.
   //
-  // A false-marker run (decoy) starts its first slice at a period bit from 133 to 268 less the bits
-  // built but not sent, so that its first whole marker is the false one. The starts are spread over
-  // that range by attempt and direction, and from there tried in turn until the replay meets the
-  // false marker first.
+  // A false-marker run (decoy) starts its first slice after the first bit of the real marker and no
+  // later than the first bit of the false one, less the bits built but not sent, so that its first
+  // whole marker is the false one. That is period bits 133 to 268 with one data block. The starts are
+  // spread over that range by attempt and direction, and from there tried in turn until the replay
+  // meets the false marker first.
   function automatic void queue_slos_run(int d, int idle, int marker_end = -1, int attempt = 0, bit decoy = 1'b0);
     int width;
     int shift;
@@ -1946,20 +2079,29 @@
     int trial;
     int start;
     int starts;
+    int first_start;
+    int last_start;
     int meets [$];
     unit = 132 + 66 * idle;
     lead = int'(streams[d].built_bits - streams[d].sent_bits);
     if (!decoy)
       streams[d].draw_slos();
     if (decoy) begin
-      draw_decoy(d);
-      starts = DECOY_LAST_START - lead - DECOY_FIRST_START + 1;
-      first = (4 * attempt + d % 4) * (DECOY_LAST_START - DECOY_FIRST_START + 1) / 16 + streams[d].below(8);
+      if (idle == 1)
+        draw_decoy(d);
+      else
+        draw_decoy_pair(d, attempt);
+      first_start = DECOY_REAL_END - 133 + unit + 1;
+      last_start = (decoy_false_end[d] - 133 + unit) % unit;
+      if (last_start < first_start)
+        last_start += unit;
+      starts = last_start - lead - first_start + 1;
+      first = (4 * attempt + d % 4) * (last_start - first_start + 1) / 16 + streams[d].below(8);
       start = -1;
       width = 0;
       for (int k = 0; k < starts; k++) begin
-        trial = DECOY_FIRST_START + (first + k) % starts;
-        width = (DECOY_UNIT - (trial + lead) % DECOY_UNIT) % DECOY_UNIT;
+        trial = first_start + (first + k) % starts;
+        width = (unit - (trial + lead) % unit) % unit;
         void'(first_move_at(d, idle, lead, width, meets));
         slos_run_begin[d] = SEARCH_FIRST_BIT + lead + width;
         if (decoy_met_first(d, meets)) begin
@@ -1968,9 +2110,10 @@
         end
       end
       if (start < 0)
-        fail($sformatf("%s: no start of false-marker run %0d meets the false marker first", direction_name(d), attempt));
-      note($sformatf("%s: false-marker run %0d starts its first slice at period bit %0d (%0d bits built ahead)",
-                     direction_name(d), attempt, start % DECOY_UNIT, lead));
+        fail($sformatf("%s: no start of false-marker run %0d with %0d data blocks meets the false marker first",
+                       direction_name(d), attempt, idle));
+      note($sformatf("%s: false-marker run %0d with %0d data blocks starts its first slice at period bit %0d (%0d bits built ahead)",
+                     direction_name(d), attempt, idle, start % unit, lead));
     end else if (marker_end < 0) begin
       width = streams[d].below(idle > 0 ? unit : 128);
     end else begin
@@ -1992,7 +2135,7 @@
     for (int i = 0; i < SLOS_RUN_SETS; i++) begin
       streams[d].push_os(streams[d].slos_os());
       for (int j = 0; j < idle; j++)
-        streams[d].push(make_symbol(SYM_DATA, j == 0 ? 128'(idle_payload[d]) : '0));
+        streams[d].push(make_symbol(SYM_DATA, 128'(idle_payload[d][j])));
     end
 
     // Second run, off the grid of the first
@@ -2040,7 +2183,7 @@
   endfunction
 
   // With order 0 or more, the first SLOS marker of direction d's run ends at slice bit
-  // (order + 5d) mod 32. A decoy attempt sends false-marker runs, with one data block per SLOS.
+  // (order + 5d) mod 32. A decoy attempt sends false-marker runs, with idle data blocks per SLOS.
   task automatic slos_run_attempt(int attempt, int idle, bit [7:0] dirs, int order = -1, bit decoy = 1'b0);
     logic [31:0] data;
     int least;
@@ -2055,7 +2198,8 @@
     longint assert_cycle;
     longint release_cycle;
     lanes = {|dirs[7:6], |dirs[5:4], |dirs[3:2], |dirs[1:0]};
-    run = $sformatf("%s %0d", decoy ? "false-marker run" : "SLOS run", attempt);
+    run = $sformatf("%s %0d", !decoy ? "SLOS run" : idle == 1 ? "false-marker run" : "two-block false-marker run",
+                    attempt);
     if (attempt > 0) begin
       wait_sent(dirs);
       set_pause(dirs, 1'b1);
@@ -2091,7 +2235,7 @@
         first_moves[d][moved] = 1'b1;
       if (decoy && !decoy_met_first(d, meets))
         fail($sformatf("%s: replay of %s meets markers at period bits %s, want the false one (%0d) first and then the real one (%0d)",
-                       direction_name(d), run, phases_of(d, meets), DECOY_FALSE_END, DECOY_REAL_END));
+                       direction_name(d), run, phases_of(d, meets), decoy_false_end[d], DECOY_REAL_END));
       if (locks.size() == 0 || !on_run_block(locks[0], slos_run_begin[d], slos_run_end[d]))
         fail($sformatf("%s: replay of %s locks first at bit %0d, not on a block boundary of the run at %0d to %0d",
                        direction_name(d), run, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d],
@@ -2157,15 +2301,16 @@
                        first_moves[d]));
   endtask
 
-  task automatic decoy_rounds();
+  task automatic decoy_rounds(int idle);
     for (int d = 4; d < 8; d++)
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
     for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
-      slos_run_attempt(attempt, 1, PORT1_DIRS, -1, 1'b1);
+      slos_run_attempt(attempt, idle, PORT1_DIRS, -1, 1'b1);
     for (int k = 2; k < 4; k++)
-      read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the false-marker runs", k));
+      read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the false-marker runs with %0d data blocks",
+                                                          k, idle));
     for (int d = 4; d < 8; d++)
-      idle_payload[d] = '0;
+      idle_payload[d] = '{'0, '0};
   endtask
 
   // FEC_FRAMES against the frames that the recorded bits give, paused
