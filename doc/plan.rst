@@ -258,7 +258,9 @@ a reset, retrain or mode change on.
 The SLOS content rules keep the marker out of an SLOS's own two blocks, read as
 a ring. So a real SLOS is never followed by another marker 1 to 122 bits after
 its own, and of two markers that close together the earlier one is not an
-SLOS. The search uses that in two ways:
+SLOS. A marker whose two blocks, read as a ring, hold the 12 marker bits (0,1,
+0xA5, and 1,0 66 bits after the 0,1) at any position besides their start is no
+SLOS either. The search uses all this in three ways:
 
 - When a slice holds markers and the last of them is not at the candidate's
   header, the candidate moves to that last marker. The next header checked is
@@ -270,6 +272,10 @@ SLOS. The search uses that in two ways:
   one of the slice's markers lies 1 to 122 bits after the anchoring marker or
   is the candidate's own. A marker checked at the candidate's header, or moved
   to, becomes the new anchor.
+- The anchoring marker's two blocks end 64 bits after it. If they break the
+  content rule, the marker stops anchoring from the slice after the one that
+  holds their last bit, and any slice's last marker then moves the candidate
+  again. The candidate stays where it is and keeps its count until then.
 
 Nothing moves in lock. For example, an SLOS followed by one data block repeats
 every 198 bits, and a data payload can complete a second marker that ends 62
@@ -277,6 +283,15 @@ bits before the real one, with a valid header in every block at its offset. A
 search that meets that marker first moves to it, and then moves again to the
 real marker 62 bits later, which no later marker at the false offset can undo,
 since those come 136 bits after it.
+
+With two data blocks after every SLOS the stream repeats every 264 bits, and
+the payloads can complete a false marker that ends 134 bits after the real one,
+with valid headers at its offset too. The real marker then ends 130 bits after
+the false one, outside each other's 122 bits, so the first of them that the
+search meets would hold it. At the false offset, though, the two blocks read as
+a ring hold the marker bits a second time (in one such stream, 45 bits after
+their start), and the false marker stops anchoring 64 bits after it ends, well
+before the real marker comes.
 
 Where SLOS come at most 31 blocks apart, the search therefore meets a real
 marker before a false position can collect 32 valid headers, and it locks on
@@ -292,7 +307,10 @@ SLOS on, a repeating stream can also read as a legal SLOS run at a second
 offset, with valid headers and both content rules met there too. No receiver
 can tell the two offsets apart from the bits, so for such a stream the lock
 position is free. The model of these rules (runs/gen2-search-model.txt) gives
-the figures for runs with idle blocks and with repeated random payloads.
+the figures for runs with idle blocks and with repeated random payloads. Among
+4,000 runs of two data blocks whose payloads complete a second marker, 236 are
+legal at the second offset and 131 of those lock there, while none of the 3,764
+with an illegal second offset locks off the block boundary.
 
 In Gen3 the aligner looks for the frame marker and confirms it with the RS
 code, because four bits sent in the clear (type bits, an ordered set's type
@@ -689,12 +707,19 @@ Hold margins
 
 Each level ends its flow with three routed-database rounds, each a session of
 one corner: slew (and in the top hold) at SS, then functional hold at FF, then
-shift-mode hold and slew at FF, after which every signal net is routed again
-and the level is extracted. A last SS session fixes any slew left over by
+shift-mode hold and slew at FF, after which every signal net but the clock nets
+that no round touched is routed again and the level is extracted. The clock
+nets keep their wires because, routed again, the lane's leaf clock nets took
+other shapes and moved the clock pins of neighbouring flops up to 7 ps apart
+after the hold repair had read them. A last SS session fixes any slew left over by
 swapping a driver to its lower threshold twin, which changes no wire. The FF rounds read the SDCs that sign-off reads, so
 their slacks can be set beside sign-off's endpoint by endpoint. Nets that an
 earlier round changed take placement estimates there, and the rest the routed
-extraction. The shift round also repairs slew against 133 ps, since the kit's
+extraction. The hold repair keeps the placement estimate of every net that it
+tried and undid, so after each pass the changed cells are legalised and the
+parasitics are read again in that way, and a further pass runs (up to three)
+while an endpoint stays under the margin. The figures that the table sets
+beside sign-off's are those of the layout that the round leaves. The shift round also repairs slew against 133 ps, since the kit's
 buffers and delay cells have 2.2 to 2.4 times the output transition at SS that
 they have at FF, so 133 ps at FF stands for sign-off's 320 ps at SS.
 
@@ -798,6 +823,14 @@ search that met it first stayed there, and the port never trained. A marker 1
 to 122 bits after the anchoring one now still moves the candidate, and a slice
 moves it to its last marker (Block alignment). The test is the false-marker
 runs at the end of ``test=lock``.
+
+Release 2.5 changes the Gen2 search (commit abe57b9), because two data blocks of
+repeated payloads after every SLOS can complete a false marker 134 bits after
+the real one, and a search that met it first stayed there, so the port never
+trained and payload bits changed on the line. An anchoring marker whose two
+blocks break the second content rule now stops anchoring once they are in
+(Block alignment). The test is the two-block false-marker runs of
+``test=lock``.
 
 The RTL has no other change.
 
