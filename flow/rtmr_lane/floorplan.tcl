@@ -27,13 +27,13 @@ set width [expr {round($lane_width / $site_width) * $site_width}]
 set rows [expr {int(ceil($cell_area / $lane_utilization / $width / $row_height))}]
 set rows [expr {$rows + $rows % 2}]
 
-# The outline caps the rows, and utilization then rises above the start figure. The repaired RTL
-# of release 2.1 asked for 158 rows, a 43.2 um lane that broke the lane's outline and, four times
-# over, the top's.
+# The outlines of the lane and of the top cap the rows, and utilization then rises above the start
+# figure. The repaired RTL of release 2.1 asked for 158 rows, a 43.2 um lane that broke the lane's
+# outline and, four times over, the top's.
 set outline_rows [expr {int(floor(($lane_outline / $width - 2 * $row_height) / $row_height))}]
-set outline_rows [expr {$outline_rows - $outline_rows % 2}]
+set outline_rows [expr {min($outline_rows - $outline_rows % 2, $lane_rows_max)}]
 if {$rows > $outline_rows} {
-  utl::warn FLW 5 "The start utilization asks for $rows rows; the outline allows $outline_rows."
+  utl::warn FLW 5 "The start utilization asks for $rows rows; the outlines allow $outline_rows."
   set rows $outline_rows
 }
 set core_height [expr {$rows * $row_height}]

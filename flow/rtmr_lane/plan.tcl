@@ -6,6 +6,9 @@
 set lane_width 204.0
 set lane_utilization 0.57
 set lane_outline 9900.0
+# The top's outline must stay within 1.4 times as tall as wide, and at this width four lanes of
+# more than 170 rows break that, so the lane stops there and starts denser.
+set lane_rows_max 170
 
 # Supply straps (um). The M6 straps are the lane's supply pins, and the top reaches them from M7.
 # The first M5 strap stands 2 um in from the west edge so that no via stack meets the M4 pins.
