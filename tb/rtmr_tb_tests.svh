@@ -1775,7 +1775,11 @@
   // blocks after every SLOS. Their payloads complete a false marker 123 to 141 bits after the real
   // one, so each marker lies more than 122 bits after the other. The false offset's two blocks,
   // read as a ring, hold the marker's 12 bits a second time, and only that releases a search that
-  // met the false marker first.
+  // met the false marker first. That second occurrence can start at ring bit 1 to 64 as a whole
+  // marker, at 66 to 122 with its 1,0 wrapped to before the 0,1, or at 124 with the type byte
+  // wrapped, and each attempt's unit of each direction places it at its own bit from
+  // PAIR_REPEAT_AT. The runs also start so that the false marker ends at a different slice bit in
+  // each unit where a start allows it.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int PERIOD_ATTEMPTS = 32;
   localparam bit [7:0] PORT1_DIRS = 8'hF0;
@@ -1820,6 +1824,18 @@
   // Unit length and false marker end of each direction's current false-marker run
   int decoy_unit [8];
   int decoy_false_end [8];
+
+  // Ring bits of the second marker in the false SLOS of every two-block unit, by attempt and then
+  // direction. Only bits 8 to 64, 68 to 122 and 124 can hold one. Unit 0 is direction 4's fixed
+  // unit of the first attempt, with its second marker at bit 45.
+  localparam int PAIR_UNITS = 16;
+  localparam int PAIR_REPEAT_AT [PAIR_UNITS] = '{45, 68, 124, 8, 122, 64, 96, 124, 20, 70, 110, 59, 80, 121,
+                                                 33, 124};
+
+  // Second markers of the false SLOS's ring and slice bit of the false marker's end, by unit
+  bit [131:0] pair_repeats [PAIR_UNITS];
+  int pair_false_bit [PAIR_UNITS];
+  bit [31:0] pair_false_bits;
 
   // Ends of the SLOS markers in a unit read as a ring
   function automatic void unit_marker_ends(logic [263:0] unit, int bits, output int ends [$]);
@@ -1890,15 +1906,37 @@
       place_bit(want, keep, clash, start + (at + 66 + i) % 132, HEADER_DATA[i]);
   endfunction
 
+  // Ring bits past the start at which the marker's 12 bits recur
+  function automatic bit [131:0] ring_marker_repeats(logic [131:0] ring);
+    logic [131:0] turned;
+    bit [131:0] repeats;
+    repeats = '0;
+    for (int q = 1; q < 132; q++) begin
+      turned = (ring >> q) | (ring << (132 - q));
+      repeats[q] = turned[1:0] == HEADER_ORDERED && turned[9:2] == TYPE_BYTE_SLOS && turned[67:66] == HEADER_DATA;
+    end
+    return repeats;
+  endfunction
+
+  function automatic string repeats_of(bit [131:0] repeats);
+    string text;
+    text = "";
+    for (int q = 1; q < 132; q++)
+      if (repeats[q])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", q)};
+    return text == "" ? "none" : text;
+  endfunction
+
   // The two-block unit of direction d shows exactly two markers, its own and a false one 123 to 141
   // bits after it, and every header at the false offset is valid. The SLOS content meets both
   // content rules, and the false offset's two blocks, read as a ring, break the second.
-  function automatic bit decoy_pair_fits(int d, output int false_end);
+  function automatic bit decoy_pair_fits(int d, output int false_end, output bit [131:0] repeats);
     logic [263:0] unit;
     logic [131:0] ring;
     int ends [$];
     int header;
     false_end = -1;
+    repeats = '0;
     unit = run_unit(d, 2);
     unit_marker_ends(unit, PAIR_UNIT, ends);
     if (ends.size() != 2 || ends[0] != DECOY_REAL_END || ends[1] - DECOY_REAL_END < PAIR_NEAREST
@@ -1912,28 +1950,33 @@
     end
     for (int i = 0; i < 132; i++)
       ring[i] = unit[(false_end - 67 + i) % PAIR_UNIT];
-    return slos_marker_only_at_start(streams[d].slos_content) && !ring_marker_only_at_start(ring);
+    repeats = ring_marker_repeats(ring);
+    return slos_marker_only_at_start(streams[d].slos_content) && repeats != '0;
   endfunction
 
   // Content and payloads of a two-block false-marker unit. The real and false markers, a valid header
-  // on the block after the false SLOS and the marker's 12 bits at a random bit of the false SLOS's
-  // ring are placed first, and the other bits are drawn. Direction 4's first attempt takes a unit on
-  // which a search that anchors on any marker stays at the false one.
+  // on the block after the false SLOS and the marker's 12 bits at the unit's bit of the false SLOS's
+  // ring are placed first, and the other bits are drawn until that bit holds the only second marker.
+  // Direction 4's first attempt takes a unit on which a search that anchors on any marker stays at
+  // the false one.
   function automatic void draw_decoy_pair(int d, int attempt);
     logic [263:0] want;
     logic [263:0] keep;
     logic [263:0] unit;
     logic [127:0] keys;
     logic [22:0] state;
+    bit [131:0] repeats;
     int false_end;
     int tries;
+    int repeat_at;
     bit clash;
     bit fits;
     bit header;
+    repeat_at = PAIR_REPEAT_AT[4 * attempt + d - 4];
     if (d == 4 && attempt == 0) begin
       streams[d].slos_content = 128'he232937c6e4b1cc5_1448d2801984cfa5;
       idle_payload[d] = '{64'ha929d6da3f2c652a, 64'h6496814d7b3404cd};
-      fits = decoy_pair_fits(d, false_end);
+      fits = decoy_pair_fits(d, false_end, repeats) && repeats == 132'(1) << repeat_at;
     end else begin
       state = KEY_SEED;
       keys = key_bits(state, 128);
@@ -1953,19 +1996,25 @@
         header = 1'(streams[d].random64());
         place_bit(want, keep, clash, false_end + 65, header);
         place_bit(want, keep, clash, false_end + 66, !header);
-        place_marker(want, keep, clash, false_end - 67, 1 + streams[d].below(131));
+        place_marker(want, keep, clash, false_end - 67, repeat_at);
         unit = 264'({streams[d].random128(), streams[d].random128(), streams[d].random128()});
         unit = (want & keep) | (unit & ~keep);
         streams[d].slos_content = {unit[131:68], unit[65:2]};
         idle_payload[d] = '{unit[197:134] ^ keys[63:0], unit[263:200] ^ keys[127:64]};
-        fits = !clash && decoy_pair_fits(d, false_end);
+        fits = !clash && decoy_pair_fits(d, false_end, repeats) && repeats == 132'(1) << repeat_at;
         tries++;
       end while (!fits && tries < 1000);
     end
     if (!fits)
-      fail($sformatf("%s: no two-block false-marker unit for attempt %0d", direction_name(d), attempt));
+      fail($sformatf("%s: no two-block false-marker unit for attempt %0d with the second marker at ring bit %0d",
+                     direction_name(d), attempt, repeat_at));
+    pair_repeats[4 * attempt + d - 4] = repeats;
     decoy_unit[d] = PAIR_UNIT;
     decoy_false_end[d] = false_end;
+  endfunction
+
+  function automatic int slice_bit_of(int position);
+    return (position - SEARCH_FIRST_BIT) % SLICE_BITS;
   endfunction
 
   function automatic int decoy_phase(int d, int position);
@@ -2067,7 +2116,8 @@
   // later than the first bit of the false one, less the bits built but not sent, so that its first
   // whole marker is the false one. That is period bits 133 to 268 with one data block. The starts are
   // spread over that range by attempt and direction, and from there tried in turn until the replay
-  // meets the false marker first.
+  // meets the false marker first. With two data blocks, a start whose false marker ends at a slice
+  // bit that no earlier unit of the round used is taken first.
   function automatic void queue_slos_run(int d, int idle, int marker_end = -1, int attempt = 0, bit decoy = 1'b0);
     int width;
     int shift;
@@ -2099,16 +2149,19 @@
       first = (4 * attempt + d % 4) * (last_start - first_start + 1) / 16 + streams[d].below(8);
       start = -1;
       width = 0;
-      for (int k = 0; k < starts; k++) begin
-        trial = first_start + (first + k) % starts;
-        width = (unit - (trial + lead) % unit) % unit;
-        void'(first_move_at(d, idle, lead, width, meets));
-        slos_run_begin[d] = SEARCH_FIRST_BIT + lead + width;
-        if (decoy_met_first(d, meets)) begin
-          start = trial;
-          break;
+      for (int pass = idle == 1; pass < 2 && start < 0; pass++)
+        for (int k = 0; k < starts; k++) begin
+          trial = first_start + (first + k) % starts;
+          width = (unit - (trial + lead) % unit) % unit;
+          void'(first_move_at(d, idle, lead, width, meets));
+          slos_run_begin[d] = SEARCH_FIRST_BIT + lead + width;
+          if (decoy_met_first(d, meets) && (pass == 1 || !pair_false_bits[slice_bit_of(meets[0])])) begin
+            start = trial;
+            break;
+          end
         end
-      end
+      if (start >= 0 && idle == 2)
+        pair_false_bits[slice_bit_of(meets[0])] = 1'b1;
       if (start < 0)
         fail($sformatf("%s: no start of false-marker run %0d with %0d data blocks meets the false marker first",
                        direction_name(d), attempt, idle));
@@ -2250,6 +2303,11 @@
           note($sformatf("%s: %s met markers at period bits %s and locked at bit %0d (run from %0d)",
                          direction_name(d), run, phases_of(d, meets), locks.size() > 0 ? locks[0] : -1,
                          slos_run_begin[d]));
+        if (decoy && idle == 2 && meets.size() > 0) begin
+          pair_false_bit[4 * attempt + d - 4] = slice_bit_of(meets[0]);
+          $display("%s: %s has its false marker end at slice bit %0d and the false SLOS ring's second marker at bit %s",
+                   direction_name(d), run, slice_bit_of(meets[0]), repeats_of(pair_repeats[4 * attempt + d - 4]));
+        end
         else
           note($sformatf("%s: SLOS run %0d with %0d idle blocks moved at slice bit %0d and locked at bit %0d (run from %0d)",
                          direction_name(d), attempt, idle, moved, locks.size() > 0 ? locks[0] : -1, slos_run_begin[d]));
@@ -2304,6 +2362,9 @@
   task automatic decoy_rounds(int idle);
     for (int d = 4; d < 8; d++)
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
+    pair_false_bits = '0;
+    for (int u = 0; u < PAIR_UNITS; u++)
+      pair_false_bit[u] = -1;
     for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
       slos_run_attempt(attempt, idle, PORT1_DIRS, -1, 1'b1);
     for (int k = 2; k < 4; k++)
@@ -2311,7 +2372,45 @@
                                                           k, idle));
     for (int d = 4; d < 8; d++)
       idle_payload[d] = '{'0, '0};
+    if (idle == 2)
+      check_pair_coverage();
   endtask
+
+  // Second markers as whole ones, with the 1,0 wrapped (near both ends and between) and with the
+  // type byte wrapped alone, and false marker ends at many slice bits
+  function automatic void check_pair_coverage();
+    int whole;
+    int wrapped;
+    int early;
+    int middle;
+    int late;
+    int split;
+    int ends;
+    bit [31:0] seen;
+    whole = 0;
+    wrapped = 0;
+    early = 0;
+    middle = 0;
+    late = 0;
+    split = 0;
+    for (int u = 0; u < PAIR_UNITS; u++) begin
+      whole += |pair_repeats[u][64:1];
+      wrapped += |pair_repeats[u][122:66];
+      early += |pair_repeats[u][72:66];
+      middle += |pair_repeats[u][110:80];
+      late += |pair_repeats[u][122:118];
+      split += pair_repeats[u] == 132'(1) << 124;
+    end
+    seen = '0;
+    for (int u = 0; u < PAIR_UNITS; u++)
+      if (pair_false_bit[u] >= 0)
+        seen[pair_false_bit[u]] = 1'b1;
+    ends = $countones(seen);
+    $display("two-block false-marker runs: second marker of the false ring whole in %0d units, with its 1,0 wrapped in %0d (%0d at 66 to 72, %0d at 80 to 110, %0d at 118 to 122), with its type byte wrapped alone in %0d; false marker ends at %0d slice bits",
+             whole, wrapped, early, middle, late, split, ends);
+    if (whole < 4 || wrapped < 4 || early < 1 || middle < 1 || late < 1 || split < 1 || ends < 12)
+      fail("two-block false-marker runs miss a kind of second marker in the false ring, or end their false markers at fewer than 12 slice bits");
+  endfunction
 
   // FEC_FRAMES against the frames that the recorded bits give, paused
   task automatic check_gen3_frames(string what);
