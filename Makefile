@@ -580,7 +580,7 @@ proof-parser:
 # The margin is read from each level's functional FF round. The bad case lowers every hold slack of a
 # copy of the lane's functional FF sign-off by the margin and 1 ps, and passes only when the table
 # fails.
-hold_margin = $(shell sed -n 's/^repair_timing -hold -hold_margin \([0-9.]*\)$$/\1/p' flow/$(1)/eco_func.tcl)
+hold_margin = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/$(1)/eco_func.tcl)
 hold_table = $(PYTHON_EXE) scripts/hold_table.py $(1) --flow $(BUILD)/$(1)/reports --margin $(call hold_margin,$(1))
 
 .PHONY: hold-table hold-table-bad

@@ -71,19 +71,55 @@ proc eco_parasitics {corner spef rounds} {
   file delete $kept
 }
 
+# Hold repair at MARGIN ps, judged on the parasitics of the layout that it leaves. The repair keeps
+# the placement estimate of every net that it tried and undid, so its own figures afterwards stood
+# up to 41 ps away from those of its saved database. After each pass the changed cells are
+# legalised and the parasitics read again as a new session reads them, and another pass runs while
+# an endpoint is still under the margin and the last pass changed cells. Returns the changed cells.
+proc eco_hold_repair {stage corner spef rounds margin} {
+  set changed {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+    set before [llength $changed]
+    set changed [eco_legalize $stage]
+    eco_parasitics $corner $spef [concat $rounds $stage]
+    set worst [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+    utl::info FLW 101 [format "%s: hold pass %d leaves %d changed cells, worst hold %.2f ps on the layout's parasitics" \
+      $stage $pass [llength $changed] $worst]
+    if {$worst >= $margin || [llength $changed] == $before} break
+  }
+  return $changed
+}
+
 # Every signal net loses its wires and keeps its guide, and detailed routing starts again: the
 # router computes access points only for the pins of nets without wires (DRT-1231 in the lane's
 # ECO). Ends the incremental global route, and detailed routing runs on DETAIL_LAYERS where given.
-# Returns the router's marker count.
-proc eco_reroute {stage {detail_layers {}}} {
+# With ROUNDS, a clock net that no cell of those rounds' lists touches keeps its wires. Routed
+# again, the lane's leaf clock nets took other shapes and moved the clock pins of neighbouring
+# flops up to 7 ps apart, after the hold repair had read them. Returns the router's marker count.
+proc eco_reroute {stage {detail_layers {}} {rounds {}}} {
   global build_dir
+  set touched {}
+  foreach round $rounds {
+    set file [open $build_dir/reports/${round}_nets.txt]
+    foreach name [split [string trim [read $file]] "\n"] { dict set touched $name 1 }
+    close $file
+  }
   set cleared 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[llength $rounds] && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+      incr kept
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  utl::info FLW 85 "$stage: all $cleared routed signal nets lose their wires."
+  utl::info FLW 84 "$stage: $kept clock nets keep their wires."
+  utl::info FLW 85 "$stage: $cleared routed nets lose their wires."
   global_route -end_incremental -congestion_report_file $build_dir/reports/${stage}_congestion.rpt
   global_connect
   if {[llength $detail_layers]} { set_routing_layers -signal $detail_layers }

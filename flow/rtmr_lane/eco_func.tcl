@@ -16,11 +16,9 @@ read_constraints $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 # Repair
 # The margin is the one in the specification's hold margins: above the most that this session's
 # slack, before the reroute, stood over sign-off's on the final layout.
+set hold_margin 8
 eco_begin
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-eco_legalize 8_2_eco
+eco_hold_repair 8_2_eco "" $build_dir/7_route.spef 8_1_eco $hold_margin
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
 global_connect
 report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_func.tsv 100000

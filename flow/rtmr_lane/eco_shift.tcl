@@ -28,12 +28,9 @@ read_constraints $::env(PROJECT_ROOT)/constraints/$level.shift.sdc
 eco_begin
 set_max_transition 133 [current_design]
 repair_design
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-eco_legalize 8_eco
+eco_hold_repair 8_eco "" $build_dir/7_route.spef {8_1_eco 8_2_eco} 8
 report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_shift.tsv 100000
-set markers [eco_reroute 8_eco]
+set markers [eco_reroute 8_eco {} {8_1_eco 8_2_eco 8_eco}]
 save_stage 8_eco
 
 # Final extraction

@@ -39,15 +39,13 @@ set_global_routing_layer_adjustment M8 1.0
 # after this round had read hold: a slew buffer there took the other loads off the driver of
 # gen_history[0].u_history.read_lane_select[0]/SI, which then stood 40 ps faster than this round
 # had read it (make signoff of aa6ae6e). Hold repair then keeps to the limit.
+set hold_margin 8
 eco_begin
 set_max_transition 133 [current_design]
 unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
 repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-eco_legalize 8_2_eco
+eco_hold_repair 8_2_eco fast $build_dir/7_route.spef 8_1_eco $hold_margin
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
 global_connect
 report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_func.tsv 100000

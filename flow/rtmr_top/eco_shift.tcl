@@ -48,12 +48,9 @@ set_max_transition 133 [current_design]
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 1 [get_ports scan_mode]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-eco_legalize 8_eco
+eco_hold_repair 8_eco fast $build_dir/7_route.spef {8_1_eco 8_2_eco} 8
 report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_shift.tsv 100000
-set markers [eco_reroute 8_eco $signal_layers]
+set markers [eco_reroute 8_eco $signal_layers {8_1_eco 8_2_eco 8_eco}]
 save_stage 8_eco
 
 # Final extraction
