@@ -23,6 +23,24 @@ set db [ord::get_db]
 remove_buffers
 buffer_ports
 
+# PHY port buffers
+# Flat timing holds each lane's PHY input pins to the slew of a BUFx4 (regular threshold) at the
+# lane's own load. The port buffer drives the pin across the 2 um edge margin, and buffer_ports's
+# BUFx2 read up to 1.0 ps over at FF. A low-threshold BUFx4f gives about 6 ps at 2 fF in the
+# kit's FF tables, against 8.6 for the regular BUFx4.
+set phy_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set phy_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match {[ud]s[0-3]_rx_*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  $buffer swapMaster $phy_buffer
+  incr phy_buffers
+}
+utl::info FLW 36 "$phy_buffers PHY port buffers are BUFx4f."
+
 # Each port buffer starts at its pin and is held there through global placement, so that the
 # logic behind it comes toward the edge instead of the buffer going to the logic.
 set core [$block getCoreArea]
