@@ -1151,7 +1151,7 @@
   task automatic test_lock();
     logic [31:0] data;
     symbol_t s;
-    watchdog_cycles = 350000;
+    watchdog_cycles = 420000;
     slos_run_rounds();
     bring_up(BOTH_PORTS, 1'b0);
     bond_lower_check();
@@ -1780,6 +1780,12 @@
   // wrapped, and each attempt's unit of each direction places it at its own bit from
   // PAIR_REPEAT_AT. The runs also start so that the false marker ends at a different slice bit in
   // each unit where a start allows it.
+  //
+  // The aligner flags a second marker at one slice bit per form, so short attempts of 24 such units
+  // follow, each with eight TS1 and data after it, until each direction kind of port 1 has had every
+  // slice bit of the whole and wrapped detectors, and eight of the split one, as the only flag of
+  // some unit. Each unit takes the form with the most bits left and starts where its flag falls on a
+  // new bit. The TS1 are reported only by a direction locked on the run's blocks.
   localparam int SLOS_RUN_ATTEMPTS = 4;
   localparam int PERIOD_ATTEMPTS = 32;
   localparam bit [7:0] PORT1_DIRS = 8'hF0;
@@ -1832,10 +1838,22 @@
   localparam int PAIR_REPEAT_AT [PAIR_UNITS] = '{45, 68, 124, 8, 122, 64, 96, 124, 20, 70, 110, 59, 80, 121,
                                                  33, 124};
 
+  // Short attempts after the four full ones, each with far fewer SLOS and a few TS1 after them
+  localparam int PAIR_SHORT_MOST = 40;
+  localparam int PAIR_SHORT_SETS = 24;
+  localparam int PAIR_ALL_UNITS = PAIR_UNITS + 4 * PAIR_SHORT_MOST;
+  localparam int PAIR_SPLIT_BITS = 8;
+  localparam int PAIR_SHORT_TRIES = 200;
+  localparam int PAIR_SHORT_TS1 = 8;
+
   // Second markers of the false SLOS's ring and slice bit of the false marker's end, by unit
-  bit [131:0] pair_repeats [PAIR_UNITS];
-  int pair_false_bit [PAIR_UNITS];
+  bit [131:0] pair_repeats [PAIR_ALL_UNITS];
+  int pair_false_bit [PAIR_ALL_UNITS];
   bit [31:0] pair_false_bits;
+
+  // Slice bits of the ring detectors already given a unit of their own, by direction kind (dn, up)
+  // and form (whole, 1,0 wrapped, type byte wrapped)
+  bit [31:0] pair_claimed [2][3];
 
   // Ends of the SLOS markers in a unit read as a ring
   function automatic void unit_marker_ends(logic [263:0] unit, int bits, output int ends [$]);
@@ -1954,6 +1972,41 @@
     return slos_marker_only_at_start(streams[d].slos_content) && repeats != '0;
   endfunction
 
+  function automatic int ring_form(int repeat_at);
+    return repeat_at <= 64 ? 0 : repeat_at <= 122 ? 1 : 2;
+  endfunction
+
+  // The aligner flags a whole second marker at the slice bit of its own end, one with its 1,0
+  // wrapped where its 0,1 and type byte end (58 bits before the marker end that it would have), and
+  // one with its type byte wrapped at the false marker's end
+  function automatic int ring_detect_bit(int repeat_at, int false_bit);
+    case (ring_form(repeat_at))
+      0:       return (false_bit + repeat_at) % SLICE_BITS;
+      1:       return (false_bit + repeat_at - 58) % SLICE_BITS;
+      default: return false_bit;
+    endcase
+  endfunction
+
+  function automatic int repeat_of(bit [131:0] repeats);
+    for (int q = 1; q < 132; q++)
+      if (repeats[q])
+        return q;
+    return -1;
+  endfunction
+
+  // A short attempt's unit takes the form with the most detector bits still to give a unit, and a
+  // ring bit of that form at random
+  function automatic int short_repeat_at(int d);
+    int left [3];
+    for (int f = 0; f < 3; f++)
+      left[f] = (f < 2 ? SLICE_BITS : PAIR_SPLIT_BITS) - $countones(pair_claimed[d % 2][f]);
+    if (left[2] > left[0] && left[2] > left[1])
+      return 124;
+    if (left[1] > left[0])
+      return 68 + streams[d].below(55);
+    return 8 + streams[d].below(57);
+  endfunction
+
   // Content and payloads of a two-block false-marker unit. The real and false markers, a valid header
   // on the block after the false SLOS and the marker's 12 bits at the unit's bit of the false SLOS's
   // ring are placed first, and the other bits are drawn until that bit holds the only second marker.
@@ -1972,7 +2025,9 @@
     bit clash;
     bit fits;
     bit header;
-    repeat_at = PAIR_REPEAT_AT[4 * attempt + d - 4];
+    bit short_run;
+    short_run = attempt >= SLOS_RUN_ATTEMPTS;
+    repeat_at = short_run ? -1 : PAIR_REPEAT_AT[4 * attempt + d - 4];
     if (d == 4 && attempt == 0) begin
       streams[d].slos_content = 128'he232937c6e4b1cc5_1448d2801984cfa5;
       idle_payload[d] = '{64'ha929d6da3f2c652a, 64'h6496814d7b3404cd};
@@ -1982,6 +2037,9 @@
       keys = key_bits(state, 128);
       tries = 0;
       do begin
+        // Some ring bits fit no content, so a short attempt moves on to another after a while
+        if (short_run && tries % PAIR_SHORT_TRIES == 0)
+          repeat_at = short_repeat_at(d);
         want = '0;
         keep = '0;
         clash = 1'b0;
@@ -2003,7 +2061,7 @@
         idle_payload[d] = '{unit[197:134] ^ keys[63:0], unit[263:200] ^ keys[127:64]};
         fits = !clash && decoy_pair_fits(d, false_end, repeats) && repeats == 132'(1) << repeat_at;
         tries++;
-      end while (!fits && tries < 1000);
+      end while (!fits && tries < (short_run ? 12 * PAIR_SHORT_TRIES : 1000));
     end
     if (!fits)
       fail($sformatf("%s: no two-block false-marker unit for attempt %0d with the second marker at ring bit %0d",
@@ -2117,8 +2175,10 @@
   // whole marker is the false one. That is period bits 133 to 268 with one data block. The starts are
   // spread over that range by attempt and direction, and from there tried in turn until the replay
   // meets the false marker first. With two data blocks, a start whose false marker ends at a slice
-  // bit that no earlier unit of the round used is taken first.
-  function automatic void queue_slos_run(int d, int idle, int marker_end = -1, int attempt = 0, bit decoy = 1'b0);
+  // bit that no earlier unit of the round used is taken first, and in a short attempt a start that
+  // gives the false ring's detector a slice bit with no unit of that direction kind yet.
+  function automatic void queue_slos_run(int d, int idle, int marker_end = -1, int attempt = 0, bit decoy = 1'b0,
+                                         bit short_run = 1'b0);
     int width;
     int shift;
     int unit;
@@ -2132,7 +2192,11 @@
     int first_start;
     int last_start;
     int meets [$];
+    int sets;
+    int repeat_at;
+    bit fresh;
     unit = 132 + 66 * idle;
+    sets = short_run ? PAIR_SHORT_SETS : SLOS_RUN_SETS;
     lead = int'(streams[d].built_bits - streams[d].sent_bits);
     if (!decoy)
       streams[d].draw_slos();
@@ -2155,13 +2219,24 @@
           width = (unit - (trial + lead) % unit) % unit;
           void'(first_move_at(d, idle, lead, width, meets));
           slos_run_begin[d] = SEARCH_FIRST_BIT + lead + width;
-          if (decoy_met_first(d, meets) && (pass == 1 || !pair_false_bits[slice_bit_of(meets[0])])) begin
+          if (!decoy_met_first(d, meets))
+            continue;
+          if (short_run) begin
+            repeat_at = repeat_of(pair_repeats[4 * attempt + d - 4]);
+            fresh = !pair_claimed[d % 2][ring_form(repeat_at)][ring_detect_bit(repeat_at, slice_bit_of(meets[0]))];
+          end else begin
+            fresh = !pair_false_bits[slice_bit_of(meets[0])];
+          end
+          if (pass == 1 || fresh) begin
             start = trial;
             break;
           end
         end
-      if (start >= 0 && idle == 2)
+      if (start >= 0 && idle == 2) begin
         pair_false_bits[slice_bit_of(meets[0])] = 1'b1;
+        repeat_at = repeat_of(pair_repeats[4 * attempt + d - 4]);
+        pair_claimed[d % 2][ring_form(repeat_at)][ring_detect_bit(repeat_at, slice_bit_of(meets[0]))] = 1'b1;
+      end
       if (start < 0)
         fail($sformatf("%s: no start of false-marker run %0d with %0d data blocks meets the false marker first",
                        direction_name(d), attempt, idle));
@@ -2183,9 +2258,9 @@
       end
     end
     slos_run_begin[d] = SEARCH_FIRST_BIT + lead + width;
-    slos_run_end[d] = slos_run_begin[d] + SLOS_RUN_SETS * unit;
+    slos_run_end[d] = slos_run_begin[d] + sets * unit;
     push_run_tail(d, width, idle);
-    for (int i = 0; i < SLOS_RUN_SETS; i++) begin
+    for (int i = 0; i < sets; i++) begin
       streams[d].push_os(streams[d].slos_os());
       for (int j = 0; j < idle; j++)
         streams[d].push(make_symbol(SYM_DATA, 128'(idle_payload[d][j])));
@@ -2203,7 +2278,7 @@
         streams[d].push_os(streams[d].slos_os());
     end
 
-    for (int i = 0; i < 2 * SLOS_RUN_TRAINING; i++)
+    for (int i = 0; i < (short_run ? PAIR_SHORT_TS1 : 2 * SLOS_RUN_TRAINING); i++)
       streams[d].push_os(streams[d].training_os(i < SLOS_RUN_TRAINING ? TYPE_BYTE_TS1 : TYPE_BYTE_TS2,
                                                 4'(streams[d].random64()), 1'b0, 1'b0));
     streams[d].push_data(SLOS_RUN_DATA);
@@ -2236,8 +2311,11 @@
   endfunction
 
   // With order 0 or more, the first SLOS marker of direction d's run ends at slice bit
-  // (order + 5d) mod 32. A decoy attempt sends false-marker runs, with idle data blocks per SLOS.
-  task automatic slos_run_attempt(int attempt, int idle, bit [7:0] dirs, int order = -1, bit decoy = 1'b0);
+  // (order + 5d) mod 32. A decoy attempt sends false-marker runs, with idle data blocks per SLOS. A
+  // short one sends few of them and only eight TS1 and data after them, so its lanes stop short of
+  // active training.
+  task automatic slos_run_attempt(int attempt, int idle, bit [7:0] dirs, int order = -1, bit decoy = 1'b0,
+                                  bit short_run = 1'b0);
     logic [31:0] data;
     int least;
     int most;
@@ -2251,8 +2329,8 @@
     longint assert_cycle;
     longint release_cycle;
     lanes = {|dirs[7:6], |dirs[5:4], |dirs[3:2], |dirs[1:0]};
-    run = $sformatf("%s %0d", !decoy ? "SLOS run" : idle == 1 ? "false-marker run" : "two-block false-marker run",
-                    attempt);
+    run = $sformatf("%s %0d", !decoy ? "SLOS run" : idle == 1 ? "false-marker run" : short_run
+                    ? "short two-block false-marker run" : "two-block false-marker run", attempt);
     if (attempt > 0) begin
       wait_sent(dirs);
       set_pause(dirs, 1'b1);
@@ -2266,7 +2344,7 @@
       streams[d].seen = 1'b1;
       streams[d].synced = 1'b0;
       streams[d].ready = 1'b0;
-      queue_slos_run(d, idle, order < 0 ? -1 : (order + 5 * d) % SLICE_BITS, attempt, decoy);
+      queue_slos_run(d, idle, order < 0 ? -1 : (order + 5 * d) % SLICE_BITS, attempt, decoy, short_run);
     end
     start_search_record(dirs);
     if (attempt > 0) begin
@@ -2307,6 +2385,8 @@
           pair_false_bit[4 * attempt + d - 4] = slice_bit_of(meets[0]);
           $display("%s: %s has its false marker end at slice bit %0d and the false SLOS ring's second marker at bit %s",
                    direction_name(d), run, slice_bit_of(meets[0]), repeats_of(pair_repeats[4 * attempt + d - 4]));
+          note($sformatf("%s: %s has the false ring flagged at slice bit %0d", direction_name(d), run,
+                         ring_detect_bit(repeat_of(pair_repeats[4 * attempt + d - 4]), slice_bit_of(meets[0]))));
         end
         else
           note($sformatf("%s: SLOS run %0d with %0d idle blocks moved at slice bit %0d and locked at bit %0d (run from %0d)",
@@ -2319,11 +2399,15 @@
       note($sformatf("%s: %0d ordered sets reported after %s, want %0d to %0d", direction_name(d), data, run, least,
                      most));
     end
-    read_expect(ADDR_BOND, dirs[0] ? 32'h33 : 32'h30, $sformatf("BOND after %s", run), dirs[0] ? 32'hFF : 32'hF0);
+    if (!short_run)
+      read_expect(ADDR_BOND, dirs[0] ? 32'h33 : 32'h30, $sformatf("BOND after %s", run), dirs[0] ? 32'hFF : 32'hF0);
     for (int k = 0; k < 4; k++) begin
       if (!lanes[k])
         continue;
-      read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after %s", k, run), 32'h1F);
+      if (short_run)
+        read_expect(addr_lane(k, LANE_STATUS), 32'h18, $sformatf("lane %0d STATUS after %s", k, run), 32'h1C);
+      else
+        read_expect(addr_lane(k, LANE_STATUS), 32'h1B, $sformatf("lane %0d STATUS after %s", k, run), 32'h1F);
       if (idle == 0) begin
         read_expect(addr_lane(k, LANE_EVENTS), 32'h3, $sformatf("lane %0d EVENTS after shifted SLOS run %0d", k, attempt));
         reg_write(addr_lane(k, LANE_EVENTS), 32'h3);
@@ -2363,10 +2447,19 @@
     for (int d = 4; d < 8; d++)
       set_trigger(d / 2, d % 2, 0, '0, '0, 1'b1);
     pair_false_bits = '0;
-    for (int u = 0; u < PAIR_UNITS; u++)
+    for (int kind = 0; kind < 2; kind++)
+      for (int form = 0; form < 3; form++)
+        pair_claimed[kind][form] = '0;
+    for (int u = 0; u < PAIR_ALL_UNITS; u++)
       pair_false_bit[u] = -1;
     for (int attempt = 0; attempt < SLOS_RUN_ATTEMPTS; attempt++)
       slos_run_attempt(attempt, idle, PORT1_DIRS, -1, 1'b1);
+
+    // Short attempts until every ring detector has a unit of its own
+    if (idle == 2)
+      for (int attempt = SLOS_RUN_ATTEMPTS; attempt < SLOS_RUN_ATTEMPTS + PAIR_SHORT_MOST && !ring_detectors_met();
+           attempt++)
+        slos_run_attempt(attempt, idle, PORT1_DIRS, -1, 1'b1, 1'b1);
     for (int k = 2; k < 4; k++)
       read_expect(addr_lane(k, LANE_EVENTS), 0, $sformatf("lane %0d EVENTS after the false-marker runs with %0d data blocks",
                                                           k, idle));
@@ -2375,6 +2468,30 @@
     if (idle == 2)
       check_pair_coverage();
   endtask
+
+  // Slice bits at which the replays flag the false rings, by direction kind and form. Every unit's
+  // ring holds one second marker alone, so it is the only detection that releases its search.
+  function automatic void ring_detectors_seen(output bit [31:0] seen [2][3]);
+    int repeat_at;
+    for (int kind = 0; kind < 2; kind++)
+      for (int form = 0; form < 3; form++)
+        seen[kind][form] = '0;
+    for (int u = 0; u < PAIR_ALL_UNITS; u++) begin
+      if (pair_false_bit[u] < 0)
+        continue;
+      repeat_at = repeat_of(pair_repeats[u]);
+      seen[u % 2][ring_form(repeat_at)][ring_detect_bit(repeat_at, pair_false_bit[u])] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit ring_detectors_met();
+    bit [31:0] seen [2][3];
+    ring_detectors_seen(seen);
+    for (int kind = 0; kind < 2; kind++)
+      if (seen[kind][0] != '1 || seen[kind][1] != '1 || $countones(seen[kind][2]) < PAIR_SPLIT_BITS)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // Second markers as whole ones, with the 1,0 wrapped (near both ends and between) and with the
   // type byte wrapped alone, and false marker ends at many slice bits
@@ -2386,7 +2503,9 @@
     int late;
     int split;
     int ends;
+    int units;
     bit [31:0] seen;
+    bit [31:0] detected [2][3];
     whole = 0;
     wrapped = 0;
     early = 0;
@@ -2410,6 +2529,17 @@
              whole, wrapped, early, middle, late, split, ends);
     if (whole < 4 || wrapped < 4 || early < 1 || middle < 1 || late < 1 || split < 1 || ends < 12)
       fail("two-block false-marker runs miss a kind of second marker in the false ring, or end their false markers at fewer than 12 slice bits");
+
+    // Every slice bit of the whole and wrapped detectors, and eight of the split one, per direction kind
+    ring_detectors_seen(detected);
+    units = 0;
+    for (int u = PAIR_UNITS; u < PAIR_ALL_UNITS; u++)
+      units += pair_false_bit[u] >= 0;
+    for (int kind = 0; kind < 2; kind++)
+      $display("two-block false-marker runs, %s: false rings flagged by the whole-marker detector at slice bits %b, the wrapped one at %b, the split one at %b (%0d units in short attempts on port 1)",
+               kind ? "up" : "dn", detected[kind][0], detected[kind][1], detected[kind][2], units);
+    if (!ring_detectors_met())
+      fail("two-block false-marker runs leave a slice bit of a false ring detector without a unit of its own");
   endfunction
 
   // FEC_FRAMES against the frames that the recorded bits give, paused

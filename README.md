@@ -275,7 +275,7 @@ frame vectors from an independent generator (tests/cases/gen_vectors.py).
 | `test=workload` | all eight directions at one word per clk_quarter cycle, bit for bit; prints the throughput and latency figures |
 | `test=gaps` | Gen2 and Gen3 with valid gaps splitting blocks at every slice position, latency 24 on every word |
 | `test=fec` | errored FEC frames with and without a rewritten field, bit for bit, and the FEC counters |
-| `test=lock` | Gen2 searches on port 1 inside runs of SLOS of one content, from power-up and after `rst_core_n` alone, four times, each run followed by a second one shifted off the locked grid; lock loss after exactly four bad headers or markers, and relock, also after retrains with a false frame marker in the TS1 or TS2 of every frame; the Gen3 grid slips begin with slips into frames without a false marker, so that each direction meets the new marker first in its slice at every slice bit; then, after all three resets together, Gen2 searches on both ports inside runs where each SLOS is followed by one idle block (sixteen times) and by two (sixteen times), from that reset and after `rst_core_n` alone, placed so that each direction meets its first SLOS marker once at every slice bit. Last, after a third power-up, port 1 searches four times inside runs where each SLOS is followed by one data block whose payload completes a false SLOS marker 62 bits before the real one, with a valid header in every block at that offset, started so that each search meets the false marker first and must move on to the real one. After a fourth power-up it searches four more times in runs where each SLOS is followed by two data blocks whose payloads complete a false marker 123 to 141 bits after the real one, at an offset whose SLOS holds the marker a second time and so breaks the second content rule, again started so that each search meets the false marker first. Across the sixteen units that second marker lies whole in the false SLOS's ring, with its 1,0 wrapped to the ring's start, or with its type byte wrapped, and the false marker ends at twelve or more different slice bits. The run prints the bit of each unit's second marker and fails if a kind is missing |
+| `test=lock` | Gen2 searches on port 1 inside runs of SLOS of one content, from power-up and after `rst_core_n` alone, four times, each run followed by a second one shifted off the locked grid; lock loss after exactly four bad headers or markers, and relock, also after retrains with a false frame marker in the TS1 or TS2 of every frame; the Gen3 grid slips begin with slips into frames without a false marker, so that each direction meets the new marker first in its slice at every slice bit; then, after all three resets together, Gen2 searches on both ports inside runs where each SLOS is followed by one idle block (sixteen times) and by two (sixteen times), from that reset and after `rst_core_n` alone, placed so that each direction meets its first SLOS marker once at every slice bit. Last, after a third power-up, port 1 searches four times inside runs where each SLOS is followed by one data block whose payload completes a false SLOS marker 62 bits before the real one, with a valid header in every block at that offset, started so that each search meets the false marker first and must move on to the real one. After a fourth power-up it searches four more times in runs where each SLOS is followed by two data blocks whose payloads complete a false marker 123 to 141 bits after the real one, at an offset whose SLOS holds the marker a second time and so breaks the second content rule, again started so that each search meets the false marker first. Across the sixteen units that second marker lies whole in the false SLOS's ring, with its 1,0 wrapped to the ring's start, or with its type byte wrapped, and the false marker ends at twelve or more different slice bits. Short attempts of 24 such units, each checked for lock on the block boundary, follow until in dn and up every slice bit of the aligner's whole and wrapped ring detectors, and eight of its split one, is some unit's only detection. The run prints the bit of each unit's second marker and fails if a kind or a detector bit is missing |
 | `test=capture` | triggers on every TS1 in both directions while AXI reads; stored plus dropped against offered, read latency, fill, stop and release; TS1 after a Gen2 relock and before any SLOS pass unchanged and unreported |
 | `test=sideband` | transactions on all four pairs, buffer access from AXI, and `SB_COUNT` for every strobe half and with reads while counting |
 | `test=bonding` | training and the Gen2/Gen3 switch, both lanes of a port moving together; Gen3 frames cut by a retrain or the switch leave with their syndromes; a Gen3 retrain whose SLOS come before relock keeps the port in Gen3 and trains again on the next round |
