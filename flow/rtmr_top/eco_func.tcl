@@ -45,7 +45,15 @@ set_max_transition 133 [current_design]
 unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
 repair_design
 set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
+# On an SRAM data input a little short of the margin, the repair tries a buffer, undoes it and
+# then reads the net from its placement estimate: an input of gen_history[1] stood at +17.3 ps in
+# the repair's session, -3.6 ps in a new one, and -3.1 ps at sign-off's FF (make signoff of
+# efa6d23). With 20 ps more hold uncertainty at the SRAM clock pins the repair keeps its buffers
+# (9 on that database). The SDC's figure is restored for the hold table's figures.
+set macro_clocks [get_pins *u_macro/clk]
+set_clock_uncertainty -hold [expr {10 + 12 + 20}] $macro_clocks
 eco_hold_repair 8_2_eco fast $build_dir/7_route.spef 8_1_eco $hold_margin
+set_clock_uncertainty -hold [expr {10 + 12}] $macro_clocks
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_2_eco_congestion.rpt
 global_connect
 report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_func.tsv 100000

@@ -48,7 +48,11 @@ set_max_transition 133 [current_design]
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 1 [get_ports scan_mode]
+# The SRAM inputs are repaired 20 ps beyond the SDC, as in the functional round (eco_func.tcl).
+set macro_clocks [get_pins *u_macro/clk]
+set_clock_uncertainty -hold [expr {10 + 12 + 20}] $macro_clocks
 eco_hold_repair 8_eco fast $build_dir/7_route.spef {8_1_eco 8_2_eco} 8
+set_clock_uncertainty -hold [expr {10 + 12}] $macro_clocks
 report_hold_endpoints $build_dir/reports/8_eco_hold_repaired_shift.tsv 100000
 set markers [eco_reroute 8_eco $signal_layers {8_1_eco 8_2_eco 8_eco}]
 save_stage 8_eco
