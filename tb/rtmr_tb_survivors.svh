@@ -39,7 +39,7 @@
 //   lane's cfg_ack (rtmr_regfile.sv, lane_rdata_seen), and cfg_ack is only ever the registered
 //   request_q, so the difference never reaches a top port. It is visible only on the lane's own
 //   cfg_rdata pin, which this bench, instantiating rtmr_top, cannot sample.
-// - rtl/rtmr_block_aligner.sv:390 (control), bit 7 of the reset value of u_dn.u_align.pos (128
+// - rtl/rtmr_block_aligner.sv:435 (control), bit 7 of the reset value of u_dn.u_align.pos (128
 //   instead of 0). The reset also sets mode to Gen2, where only pos[6:0] is used; a valid Gen2
 //   slice writes pos from 7-bit values, and mode can only become Gen3 through a restart, which
 //   writes 0 in that same cycle. So 128 only ever meets Gen2, where it reaches out_frame_pos and
