@@ -39,7 +39,36 @@ set_global_routing_layer_adjustment M8 1.0
 # Hold repair comes after it, since slew repair after hold repair in one incremental session
 # stopped with RSZ-0074 (no tree from the global routes of a net that hold repair had split). The
 # shift-mode round repairs the slew of this round's delay cells.
+# repair_design places repeaters by the placement estimate of a net's wire. A lane output whose
+# routed net detours far past its estimate kept its slew: lane 2's cap_data[9] drove 43.6 fF of
+# wire to a gate 64 um away, and sign-off read 377 ps at SS against 320. A lane output whose load
+# reads over the repair's own aim (20% under the limit) on the routed extraction gets a BUFx4f
+# beside its pin first, so that the lane drives a stub and the buffer the wire.
+proc buffer_lane_outputs {limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { continue }
+    set worst 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit} { continue }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} { utl::error FLW 102 "No location for [get_full_name $pin]." }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name lane_slew_$count
+    utl::info FLW 103 "[get_full_name $pin] reads [format %.1f $worst] ps at SS on the routed net: buffered."
+    incr count
+  }
+  utl::info FLW 104 "$count lane outputs buffered for their routed slew."
+}
+
 eco_begin
+buffer_lane_outputs 256
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_mode]
