@@ -52,9 +52,12 @@ would have made the die about 288 um tall, 1.52 times as tall as wide, so we
 widened them to 204 um, which brought the die to 1.32.
 
 The lane's height follows from its cell area after scan at 57%, up to the
-specification's outline goal. The Gen2 search of release 2.3 starts the lane at
-5,325 um2 of cells, 170 rows, so the lane is now 46.44 um tall and the die 1.39
-times as tall as wide. We kept the 204 um width. Each micron of lane width
+specification's outline goal and up to the rows that keep the top within 1.4
+times as tall as wide. The Gen2 search of release 2.5 brings the lane to
+5,485 um2 of cells after scan, which at 57% would need 176 rows, and four lanes
+of 176 rows would make the die 1.42 times as tall as wide. So the lane stays
+at 170 rows, 46.44 um, and starts at 58.9%, and the die stays 1.39 times as
+tall as wide. We kept the 204 um width. Each micron of lane width
 adds about 104 um2 to the top's free area, because the band, the channels and
 the south strip span the die, and a die of 1.3 would have taken the top's start
 utilization from 45% to about 43%. ch12 lies between two pinless lane edges and
@@ -64,11 +67,11 @@ area stayed where it was.
 ==================================  ===============================================  ==================
 quantity                            derivation                                       value
 ==================================  ===============================================  ==================
-lane cell area after scan           release 2.3 synthesis                            5,325 um2
-lane core at 57%                    5,325 / 0.57                                     9,343 um2
+lane cell area after scan           release 2.5 synthesis                            5,485 um2
+lane core at 57%                    5,485 / 0.57                                     9,622 um2
 lane width                          kept from release 2.2                            204.0 um
-lane height                         9,343 / 204 um in an even 170 rows of 0.27,      46.44 um
-                                    and a row at each edge
+lane height                         176 rows for 57%, held to 170 rows of 0.27 by    46.44 um
+                                    the top's aspect ratio, and a row at each edge
 north band                          two 42 um SRAMs 1 um apart, 1 um halo each side  87.2 um
 die height                          2 + 4 x 46.44 + 6 + 1.5 + 6 + 87.2, whole rows   289.2 um
 die width                           204 um lane plus 2 um margin each side           208.0 um
@@ -82,8 +85,8 @@ rtmr_lane die                       204.012 x 46.44                             
 rtmr_top die                        208.008 x 289.17                                 60,149.7 um2
 ==================================  ===============================================  ==================
 
-The last two rows are the die areas of ``make signoff`` of aa6ae6e. The lane
-starts at 57.2% by the floorplan check, which counts the tap cells.
+The last two rows are the die areas of ``make signoff`` of f6b2400. The lane
+starts at 58.9% by the floorplan check, which counts the tap cells.
 The top starts near 45% instead of the specification's 53%, and the floorplan
 check, which holds 53%, fails on it. Reaching 53% at this width would need
 the band lower, which an upright 84 um SRAM does not allow, and narrower lanes
@@ -384,11 +387,13 @@ mode, SS).
        Each comes from its tap's ICGx2 gate, which also drives the other
        lane of the pair and the top's branch.
 
-In release 2.4 flat timing finds 4 lane pins over the lane SDC at SS and 41
-at FF, the same in both modes, all of them PHY input bits, by at most 0.5 ps
-at SS and 1.0 ps at FF (release 2.3: 60 and 106, with every scan pin,
-``lane_irq`` and ``cfg_ack``). It finds no slew, capacitance or fanout
-violation anywhere in the flat design.
+In release 2.5 (``make signoff`` of f6b2400) flat timing finds no PHY input
+bit over the lane SDC: the top's PHY port buffers are low-threshold BUFx4f,
+and the worst bit has 1.5 ps of margin at FF. It finds 5 lane pins over at SS
+and 1 at FF: ``bond_cmd[3]`` of every lane, up to 180.3 ps against 150 at SS,
+and lane 2's ``cap_data[9]`` at 44.2 fF against 40, whose routed net detours
+to its only load. That net's load pin is also the one slew violation of the
+flat design (382.9 ps at SS against 320).
 
 Clocks
 ------

@@ -719,7 +719,11 @@ extraction. The hold repair keeps the placement estimate of every net that it
 tried and undid, so after each pass the changed cells are legalised and the
 parasitics are read again in that way, and a further pass runs (up to three)
 while an endpoint stays under the margin. The figures that the table sets
-beside sign-off's are those of the layout that the round leaves. The shift round also repairs slew against 133 ps, since the kit's
+beside sign-off's are those of the layout that the round leaves. On an SRAM
+data input a little short of the margin the repair can still try a buffer,
+undo it and read the net from its placement estimate as repaired, so in the
+top's rounds the SRAM clock pins carry 20 ps more hold uncertainty than the
+SDC during the repair alone. The shift round also repairs slew against 133 ps, since the kit's
 buffers and delay cells have 2.2 to 2.4 times the output transition at SS that
 they have at FF, so 133 ps at FF stands for sign-off's 320 ps at SS.
 
@@ -727,7 +731,7 @@ The margin of both FF rounds covers the most by which their slack, after
 repair and before the reroute, stood above sign-off's on the final layout. The
 table takes the worst 200 hold endpoints of each level at FF by sign-off's
 slack, each in the mode where it is worst (``make hold-table``, in the closing
-run of release 2.0).
+run of release 2.5, ``make signoff`` of f6b2400).
 
 .. list-table::
    :header-rows: 1
@@ -738,21 +742,20 @@ run of release 2.0).
      - flow above sign-off on the final extraction, most
      - margin
    * - rtmr_lane
-     - +6.82 ps
-     - 5.55 ps
+     - +8.05 ps
+     - 1.26 ps
      - 0.00 ps
      - 8 ps
    * - rtmr_top
-     - +5.15 ps
-     - 3.54 ps
+     - +8.10 ps
+     - 0.83 ps
      - 0.00 ps
      - 8 ps
 
 On the final extraction the flow and sign-off time the same layout with the
 same timer and SDC, and agree. The difference after repair comes from the
-reroute of every net and the estimates of changed nets. It was at most 5.55 ps
-in the closing run and 6.8 ps in the trial builds before it, and 8 ps stands
-above both.
+reroute of the signal nets and the estimates of changed nets. It was at most
+1.26 ps in that run, and 8 ps stands above it.
 
 The SRAMs have a typical view only, so their own hold check at FF is not
 known. Both SDCs of the top hold every SRAM input 12 ps above the macro's

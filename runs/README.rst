@@ -73,7 +73,14 @@ rtmr_lane   f61a28e    signoff    +11.0     0         +5.2      0         0    5
 rtmr_top    f61a28e    signoff    +59.6     0         +4.0      0         0    3,620 um2           release-2.4.rst, closing run, PASS
 rtmr_lane   2d5f742    signoff    +11.0     0         +5.2      0         0    5,595 um2   39,484  README.md, make signoff, PASS
 rtmr_top    2d5f742    signoff    +59.6     0         +4.0      0         0    3,620 um2           README.md, make signoff, FAIL sdc
+rtmr_lane   f6b2400    signoff    +10.4     0         +8.1      0         0    5,754 um2   36,382  release-2.5.rst, closing run, PASS
+rtmr_top    f6b2400    signoff    +13.8     0         +8.1      0         0    3,752 um2   17,900  release-2.5.rst, closing run, FAIL slew
 ==========  =========  =========  ========  ========  ========  ========  ===  ==========  ======  ==================================
+
+``make signoff`` at commit f6b2400 from a fresh clone with an empty build
+folder is release 2.5's closing run (release-2.5.rst): lane SIGNOFF PASS, top
+SIGNOFF FAIL on one slew pin. ``.ci/run`` from a fresh clone of f6b2400, with
+an empty HOME beside that run, ended ``ci: 14 passed, 0 open, 0 failed``.
 
 ``make signoff`` at commit f61a28e from a fresh clone with an empty build
 folder is release 2.4's closing run (release-2.4.rst). Both levels gave

@@ -11,155 +11,119 @@ generator with its three clock taps, the resets, a 32-bit AXI4-Lite register
 port, the two bonding coordinators, four history buffers and two sideband
 buffers on six SRAMs, and four sideband engines.
 
-![rtmr_top with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of 2d5f742](runs/rtmr_top_spares.png)
+![rtmr_top with its four lanes and six SRAMs, spare cells highlighted and signal wires hidden, from make signoff of f6b2400](runs/rtmr_top_spares.png)
 
-## Release 2.4
+## Release 2.5
 
-Release 2.4 mends a training fault of release 2.3 and two of its own checks.
-A Gen2 search could stay on a false SLOS marker that a repeated data block
-completes 62 bits before the real one, and the port then never trained. The
-closing run of release 2.3 failed the hold table on the top, and flat timing
-found more lane pins over the lane SDC than in release 2.2.
+Release 2.5 mends a training fault of release 2.4, the hold table that failed
+at both levels in release 2.4's last runs, and the lane PHY pins that flat
+timing read over the lane SDC, and it is one new layout from RTL with the SRAM
+clock pins' setup uncertainty. The top of that layout is not signed off.
 
 | fault | rule or change | test or check |
 |---|---|---|
-| Gen2 search held at a false SLOS marker that a repeated data block completes | a slice moves the candidate to its last marker, and a candidate anchored on a marker still moves for a marker 1 to 122 bits after its anchor, since a real SLOS is never followed by another marker that close (specification, Block alignment; RTL 8087365) | `test=lock`: after all three resets together, four Gen2 searches of port 1 in 128 SLOS each followed by one data block whose line bits complete a false marker, started where the false marker comes first, then 64 TS1, 64 TS2 and data; fails on release 2.3's RTL |
-| lane pins over the lane SDC (60 at SS, 106 at FF) | the top's placement puts a buffer beside every lane's `scan_en`, `scan_in`, `scan_out`, `lane_irq` and `cfg_ack` pin (integration notes, Partition budgets) | flat timing |
-| hold table: a figure of the top's functional round changed by the shift round's slew buffers | the functional round repairs slew at 133 ps before it repairs hold | the hold table |
+| Gen2 search held at a false SLOS marker that two repeated data blocks complete 134 bits after the real one, so the port never trained and payload bits changed | an anchoring marker whose two blocks, read as a ring, hold the marker's 12 bits a second time is no SLOS, and stops anchoring once its blocks are in (specification, Block alignment; RTL abe57b9); the model of the rules counts legal and illegal second offsets apart (runs/gen2-search-model.txt) | `test=lock`: after a fourth power-up, four Gen2 searches of port 1 in runs where each SLOS is followed by two data blocks whose line bits complete a false marker 123 to 141 bits after the real one, at an offset whose SLOS breaks the second content rule, started where the false marker comes first, then 64 TS1, 64 TS2 and data, and short attempts until every detector bit has been some unit's only detection; fails on 8087365 |
+| hold table: the flow's figures after hold repair were the repair's placement estimates of nets that it tried and undid (lane 13.59 ps, top 16.01 ps above the final extraction), and the last reroute moved clock wires | after each hold pass the ECO rounds legalise and read the parasitics again as a new session does, up to three passes; the reroute keeps the wires of every clock net that no round touched; the top's rounds repair the SRAM inputs with 20 ps more hold uncertainty at the SRAM clock pins (specification, Hold margins) | the hold table |
+| lane PHY input bits up to 1.0 ps over the lane SDC at FF | the top's 1,032 PHY port buffers are low-threshold BUFx4f (integration notes, Partition budgets) | flat timing |
+| SRAM inputs without setup uncertainty | both top SDCs give the six SRAM clock pins 120 ps (functional) and 300 ps (shift) of setup uncertainty beside the 22 ps of hold (95f4d59; specification, Hold margins) | sign-off's sdc check |
 
-The closing run is `make signoff` of f61a28e from a fresh clone with an
-empty build folder, started at 17:08 UTC on 2026-12-27. Both levels gave
-SIGNOFF PASS in it (runs/release-2.4.rst). When this was written the project's
-own checks were still running: the proofs (with their bad cases), the
-hand-off read-back faults and both levels' hand-off comparisons with sign-off
-had passed, and flat timing and the checks after it had not ended. The figures
-below that those give were read on the run's own databases and extraction.
+The closing run is `make signoff` of f6b2400 from a fresh clone with an empty
+build folder, started at 20:24 UTC on 2026-12-28. It ended `signoff: 29 passed, 0 open, 2 failed`
+(runs/release-2.5.rst), failing `top_signoff` and `flat_timing`.
 
 | level | verdict | passed | setup, worst | hold, worst (sign-off / flat) | mutants |
 |---|---|---|---|---|---|
-| rtmr_lane | SIGNOFF PASS | 27 | +11.0 ps (SS, functional) | +5.2 ps (FF) | 26 of 30, 19 of 20 |
-| rtmr_top | SIGNOFF PASS | 29 | +59.6 ps (SS, functional) | +4.0 ps (FF) / +4.0 ps flat (FF, both modes) | 28 of 30, 19 of 20 |
+| rtmr_lane | SIGNOFF PASS | 27 | +10.4 ps (SS, functional) | +8.1 ps (FF) | 27 of 30, 19 of 20 |
+| rtmr_top | SIGNOFF FAIL (electrical) | 28 | +13.8 ps (SS, functional) | +8.1 ps (FF) / +8.1 ps flat (FF, both modes) | 28 of 30, 19 of 20 |
 
-The targets table below still gives release 2.3's figures.
+The top fails sign-off on one slew: lane 2's `cap_data[9]` drives 43.6 fF
+of wire to `_19507_/A1`, a gate 64 um away, and that pin reads 377.3 ps at SS
+against 320. The SS round's `repair_design` places repeaters by the placement
+estimate of a net's wire, which for this net is short, so it left the routed
+detour alone; the last SS session could not swap the lane's driver and warned
+(`FLW-0094`). flow/rtmr_top/eco_slow.tcl now puts a BUFx4f beside a lane output
+whose load reads over 256 ps at SS on the routed extraction before the repair.
+That mend was run only as a trial of the top's ECO rounds on this run's routed
+top (22 lane outputs buffered; the last SS session then found no pin over 315
+ps); it has no layout signed off, so the layout of this run, from f6b2400,
+is the last finished layout, and it is not signed off at the top.
 
-SRAM clock pins. A clock pin's uncertainty takes the place of its clock's in
-OpenSTA, so both top SDCs give the six SRAM clock pins a setup uncertainty
-beside the 22 ps hold: 120 ps in functional mode (the largest of the
-functional clocks; the history SRAMs run on clk_half, the buffer SRAMs on
-clk_quarter) and 300 ps in shift mode (commit 95f4d59; specification, Hold
-margins). What was run on it:
-
-- `make signoff` of 2d5f742 (the SRAM pins at their own clock's 60 and 120 ps)
-  from a fresh clone with an empty build folder, started 07:32 UTC on
-  2026-12-28, built the same layout as f61a28e (the same cell counts, slack
-  and flat timing figures, and runs/signoff.csv unchanged by its --record)
-  and ended `signoff: 28 passed, 2 open, 1 failed`. The lane gave SIGNOFF PASS
-  (27 passed, +11.0 / +5.2 ps, mutants 26 of 30 and 19 of 20). The top gave
-  SIGNOFF FAIL with 28 passed: sign-off's sdc check read the history SRAMs'
-  60 ps against clk_quarter's limit (`uncertainty/func: clk_quarter setup:
-  0.06 ns (above 0 and at least 0.12)`). Open: flat_timing and hold_table,
-  both listed; every other own check passed;
-- `signoff run signoff/rtmr_top.toml --only sdc` with 95f4d59's functional SDC
-  on that run's top layout: `PASS sdc 23 of 23 items passed`;
-- the top's layout with 95f4d59's SDC was built to its hand-off (25,831
-  instances, its hand-off read-back 20 passed), and sign-off was not run on
-  it, so 95f4d59 has no SIGNOFF PASS of the top yet. The placed SRAM inputs
-  have about 1.5 ns of setup slack at clk_half.
-
-Read on that run's own databases and extraction:
-
-- flat timing finds 4 lane pins over the lane SDC at SS and 41 at FF, all PHY
-  input bits, by up to 0.5 and 1.0 ps (release 2.3: 60 and 106), with flat
-  setup +48.6 ps, hold +4.0 ps and no electrical violation;
-- the scan input of `read_lane_select[0]` no longer stands out in the hold
-  comparison, but five SRAM data inputs of `gen_history[3]` read 8.1 to 16.0
-  ps above the final extraction after the FF rounds, against the margin of 8
-  ps, so the hold table will fail. It is listed again as `hold_table`;
-- two figures are worse than in release 2.3: the lane's hold (+5.2 ps against
-  +7.4 ps) and the top's (+4.0 ps against +4.2 ps), both met. The function
-  checks (`signoff run --only lock,design,bench,mutants,coverage` at 407399a)
-  gave top mutants 28 of 30 and 19 of 20, lane 26 of 30 and 19 of 20, and
-  `.ci/run` with an empty HOME on 19a157f ended `ci: 14 passed, 0 open, 0
-  failed`.
+Flat timing fails too: no PHY input bit is over the lane SDC any more, but
+`bond_cmd[3]` of every lane reads up to 180.3 ps against 150 at SS, and lane
+2's `cap_data[9]` 44.2 fF against 40 (5 pins at SS and 1 at FF, against 4 and
+41 in release 2.4). The `bond_cmd[3]` slews were not traced.
 
 ## Targets and results
 
-Figures are release 2.3's, from the sign-off runs and own checks of its
-closing run (`make signoff` of aa6ae6e). Release 2.2's are in
-runs/release-2.2.rst.
+Figures are release 2.5's, from the sign-off runs and own checks of its
+closing run (`make signoff` of f6b2400). Release 2.4's are in
+runs/release-2.4.rst.
 
 | target | specification | measured |
 |---|---|---|
 | forwarding latency | at most 24 clk_core cycles, equal on all lanes | 24, spread 0 (bench `test=workload`) |
 | throughput per direction | 32 Gbps (one word per clk_quarter cycle) | 32 Gbps, least of eight |
-| setup | met in both modes at SS, TT and FF | lane +10.0 ps, top +47.8 ps (worst, both at SS, functional mode); flat +38.4 ps |
-| hold | met in both modes at SS, TT and FF | lane +7.4 ps, top +4.2 ps (worst, both at FF); flat +4.2 ps at FF in both modes |
-| slew, capacitance | no miss at any corner in either mode | none at either level in sign-off, none in the flat design; lane pins against the lane SDC below |
-| lane pins in the top against the lane SDC | no miss | 60 pins over at SS, 106 at FF (open: scan pins, `lane_irq`, `cfg_ack`, PHY input bits) |
-| static IR drop | 1% lane, 2% top | lane 0.30% VDD, 0.31% VSS; top 1.32% VDD, 1.07% VSS |
+| setup | met in both modes at SS, TT and FF | lane +10.4 ps, top +13.8 ps (worst, both at SS, functional mode); flat +10.6 ps |
+| hold | met in both modes at SS, TT and FF | lane +8.1 ps, top +8.1 ps (worst, both at FF); flat +8.1 ps at FF in both modes |
+| slew, capacitance | no miss at any corner in either mode | none at the lane; one at the top, which fails sign-off on it: `_19507_/A1` at 377.3 ps at SS against 320 (flat: 382.9 ps), on lane 2's `cap_data[9]` net; lane pins against the lane SDC below |
+| lane pins in the top against the lane SDC | no miss | 5 pins over at SS, 1 at FF (open: `bond_cmd[3]` of every lane up to 180.3 ps against 150, lane 2's `cap_data[9]` at 44.2 fF against 40); no PHY input bit over |
+| static IR drop | 1% lane, 2% top | lane 0.30% VDD, 0.31% VSS; top 1.22% VDD, 1.09% VSS |
 | outline | lane at most 9,900 um2, top at most 63,400 um2; about 1.3 times as tall as wide | 208.0 x 289.2 um, 1.39; lane 9,474.3 um2, top 60,149.7 um2 |
-| clk_core insertion delay | at most 595 ps | 537.6 ps late arrival at SS, project's clock report |
-| clk_half, clk_quarter insertion delay | at most 714 ps | 566.2 and 538.6 ps late arrival at SS |
-| skew within a domain | at most 100 ps | clk_core 34.2, clk_half 55.7, clk_quarter 36.0 ps at SS |
-| core to divided skew at crossings | at most 60 ps | lanes 47.6 ps at SS (lane 2's RX gearbox); top 45.0 ps, `u_reset.half_mid` to `u_reset.half_tap23` |
+| clk_core insertion delay | at most 595 ps | 550.6 ps late arrival at SS, project's clock report |
+| clk_half, clk_quarter insertion delay | at most 714 ps | 575.7 and 558.9 ps late arrival at SS |
+| skew within a domain | at most 100 ps | clk_core 31.7, clk_half 50.8, clk_quarter 42.7 ps at SS |
+| core to divided skew at crossings | at most 60 ps | lanes 45.1 ps at SS (lane 1, clk_half to clk_core); top 44.1 ps (clk_core to clk_quarter) |
 | bonding round trip | at most 6 clk_core cycles | 1 to 3 (`scripts/bonding.sh`) |
 | SLVT share | at most 25% of cells | lane 0.0%, top 2.9%, all 0.4% |
-| lane utilization at start | 57% | 57.2% (floorplan check, tap cells counted) |
+| lane utilization at start | 57% | 58.9% (floorplan check, tap cells counted; held at 170 rows, see Open) |
 | top utilization at start | 53% | 45.2% of its free area (open: the SRAM band's height and the 1.3 outline) |
-| lane size | about 24,000 cells | 35,007 cells, buffers and ties aside (sign-off's size figure) |
+| lane size | about 24,000 cells | 36,382 cells, buffers and ties aside (sign-off's size figure) |
 | top size | about 13,000 cells | 17,900 cells, buffers and ties aside, lanes not counted |
 
 ## What is closed and what is open
 
-Closed, in release 2.3: the Gen2 search where SLOS alternate with idle blocks,
-with its rule in the specification, its repair in the RTL and bench, and a test
-that fails on release 2.2's RTL; the lane's start utilization (57.2%) in the
-outline goals of the limits as they now stand; SIGNOFF PASS at both levels in
-the closing run, with every own check passing with its bad case (hand-off
-read-back and comparison with sign-off, the per-clock report,
-scan shift, SLVT share, floorplan, scan and spares, bump sources, bonding,
-four-state, proof, and the bad cases of flat timing, the clock report, the
-clock table and the hold table) but the three below. Releases 1.0 to 2.2 are
-closed as their records say (Earlier releases, below).
+Closed, in release 2.5: the Gen2 search held at a false SLOS marker that two
+repeated data blocks complete, with its rule in the specification, its repair
+in the RTL (abe57b9), the model's figures with legal and illegal second
+offsets apart, and a test that fails on release 2.4's RTL; the lane's
+SIGNOFF PASS in the closing run; the hold table at both levels (flow at most
+1.26 ps above sign-off at the lane and 0.83 ps at the top after repair, margin
+8 ps); the PHY input bits of the lanes, none of
+them over the lane SDC in flat timing. Releases 1.0 to 2.4 are closed as
+their records say (Earlier releases, below).
 
 Open:
 
-- flat timing meets setup and hold flat (+38.4 ps and +4.2 ps), finds no
-  slew, capacitance or fanout violation, and fails on 60 lane pins at SS and
-  106 at FF whose input slew or output load is over the lane SDC (`scan_en`
-  and `scan_in` of every lane up to 146.0 ps against the 15 ps of a BUFx4, 22
-  of 32 `scan_out` loads up to 20.5 fF against 10, `lane_irq` of lanes 0 and
-  1 up to 19.1 fF, `cfg_ack` of lanes 0, 2 and 3 at FF up to 11.3 fF, and PHY
-  input bits by up to 0.6 ps; integration notes, Partition budgets). The scan
-  pins have no derived budget yet. Listed as `flat_timing` in signoff/pending;
-- the hold table fails on both levels: in `make signoff` of 2d5f742 the
-  lane's `u_dn/u_syndrome/syndrome[13]` scan input read 13.59 ps and the top's
-  `gen_history[3]` SRAM input `wd_in[39]` 16.01 ps above the final extraction
-  after the FF rounds, against the margin of 8 ps. In release 2.3's closing run the flow
-  read `gen_history[0].u_history.read_lane_select[0]/SI` 40.48 ps above
-  sign-off after its FF functional round, because the shift round's slew
-  buffers came after it; release 2.4 repairs slew in the functional round
-  first. The SRAM data inputs of `gen_history[3]` still read up to 16.64 ps
-  above the final extraction in a trial top, because the hold repair leaves
-  the nets that it tried and undid on placement estimates in its own session
-  (runs/release-2.4.rst). Listed as `hold_table` in signoff/pending;
+- the top's SIGNOFF FAIL on one slew pin (above), so the layout with the
+  SRAM clock pins' setup uncertainty of 95f4d59 is not signed off. The mend
+  in flow/rtmr_top/eco_slow.tcl has been tried on the ECO rounds alone;
+- flat timing fails on the slew at `_19507_/A1` and on 5 lane pins at SS and
+  1 at FF (`bond_cmd[3]` of every lane, lane 2's `cap_data[9]`), more pins at
+  SS than release 2.4's 4. Listed as `flat_timing` in signoff/pending;
+- figures worse than release 2.4's: the lane starts at 58.9% against 57.2%,
+  because the aligner's ring check adds 149.4 um2 of cells and the lane stays
+  at 170 rows, since 176 rows would make the die 1.42 times as tall as wide
+  and a wider lane would take the top below its 45.2% (integration notes,
+  Floorplan); setup is +10.4 ps at the lane (+11.0) and +13.8 ps at the top
+  (+59.6), the top's worst path ending at `scan_out[33]` in functional mode;
+  clock insertion at SS is 550.6, 575.7 and 558.9 ps (release 2.3: 537.6,
+  566.2 and 538.6), all within their limits;
 - the top starts at 45.2% of its free area against the specification's 53%,
   since an upright 84 um SRAM sets the band's height and narrower lanes would
   leave the 1.3 outline (integration notes, Floorplan). Listed as
   `floorplan_top_utilization`, an item of the floorplan check.
 
-The die is 1.39 times as tall as wide, inside the floorplan check's 1.2 to 1.4
-but above the 1.32 of release 2.2, because the lanes grew taller at their old
-width. A die of 1.3 would need lanes about 12 um wider, which would start the
-top at about 43% of its free area (integration notes, Floorplan).
+The die is 1.39 times as tall as wide, inside the floorplan check's 1.2 to 1.4.
 
 Known limitations and weaknesses that stay:
 
 - where two or more data blocks of a repeated payload follow every SLOS, the
   stream can read as a legal SLOS run at a second offset, and the Gen2 lock
-  position is then free (3 of 4,000 searches with random payloads in the model
-  of the rules, 154 of 4,000 where the payloads complete a second marker). A
-  chance marker in data makes a search about 15% longer on average
+  position is then free. In the model of the rules, 3 of 4,000 searches with
+  random payloads lock there, and 131 of 4,000 where the payloads complete a
+  second marker, all of them in the 236 runs legal at that offset; none of the
+  3,764 runs whose second offset breaks the second content rule locks off the
+  boundary. A chance marker in data makes a search about 15% longer on average
   (specification, Block alignment);
 - each tap's clk_core gate lands its lane pins up to 7 ps from their target,
   one BUFx4 pad being about 13 ps, and the divided gates follow its landing;
@@ -184,6 +148,13 @@ Known limitations and weaknesses that stay:
   would pass at SS (108 buffers in the lane, 107 in the top), because the
   ratio between SS and FF transitions that sets 133 ps is the cells', not the
   wires';
+- between hold passes the ECO rounds judge whether to go on from the worst
+  path of the first path group rather than of the design (flow/common/eco.tcl),
+  so a further pass can be left out; the hold table and sign-off see every
+  endpoint. The top's rounds repair the SRAM inputs with 20 ps of extra hold
+  uncertainty, because on an input a little short of the margin the repair
+  tried a buffer, undid it and read the net as repaired from its placement
+  estimate;
 - the SRAM margin of 12 ps is an estimate from the kit's flops, since the
   macros have no FF view;
 - the top's spare groups are placed where its flops are, so the channels'
@@ -193,6 +164,20 @@ Known limitations and weaknesses that stay:
   the copies keep the views' dates; the content is the same.
 
 ## Earlier releases
+
+Release 2.4 moved a Gen2 search anchored on a marker to a marker 1 to 122
+bits after it, where a repeated data block completes a false marker 62 bits
+before the real one, put a buffer beside each lane's scan, `lane_irq` and
+`cfg_ack` pins, and repaired slew before hold in the top's functional FF
+round. Its closing run, `make signoff` of f61a28e, gave SIGNOFF PASS at the
+lane (setup +11.0 ps, hold +5.2 ps) and the top (+59.6 ps, +4.0 ps); its own
+checks had not ended when its records were written. On its databases flat
+timing stood open on 4 lane pins at SS and 41 at FF, all PHY input bits, by up
+to 0.5 and 1.0 ps, and the hold table failed on the top's `gen_history[3]`
+SRAM inputs (up to 16.0 ps against 8). `make signoff` of 2d5f742 rebuilt the
+same layout, failed the hold table at both levels (lane 13.59 ps, top 16.01
+ps) and the top's sdc check on the SRAM clock pins' setup uncertainty, which
+95f4d59 gives. Its record is runs/release-2.4.rst.
 
 Release 2.3 moved the Gen2 search to an SLOS marker found elsewhere in search,
 where SLOS alternate with idle blocks, and took the outline goals of the
@@ -347,14 +332,17 @@ Known weaknesses of the bench, listed here until they are fixed:
 - The runs with idle blocks between SLOS hold both ports' PHYs invalid across
   `rst_core_n`, as the runs of SLOS sent back to back and the false-marker
   runs do for port 1, and send the idle blocks with payload zero only. The
-  false-marker runs send one data block after each SLOS, with a payload drawn
-  to complete one false marker 62 bits before the real one, and start only
-  where the search meets that marker first. Random repeated payloads, and
-  runs with two or more data blocks between SLOS, whose lock position can be
-  free (specification, Block alignment), are covered only by the model of the
+  false-marker runs send one or two data blocks after each SLOS, with payloads
+  drawn to complete one false marker (62 bits before the real one, or 123 to
+  141 bits after it at an offset whose SLOS breaks the second content rule),
+  and start only where the search meets that marker first. Random repeated
+  payloads, and runs legal at a second offset, whose lock position is free
+  (specification, Block alignment), are covered only by the model of the
   rules (runs/gen2-search-model.txt). Where the hardware locked is seen only
   through the ordered-set counts, BOND, STATUS, EVENTS and the forwarded
-  words.
+  words. The short two-block attempts read no BOND, check STATUS for lock
+  alone (mask 0x1C) and end after 8 TS1, so there a lock on the false grid
+  shows only as an ordered-set count off by one or more, or as changed words.
 - Where the Gen3 grid slips make each direction meet the new marker first in
   its slice at every slice bit, that holds by the way the slips are built; the
   bench does not check it itself, as it does for the Gen2 runs.
